@@ -1,0 +1,686 @@
+Interface
+=========
+
+The policer meters the descriptors of eight ingress pipes. Pipe ``p`` feeds
+slice ``p``, and every descriptor gets exactly one verdict on the same pipe, in
+descriptor order. Software configures the meters, reads their state and reads
+the verdict counters through in-band packets on the configuration stream.
+
+Everything in this document is seen at the ports of ``policer_top``, except
+the section on the slice ports, which integration and the slice's own
+constraints use. One clock, ``clk``, times every port. A cycle is one period of
+``clk`` (889 ps in the ``func`` mode).
+
+Sizing
+------
+
+The package ``policer_pkg`` sets ``CHILDREN``, the number of children in each
+slice. It is a multiple of 128 from 256 to 1,024, and this design uses 512.
+The child index width is ``C = ceil(log2(CHILDREN))``, 9 bits at 512. Each
+slice has 128 parents, whatever ``CHILDREN`` is.
+
+Ports of policer_top
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - clock, rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, sampled on ``clk``
+   * - ``desc<p>_valid``
+     - in
+     - 1
+     - descriptor valid on pipe ``p`` (0 to 7)
+   * - ``desc<p>_child``
+     - in
+     - C
+     - child index
+   * - ``desc<p>_length``
+     - in
+     - 14
+     - frame length in bytes (0 to 16,383)
+   * - ``desc<p>_color``
+     - in
+     - 2
+     - precolor
+   * - ``desc<p>_ready``
+     - out
+     - 1
+     - pipe ``p`` may send in the next cycle
+   * - ``verdict<p>_valid``
+     - out
+     - 1
+     - verdict valid on pipe ``p``
+   * - ``verdict<p>_color``
+     - out
+     - 2
+     - color of the frame
+   * - ``verdict<p>_action``
+     - out
+     - 2
+     - action for the frame
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - configuration word valid
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - configuration word
+   * - ``cfg_in_last``
+     - in
+     - 1
+     - last word of a request packet
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - the policer takes a word in this cycle
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - response word valid
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - response word
+   * - ``cfg_out_last``
+     - out
+     - 1
+     - last word of a response packet
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - software takes the response word in this cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 36
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 36
+     - scan chain outputs
+
+Pipes 0 to 3 enter on the west edge and pipes 4 to 7 on the east edge. The
+configuration ports, ``clk``, ``rst_n`` and the scan ports are on the north
+edge, near its middle.
+
+Encodings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Color
+     - Action
+   * - 0
+     - green
+     - pass
+   * - 1
+     - yellow
+     - mark
+   * - 2
+     - red
+     - drop
+   * - 3
+     - red (as a precolor)
+     - drop, child index out of range
+
+Descriptor transfer
+-------------------
+
+A descriptor transfers in every cycle in which ``desc<p>_valid`` is high. The
+pipe may raise ``desc<p>_valid`` in a cycle only if ``desc<p>_ready`` was high
+in the cycle before. ``desc<p>_ready`` therefore promises room for one more
+descriptor, and the slice's input queue of 8 entries holds every descriptor
+that can still arrive after the slice has decided to lower it.
+
+The round trip of the ready signal counts five cycles of descriptors that the
+slice has committed to take but not yet queued: the cycle at the pin, the top's
+input register, the slice's pin register, the slice's ready register and the
+top's output register. The queue therefore lowers ready once it holds 3 entries
+or more together with those in flight, and a pipe that stops at ready low never
+overflows it. A descriptor offered without a preceding ready is a protocol
+violation, and its outcome is undefined.
+
+``desc<p>_ready`` is low during reset and until the slice's init sweep ends.
+
+Verdicts
+--------
+
+The verdict of each descriptor appears on its pipe for exactly one cycle with
+``verdict<p>_valid`` high. Verdicts keep descriptor order on each pipe. Without
+contention a verdict appears 10 cycles after its descriptor: a descriptor valid
+at the pins in cycle ``t`` has its verdict valid at the pins in cycle ``t+10``.
+The specification's bound is 11 cycles. Contention on a child or parent delays
+a descriptor by up to five cycles for each older descriptor in conflict, and the
+descriptors behind it wait in order.
+
+The descriptor is metered at the time base value of cycle ``v-7``, where ``v``
+is the cycle in which its verdict is valid at the pins (see the time base
+section). A verdict has no other dependence on cycle timing.
+
+A child index of ``CHILDREN`` or more (possible only when ``CHILDREN`` is not
+a power of two) gets color red and action 3. It touches no state and counts as
+an index error.
+
+Units and time
+--------------
+
+The base unit of credit is 1/256 of a byte. The time base counts ticks, and a
+tick is ``tick_cycles`` cycles (480 after reset, 426.7 ns at 889 ps).
+
+A rate or size field of 12 bits holds a mantissa ``m`` (bits 11:4) and an
+exponent ``e`` (bits 3:0).
+
+* A rate field gives ``m`` credit units a tick, where the bucket's unit is
+  ``2^e`` base units. The rate is ``m * 2^(e-8)`` bytes a tick.
+* Each bucket counts in the unit of its own rate: the committed bucket in the
+  unit of the committed rate, the peak bucket in the unit of the peak rate, and
+  a parent pool in the unit of the parent's rate.
+* A burst or lending limit field gives ``m * 2^e`` units of its bucket.
+
+With ``m`` from 128 to 255 every rate from 9.4 Mb/s to 612 Gb/s is set within
+0.4%. At 255 units a tick, a burst of 10 ms at the rate is 5.98 M units, which
+the 23-bit magnitude of the committed balance holds (the largest field value is
+8,355,840 units).
+
+The refill of a bucket is the elapsed time in ticks times ``m``, added exactly,
+and the bucket is then clamped at its burst. A frame of ``L`` bytes costs
+
+::
+
+   cost = floor((L * 256 + r) / 2^e)
+
+units of a bucket with exponent ``e``, where ``r`` is the low ``e`` bits of the
+slice's dither register (``r = 0`` for ``e = 0``). For ``e`` up to 8 the cost is
+exact. For larger exponents the mean cost over many frames equals the frame's
+length, so a child that sends at its rate is not overcharged.
+
+The dither register is a 16-bit Galois LFSR. It is ``0xACE1`` after reset, and
+advances once for each descriptor with a valid child index, in descriptor
+order, after that descriptor has used it::
+
+   next = (state >> 1) ^ (state[0] ? 0xB400 : 0)
+
+Each slice has its own register. The n-th descriptor after reset with a valid
+index (counting from 0) uses the state reached after n advances. Refreshes,
+configuration accesses and index errors do not advance it.
+
+Metering
+--------
+
+Each child has a committed balance ``CB`` (signed, 24 bits), peak tokens
+``PT`` (24 bits), a committed rate and burst, a peak rate and burst, a lending
+limit ``LL``, two flags and a parent. Each parent has pool tokens ``PP`` (32
+bits), a rate and a burst. A descriptor of child ``c`` with length ``L`` and
+precolor ``pc`` is metered as follows, at its metering time.
+
+1. ``CB``, ``PT`` and the pool ``PP`` of the child's parent are refilled and
+   clamped at their bursts (``CB`` at the committed burst, ``PT`` at the peak
+   burst, ``PP`` at the parent burst).
+2. The costs ``FC`` (committed unit), ``FP`` (peak unit) are computed from
+   ``L``.
+3. The color is chosen:
+
+   * Color-blind child, or color-aware child with a green precolor: red if
+     ``PT < FP``; green if ``CB >= FC``; green with a borrow if the borrow
+     rule below allows it; yellow otherwise.
+   * Color-aware child, yellow precolor: red if ``PT < FP``, else yellow.
+   * Color-aware child, red precolor (2 or 3): red.
+
+4. Tokens are taken: green takes ``FC`` from ``CB`` and ``FP`` from ``PT``;
+   yellow takes ``FP`` from ``PT``; red takes nothing.
+5. The action follows the color: green passes, yellow marks, red drops, or
+   marks if the child's flag ``red_mark`` is set.
+
+Borrow rule. Let the loan be ``max(0, -CB)``. A green candidate whose ``CB`` is
+below ``FC`` may borrow if the new balance ``CB - FC`` is at least ``-LL``, and
+the pool holds the increase of the loan converted to the pool's unit::
+
+   increase = max(0, -(CB - FC)) - max(0, -CB)
+   debit    = floor((increase * 2^ce + r) / 2^pe)
+
+where ``ce`` is the committed rate's exponent, ``pe`` the parent rate's
+exponent and ``r`` the low ``pe`` bits of the dither register (exact when ``pe``
+is at most ``ce``). The borrow is allowed when ``debit <= PP``. It then takes
+``debit`` from ``PP``. A child repays its loan only from its own refill, which
+raises ``CB`` towards zero and beyond. Repayment never credits the pool, which
+refills only at the parent's own rate. The lending limit therefore bounds what
+a child owes at any time, and a loan of ``LL`` units is the most that one
+child can take from its siblings.
+
+A zero-length frame costs nothing and is green unless the peak rule makes it
+red.
+
+The metering is exact as long as no entry goes more than six boundaries of the
+tick counter without an access. The slice's refresh engine guarantees this, so
+the outcome of every descriptor depends only on the sequence of descriptors,
+their metering times, the configuration and the dither.
+
+Reset and initial state
+-----------------------
+
+``rst_n`` low for at least 16 consecutive cycles resets the whole policer. A
+shorter pulse has no defined effect. During reset and after it:
+
+* ``desc<p>_ready`` and ``cfg_in_ready`` are low within 2 cycles of the first
+  cycle in which ``rst_n`` is low, and stay low until every slice has finished
+  its init sweep after the release. The sweep takes about 140 cycles.
+* Every descriptor and configuration packet that has not completed at the pins
+  by the first cycle of reset is discarded. No verdict and no response word
+  appears at the pins from 2 cycles after the first cycle of reset until the
+  release.
+* After the sweep every child and parent configuration is zero (rates, bursts
+  and lending limits 0), every bucket is full at its zero burst, the parent map
+  sends child ``c`` to parent ``c mod 128``, the counters are zero, the time
+  base counter is 0 and ``tick_cycles`` is 480. An unconfigured child therefore
+  drops every frame of nonzero length.
+* The ready outputs rise together when the sweep ends. A descriptor or word may
+  be offered in the first cycle after ready is seen high.
+
+A configuration write of a child resets its state to full buckets at the new
+bursts and a zero loan. A configuration write of a parent resets its pool to
+full at the new burst. A bucket is therefore never read in another unit than
+the one it was filled in.
+
+Configuration stream
+--------------------
+
+A word moves on ``cfg_in`` in each cycle in which ``cfg_in_valid`` and
+``cfg_in_ready`` are both high, and on ``cfg_out`` in each cycle in which
+``cfg_out_valid`` and ``cfg_out_ready`` are both high. ``cfg_out_valid``,
+``cfg_out_data`` and ``cfg_out_last`` hold their values until the word moves.
+``cfg_out_ready`` acts in the same cycle, with no register of its own.
+
+The policer handles one request at a time. ``cfg_in_ready`` is low from the
+header of a complete request until its response has fully moved on ``cfg_out``.
+
+Request packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header
+     - Field
+   * - 31:30
+     - opcode: 0 read, 1 write, 2 and 3 malformed
+   * - 29:26
+     - target: 0 to 7 slice, 8 top registers, 9 to 15 nobody
+   * - 25:22
+     - table
+   * - 21:16
+     - ignored
+   * - 15:0
+     - index
+
+A read is the header alone, with ``cfg_in_last`` high. A write is the header
+followed by the data words ``data[63:32]`` and ``data[31:0]``, with
+``cfg_in_last`` on the third word. A packet of another length, or with opcode 2
+or 3, is malformed: its words are taken up to and including the one with
+``cfg_in_last`` and it is answered with status 3.
+
+Response packets
+~~~~~~~~~~~~~~~~
+
+Every request packet gets exactly one response packet, in request order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header
+     - Field
+   * - 31:30
+     - opcode of the request
+   * - 29:26
+     - target of the request
+   * - 25:22
+     - table of the request
+   * - 21:20
+     - status: 0 done, 1 unclaimed, 2 bad table or index, 3 malformed
+   * - 19:16
+     - 0
+   * - 15:0
+     - index of the request
+
+A read that is done is answered with the header and the data words
+``data[63:32]`` and ``data[31:0]``. Every other response is the header alone.
+``cfg_out_last`` marks the last word. A malformed request echoes the fields of
+its first word.
+
+Slice tables
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Name
+     - Index
+     - Access
+     - Data
+   * - 0
+     - child configuration
+     - 0 to ``CHILDREN-1``
+     - read, write
+     - see below
+   * - 1
+     - child state
+     - 0 to ``CHILDREN-1``
+     - read
+     - see below
+   * - 2
+     - parent configuration
+     - 0 to 127
+     - read, write
+     - bits 27:0
+   * - 3
+     - parent state
+     - 0 to 127
+     - read
+     - see below
+   * - 4
+     - parent map
+     - 0 to ``CHILDREN-1``
+     - read, write
+     - bits 6:0, the parent of the child
+
+A write to a read-only table, an unknown table or an index out of range is
+answered with status 2 and changes nothing. Bits of the data above a table's
+width are ignored on a write and read as 0.
+
+.. list-table:: Child configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:52
+     - committed rate
+   * - 51:40
+     - peak rate
+   * - 39:28
+     - committed burst
+   * - 27:16
+     - peak burst
+   * - 15:4
+     - lending limit, in committed units
+   * - 3:2
+     - stored, no function
+   * - 1
+     - ``red_mark``: red frames are marked, not dropped
+   * - 0
+     - ``color_aware``: the precolor is used
+
+.. list-table:: Child state word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:40
+     - committed balance ``CB``, two's complement
+   * - 39:16
+     - peak tokens ``PT``
+   * - 15:0
+     - timestamp, the tick counter at the last write
+
+.. list-table:: Parent configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:16
+     - rate
+   * - 15:4
+     - burst
+   * - 3:0
+     - stored, no function
+
+.. list-table:: Parent state word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:32
+     - pool tokens ``PP``
+   * - 31:16
+     - timestamp
+   * - 15:0
+     - 0
+
+A state read returns the word as stored at its last write, before any refill.
+The slice refreshes every entry in idle cycles, which stores the same balance
+refilled to a later time, so two reads of an idle entry can differ while
+describing the same bucket. An entry that has not been written since the init
+sweep reads as 0 and counts as full.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Index
+     - Register
+     - Access
+     - Width
+   * - 0
+     - 0
+     - ``tick_cycles``, cycles a tick (0 counts as 1)
+     - read, write
+     - 16
+   * - 0
+     - 1
+     - tick counter
+     - read, write
+     - 16
+   * - 1
+     - ``8p + k``
+     - counter ``k`` of pipe ``p``
+     - read, write
+     - 40 or 48
+
+.. list-table:: Counters of each pipe
+   :header-rows: 1
+
+   * - k
+     - Counter
+     - Width
+   * - 0
+     - green frames
+     - 40
+   * - 1
+     - yellow frames
+     - 40
+   * - 2
+     - red frames
+     - 40
+   * - 3
+     - green bytes
+     - 48
+   * - 4
+     - yellow bytes
+     - 48
+   * - 5
+     - red bytes
+     - 48
+   * - 6
+     - dropped frames (action 2 or 3)
+     - 40
+   * - 7
+     - index errors
+     - 40
+
+A verdict is counted in the cycle in which it is valid at the pins. A counter
+read returns every verdict of the cycles before the one in which the response
+header is first valid, and none from that cycle on. A counter write sets the
+counter, and a verdict of the same cycle is added to the written value.
+Counters wrap at their width.
+
+Time base
+~~~~~~~~~
+
+The time base holds a divider and the 16-bit tick counter. The divider counts
+cycles from 0 and, in the cycle after it reaches ``tick_cycles - 1``, returns
+to 0 while the tick counter adds 1. Both are 0 in the first cycle after reset
+(the first cycle in which ``rst_n`` is high).
+
+A write to ``tick_cycles`` or to the tick counter takes effect in the cycle in
+which its response header is first valid at ``cfg_out``. In that cycle the
+register holds the written value and the divider is 0.
+
+A boundary is a cycle in which bit 15 of the tick counter falls, which the
+natural wrap from 0xFFFF to 0 and a write that clears bit 15 both cause. The
+meters stay exact when software writes the tick counter only forward, or while
+every bucket is full.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two descriptors to one child, or to children of one parent
+     - The older is metered first, and the younger sees its tokens taken. The
+       younger waits up to five cycles.
+   * - A configuration write and descriptors on one child or parent
+     - The order at issue is free. Each descriptor is metered entirely under
+       the old or entirely under the new configuration, and descriptors keep
+       their own order. A descriptor metered after the write sees full
+       buckets at the new bursts.
+   * - A parent map write and descriptors of that child
+     - The order at issue is free. Each descriptor uses the old or the new
+       parent entirely, and no descriptor uses the new parent before an older
+       one.
+   * - A state read and descriptors of that entry
+     - The read returns the word written by some descriptor, or the word
+       before it, never a partial update.
+   * - A counter read during an increment
+     - As stated under top registers, exact to the cycle.
+   * - A tick counter boundary inside the slice pipeline
+     - Not lost. An entry written after the boundary counts it from the time
+       its descriptor was metered.
+   * - Two ring requests
+     - Cannot meet, since one request is outstanding at a time.
+
+A configuration access waits at most 8 cycles behind the descriptors in a
+slice's queue before it takes the issue slot.
+
+Slice ports
+-----------
+
+The slices are ``u_slice0`` to ``u_slice7`` of module ``policer_slice``. Every
+input but ``clk``, ``scan_en`` and ``scan_in`` is registered next to its pin,
+and every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - H-tree tap
+   * - ``rst_n``
+     - in
+     - 1
+     - reset from the top's reset tree, active low
+   * - ``slice_id``
+     - in
+     - 3
+     - number of the slice, tied in the top
+   * - ``desc_valid``, ``desc_child``, ``desc_length``, ``desc_color``
+     - in
+     - 1, C, 14, 2
+     - descriptor from the top's input station
+   * - ``desc_ready``
+     - out
+     - 1
+     - ready to the top's output station
+   * - ``init_done``
+     - out
+     - 1
+     - the init sweep has ended
+   * - ``verdict_valid``, ``verdict_color``, ``verdict_action``, ``verdict_length``
+     - out
+     - 1, 2, 2, 14
+     - verdict, with the frame length for the byte counters
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - 92
+     - ring message, see below
+   * - ``time_now``
+     - in
+     - 16
+     - tick counter
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the slice's four scan chains
+
+.. list-table:: Ring message
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Description
+   * - ``valid``
+     - 1
+     - a message is present
+   * - ``kind``
+     - 1
+     - 0 request, 1 response
+   * - ``opcode``
+     - 2
+     - as in the request header
+   * - ``slice``
+     - 4
+     - target
+   * - ``table``
+     - 4
+     - table
+   * - ``index``
+     - 16
+     - index
+   * - ``data``
+     - 64
+     - write data or read data
+   * - ``error``
+     - 1
+     - the access was refused (bad table or index)
+
+The ring runs from the top through the slices in the order 2, 0, 1, 3, 5, 7,
+6, 4 and back to the top, one register a hop. A slice passes every message on
+unchanged, except a request whose target is its own ``slice_id``, which it
+takes. When the access has been done the slice sends a response in place of
+the request, with the request's fields, the read data and ``error``. A request
+that comes back to the top as a request was unclaimed.
+
+Scan ports of the top connect as ``scan_in[4s+k]`` and ``scan_out[4s+k]`` to
+chain ``k`` of slice ``s``, and chains 32 to 35 run through the top's own
+registers. Each chain is shifted one bit a cycle while ``scan_en`` is high, and
+a scan chain inverts its data (see the test section of the specification).
