@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed by reading, in three independent passes: ordinary
+operation, limits and mode changes, and budgets. A second pass later worked
+further cases through the plan. Each finding below has its failing case, its
+severity, the fix now in the specification, and the test or run that covers it.
+Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With whole-byte tokens and a tick of 256 cycles a 10 Mb/s child earns
+       0.28 B a tick. Every access credits 0 and moves the timestamp, so after
+       its first burst every frame is red, and a 100 Mb/s child is credited
+       30% low.
+     - high
+     - A bucket counts in units of its own rate's least step, so elapsed time
+       times mantissa is added exactly. The base unit (1/256 B) and the tick
+       (480 cycles) reach 10 Mb/s to 600 Gb/s within 0.4%.
+     - bench run ``rates``: slow and fast children at steady load, green
+       bytes against rate times time
+   * - DR-2
+     - With the lending limit checked per frame, 1,500 B frames at 10 Gb/s
+       against a 100 Mb/s committed rate and a 2 kB limit are each under the
+       limit, so the child drains the pool and starves its siblings.
+     - high
+     - Signed committed balance down to minus the lending limit. The child's
+       own refill repays the loan first, and the pool is debited by the
+       increase of the loan.
+     - bench run ``borrow``: one child over its rate beside three siblings
+       under one parent
+   * - DR-3
+     - Latency was 11 only if the queue was the pin register, and S0, S2 and
+       S3 were too deep at SS (head select and 512-way lookup about 800 ps,
+       multiply and shift about 860 ps, against about 700 ps usable).
+     - high
+     - Bus stations are the top's port registers. The lookup is ahead of the
+       queue and the multiply spans two stages, for 10 cycles with one in
+       reserve.
+     - bench figure ``latency_cycles`` (limit 11), placed timing at SS in
+       ``runs/``
+   * - DR-4
+     - Stacked macro heights of 288.8 um did not fit two columns of a 146 um
+       slice, and the die was 1.44 to 1.
+     - high
+     - Each long edge holds two child state, two child configuration and one
+       parent state bank (138.4 um), parent configuration banks on the far
+       short edge. Slice about 85 by 148 um, die 493 by 328 um.
+     - floorplan check script in CI, placed layout picture
+   * - DR-5
+     - A slice cell area of 2,900 um2 could not hold its 5,504 state flops
+       and about 5,500 multiplexer cells.
+     - medium
+     - Estimate of 3,300 um2. The core is sized at 52% of synthesized cells
+       and macros, and scan adds about four points later.
+     - first synthesis cell and area counts in ``runs/``, utilization check
+   * - DR-6
+     - A configuration write in the first cycles after reset was answered as
+       done and then erased by the init sweep.
+     - high
+     - ``cfg_in_ready`` stays low until every slice raises ``init_done``. The
+       sweep has strict priority.
+     - bench run ``reset``: configuration access in the first cycle after
+       reset and during the sweep
+   * - DR-7
+     - Ready outputs lagged reset, so a port could take descriptors into logic
+       already in reset.
+     - high
+     - The reset reaches the ready registers at least two cycles before the
+       logic behind each port, and they leave reset last.
+     - bench run ``reset``: reset in every cycle of a descriptor transfer and
+       of a configuration packet, at the minimum length
+   * - DR-8
+     - A 9-bit child index could not address 1,024 children, and at 256 an
+       index of 300 selected a bank that does not exist.
+     - high
+     - Index width ``ceil(log2(CHILDREN))``. An index of ``CHILDREN`` or more
+       gets a red verdict with action 3 and counts as an index error.
+     - synthesis at 256, 512 and 1,024 children (``runs/``)
+   * - DR-9
+     - A 3-bit age capped the refill, so a 10 Mb/s child with a 1 MB burst,
+       idle for 1 s, was credited under 1% of its burst.
+     - medium
+     - Refresh engine in idle slots, forced once a sweep has seen two
+       boundaries. Age 7 occurs only after reset and means full buckets.
+     - bench run ``timebase``: short tick, boundaries inside the pipeline,
+       idle children across several boundaries
+   * - DR-10
+     - Registering ``scan_en`` at the slice pin made the pin register a scan
+       flop whose output follows chain data in shift.
+     - medium
+     - ``scan_en``, ``scan_in`` and ``clk`` are not registered. ``scan_en``
+       drives the scan and clock-gate test enables through a buffer tree.
+     - scan shift simulation through every chain
+   * - DR-11
+     - Two rows of 146 um with channel and margins gave 324 um, not 314.
+     - medium
+     - Recomputed for the new slice size. The outline is fixed at RTL freeze
+       from the synthesized area.
+     - outline recorded at RTL freeze, floorplan check script
+   * - DR-12
+     - A bucket at 600 Gb/s has a unit of at least 89 bytes. Rounding each
+       frame up charges a child that sends 448-byte frames at 160 M/s for 688
+       Gb/s, so about 13% of its conforming frames are not green.
+     - high
+     - The cost is truncated after adding a pseudo-random offset from a
+       16-bit LFSR that advances once per descriptor, so the mean charge
+       equals the length. The reference model follows the same sequence.
+     - bench run ``rates``: 600 Gb/s child at 448 bytes and 160 M/s
+   * - DR-13
+     - A parent configuration write that changes the rate exponent leaves the
+       pool counted in the old unit (from full to 1.6% for exponent 10 to 4).
+     - high
+     - A parent configuration write also resets that parent's pool to full at
+       the new burst, in the same tracked access.
+     - bench run ``config``: parent exponent changed under traffic
+   * - DR-14
+     - With the pipe idle, refreshes fill S2 to S6. A lone descriptor whose
+       parent was refreshed in the previous cycle is held for five cycles and
+       its verdict takes 15 cycles.
+     - high
+     - Descriptors are not held by refreshes. A descriptor cancels the
+       write-back of an older refresh on the entry that they share.
+     - bench run ``contention``: isolated descriptors on an idle slice with
+       latency checked at 10
+   * - DR-15
+     - A registered ``cfg_out_ready`` makes the output register repeat a word
+       when ready stays high, or lose it when ready was low.
+     - high
+     - A word moves when valid and ready are both high. ``cfg_out_ready``
+       enables the output registers directly.
+     - bench run ``packets``: ``cfg_out_ready`` back-pressure in every
+       pattern
+   * - DR-16
+     - Whether a repaid loan returns to the pool was undefined, and the two
+       readings give different colors for a sibling after a repayment.
+     - medium
+     - Repayment changes only the child's balance. The pool refills only at
+       its own rate, and each borrow debits it by the increase of the loan.
+     - bench run ``borrow``: sibling frame after a repayment
+   * - DR-17
+     - An index error gave a red drop verdict indistinguishable from a normal
+       one, so the top could not count index errors.
+     - medium
+     - Action 3 marks a drop for an index out of range.
+     - synthesis at 384 children would exercise it, not run (see ``runs/``)
+   * - DR-18
+     - The metering time of a descriptor depended on when it issued, so no
+       transaction-level model could reproduce a verdict exactly.
+     - medium
+     - The metering time is the tick counter of the cycle seven cycles before
+       the verdict at the pins. Time base writes take effect in the cycle of
+       their response header.
+     - bench runs ``timebase`` and ``rates`` compare every verdict exactly

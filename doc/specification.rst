@@ -1,0 +1,484 @@
+Specification
+=============
+
+The policer meters the eight ingress pipes of a 4.8 Tb/s cloud access switch.
+Each pipe feeds one slice, a hardened partition placed eight times around the
+top logic. A slice accepts one descriptor per cycle and returns a color and an
+action for it, in descriptor order. The die is built in ASAP7 at 1.125 GHz (889
+ps) and holds about 198,000 cells and 96 SRAM macros.
+
+Each child of a slice is a two-rate three-color meter with a committed and a
+peak bucket. A child that runs short of committed tokens borrows from its
+parent's pool, up to its lending limit. What is seen at the ports, the packet
+formats, the tables and the metering arithmetic are given in the interface
+document (``doc/interface.rst``). This document describes how the design meets
+it: the slice pipeline, the top, the floorplan, the clock, power and test.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level, module and sign-off name
+     - ``policer_top``
+   * - Partition, module and sign-off name
+     - ``policer_slice``, instances ``u_slice0`` to ``u_slice7``
+   * - Clock
+     - ``clk``, one domain, port and SDC clock
+   * - Reset
+     - ``rst_n``, active low, synchronous, timed as an input
+   * - Modes
+     - ``func`` at 889 ps, ``shift`` (scan shift) at 10 ns
+   * - Sizing parameter
+     - ``CHILDREN`` in ``policer_pkg``, 512
+
+Rates, units and time
+---------------------
+
+The base unit of credit is 1/256 of a byte and a tick is 480 cycles (426.7 ns)
+after reset. The two were chosen together so that an 8-bit mantissa and a 4-bit
+exponent reach every rate from 10 Mb/s to 600 Gb/s within 1%:
+
+* With the mantissa normalized to 128 to 255, the step between settings is at
+  most 1/128, so any rate is set within 0.4%.
+* The slowest setting (mantissa 128, exponent 0) is 0.5 bytes a tick, or 9.4
+  Mb/s. The fastest (255, exponent 15) is 32,640 bytes a tick, or 612 Gb/s.
+  Both bounds hold only for a tick from 450 to 489 cycles, and 480 lies inside.
+* A bucket counts in units of its own rate's least step, so the refill
+  (elapsed ticks times mantissa) is an exact integer and nothing is lost at a
+  write-back.
+* At 255 units a tick, 10 ms is 23,438 ticks or 5.98 M units, within the 23
+  magnitude bits of the committed balance (8.39 M). A burst field reaches 8.36 M
+  units, so every bucket holds at least 10 ms at its rate.
+
+A frame of ``L`` bytes is ``256 L`` base units. For a bucket whose exponent is
+8 or less the conversion to its unit is exact. For larger exponents the unit is
+2 to 128 bytes, and rounding up would charge a fast child up to 40% more than
+its frames. The cost is therefore truncated after adding a pseudo-random offset
+from a 16-bit LFSR, so that the mean charge equals the frame length. The LFSR
+advances once for each descriptor in descriptor order, which keeps the outcome
+reproducible by the reference model.
+
+The refill uses the elapsed time since the entry's last write. The timestamp in
+the state word holds 16 bits of the tick counter, and a 3-bit age in flops
+counts the counter's boundaries (bit 15 falling) since that write, so the
+elapsed time is exact up to 6 boundaries (393,216 ticks, 168 ms). Age 7 is
+reached only after the init sweep and means full buckets.
+
+Borrowing
+---------
+
+The committed balance is signed. A green candidate that is short of committed
+tokens may take its balance down to minus its lending limit, provided that the
+parent pool holds the increase of the loan. The pool is debited by exactly that
+increase (converted to the pool's unit), and a child's own refill repays the
+loan before its balance grows again. Repayment does not credit the pool, which
+refills only at the parent's rate. The lending limit therefore bounds what a
+child owes at any time, and a child over its rate cannot drain the pool beyond
+its own limit.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Work in the cycle
+   * - S0
+     - slice pin registers
+     - parent index looked up in the parent map
+   * - S1
+     - input queue, 8 entries with the parent index
+     - head chosen, tracker compares child and parent with S2 to S6, SRAM
+       addresses driven
+   * - S2
+     - issue register and SRAM outputs
+     - bank select, elapsed time from timestamp, age and ``time_now``
+   * - S3
+     - elapsed time
+     - partial products of elapsed ticks and mantissas
+   * - S4
+     - products
+     - carry-propagate, frame length converted to each bucket's unit
+   * - S5
+     - credits
+     - buckets and pool refilled and clamped at their bursts, compared with
+       the frame
+   * - S6
+     - refilled values
+     - color, borrow and new state chosen, state written at the end of S6
+   * - S7
+     - verdict
+     - verdict on the slice pins
+
+The port-to-port latency is 10 cycles without contention: the top's input
+station, S0 to S7 and the top's output station. The specification's bound is
+11 cycles, and the eleventh is kept for a stage that timing may still need.
+
+Issue slot
+~~~~~~~~~~
+
+One access issues from S1 into S2 in each cycle. The candidates, in priority
+order, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Candidate
+     - When
+   * - 1
+     - init sweep
+     - after reset, until every entry of every table is written
+   * - 2
+     - forced refresh
+     - while the current refresh sweep has seen two boundaries
+   * - 3
+     - ring request
+     - the queue is empty, or the request has waited 8 cycles
+   * - 4
+     - descriptor at the queue head
+     - always
+   * - 5
+     - refresh
+     - the slot is otherwise idle
+
+A candidate that the tracker holds does not issue, and the next one may take
+the slot. Descriptors never overtake one another.
+
+Dependency tracker
+~~~~~~~~~~~~~~~~~~
+
+Stages S2 to S6 lie between an access's state read and its write-back. The
+tracker compares the candidate's child and parent with those of every access in
+these stages in one cycle, and holds the candidate on a match with an access
+that will write state. The rules are:
+
+* A descriptor is held by older descriptors and configuration writes to its
+  child or its parent.
+* A descriptor is not held by a refresh. When it issues, the write-back of any
+  older refresh to the child or parent entry that they share is cancelled.
+  Because a refill is linear in time and the clamp at the burst composes, the
+  descriptor's own result equals that of the refresh followed by the
+  descriptor, and only one write reaches the entry.
+* Refreshes and configuration accesses are held by every access in flight on
+  their entries.
+
+A held descriptor waits at most five cycles for each older access in conflict.
+Back-to-back descriptors to one child therefore run at one in six cycles, and
+descriptors to ``k`` interleaved parents at ``k`` in six. Without the second
+rule, background refreshes in the five stages would delay an isolated
+descriptor beyond the 11-cycle bound.
+
+With children drawn uniformly over 512 and four children to a parent, the
+parent of a new descriptor matches one of the five in flight with a
+probability of about 4%, which gives roughly 0.88 descriptors a cycle (990 M/s)
+against the 893 M/s minimum-frame rate of a 600 Gb/s pipe.
+
+Refresh engine
+~~~~~~~~~~~~~~
+
+The refresh engine walks a pointer over the children and, in idle slots,
+issues a zero-length access for child ``c`` and parent ``c mod 128`` that
+refills both and stores them with a new timestamp. A sweep that has seen two
+boundaries since it started takes the slot ahead of descriptors until it ends.
+A boundary is at least 65,536 ticks, and a forced sweep takes about 520 cycles,
+so a sweep ends within three boundaries of its start. Every entry is therefore
+written at least once in any four boundaries, and no age passes 4. At the reset
+value of the tick a forced sweep costs at most 0.001% of the slots.
+
+Ages and boundaries
+~~~~~~~~~~~~~~~~~~~
+
+An access samples ``time_now`` in S2 and writes its timestamp in S6. The age
+written with it is the number of boundaries between the two, so a boundary
+inside the pipeline is counted. From then on the age adds one at each
+boundary and saturates at 7.
+
+Configuration accesses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ring request for the slice waits in a one-entry request register and takes
+the issue slot as the table above says. Configuration tables are single port
+and are read and written at issue. A child or parent configuration write also
+enters the pipeline and resets the entry's state to full at the new bursts, so
+a bucket is never read in another unit. A parent map write at issue also
+corrects the parent index of every queued descriptor of that child and of the
+lookup in S0. State reads use the read port at issue and pass the tracker like
+a write.
+
+Init sweep
+~~~~~~~~~~
+
+After reset the init sweep writes every entry of the child and parent banks in
+parallel, 128 cycles in all, with strict priority. ``desc_ready`` and
+``init_done`` stay low until it ends, and the top holds ``cfg_in_ready`` low
+until every slice has raised ``init_done``. Ages reset to 7 and the parent map
+to ``c mod 128`` directly, since both are flops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Per slice
+     - Word
+   * - Child state
+     - ``fakeregfile_128x64``, two-port
+     - 4
+     - committed balance 24, peak tokens 24, timestamp 16
+   * - Child configuration
+     - ``fakeram7_128x64``, single port
+     - 4
+     - two rates, two bursts, lending limit, 4 flags
+   * - Parent state
+     - ``fakeregfile_64x64``, two-port
+     - 2
+     - pool tokens 32, timestamp 16, 16 unused
+   * - Parent configuration
+     - ``fakeram7_64x28``, single port
+     - 2
+     - rate, burst, 4 flags
+
+Each macro type sits behind a wrapper (``policer_ram_*``). Read data appear one
+cycle after the address, and the read and write clocks of the two-port banks
+are both ``clk``. The project writes a simulation model of each macro with the
+macro's own pins, because the kit's are empty or have other ports. The parent
+map (7 bits a child) and the ages (3 bits a child and a parent) are flops, so
+``CHILDREN`` moves the cell count most.
+
+Top
+---
+
+The top holds the bus stations, the configuration parser, the ring end, the
+time base, the verdict counters and the reset tree.
+
+Every port except ``clk``, ``scan_en``, ``scan_in`` and ``cfg_out_ready`` has
+exactly one register in the top, its bus station, placed along the route to its
+slice so that both hops close in a cycle. ``cfg_out_ready`` enables the output
+registers of the configuration stream directly, since a registered ready would
+repeat or drop a word.
+
+The parser handles one request at a time. A request for a slice travels the
+ring in the order top, 2, 0, 1, 3, 5, 7, 6, 4 and back to the top, one register
+a hop, which follows the H-tree so that most hops share a branch. A request
+that returns unclaimed is answered with status 1.
+
+The time base is a divider and a 16-bit tick counter, which reaches every slice
+from its register. The counters keep, for each pipe, frames (40 bits) and bytes
+(48 bits) of each color, dropped frames and index errors. A 40-bit frame
+counter lasts 977 s at 1.125 G frames a second, and a 48-bit byte counter 62
+minutes at 75 GB/s.
+
+``rst_n`` is registered in the top and fanned out through a registered tree.
+The ready stations take the reset from its first stage, at least two cycles
+before the logic behind each port, so that no port takes a transfer into logic
+that is already in reset. On release the ready outputs rise last, once the init
+sweep has ended. The minimum assertion is 16 cycles.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - c0
+     - c1
+     - c2
+     - c3
+     - c4
+   * - North
+     - slice 0
+     - slice 2
+     - top region
+     - slice 4
+     - slice 6
+   * - South
+     - slice 1
+     - keep-out
+     - slice 3
+     - slice 5
+     - slice 7
+
+Pipes 0 to 3 enter on the west edge and pipes 4 to 7 on the east. The
+keep-out for the die's process and thermal monitor takes the south c1 slot,
+centred near 0.3 of the die width, and is blocked for cells and for routing on
+M1 to M7. The top region sits under the configuration and clock pins and holds
+the parser, the time base, the counters and the clock root. The central
+channel between the rows carries the descriptor and verdict buses with their
+stations, the ring and the time base. Slice 3 is the west pipe farthest from
+its edge, and its bus runs in that channel north of the keep-out (about 270
+um).
+
+Slice outline
+~~~~~~~~~~~~~
+
+Each slice is sized at 52% utilization of its synthesized cells and macros.
+The twelve macros take 3,212 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,123.6
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 4
+     - 1,444.6
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 468.2
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 2
+     - 175.6
+
+With the first estimate of 3,300 um2 of cells, the core is about 12,500 um2,
+or 85 by 148 um. Each long edge holds a column of two child state banks, two
+child configuration banks and one parent state bank (138.4 um), and the two
+parent configuration banks lie along the far short edge. The macros' pins (M4,
+on one vertical edge) face the datapath in the middle. Every slice pin is on
+the short edge that faces the central channel, so north-row slices are placed
+mirrored about x and east slices about y. The outline is fixed at RTL freeze
+from the synthesized area, and scan then adds about four points of
+utilization.
+
+Die outline
+~~~~~~~~~~~
+
+Five slots of 85 um with four channels of 12 um and margins of 10 um give a
+die width of 493 um. Two rows of 148 um with the central channel of 12 um and
+margins of 10 um give 328 um. The die is 493 by 328 um (1.50 to 1).
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - Slice
+     - M1 to M5
+     - M1 to M5, M5 straps
+   * - Top
+     - M1 to M7, over the slices on M6 and M7
+     - M8 and M9, stacked vias down to the slices' M5 straps
+
+Clock
+-----
+
+The H-tree is a project script. It runs from the ``clk`` pin on M6 and M7, with
+double width and spacing, to one tap per slice, and its buffers are placed in
+the top region and the channels. The keep-out removes a leaf position in the
+west half, so the branches to slices 1 and 3 beside it run long, and the others
+are matched to them. The script reports every tap's arrival at SS and FF, and
+the taps lie within 20 ps of each other. Each slice builds its own tree from
+its tap, and the top's own registers hang on trees from H-tree nodes that are
+balanced to the slices' mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Value
+   * - H-tree, pin to tap
+     - about 300 ps
+   * - Slice tree, tap to register
+     - about 250 ps
+   * - Insertion delay, limit
+     - 600 ps
+   * - Skew across both levels, limit
+     - 100 ps
+   * - Tap to tap
+     - 20 ps
+
+Hops and top-to-slice paths that span two branches carry the full 5% derate on
+the uncommon clock path at both corners, about 50 ps of setup at SS and 30 ps of
+hold at FF. The per-slice budgets and hold buffers in the channels absorb it.
+
+Timing budgets
+--------------
+
+Both levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 27 ps of setup and 10 ps of hold uncertainty and 5% derates, early
+and late, on cells and nets. The macros have a typical view only and carry a
+10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Descriptors, ``desc<p>_ready``, verdicts
+     - 400
+     - 445
+   * - Configuration stream
+     - 355
+     - 355
+
+The delays count from the mean clock arrival at the port registers. At the
+slice, the outside of every port gets 60% of the period (533 ps). Every slice
+input but ``clk``, ``scan_en`` and ``scan_in`` is registered next to its pin,
+and every output comes from a register, so a port path inside the slice is a
+register and a buffer (356 ps). A slice-to-slice hop then keeps 178 ps of wire
+and buffers after both insides.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared as 1% inside a slice and 2% in the
+top, since their drops add. For the analysis each ``fakeregfile_128x64`` counts
+3 mW, each ``fakeram7_128x64`` 2 mW, each ``fakeregfile_64x64`` 1.5 mW and each
+``fakeram7_64x28`` 1 mW, 26 mW a slice.
+
+Test and scan
+-------------
+
+Scan flops replace every flop after the floorplan and are stitched by location
+after the first global placement: four chains in each slice on its own ports,
+four in the top, and one die-level port pair per chain (36 chains). ASAP7's
+scan flop has only an inverted output, so each chain inverts its data at every
+stage. Clock gates are ICG cells behind a wrapper, with the test enable on
+``scan_en``. ``scan_en`` is not registered: it reaches the scan enables and the
+clock-gate test enables through a buffer tree. The ``shift`` mode holds
+``scan_en`` at 1 and runs ``clk`` at 10 ns.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+   * - ``policer_slice``
+     - 23,000 (about 3,300 um2)
+     - 12
+   * - ``policer_top``, own logic
+     - 14,000
+     - 0
+   * - Die
+     - 198,000
+     - 96
+
+Measured figures, and the run that gave each, are in ``runs/``.
