@@ -308,7 +308,9 @@ A word moves on ``cfg_in`` in each cycle in which ``cfg_in_valid`` and
 ``cfg_out_ready`` acts in the same cycle, with no register of its own.
 
 The policer handles one request at a time. ``cfg_in_ready`` is low from the
-header of a complete request until its response has fully moved on ``cfg_out``.
+second cycle after the last word of a request until its response has fully
+moved on ``cfg_out``. A word taken in the cycle between is held and handled
+after that response.
 
 Request packets
 ~~~~~~~~~~~~~~~
@@ -529,7 +531,9 @@ Top registers
 A verdict is counted in the cycle in which it is valid at the pins. A counter
 read returns every verdict of the cycles before the one in which the response
 header is first valid, and none from that cycle on. A counter write sets the
-counter, and a verdict of the same cycle is added to the written value.
+counter in the cycle in which its response header is first valid. Verdicts of
+the cycles before are lost, and a verdict of that cycle is added to the written
+value.
 Counters wrap at their width.
 
 Time base
@@ -542,7 +546,10 @@ to 0 while the tick counter adds 1. Both are 0 in the first cycle after reset
 
 A write to ``tick_cycles`` or to the tick counter takes effect in the cycle in
 which its response header is first valid at ``cfg_out``. In that cycle the
-register holds the written value and the divider is 0.
+register holds the written value and the divider is 0. A write of
+``tick_cycles`` does not cancel the step of a tick that ended in the cycle
+before. A read of any top register returns its value in the cycle in which the
+response header is first valid.
 
 A boundary is a cycle in which bit 15 of the tick counter falls, which the
 natural wrap from 0xFFFF to 0 and a write that clears bit 15 both cause. The
@@ -627,7 +634,7 @@ and every output comes straight from a register.
      - verdict, with the frame length for the byte counters
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
-     - 92
+     - 93
      - ring message, see below
    * - ``time_now``
      - in
