@@ -149,12 +149,13 @@ in the cycle before. ``desc<p>_ready`` therefore promises room for one more
 descriptor, and the slice's input queue of 8 entries holds every descriptor
 that can still arrive after the slice has decided to lower it.
 
-The round trip of the ready signal counts five cycles of descriptors that the
-slice has committed to take but not yet queued: the cycle at the pin, the top's
-input register, the slice's pin register, the slice's ready register and the
-top's output register. The queue therefore lowers ready once it holds 3 entries
-or more together with those in flight, and a pipe that stops at ready low never
-overflows it. A descriptor offered without a preceding ready is a protocol
+The round trip of the ready signal spans five registers and pins whose
+descriptors the slice has committed to take but not yet queued: the pin, the
+top's input register, the slice's pin register, the slice's ready register and
+the top's output register. The slice lowers ready when its queued entries plus
+the descriptors that it may still receive reach 8, which with all five in
+flight is 3 queued entries or more. A pipe that stops at ready low therefore
+never overflows the queue. A descriptor offered without a preceding ready is a protocol
 violation, and its outcome is undefined.
 
 ``desc<p>_ready`` is low during reset and until the slice's init sweep ends.
@@ -595,7 +596,9 @@ Slice ports
 
 The slices are ``u_slice0`` to ``u_slice7`` of module ``policer_slice``. Every
 input but ``clk``, ``scan_en`` and ``scan_in`` is registered next to its pin,
-and every output comes straight from a register.
+and every output comes straight from a register. ``desc_ready`` rises one cycle
+after ``init_done``, and the top relies on that gap to raise ``cfg_in_ready``
+and the descriptor ready outputs in the same cycle.
 
 .. list-table::
    :header-rows: 1
