@@ -1,0 +1,53 @@
+export DESIGN_NAME = policer_top
+export DESIGN_NICKNAME = policer_top
+export PLATFORM = asap7
+
+LAYOUT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR = $(LAYOUT_ROOT)/flow/policer_top
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/policer_slice/base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_fast.lib
+
+# the slice, from its placed abstract
+export ADDITIONAL_LEFS = $(SLICE_RESULTS)/policer_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_RESULTS)/policer_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.* policer_slice
+
+# floorplan: five slots by two rows of slices, 12 um channels and 10 um margins
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_RESULTS)/policer_slice.lef 2>/dev/null)
+TOP_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", int((2 * 10 + 5 * $$1 + 4 * 12) / 0.432 + 1) * 0.432 }')
+TOP_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", int((2 * 10 + 2 * $$2 + 12) / 0.54 + 1) * 0.54 }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo $(TOP_WIDTH) - 1.08 | bc) $(shell echo $(TOP_HEIGHT) - 1.08 | bc)
+export TOP_CHANNEL = 12
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_ROOT)/flow/write_floorplan_def.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_ROOT)/flow/write_place_def.tcl
+export SCAN_CHAIN_COUNT = 4
+export SCAN_PORT_OFFSET = 32
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
