@@ -88,8 +88,24 @@ module policer_slice_issue
 
   assign refresh_go = refresh_enable && !init_active && !hold_refresh;
   assign forced_go = refresh_go && refresh_forced;
-  assign ring_go = request_valid && (queue_empty || request_urgent) && !hold_ring && !forced_go && !init_active;
-  assign head_allowed = head_valid && !forced_go && !ring_go && !init_active;
+
+  // A forced refresh that is held by a conflict stops the other candidates
+  // until it issues. Otherwise a stream that keeps touching its child or
+  // parent could postpone it past the age bound.
+  logic refresh_issued_last;
+  logic forced_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refresh_issued_last <= 1'b0;
+    end else begin
+      refresh_issued_last <= issue_refresh;
+    end
+  end
+
+  assign forced_waiting = refresh_enable && refresh_forced && !init_active && hold_refresh && !refresh_issued_last;
+  assign ring_go = request_valid && (queue_empty || request_urgent) && !hold_ring && !forced_go && !forced_waiting && !init_active;
+  assign head_allowed = head_valid && !forced_go && !forced_waiting && !ring_go && !init_active;
 
   assign issue_head = head_allowed && !hold_head;
   assign issue_ring = ring_go;
