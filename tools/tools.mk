@@ -1,0 +1,47 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET_S ?= 3600
+
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SRAMS := fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x28
+CELL_LIBS = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_*.lib*)))
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
+
+# synthesis: $(call synthesize,top,sdc,netlist,report folder,sources)
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# the slices stay boxes in the top's netlist, so they do in its reference too
+reference_boxes = $(if $(filter policer_top,$(1)),--blackbox policer_slice)
+
+# equivalence of a netlist with the RTL: $(call prove,top,netlist,hints,folder,sources)
+# The checker refuses linked paths and inputs in its own folder, so it runs in the
+# real build folder with its inputs one folder below. Scan outputs are taken off
+# both sides because the chains exist only in the netlist.
+define prove
+	rm -rf $(4) && mkdir -p $(4)/in
+	perl -0pe 's/,\s*scan_out\b(?=[\s,)])//; s/^(\s*)output(\s.*?\bscan_out;)/$$1wire$$2/m' \
+		$(2) > $(4)/in/netlist.v
+	$(GATESYN) ref --top $(1) $(call reference_boxes,$(1)) \
+		$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(4)/in/reference.findings -o $(4)/in/reference.v $(5) > $(4)/reference.log 2>&1 \
+		|| { tail -n 20 $(4)/reference.log; exit 1; }
+	$(if $(wildcard $(3)),cp -r $(3) $(4)/in/hints)
+	sed -e 's|@TOP@|$(1)|' \
+		-e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))|" \
+		-e "s|@HINTS@|$(if $(wildcard $(3)),'in/hints')|" \
+		-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+		tools/equiv.yaml.in > $(4)/job.yaml
+	cd -P $(4) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -n 3 run.log; exit $$status
+endef
