@@ -1,0 +1,104 @@
+.DEFAULT_GOAL := synth
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+include tools/tools.mk
+
+LEVELS := policer_slice policer_top
+SIZES := 256 512 1024
+
+# The platform's list, DFFHQx4, which has no scan twin, and the full adder
+# cell, whose slow carry output lost timing after placement on ASAP7 blocks of
+# this size. Synthesis builds adders from gates at 0.2% more area.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
+
+# RTL of a level, from its design file; the SRAM models are for simulation only
+rtl_of = $(filter rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+# A stage's stamp holds the sha256 of its inputs and of its settings, and is
+# rewritten only when they change, so the stage reruns on content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+FORCE:
+
+# synthesis
+.PHONY: synth synth-slice synth-top
+
+synth: synth-slice synth-top
+synth-slice: build/policer_slice/synth.v
+synth-top: build/policer_top/synth.v
+
+build/%/synth.stamp: FORCE
+	$(call stamp,$(call rtl_of,$*) constraints/$*_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+
+build/%/synth.v: build/%/synth.stamp
+	$(call synthesize,$*,constraints/$*_func.sdc,$@,build/$*/synth,$(call rtl_of,$*)) \
+		> build/$*/synth.log 2>&1 || { tail -n 20 build/$*/synth.log; exit 1; }
+	@grep -h -E 'FLOW-040|FLOW-042' build/$*/synth.log
+	@grep -E '^(cells|registers|area)' build/$*/synth/results.txt
+
+# cell counts over the accepted range of children per slice
+.PHONY: sizes
+
+size_builds := $(foreach children,$(SIZES),$(foreach level,$(LEVELS),build/sizes/$(children)/$(level)/synth.v))
+
+sizes: $(size_builds)
+	@printf '%-9s %-14s %8s %10s %11s\n' children level cells registers area_um2
+	@for build in $(size_builds); do \
+		children=$$(echo $$build | cut -d/ -f3); level=$$(echo $$build | cut -d/ -f4); \
+		results=$$(dirname $$build)/synth/results.txt; \
+		printf '%-9s %-14s %8s %10s %11s\n' $$children $$level \
+			$$(awk '$$1 == "cells" || $$1 == "registers" || $$1 == "area" { print $$2 }' $$results); \
+	done
+
+build/sizes/%/synth.stamp: FORCE
+	$(call stamp,rtl/*.sv constraints/$(notdir $*)_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $*)
+
+# The copy of the RTL differs from the source in CHILDREN alone.
+build/sizes/%/synth.v: build/sizes/%/synth.stamp
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp rtl/*.sv $(@D)/rtl/
+	sed -i -e 's/\(localparam int CHILDREN = \)[0-9]*;/\1$(firstword $(subst /, ,$*));/' $(@D)/rtl/policer_pkg.sv
+	grep -q 'localparam int CHILDREN = $(firstword $(subst /, ,$*));' $(@D)/rtl/policer_pkg.sv
+	$(call synthesize,$(notdir $*),constraints/$(notdir $*)_func.sdc,$@,$(@D)/synth,$(patsubst rtl/%,$(@D)/rtl/%,$(call rtl_of,$(notdir $*)))) \
+		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+# equivalence of a netlist with the RTL, the slice's synthesized netlist by default
+.PHONY: equiv
+
+LEVEL ?= policer_slice
+NETLIST ?= build/$(LEVEL)/synth.v
+
+build/$(LEVEL)/equiv/stamp: FORCE
+	$(call stamp,$(NETLIST) $(call rtl_of,$(LEVEL)) tools/equiv.yaml.in tools/tools.mk,$(NETLIST))
+
+build/$(LEVEL)/equiv/report.json: build/$(LEVEL)/equiv/stamp $(NETLIST)
+	$(call prove,$(LEVEL),$(NETLIST),build/$(LEVEL)/synth/stages,build/$(LEVEL)/equiv/run,$(call rtl_of,$(LEVEL)))
+	cp build/$(LEVEL)/equiv/run/report.json $@
+
+equiv: build/$(LEVEL)/equiv/report.json
+
+# sign-off
+.PHONY: check-ci early
+
+check-ci:
+	signoff lock
+	signoff run signoff/policer_slice.toml --only lock,design,bench
+	signoff run signoff/policer_top.toml --only lock,design,bench
+
+SLICE_EARLY ?= build/policer_slice/synth.v
+TOP_EARLY ?= build/policer_top/synth.v
+
+early: $(SLICE_EARLY) $(TOP_EARLY)
+	signoff run signoff/policer_slice.toml --early $(SLICE_EARLY)
+	signoff run signoff/policer_top.toml --early $(TOP_EARLY)
+
+# the Murphi models and the layout
+-include model/model.mk
+include flow/flow.mk

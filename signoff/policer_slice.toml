@@ -1,0 +1,58 @@
+include = "signoff/policer_slice.limits.toml"
+design = "designs/policer_slice.json"
+
+[vars]
+results = "build/policer_slice/results/asap7/policer_slice/base"
+
+[files]
+synth = "build/policer_slice/synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/policer_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/policer_slice_shift.sdc"]
+
+# the kit's SRAMs, with the project's models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# every port has 60% of the period outside the slice, in both modes
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
