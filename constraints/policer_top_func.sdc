@@ -48,3 +48,9 @@ set_input_delay {*}$outside -max 355 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 355 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan data moves only in shift, where these paths are timed at 10 ns. With
+# scan_en at 0 the scan inputs of the flops are deselected and nothing reads
+# scan_out, so setup is not checked here. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
