@@ -1,0 +1,1752 @@
+`timescale 1ns / 1ps
+
+module policer_tb;
+  import policer_model::*;
+
+  localparam int PIPES = 8;
+  localparam int CHILD_BITS = $clog2(CHILDREN);
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    int child;
+    int length;
+    bit [1:0] color;
+    longint not_before;
+    longint sent;
+  } descriptor_t;
+
+  typedef struct {
+    int child;
+    int parent;
+    longint verdict;
+  } issued_t;
+
+  typedef struct {
+    bit [31:0] word [8];
+    bit last [8];
+    int count;
+    int status;
+    bit [1:0] opcode;
+    bit [3:0] target;
+    bit [3:0] table_id;
+    bit [15:0] index;
+    bit [63:0] data;
+    int tag;
+    longint first_cycle;
+    longint last_cycle;
+    longint header_cycle;
+    bit [31:0] reply [3];
+    int reply_count;
+    bit [63:0] expected;
+  } request_t;
+
+  typedef struct {
+    int kind;
+    int index;
+    bit [63:0] data;
+    longint earliest;
+    longint response;
+  } write_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [PIPES-1:0] desc_valid;
+  logic [PIPES-1:0][CHILD_BITS-1:0] desc_child;
+  logic [PIPES-1:0][13:0] desc_length;
+  logic [PIPES-1:0][1:0] desc_color;
+  wire [PIPES-1:0] desc_ready;
+  wire [PIPES-1:0] verdict_valid;
+  wire [PIPES-1:0][1:0] verdict_color;
+  wire [PIPES-1:0][1:0] verdict_action;
+  logic cfg_in_valid;
+  logic [31:0] cfg_in_data;
+  logic cfg_in_last;
+  wire cfg_in_ready;
+  wire cfg_out_valid;
+  wire [31:0] cfg_out_data;
+  wire cfg_out_last;
+  logic cfg_out_ready;
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+`define POLICER_PIPE(p) \
+    .desc``p``_valid(desc_valid[p]), \
+    .desc``p``_child(desc_child[p]), \
+    .desc``p``_length(desc_length[p]), \
+    .desc``p``_color(desc_color[p]), \
+    .desc``p``_ready(desc_ready[p]), \
+    .verdict``p``_valid(verdict_valid[p]), \
+    .verdict``p``_color(verdict_color[p]), \
+    .verdict``p``_action(verdict_action[p]),
+
+  policer_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    `POLICER_PIPE(0)
+    `POLICER_PIPE(1)
+    `POLICER_PIPE(2)
+    `POLICER_PIPE(3)
+    `POLICER_PIPE(4)
+    `POLICER_PIPE(5)
+    `POLICER_PIPE(6)
+    `POLICER_PIPE(7)
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_last(cfg_in_last),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_last(cfg_out_last),
+    .cfg_out_ready(cfg_out_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+`undef POLICER_PIPE
+
+  // run control
+  real period_ns;
+  string test_name;
+  int seed;
+  longint cycle;
+  longint watchdog;
+  int errors;
+  int max_errors;
+
+  // random source of the bench
+  longint unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int between(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // time base copy
+  longint tick_cycles;
+  longint divider;
+  longint tick;
+  longint boundaries;
+  bit base_running;
+  bit tick_uncertain;
+  bit tick_cycles_written;
+  bit tick_written;
+  bit [15:0] written_tick_cycles;
+  bit [15:0] written_tick;
+  bit [15:0] tick_at [$];
+  longint unbounded_at [$];
+  bit uncertain_at [$];
+
+  // reset
+  int reset_left;
+  bit in_reset;
+  bit waiting_ready;
+  longint reset_start;
+  longint release_cycle;
+  longint ready_rise;
+  longint ignore_until;
+  bit excused_at [$];
+
+  // pipes
+  descriptor_t pending [PIPES][$];
+  descriptor_t flight [PIPES][$];
+  issued_t issued [PIPES][$];
+  int load [PIPES];
+  bit ready_before [PIPES];
+  bit expect_ready [PIPES];
+  bit ready_at [PIPES][$];
+  int occupancy [PIPES][$];
+  longint last_verdict [PIPES];
+  int hold_slack;
+  slice_model models [PIPES][$];
+  int applied [PIPES][$];
+  write_t writes [PIPES][$];
+  pipe_counters counters [PIPES];
+  longint ring_start [PIPES][$];
+  longint ring_end [PIPES][$];
+
+  // observations for the tests
+  longint verdicts_seen [PIPES];
+  longint window_from;
+  longint window_to;
+  longint window_count [PIPES];
+  longint latency_from;
+  longint latency_to;
+  longint latency_max;
+  int tracked_child [PIPES];
+  longint tracked_time [PIPES][$];
+  longint tracked_green [PIPES][$];
+  bit tracked_denied [PIPES][$];
+  longint green_frames [PIPES][CHILDREN];
+  longint other_frames [PIPES][CHILDREN];
+  longint ready_low_cycles [PIPES];
+
+  // configuration stream
+  request_t to_send [$];
+  request_t outstanding [$];
+  request_t checks [$];
+  int word_index;
+  bit response_open;
+  longint hold_ready_from;
+  bit out_valid_before;
+  bit out_moved_before;
+  bit [31:0] out_data_before;
+  bit out_last_before;
+  int cfg_load;
+  int out_ready_load;
+  int next_tag;
+  bit [63:0] read_data [int];
+  int read_status [int];
+  int reply_cycles [int];
+
+  // model bookkeeping
+
+  function automatic void apply_write(slice_model model, write_t w);
+    longint known = w.response >= 0 ? w.response : NEVER;
+    case (w.kind)
+      0: model.write_child_config(w.index, w.data, w.earliest, known);
+      2: model.write_parent_config(w.index, w.data[27:0], w.earliest, known);
+      4: model.write_parent_map(w.index, w.data[6:0]);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit touches(slice_model model, write_t w, int child);
+    if (child >= CHILDREN) return 0;
+    case (w.kind)
+      0, 4: return w.index == child;
+      2: return model.parent_map[child] == w.index;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void reset_models();
+    for (int p = 0; p < PIPES; p++) begin
+      slice_model model = new();
+      models[p].delete();
+      applied[p].delete();
+      models[p].push_back(model);
+      applied[p].push_back(0);
+      writes[p].delete();
+      counters[p].clear();
+      issued[p].delete();
+      ring_start[p].delete();
+      ring_end[p].delete();
+      last_verdict[p] = -1;
+    end
+  endfunction
+
+  // writes whose response is old enough that every descriptor metered before it has been seen
+  function automatic void settle_writes(int p);
+    while (writes[p].size() > 0 && writes[p][0].response >= 0 &&
+           writes[p][0].response <= cycle - 8) begin
+      for (int h = 0; h < models[p].size(); h++) begin
+        if (applied[p][h] == 0) apply_write(models[p][h], writes[p][0]);
+        else applied[p][h]--;
+      end
+      void'(writes[p].pop_front());
+    end
+  endfunction
+
+  function automatic void merge_models(int p);
+    int h = 1;
+    while (h < models[p].size()) begin
+      bit duplicate = 0;
+      for (int k = 0; k < h; k++)
+        if (applied[p][k] == applied[p][h] && models[p][k].same_as(models[p][h])) duplicate = 1;
+      if (duplicate) begin
+        models[p].delete(h);
+        applied[p].delete(h);
+      end else h++;
+    end
+    if (models[p].size() > 32) fail($sformatf("pipe %0d: more than 32 open orders of configuration", p));
+  endfunction
+
+  function automatic string verdict_name(bit [1:0] color, bit [1:0] action);
+    return $sformatf("color %0d action %0d", color, action);
+  endfunction
+
+  function automatic void judge_verdict(int p, descriptor_t d, bit [1:0] color, bit [1:0] action);
+    longint metered = cycle - 7;
+    longint now;
+    slice_model kept [$];
+    int kept_applied [$];
+    slice_model metered_models [$];
+    int metered_applied [$];
+    bit [1:0] want_color, want_action, other_color, other_action, first_color, first_action;
+    string detail;
+    int parent;
+    longint bound, slack;
+
+    if (metered < 0 || unbounded_at[metered] < 0) begin
+      fail($sformatf("pipe %0d: verdict metered at cycle %0d, before the time base ran", p, metered));
+      return;
+    end
+    if (uncertain_at[metered])
+      fail($sformatf("pipe %0d: descriptor metered while the tick count is open", p));
+    now = unbounded_at[metered];
+
+    parent = -1;
+    for (int h = 0; h < models[p].size(); h++) begin
+      slice_model model = models[p][h];
+      int done = applied[p][h];
+      while (done < writes[p].size() && writes[p][done].response >= 0 &&
+             writes[p][done].response < metered) begin
+        apply_write(model, writes[p][done]);
+        done++;
+      end
+      if (done < writes[p].size() && writes[p][done].earliest <= metered &&
+          touches(model, writes[p][done], d.child)) begin
+        slice_model other = model.copy();
+        apply_write(other, writes[p][done]);
+        other.meter(d.child, d.length, d.color, now, metered, other_color, other_action);
+        if (other_color == color && other_action == action) begin
+          kept.push_back(other);
+          kept_applied.push_back(done + 1);
+          if (parent < 0) parent = other.seen_parent;
+        end
+      end
+      model.meter(d.child, d.length, d.color, now, metered, want_color, want_action);
+      if (model.time_errors != 0) begin
+        fail($sformatf("pipe %0d: metering time went back", p));
+        model.time_errors = 0;
+      end
+      if (h == 0) begin
+        first_color = want_color;
+        first_action = want_action;
+      end
+      if (h == 0)
+        detail = $sformatf("CB %0d PT %0d PP %0d of parent %0d, costs %0d/%0d, debit %0d, dither %h",
+                           model.seen_balance, model.seen_peak, model.seen_pool, model.seen_parent,
+                           model.seen_committed_cost, model.seen_peak_cost, model.seen_debit,
+                           model.dither);
+      metered_models.push_back(model);
+      metered_applied.push_back(done);
+      if (want_color == color && want_action == action) begin
+        kept.push_back(model);
+        kept_applied.push_back(done);
+        if (parent < 0) parent = model.seen_parent;
+      end
+    end
+
+    if (kept.size() == 0) begin
+      fail($sformatf("pipe %0d: child %0d length %0d precolor %0d sent at %0d tick %0d: expected %s, seen %s (%s)",
+                     p, d.child, d.length, d.color, d.sent, now,
+                     verdict_name(first_color, first_action),
+                     verdict_name(color, action), detail));
+      kept = metered_models;
+      kept_applied = metered_applied;
+      parent = metered_models[0].seen_parent;
+    end
+    models[p] = kept;
+    applied[p] = kept_applied;
+
+    // latency and hold bound
+    if (cycle - d.sent < 10)
+      fail($sformatf("pipe %0d: verdict %0d cycles after its descriptor", p, cycle - d.sent));
+    bound = d.sent + 10;
+    if (last_verdict[p] + 1 > bound) bound = last_verdict[p] + 1;
+    for (int j = 0; j < issued[p].size(); j++)
+      if (issued[p][j].child == d.child || issued[p][j].parent == parent)
+        if (issued[p][j].verdict + 6 > bound) bound = issued[p][j].verdict + 6;
+    slack = hold_slack;
+    for (int w = 0; w < ring_start[p].size(); w++)
+      if (ring_start[p][w] <= cycle && ring_end[p][w] >= d.sent) slack += 6;
+    if (cycle > bound + slack)
+      fail($sformatf("pipe %0d: child %0d sent at %0d has its verdict at %0d, bound %0d (previous verdict %0d, slack %0d)",
+                     p, d.child, d.sent, cycle, bound + slack, last_verdict[p], slack));
+    begin
+      issued_t entry;
+      entry.child = d.child;
+      entry.parent = parent;
+      entry.verdict = cycle;
+      issued[p].push_back(entry);
+      if (issued[p].size() > 6) void'(issued[p].pop_front());
+    end
+    last_verdict[p] = cycle;
+
+    for (longint k = d.sent; k <= metered; k++) occupancy[p][k]++;
+
+    counters[p].count(color, action, d.length);
+    verdicts_seen[p]++;
+    if (cycle >= window_from && cycle < window_to) window_count[p]++;
+    if (d.sent >= latency_from && d.sent < latency_to && cycle - d.sent > latency_max)
+      latency_max = cycle - d.sent;
+    if (d.child < CHILDREN) begin
+      if (color == GREEN) green_frames[p][d.child]++;
+      else other_frames[p][d.child]++;
+    end
+    if (d.child == tracked_child[p]) begin
+      longint total = tracked_green[p].size() > 0 ? tracked_green[p][$] : 0;
+      tracked_time[p].push_back(now);
+      tracked_green[p].push_back(total + (color == GREEN ? d.length : 0));
+      tracked_denied[p].push_back(color != GREEN);
+    end
+  endfunction
+
+  // responses
+
+  function automatic bit [31:0] header_of(request_t r);
+    return {r.opcode, r.target, r.table_id, 2'(r.status), 4'b0000, r.index};
+  endfunction
+
+  function automatic int reply_words(request_t r);
+    return (r.status == 0 && r.opcode == 2'd0) ? 3 : 1;
+  endfunction
+
+  // top registers act in the first cycle in which a response header is valid
+  function automatic void on_header(inout request_t r);
+    int pipe, k;
+    r.header_cycle = cycle;
+    if (r.target < 8 && (r.status == 0 || r.status == 2))
+      for (int w = 0; w < ring_end[r.target].size(); w++)
+        if (ring_end[r.target][w] == NEVER) begin
+          ring_end[r.target][w] = cycle;
+          break;
+        end
+    if (r.status != 0) return;
+    if (r.target < 8) begin
+      if (r.opcode == 2'd1)
+        for (int w = 0; w < writes[r.target].size(); w++)
+          if (writes[r.target][w].response < 0) begin
+            writes[r.target][w].response = cycle;
+            break;
+          end
+      return;
+    end
+    if (r.target != 8) return;
+    if (r.table_id == 0) begin
+      if (r.opcode == 2'd1) begin
+        if (r.index == 0) begin
+          tick_cycles_written = 1;
+          written_tick_cycles = r.data[15:0];
+        end else begin
+          tick_written = 1;
+          written_tick = r.data[15:0];
+        end
+      end else if (r.index == 0) r.expected = 64'(tick_cycles);
+      return;
+    end
+    pipe = r.index / 8;
+    k = r.index % 8;
+    if (r.opcode == 2'd1) counters[pipe].write(k, r.data);
+    else r.expected = 64'(counters[pipe].value[k]);
+  endfunction
+
+  function automatic void check_reply(request_t r);
+    bit [63:0] data = {r.reply[1], r.reply[2]};
+    bit good = 1;
+    int p = r.target;
+    longint now;
+    read_status[r.tag] = r.status;
+    read_data[r.tag] = data;
+    reply_cycles[r.tag] = r.header_cycle - r.last_cycle;
+    if (r.status != 0 || r.opcode != 2'd0) return;
+    if (r.target == 8) begin
+      if (r.table_id == 0 && r.index == 1) begin
+        good = 0;
+        for (longint c = r.last_cycle; c <= r.header_cycle; c++)
+          if (data == 64'(tick_at[c]) || (uncertain_at[c] && data == 64'(16'(tick_at[c] - 1))))
+            good = 1;
+      end else good = data == r.expected;
+    end else begin
+      now = unbounded_at[r.header_cycle];
+      good = 0;
+      for (int h = 0; h < models[p].size(); h++) begin
+        slice_model model = models[p][h];
+        case (r.table_id)
+          0: if (data == model.child_config[r.index]) good = 1;
+          1: if (model.child_state_matches(r.index, data, now, r.first_cycle, r.header_cycle)) good = 1;
+          2: if (data == 64'(model.parent_config[r.index])) good = 1;
+          3: if (model.parent_state_matches(r.index, data, now, r.first_cycle, r.header_cycle)) good = 1;
+          4: if (data == 64'(model.parent_map[r.index])) good = 1;
+          default: ;
+        endcase
+      end
+    end
+    if (!good)
+      fail($sformatf("read of target %0d table %0d index %0d (header at %0d): seen %h, expected %s",
+                     r.target, r.table_id, r.index, r.header_cycle, data,
+                     read_expectation(r)));
+  endfunction
+
+  function automatic string read_expectation(request_t r);
+    slice_model model;
+    if (r.target == 8) return $sformatf("%h", r.expected);
+    model = models[r.target][0];
+    case (r.table_id)
+      0: return $sformatf("%h", model.child_config[r.index]);
+      1: return $sformatf("CB %0d PT %0d at tick %0d%s (now %0d)", model.balance[r.index],
+                          model.peak[r.index], model.child_stamp[r.index],
+                          model.child_full[r.index] ? ", full" : "",
+                          unbounded_at[r.header_cycle]);
+      2: return $sformatf("%h", model.parent_config[r.index]);
+      3: return $sformatf("PP %0d at tick %0d%s (now %0d)", model.pool[r.index],
+                          model.parent_stamp[r.index], model.parent_full[r.index] ? ", full" : "",
+                          unbounded_at[r.header_cycle]);
+      4: return $sformatf("%h", model.parent_map[r.index]);
+      default: return "nothing";
+    endcase
+  endfunction
+
+  // reset
+
+  function automatic void on_reset_start();
+    // descriptors discarded by the reset never show their queue time
+    for (longint k = cycle - 100; k < cycle; k++) if (k >= 0) excused_at[k] = 1;
+    reset_start = cycle;
+    ignore_until = cycle == 0 ? 8 : cycle + 2;
+    in_reset = 1;
+    waiting_ready = 1;
+    for (int p = 0; p < PIPES; p++) begin
+      flight[p].delete();
+      expect_ready[p] = 0;
+    end
+    if (word_index > 0) void'(to_send.pop_front());
+    word_index = 0;
+    // requests lost to the reset still release the runs that wait for them
+    foreach (outstanding[i]) read_status[outstanding[i].tag] = -1;
+    foreach (checks[i]) read_status[checks[i].tag] = -1;
+    foreach (outstanding[i]) read_data[outstanding[i].tag] = '0;
+    foreach (checks[i]) read_data[checks[i].tag] = '0;
+    outstanding.delete();
+    checks.delete();
+    response_open = 0;
+    hold_ready_from = NEVER;
+    out_valid_before = 0;
+    reset_models();
+  endfunction
+
+  // outputs are sampled and inputs driven at the falling edge
+
+  function automatic void monitor();
+    bit judging = cycle >= ignore_until;
+    bit header_first;
+
+    // defined outputs
+    if (judging) begin
+      if ($isunknown({desc_ready, verdict_valid, cfg_in_ready, cfg_out_valid}))
+        fail($sformatf("unknown control output: ready %b verdict %b cfg_in_ready %b cfg_out_valid %b",
+                       desc_ready, verdict_valid, cfg_in_ready, cfg_out_valid));
+      for (int p = 0; p < PIPES; p++)
+        if (verdict_valid[p] === 1'b1 && $isunknown({verdict_color[p], verdict_action[p]}))
+          fail($sformatf("pipe %0d: unknown verdict", p));
+      if (cfg_out_valid === 1'b1 && $isunknown({cfg_out_data, cfg_out_last}))
+        fail("unknown response word");
+    end
+
+    // reset and init sweep
+    if (judging && (in_reset || waiting_ready)) begin
+      if (verdict_valid !== '0 || cfg_out_valid !== 1'b0)
+        fail($sformatf("verdict %b or response %b during reset or init sweep", verdict_valid,
+                       cfg_out_valid));
+      if (in_reset || cycle == release_cycle) begin
+        if (desc_ready !== '0 || cfg_in_ready !== 1'b0)
+          fail($sformatf("ready %b/%b in reset", desc_ready, cfg_in_ready));
+      end else if (desc_ready !== '0 || cfg_in_ready !== 1'b0) begin
+        if (desc_ready !== '1 || cfg_in_ready !== 1'b1)
+          fail($sformatf("ready outputs rose apart: %b/%b", desc_ready, cfg_in_ready));
+        waiting_ready = 0;
+        ready_rise = cycle;
+        $display("cycle %0d: init sweep done %0d cycles after release", cycle, cycle - release_cycle);
+      end else if (cycle - release_cycle > 1000) begin
+        fail("ready outputs still low 1000 cycles after release");
+        waiting_ready = 0;
+      end
+    end
+
+    // cfg_in_ready while a request is answered
+    if (judging && cycle >= hold_ready_from && cfg_in_ready !== 1'b0)
+      fail("cfg_in_ready high before the response has moved");
+
+    // response words
+    if (judging) begin
+      if (out_valid_before && !out_moved_before &&
+          (cfg_out_valid !== 1'b1 || cfg_out_data !== out_data_before ||
+           cfg_out_last !== out_last_before))
+        fail($sformatf("response word changed before it moved: %h/%b to %b %h/%b", out_data_before,
+                       out_last_before, cfg_out_valid, cfg_out_data, cfg_out_last));
+      header_first = cfg_out_valid === 1'b1 && !response_open && !(out_valid_before && !out_moved_before);
+      if (header_first) begin
+        if (outstanding.size() == 0) fail($sformatf("response %h without a request", cfg_out_data));
+        else if (outstanding[0].header_cycle == NEVER) begin
+          request_t r = outstanding[0];
+          on_header(r);
+          outstanding[0] = r;
+        end
+      end
+    end
+
+    // verdicts
+    for (int p = 0; p < PIPES; p++) begin
+      if (!judging || verdict_valid[p] !== 1'b1) continue;
+      if (flight[p].size() == 0) begin
+        fail($sformatf("pipe %0d: verdict without a descriptor", p));
+        continue;
+      end
+      judge_verdict(p, flight[p].pop_front(), verdict_color[p], verdict_action[p]);
+    end
+
+    // ready
+    for (int p = 0; p < PIPES; p++) begin
+      ready_at[p].push_back(desc_ready[p] === 1'b1);
+      occupancy[p].push_back(0);
+      if (judging && !in_reset && !waiting_ready && desc_ready[p] !== 1'b1) ready_low_cycles[p]++;
+      if (judging && expect_ready[p] && desc_ready[p] !== 1'b1)
+        fail($sformatf("pipe %0d: ready low without contention", p));
+    end
+    excused_at.push_back(!judging || in_reset || waiting_ready);
+  endfunction
+
+  // a slice may lower ready for a few cycles while it serves a configuration access
+  function automatic bit near_access(int p, longint k);
+    for (int w = 0; w < ring_start[p].size(); w++)
+      if (ring_start[p][w] <= k && (ring_end[p][w] == NEVER || ring_end[p][w] + 16 >= k)) return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_ready_history();
+    longint k = cycle - 100;
+    if (k < 10) return;
+    for (int p = 0; p < PIPES; p++) begin
+      int most = 0;
+      if (ready_at[p][k] || excused_at[k] || excused_at[k - 10]) continue;
+      if (near_access(p, k)) continue;
+      for (longint j = k - 8; j <= k; j++) begin
+        int held = occupancy[p][j];
+        for (int i = 0; i < flight[p].size(); i++) if (flight[p][i].sent <= j) held++;
+        if (held > most) most = held;
+      end
+      if (most < 2)
+        fail($sformatf("pipe %0d: ready low at cycle %0d with %0d descriptors waiting", p, k, most));
+    end
+  endfunction
+
+  function automatic void retire();
+    for (int p = 0; p < PIPES; p++) begin
+      settle_writes(p);
+      if (models[p].size() > 1) merge_models(p);
+      if (flight[p].size() > 0 && cycle - flight[p][0].sent > 600)
+        fail($sformatf("pipe %0d: no verdict for the descriptor sent at %0d", p, flight[p][0].sent));
+      while (ring_end[p].size() > 0 && ring_end[p][0] < cycle - 1000) begin
+        void'(ring_start[p].pop_front());
+        void'(ring_end[p].pop_front());
+      end
+    end
+    while (checks.size() > 0 && checks[0].header_cycle + 8 <= cycle) check_reply(checks.pop_front());
+    if (outstanding.size() > 0 && cycle - outstanding[0].last_cycle > 3000)
+      fail($sformatf("no response to the request sent at %0d", outstanding[0].first_cycle));
+    check_ready_history();
+    if (cycle > watchdog) begin
+      fail("watchdog");
+      $finish;
+    end
+  endfunction
+
+  function automatic void drive();
+    bit judging = cycle >= ignore_until;
+    bit low = reset_left > 0;
+
+    // reset
+    rst_n = !low;
+    if (low) begin
+      reset_left--;
+      if (!in_reset) on_reset_start();
+    end else if (in_reset) begin
+      in_reset = 0;
+      release_cycle = cycle;
+      reset_models();
+    end
+
+    // descriptors
+    for (int p = 0; p < PIPES; p++) begin
+      bit offer = ready_before[p] && pending[p].size() > 0 && pending[p][0].not_before <= cycle &&
+                  chance(load[p]);
+      desc_valid[p] = offer;
+      if (offer) begin
+        descriptor_t d = pending[p].pop_front();
+        desc_child[p] = CHILD_BITS'(d.child);
+        desc_length[p] = 14'(d.length);
+        desc_color[p] = d.color;
+        d.sent = cycle;
+        if (!low && !in_reset && cycle >= ignore_until) flight[p].push_back(d);
+      end else begin
+        desc_child[p] = CHILD_BITS'(random_word());
+        desc_length[p] = 14'(random_word());
+        desc_color[p] = 2'(random_word());
+      end
+    end
+
+    // request words
+    cfg_in_valid = 0;
+    cfg_in_data = random_word();
+    cfg_in_last = random_word() % 2;
+    if (!low && to_send.size() > 0 && chance(cfg_load)) begin
+      cfg_in_valid = 1;
+      cfg_in_data = to_send[0].word[word_index];
+      cfg_in_last = to_send[0].last[word_index];
+      if (cfg_in_ready === 1'b1) begin
+        if (word_index == 0) begin
+          to_send[0].first_cycle = cycle;
+          if (to_send[0].target < 8 && (to_send[0].status == 0 || to_send[0].status == 2)) begin
+            ring_start[to_send[0].target].push_back(cycle);
+            ring_end[to_send[0].target].push_back(NEVER);
+          end
+        end
+        word_index++;
+        if (word_index == to_send[0].count) begin
+          request_t r = to_send.pop_front();
+          r.last_cycle = cycle;
+          word_index = 0;
+          hold_ready_from = cycle + 2;
+          if (r.status == 0 && r.opcode == 2'd1 && r.target < 8 && r.table_id != 1 && r.table_id != 3) begin
+            write_t w;
+            w.kind = r.table_id;
+            w.index = r.index;
+            w.data = r.data;
+            w.earliest = cycle;
+            w.response = -1;
+            writes[r.target].push_back(w);
+          end
+          outstanding.push_back(r);
+        end
+      end
+    end
+
+    // response words
+    cfg_out_ready = !judging || chance(out_ready_load);
+    out_moved_before = cfg_out_valid === 1'b1 && cfg_out_ready;
+    out_valid_before = judging && cfg_out_valid === 1'b1;
+    out_data_before = cfg_out_data;
+    out_last_before = cfg_out_last;
+    if (judging && out_moved_before && outstanding.size() > 0) begin
+      request_t r = outstanding[0];
+      if (!response_open) begin
+        if (cfg_out_data !== header_of(r))
+          fail($sformatf("response header %h, expected %h", cfg_out_data, header_of(r)));
+        if (r.last_cycle == NEVER || r.header_cycle == NEVER)
+          fail("response before its request was complete");
+        r.reply_count = 1;
+      end else begin
+        if (r.reply_count < 3) r.reply[r.reply_count] = cfg_out_data;
+        r.reply_count++;
+      end
+      response_open = cfg_out_last !== 1'b1;
+      if (!response_open || r.reply_count > reply_words(r)) begin
+        void'(outstanding.pop_front());
+        if (r.reply_count != reply_words(r))
+          fail($sformatf("response to %h has %0d words, expected %0d", r.word[0], r.reply_count,
+                         reply_words(r)));
+        response_open = 0;
+        hold_ready_from = NEVER;
+        checks.push_back(r);
+      end else outstanding[0] = r;
+    end
+
+    scan_en = 1'b0;
+    scan_in = {random_word(), random_word()};
+    for (int p = 0; p < PIPES; p++) ready_before[p] = desc_ready[p] === 1'b1;
+  endfunction
+
+  function automatic void advance_time();
+    bit low = rst_n === 1'b0;
+    bit was_high = tick[15];
+    if (low) begin
+      base_running = 0;
+      tick_at.push_back(0);
+      unbounded_at.push_back(-1);
+      uncertain_at.push_back(0);
+      return;
+    end
+    if (!base_running) begin
+      base_running = 1;
+      tick_cycles = 480;
+      divider = 0;
+      tick = 0;
+      boundaries = 0;
+      tick_uncertain = 0;
+      was_high = 0;
+    end else begin
+      bit advance = divider == (tick_cycles == 0 ? 1 : tick_cycles) - 1;
+      if (advance) begin
+        divider = 0;
+        tick = (tick + 1) & 65535;
+      end else divider++;
+      if (tick_cycles_written) begin
+        tick_cycles = written_tick_cycles;
+        divider = 0;
+        if (advance) tick_uncertain = 1;
+      end
+      if (tick_written) begin
+        tick = written_tick;
+        divider = 0;
+        tick_uncertain = 0;
+      end
+    end
+    tick_cycles_written = 0;
+    tick_written = 0;
+    if (was_high && !tick[15]) boundaries++;
+    tick_at.push_back(16'(tick));
+    unbounded_at.push_back(boundaries * 65536 + tick);
+    uncertain_at.push_back(tick_uncertain);
+  endfunction
+
+  longint trace_from;
+  longint trace_to;
+
+  function automatic void trace();
+    string line = $sformatf("trace %0d rst %b ready %b/%b verdict %b", cycle, rst_n, desc_ready,
+                            cfg_in_ready, verdict_valid);
+    for (int p = 0; p < PIPES; p++)
+      if (desc_valid[p] === 1'b1)
+        line = {line, $sformatf(" d%0d:%0d/%0d/%0d", p, desc_child[p], desc_length[p], desc_color[p])};
+    for (int p = 0; p < PIPES; p++)
+      if (verdict_valid[p] === 1'b1)
+        line = {line, $sformatf(" v%0d:%0d/%0d", p, verdict_color[p], verdict_action[p])};
+    if (cfg_in_valid === 1'b1)
+      line = {line, $sformatf(" in %h%s", cfg_in_data, cfg_in_last ? " last" : "")};
+    if (cfg_out_valid === 1'b1)
+      line = {line, $sformatf(" out %h%s%s", cfg_out_data, cfg_out_last ? " last" : "",
+                              cfg_out_ready ? "" : " held")};
+    $display("%s tick %0d", line, unbounded_at[cycle]);
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    monitor();
+    retire();
+    drive();
+    advance_time();
+    if (cycle >= trace_from && cycle <= trace_to) trace();
+  end
+
+  // children 0, 128, 256 and 384 share parent 0 after reset, 1, 129, 257 and 385 parent 1
+  int family [8] = '{0, 128, 256, 384, 1, 129, 257, 385};
+
+  // stimulus and runs, kept in a class so that each helper is compiled once
+  class sequences;
+
+    // configuration requests
+
+    static function int status_of(bit [1:0] opcode, int target, int table_id, int index,
+                                  int words);
+      if (opcode[1] || words != (opcode == 2'd1 ? 3 : 1)) return 3;
+      if (target >= 9) return 1;
+      if (target == 8) begin
+        if (table_id == 0 && index < 2) return 0;
+        if (table_id == 1 && index < 64) return 0;
+        return 2;
+      end
+      case (table_id)
+        0, 4: return index < CHILDREN ? 0 : 2;
+        1: return (opcode == 2'd0 && index < CHILDREN) ? 0 : 2;
+        2: return index < PARENTS ? 0 : 2;
+        3: return (opcode == 2'd0 && index < PARENTS) ? 0 : 2;
+        default: return 2;
+      endcase
+    endfunction
+
+    static function int packet(bit [1:0] opcode, int target, int table_id, int index,
+                               bit [63:0] data, int words);
+      request_t r;
+      r.opcode = opcode;
+      r.target = 4'(target);
+      r.table_id = 4'(table_id);
+      r.index = 16'(index);
+      r.data = data;
+      r.count = words;
+      r.word[0] = {opcode, 4'(target), 4'(table_id), 6'(random_word()), 16'(index)};
+      r.word[1] = data[63:32];
+      r.word[2] = data[31:0];
+      for (int i = 0; i < 8; i++) begin
+        if (i >= 3) r.word[i] = random_word();
+        r.last[i] = i == words - 1;
+      end
+      r.status = status_of(opcode, target, table_id, index, words);
+      r.tag = next_tag++;
+      r.first_cycle = NEVER;
+      r.last_cycle = NEVER;
+      r.header_cycle = NEVER;
+      r.reply_count = 0;
+      r.expected = '0;
+      to_send.push_back(r);
+      return r.tag;
+    endfunction
+
+    static function int cfg_read(int target, int table_id, int index);
+      return packet(2'd0, target, table_id, index, '0, 1);
+    endfunction
+
+    static function int cfg_write(int target, int table_id, int index, bit [63:0] data);
+      return packet(2'd1, target, table_id, index, data, 3);
+    endfunction
+
+    static function bit config_idle();
+      return to_send.size() == 0 && outstanding.size() == 0 && !response_open;
+    endfunction
+
+    static function bit pipes_idle();
+      for (int p = 0; p < PIPES; p++)
+        if (pending[p].size() != 0 || flight[p].size() != 0) return 0;
+      return 1;
+    endfunction
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task wait_config();
+      @(posedge clk);
+      while (!config_idle()) @(posedge clk);
+    endtask
+
+    static task wait_pipes();
+      @(posedge clk);
+      while (!pipes_idle()) @(posedge clk);
+    endtask
+
+    static task wait_idle();
+      @(posedge clk);
+      while (!config_idle() || !pipes_idle()) @(posedge clk);
+    endtask
+
+    static task wait_reply(int tag, output bit [63:0] data);
+      while (!read_data.exists(tag)) @(posedge clk);
+      data = read_data[tag];
+    endtask
+
+    static task read_value(int target, int table_id, int index, output bit [63:0] data);
+      int tag = cfg_read(target, table_id, index);
+      wait_reply(tag, data);
+    endtask
+
+    static task write_value(int target, int table_id, int index, bit [63:0] data);
+      bit [63:0] ignored;
+      int tag = cfg_write(target, table_id, index, data);
+      wait_reply(tag, ignored);
+    endtask
+
+    static function void send(int p, int child, int length, bit [1:0] color, longint not_before = 0);
+      descriptor_t d;
+      d.child = child;
+      d.length = length;
+      d.color = color;
+      d.not_before = not_before;
+      d.sent = NEVER;
+      pending[p].push_back(d);
+    endfunction
+
+    // configuration words
+
+    static function bit [11:0] field(int mantissa, int exponent);
+      return {8'(mantissa), 4'(exponent)};
+    endfunction
+
+    static function bit [63:0] child_word(bit [11:0] committed_rate, bit [11:0] peak_rate,
+                                          bit [11:0] committed_burst, bit [11:0] peak_burst,
+                                          bit [11:0] limit, bit [3:0] flags);
+      return {committed_rate, peak_rate, committed_burst, peak_burst, limit, flags};
+    endfunction
+
+    static function bit [63:0] parent_word(bit [11:0] rate, bit [11:0] burst);
+      return {36'(random_word()), rate, burst, 4'(random_word())};
+    endfunction
+
+    // rates of 1 to 40 kB a tick and bursts of a few frames, near a child's share of a pipe
+    static function bit [63:0] random_child();
+      int committed_exponent = between(9, 14);
+      int peak_exponent = committed_exponent + between(0, 1);
+      return child_word(field(between(1, 255), committed_exponent),
+                        field(between(1, 255), peak_exponent),
+                        field(between(1, 255), between(0, 3)),
+                        field(between(1, 255), between(0, 4)),
+                        field(between(0, 255), between(0, 3)),
+                        4'(random_word()));
+    endfunction
+
+    static function bit [63:0] random_parent();
+      return parent_word(field(between(1, 255), between(8, 15)), field(between(1, 255), between(0, 4)));
+    endfunction
+
+    static function int random_length();
+      case (between(0, 9))
+        0: return between(0, 63);
+        1: return between(9000, 16383);
+        2, 3: return 64;
+        default: return between(64, 1518);
+      endcase
+    endfunction
+
+    static function bit [1:0] random_color();
+      return chance(70) ? 2'd0 : 2'(random_word());
+    endfunction
+
+    // runs
+
+    static task start();
+      wait_cycles(1);
+      while (reset_left > 0 || in_reset || waiting_ready) @(posedge clk);
+    endtask
+
+    static task reset_for(int length);
+      @(posedge clk);
+      reset_left = length;
+      wait_cycles(2);
+      start();
+    endtask
+
+    static task finish();
+      wait_idle();
+      wait_cycles(110);
+      $display("verdicts %0d %0d %0d %0d %0d %0d %0d %0d, responses %0d", verdicts_seen[0],
+               verdicts_seen[1], verdicts_seen[2], verdicts_seen[3], verdicts_seen[4], verdicts_seen[5],
+               verdicts_seen[6], verdicts_seen[7], read_data.size());
+      foreach (models[p]) if (models[p].size() > 1)
+        $display("pipe %0d: %0d orders of configuration still open", p, models[p].size());
+      $display("finished after %0d cycles", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endtask
+
+    static function void set_loads(int percent);
+      foreach (load[p]) load[p] = percent;
+    endfunction
+
+    static task configure_family(int slices);
+      for (int s = 0; s < slices; s++) begin
+        foreach (family[i]) void'(cfg_write(s, 0, family[i], random_child()));
+        void'(cfg_write(s, 2, 0, random_parent()));
+        void'(cfg_write(s, 2, 1, random_parent()));
+      end
+      wait_config();
+    endtask
+
+    static function real mdps(longint count, longint cycles);
+      return real'(count) / real'(cycles) * 1000.0 / period_ns;
+    endfunction
+
+    static function real lowest_rate();
+      real lowest = 1.0e9;
+      for (int p = 0; p < PIPES; p++)
+        if (mdps(window_count[p], window_to - window_from) < lowest)
+          lowest = mdps(window_count[p], window_to - window_from);
+      return lowest;
+    endfunction
+
+    static task measure(int cycles, bit steady);
+      wait_cycles(40);
+      foreach (window_count[p]) window_count[p] = 0;
+      window_from = cycle + 11;
+      window_to = NEVER;
+      if (steady) latency_from = cycle + 1;
+      latency_to = NEVER;
+      foreach (expect_ready[p]) expect_ready[p] = steady;
+      wait_cycles(cycles);
+      foreach (expect_ready[p]) expect_ready[p] = 0;
+      window_to = cycle + 11;
+      latency_to = cycle + 1;
+      wait_pipes();
+    endtask
+
+    static task run_workload();
+      int map_children;
+      real distinct, scattered;
+      if (!$value$plusargs("map_children=%d", map_children)) map_children = CHILDREN;
+      watchdog = 120000;
+      start();
+      for (int s = 0; s < PIPES; s++)
+        for (int i = 0; i < 8; i++) begin
+          void'(cfg_write(s, 0, i, random_child()));
+          void'(cfg_write(s, 2, i, random_parent()));
+        end
+      wait_config();
+
+      // distinct children and parents: sixteen children in turn, one parent each
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 1300; i++) send(p, i % 16, random_length(), random_color());
+      set_loads(100);
+      measure(1200, 1);
+      distinct = lowest_rate();
+      $display("latency without contention: %0d cycles", latency_max);
+
+      // four children a parent, random children
+      for (int s = 0; s < PIPES; s++)
+        for (int c = 0; c < map_children; c++) void'(cfg_write(s, 4, c, c / 4));
+      wait_config();
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 1300; i++) send(p, between(0, CHILDREN - 1), random_length(), random_color());
+      latency_from = NEVER;
+      measure(1200, 0);
+      scattered = lowest_rate();
+
+      $display("FIGURE throughput_mdps %0.1f", distinct);
+      $display("FIGURE random_mdps %0.1f", scattered);
+      $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    static task run_contention();
+      start();
+      configure_family(PIPES);
+      for (int i = 0; i < 240; i++) begin
+        int k = 2 + (i / 40) % 6;
+        send(0, 0, random_length(), random_color());
+        send(1, family[i % 2], random_length(), random_color());
+        send(2, family[i % 4], random_length(), random_color());
+        send(3, i % k, random_length(), random_color());
+        send(4, 0, random_length(), random_color());
+        send(5, family[between(0, 7)], random_length(), random_color());
+        send(6, chance(50) ? family[between(0, 7)] : between(0, CHILDREN - 1), random_length(),
+             random_color());
+        send(7, family[(i / 8) % 8], random_length(), random_color());
+      end
+      set_loads(100);
+      load[4] = 40;
+      wait_pipes();
+    endtask
+
+    // an open child passes every frame, a shut one has no peak tokens, so every frame but empty ones is red
+    static function bit [63:0] open_child();
+      return child_word(field(255, 15), field(255, 15), field(255, 8), field(255, 8), field(0, 0),
+                        4'(random_word()) & 4'b1110);
+    endfunction
+
+    static function bit [63:0] shut_child();
+      return child_word(field(between(1, 255), 12), field(0, 0), field(between(1, 255), 2),
+                        field(0, 0), field(between(0, 255), 2), 4'(random_word()));
+    endfunction
+
+    static task read_everything(int s, int child, int parent);
+      void'(cfg_read(s, 0, child));
+      void'(cfg_read(s, 1, child));
+      void'(cfg_read(s, 2, parent));
+      void'(cfg_read(s, 3, parent));
+      void'(cfg_read(s, 4, child));
+    endtask
+
+    static task run_config();
+      start();
+      configure_family(PIPES);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 900; i++)
+          send(p, chance(90) ? family[between(0, 3)] : family[between(4, 7)], between(1, 1518),
+               random_color());
+      set_loads(60);
+      for (int i = 0; i < 70; i++) begin
+        int s = between(0, PIPES - 1);
+        int child = family[between(0, 3)];
+        case (between(0, 5))
+          0: void'(cfg_write(s, 0, child, chance(50) ? open_child() : shut_child()));
+          1: void'(cfg_write(s, 0, child, random_child()));
+          2: void'(cfg_write(s, 2, between(0, 2), random_parent()));
+          3: void'(cfg_write(s, 4, child, {57'(random_word()), 7'(between(0, 2))}));
+          4: read_everything(s, child, between(0, 2));
+          default: void'(cfg_read(8, between(0, 1), between(0, 1)));
+        endcase
+        wait_config();
+        wait_cycles(between(0, 12));
+      end
+      wait_pipes();
+      for (int s = 0; s < PIPES; s++) read_everything(s, family[between(0, 7)], between(0, 2));
+      for (int i = 0; i < 2; i++) void'(cfg_read(8, 0, i));
+      for (int i = 0; i < 8; i++) void'(cfg_read(8, 1, 8 * between(0, 7) + i));
+      wait_config();
+    endtask
+
+    static task run_borrow();
+      bit [63:0] word;
+      longint limit [PIPES];
+      int greedy_length [PIPES];
+      start();
+      for (int s = 0; s < PIPES; s++) begin
+        bit [11:0] loan = field(between(8, 64), between(2, 5));
+        limit[s] = field_size(loan);
+        greedy_length[s] = between(64, 1024);
+        void'(cfg_write(s, 2, 0, parent_word(field(between(64, 255), between(11, 13)),
+                                             field(between(16, 255), between(0, 2)))));
+        void'(cfg_write(s, 0, 0, child_word(field(128, 11), field(255, 15), field(between(16, 128), 0),
+                                            field(255, 6), loan, 4'(random_word()))));
+        for (int i = 1; i < 4; i++)
+          void'(cfg_write(s, 0, family[i], child_word(field(128, 13), field(255, 14), field(200, 0),
+                                                      field(255, 4), field(between(0, 16), 0), 4'b0000)));
+      end
+      wait_config();
+
+      // the greedy child far over its rate, its siblings at 90% of theirs
+      for (int p = 0; p < PIPES; p++) begin
+        longint start_cycle = cycle + 5 + p;
+        for (int i = 0; i < 390; i++) send(p, 0, greedy_length[p], 2'd0, start_cycle + 8 * i);
+        for (int sibling = 1; sibling < 4; sibling++)
+          for (int i = 0; i < 90; i++)
+            send(p, family[sibling], 256, 2'd0, start_cycle + 34 * i + 11 * sibling);
+      end
+      for (int p = 0; p < PIPES; p++)
+        pending[p].sort() with (item.not_before);
+      set_loads(100);
+      for (int round = 0; round < 24; round++) begin
+        int s = round % PIPES;
+        wait_cycles(100);
+        read_value(s, 1, 0, word);
+        if (sign24(word[63:40]) < -limit[s])
+          fail($sformatf("pipe %0d: loan %0d beyond the lending limit %0d", s, -sign24(word[63:40]),
+                         limit[s]));
+        void'(cfg_read(s, 3, 0));
+      end
+      wait_pipes();
+
+      // repayment: the greedy child idle, its siblings on
+      for (int p = 0; p < PIPES; p++)
+        for (int sibling = 1; sibling < 4; sibling++)
+          for (int i = 0; i < 40; i++) send(p, family[sibling], 256, 2'd0, cycle + 34 * i + 11 * sibling);
+      for (int p = 0; p < PIPES; p++)
+        pending[p].sort() with (item.not_before);
+      for (int round = 0; round < 16; round++) begin
+        wait_cycles(60);
+        void'(cfg_read(round % PIPES, 3, 0));
+        void'(cfg_read(round % PIPES, 1, 0));
+        wait_config();
+      end
+      wait_pipes();
+      for (int p = 0; p < PIPES; p++) begin
+        for (int sibling = 1; sibling < 4; sibling++)
+          if (other_frames[p][family[sibling]] != 0 || green_frames[p][family[sibling]] != 130)
+            fail($sformatf("pipe %0d: sibling %0d had %0d frames not green of %0d", p, family[sibling],
+                           other_frames[p][family[sibling]],
+                           other_frames[p][family[sibling]] + green_frames[p][family[sibling]]));
+        $display("pipe %0d: greedy child %0d green of %0d", p, green_frames[p][0],
+                 green_frames[p][0] + other_frames[p][0]);
+      end
+    endtask
+
+    // the tick counter moved forward by software, or set so that it wraps soon
+    static task set_time(int cycles_a_tick, int count);
+      wait_pipes();
+      write_value(8, 0, 0, 64'(cycles_a_tick) | {48'(random_word()), 16'h0});
+      write_value(8, 0, 1, 64'(count) | {48'(random_word()), 16'h0});
+    endtask
+
+    static task traffic(int count, int percent);
+      for (int p = 0; p < PIPES; p++) begin
+        for (int i = 0; i < count; i++) send(p, between(0, 4), random_length(), random_color());
+        load[p] = percent;
+      end
+    endtask
+
+    static task run_timebase();
+      start();
+      for (int s = 0; s < PIPES; s++) begin
+        for (int c = 0; c < 4; c++)
+          void'(cfg_write(s, 0, c, child_word(field(between(1, 8), 0), field(between(1, 8), 0),
+                                              field(255, between(13, 15)), field(255, between(13, 15)),
+                                              field(0, 0), 4'(random_word()) & 4'b1110)));
+        for (int c = 4; c < 8; c++) void'(cfg_write(s, 0, c, random_child()));
+        for (int c = 0; c < 4; c++)
+          void'(cfg_write(s, 2, c, parent_word(field(between(1, 8), 0), field(255, 15))));
+      end
+      wait_config();
+
+      // drain the deep buckets
+      for (int p = 0; p < PIPES; p++)
+        for (int c = 0; c < 4; c++) repeat (3) send(p, c, 16383, 2'd0);
+      wait_pipes();
+
+      // short tick, counter just below the wrap, boundaries inside the pipeline
+      for (int round = 0; round < 5; round++) begin
+        set_time(3, 16'hFFF0 - between(0, 40));
+        traffic(40, 40);
+        for (int p = 0; p < PIPES; p++) pending[p][$].not_before = cycle + 250;
+        wait_pipes();
+        void'(cfg_read(8, 0, 1));
+        void'(cfg_read(between(0, 7), 1, between(0, 3)));
+        void'(cfg_read(between(0, 7), 3, between(0, 3)));
+        wait_config();
+        wait_cycles(between(100, 150));
+      end
+
+      // zero counts as one cycle a tick
+      set_time(0, int'(tick) + 300);
+      traffic(60, 60);
+      for (int i = 0; i < 6; i++) void'(cfg_read(8, 0, i % 2));
+      wait_idle();
+
+      // a write that clears bit 15 is a boundary
+      set_time(40, 16'hC000);
+      traffic(30, 50);
+      wait_idle();
+      wait_cycles(200);
+      set_time(40, 16'h0010);
+      traffic(30, 50);
+      wait_idle();
+      wait_cycles(200);
+
+      // idle children across the boundaries, and children first seen now
+      for (int p = 0; p < PIPES; p++) begin
+        for (int c = 0; c < 4; c++) send(p, c, between(0, 16383), 2'd0);
+        for (int c = 5; c < 8; c++) send(p, c, random_length(), random_color());
+        send(p, 200 + p, 100, 2'd0);
+        send(p, 300 + p, 0, 2'd0);
+      end
+      wait_pipes();
+      for (int s = 0; s < PIPES; s++) begin
+        void'(cfg_read(s, 1, between(0, 3)));
+        void'(cfg_read(s, 3, between(0, 3)));
+      end
+      void'(cfg_read(8, 0, 0));
+      void'(cfg_read(8, 0, 1));
+      wait_config();
+    endtask
+
+    static task read_counters(int p);
+      for (int k = 0; k < 8; k++) void'(cfg_read(8, 1, 8 * p + k));
+    endtask
+
+    static task run_counters();
+      start();
+      configure_family(4);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 1500; i++) send(p, family[between(0, 7)], random_length(), random_color());
+      set_loads(100);
+      load[3] = 50;
+      wait_cycles(20);
+
+      // reads during increments
+      for (int p = 0; p < 4; p++) read_counters(p);
+      read_counters(5);
+      wait_config();
+
+      // writes during increments, with bits above the width
+      for (int i = 0; i < 8; i++) begin
+        int p = between(0, 3);
+        int k = between(0, 7);
+        void'(cfg_write(8, 1, 8 * p + k, {random_word(), random_word()}));
+        void'(cfg_read(8, 1, 8 * p + k));
+        void'(cfg_read(8, 1, 8 * p + between(0, 7)));
+      end
+      wait_config();
+
+      // wrap
+      for (int p = 0; p < 3; p++) begin
+        void'(cfg_write(8, 1, 8 * p + 0, 64'h00FF_FFFF_FFFF - between(0, 3)));
+        void'(cfg_write(8, 1, 8 * p + 1, 64'h00FF_FFFF_FFFF - between(0, 3)));
+        void'(cfg_write(8, 1, 8 * p + 2, 64'h00FF_FFFF_FFFF - between(0, 3)));
+        void'(cfg_write(8, 1, 8 * p + 3, 64'hFFFF_FFFF_FFFF - between(0, 3000)));
+        void'(cfg_write(8, 1, 8 * p + 4, 64'hFFFF_FFFF_FFFF - between(0, 3000)));
+        void'(cfg_write(8, 1, 8 * p + 5, 64'hFFFF_FFFF_FFFF - between(0, 3000)));
+        void'(cfg_write(8, 1, 8 * p + 6, 64'h00FF_FFFF_FFFF - between(0, 3)));
+        void'(cfg_write(8, 1, 8 * p + 7, 64'h00FF_FFFF_FFFF));
+      end
+      wait_config();
+      wait_cycles(100);
+      for (int p = 0; p < 4; p++) read_counters(p);
+      void'(cfg_read(8, 1, 64));
+      void'(cfg_write(8, 1, 64 + between(0, 100), 64'h1234));
+      wait_pipes();
+      for (int p = 0; p < PIPES; p++) read_counters(p);
+      wait_config();
+    endtask
+
+    static task timed_read(int s, output longint cycles);
+      bit [63:0] ignored;
+      int tag = cfg_read(s, 0, family[between(0, 7)]);
+      wait_reply(tag, ignored);
+      cycles = reply_cycles[tag];
+    endtask
+
+    static task run_backpressure();
+      longint quiet [PIPES];
+      longint busy;
+      start();
+      configure_family(PIPES);
+      for (int s = 0; s < PIPES; s++) timed_read(s, quiet[s]);
+
+      // one child back to back on pipes 0 to 3, two children of one parent on 4 to 7
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 300; i++)
+          send(p, p < 4 ? family[p] : family[between(0, 1)], random_length(), random_color());
+      set_loads(100);
+      wait_cycles(60);
+      for (int s = 0; s < PIPES; s++) begin
+        timed_read(s, busy);
+        $display("pipe %0d: read answered in %0d cycles idle, %0d cycles loaded", s, quiet[s], busy);
+        if (busy > quiet[s] + 14)
+          fail($sformatf("pipe %0d: read waited %0d cycles behind descriptors", s, busy - quiet[s]));
+      end
+      wait_pipes();
+      for (int p = 0; p < PIPES; p++)
+        if (ready_low_cycles[p] == 0) fail($sformatf("pipe %0d: ready never fell under contention", p));
+
+      // pipes that pause, with the queue held by contention
+      for (int p = 0; p < PIPES; p++) begin
+        for (int i = 0; i < 200; i++)
+          send(p, chance(70) ? family[p % 4] : between(0, CHILDREN - 1), random_length(), random_color());
+        load[p] = between(30, 90);
+      end
+      wait_pipes();
+    endtask
+
+    static task run_packets();
+      start();
+      configure_family(PIPES);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 400; i++) send(p, family[between(0, 7)], random_length(), random_color());
+      set_loads(30);
+      cfg_load = 60;
+      out_ready_load = 40;
+
+      // nobody claims targets 9 to 15
+      for (int t = 9; t < 16; t++) begin
+        void'(cfg_read(t, between(0, 4), between(0, 127)));
+        void'(cfg_write(t, between(0, 4), between(0, 127), {random_word(), random_word()}));
+      end
+
+      // bad tables and indices
+      for (int t = 0; t < 8; t++) begin
+        void'(cfg_read(t, between(5, 15), between(0, 127)));
+        void'(cfg_write(t, between(5, 15), between(0, 127), {random_word(), random_word()}));
+        void'(cfg_write(t, 1, family[between(0, 7)], {random_word(), random_word()}));
+        void'(cfg_write(t, 3, between(0, 1), {random_word(), random_word()}));
+        void'(cfg_read(t, 0, between(CHILDREN, 65535)));
+        void'(cfg_write(t, 0, CHILDREN + between(0, 3), {random_word(), random_word()}));
+        void'(cfg_read(t, 1, CHILDREN));
+        void'(cfg_write(t, 2, between(PARENTS, 65535), {random_word(), random_word()}));
+        void'(cfg_read(t, 3, PARENTS));
+        void'(cfg_write(t, 4, CHILDREN + between(0, 1000), {random_word(), random_word()}));
+      end
+      void'(cfg_read(8, 0, between(2, 65535)));
+      void'(cfg_write(8, 0, 2, 64'h10));
+      void'(cfg_read(8, 1, between(64, 65535)));
+      void'(cfg_read(8, between(2, 15), 0));
+      void'(cfg_write(8, between(2, 15), 1, 64'h10));
+
+      // malformed packets
+      void'(packet(2'd1, 0, 0, 0, {random_word(), random_word()}, 1));
+      void'(packet(2'd1, 1, 2, 1, {random_word(), random_word()}, 2));
+      void'(packet(2'd1, 2, 0, 0, {random_word(), random_word()}, 4));
+      void'(packet(2'd1, 3, 4, 0, {random_word(), random_word()}, 6));
+      void'(packet(2'd0, 4, 0, 0, {random_word(), random_word()}, 2));
+      void'(packet(2'd0, 5, 1, 0, {random_word(), random_word()}, 3));
+      void'(packet(2'd2, 6, 0, 0, '0, 1));
+      void'(packet(2'd3, 7, 2, 1, {random_word(), random_word()}, 3));
+      void'(packet(2'd2, 12, 9, 77, '0, 2));
+      void'(packet(2'd3, 8, 0, 1, {random_word(), random_word()}, 3));
+      void'(packet(2'd1, 8, 1, 3, {random_word(), random_word()}, 8));
+
+      // tables unchanged, bits above the width ignored and read as zero
+      for (int t = 0; t < 8; t++) begin
+        int child = family[between(0, 7)];
+        void'(cfg_read(t, 0, child));
+        void'(cfg_write(t, 4, 300 + t, {random_word(), random_word()}));
+        void'(cfg_read(t, 4, 300 + t));
+        void'(cfg_write(t, 2, 100 + t, {random_word(), random_word()}));
+        void'(cfg_read(t, 2, 100 + t));
+        read_everything(t, family[between(0, 7)], between(0, 1));
+      end
+      void'(cfg_read(8, 0, 0));
+      wait_idle();
+    endtask
+
+    static task reset_when(longint first_low);
+      while (cycle + 1 < first_low) @(posedge clk);
+      reset_left = 16;
+      wait_cycles(2);
+    endtask
+
+    static task check_cleared(int s);
+      void'(cfg_read(s, 0, family[between(0, 7)]));
+      void'(cfg_read(s, 0, family[1]));
+      void'(cfg_read(s, 2, between(0, 1)));
+      void'(cfg_read(s, 4, between(0, CHILDREN - 1)));
+      void'(cfg_read(8, 0, 0));
+      void'(cfg_read(8, 0, 1));
+      void'(cfg_read(8, 1, 8 * s + between(0, 7)));
+    endtask
+
+    static task run_reset();
+      start();
+      for (int round = 0; round < 18; round++) begin
+        int s = round % PIPES;
+        void'(cfg_write(s, 0, family[0], random_child()));
+        void'(cfg_write(s, 0, family[1], random_child()));
+        void'(cfg_write(s, 2, 0, random_parent()));
+        wait_config();
+        traffic(60, 100);
+        wait_cycles(30);
+        if (round < 12) begin
+          // reset at every stage of the descriptor sent next
+          reset_when(cycle + 1 + round);
+        end else begin
+          // reset at every word of a request, in the ring and with the response held
+          int position = round - 12;
+          out_ready_load = position == 5 ? 0 : 100;
+          void'(cfg_write(s, 0, family[0], random_child()));
+          if (position < 3) begin
+            while (word_index < position || to_send.size() == 0) @(posedge clk);
+            reset_when(cycle + 1);
+          end else begin
+            while (outstanding.size() == 0) @(posedge clk);
+            wait_cycles(position == 3 ? 1 : (position == 4 ? 6 : 25));
+            reset_when(cycle + 1);
+          end
+          cfg_load = 100;
+          out_ready_load = 100;
+        end
+
+        // accesses offered during the init sweep and in the first cycle after ready rises
+        for (int p = 0; p < PIPES; p++) begin
+          pending[p].delete();
+          send(p, family[between(0, 7)], random_length(), random_color());
+        end
+        to_send.delete();
+        word_index = 0;
+        if (round % 2 == 0) void'(cfg_write(s, 0, family[1], random_child()));
+        else void'(cfg_read(s, 0, family[1]));
+        start();
+        check_cleared(s);
+        wait_idle();
+      end
+    endtask
+
+    static function void track(int p, int child);
+      tracked_child[p] = child;
+      tracked_time[p].delete();
+      tracked_green[p].delete();
+      tracked_denied[p].delete();
+    endfunction
+
+    static function void check_rate(int p, real bytes_a_tick);
+      int first = -1;
+      int last = -1;
+      int opening = 0;
+      int closing = 0;
+      longint span;
+      real green, expected;
+      for (int i = 0; i < tracked_denied[p].size(); i++)
+        if (tracked_denied[p][i]) begin
+          if (first < 0) first = i;
+          last = i;
+        end
+      if (first < 0 || tracked_time[p][last] == tracked_time[p][first]) begin
+        fail($sformatf("pipe %0d: child %0d never held back by its rate", p, tracked_child[p]));
+        return;
+      end
+      for (int i = 0; i < tracked_time[p].size(); i++) begin
+        if (tracked_time[p][i] <= tracked_time[p][first]) opening = i;
+        if (tracked_time[p][i] <= tracked_time[p][last]) closing = i;
+      end
+      span = tracked_time[p][last] - tracked_time[p][first];
+      green = real'(tracked_green[p][closing] - tracked_green[p][opening]);
+      expected = bytes_a_tick * real'(span);
+      $display("pipe %0d: child %0d green %0.0f bytes in %0d ticks, rate gives %0.0f (%0.3f%%)", p,
+               tracked_child[p], green, span, expected, 100.0 * (green - expected) / expected);
+      if (green < 0.99 * expected || green > 1.01 * expected)
+        fail($sformatf("pipe %0d: green bytes %0.0f against %0.0f", p, green, expected));
+    endfunction
+
+    static task run_rates();
+      start();
+      // 600 Gb/s is 250 units of 2^15 base units a tick, 32,000 bytes
+      for (int s = 0; s < PIPES; s++) begin
+        void'(cfg_write(s, 0, 0, child_word(field(250, 15), field(255, 15),
+                                            s < 4 ? field(130, 1) : field(150, 1), field(255, 4),
+                                            field(0, 0), 4'b0000)));
+        // 10 Mb/s is 136 base units a tick
+        void'(cfg_write(s, 0, 1, child_word(field(136, 0), field(255, 4), field(255, 10),
+                                            field(255, 15), field(0, 0), 4'b0000)));
+      end
+      wait_config();
+
+      // 448-byte frames at 160 M frames/s on pipes 0 to 3, back to back on 4 to 7
+      for (int p = 0; p < PIPES; p++) begin
+        track(p, 0);
+        for (int i = 0; i < (p < 4 ? 690 : 810); i++)
+          send(p, 0, 448, 2'd0, p < 4 ? cycle + 7 * i : 0);
+      end
+      set_loads(100);
+      wait_pipes();
+      for (int p = 0; p < PIPES; p++) begin
+        if (p < 4) begin
+          $display("pipe %0d: %0d of %0d frames green", p, green_frames[p][0],
+                   green_frames[p][0] + other_frames[p][0]);
+          if (other_frames[p][0] * 100 > green_frames[p][0])
+            fail($sformatf("pipe %0d: %0d frames below the rate not green", p, other_frames[p][0]));
+        end else check_rate(p, 32000.0);
+      end
+
+      // the slow child at steady load, time moved on 1,500 ticks at a time
+      for (int p = 0; p < PIPES; p++) track(p, 1);
+      set_time(480, int'(tick) + 100);
+      for (int step = 0; step < 25; step++) begin
+        for (int p = 0; p < PIPES; p++) repeat (20) send(p, 1, 64, 2'd0);
+        wait_pipes();
+        write_value(8, 0, 1, 64'(tick + 1500));
+      end
+      for (int p = 0; p < PIPES; p++) repeat (20) send(p, 1, 64, 2'd0);
+      wait_pipes();
+      for (int p = 0; p < PIPES; p++) check_rate(p, 136.0 / 256.0);
+    endtask
+
+    static task run_random();
+      start();
+      for (int s = 0; s < PIPES; s++) begin
+        for (int i = 0; i < 6; i++) void'(cfg_write(s, 0, between(0, 15), random_child()));
+        void'(cfg_write(s, 2, between(0, 3), random_parent()));
+        void'(cfg_write(s, 4, between(0, 15), between(0, 3)));
+      end
+      wait_config();
+      for (int round = 0; round < 6; round++) begin
+        out_ready_load = between(30, 100);
+        cfg_load = between(30, 100);
+        for (int p = 0; p < PIPES; p++) begin
+          load[p] = between(10, 100);
+          for (int i = 0; i < 250; i++)
+            send(p, chance(80) ? between(0, 15) : between(0, CHILDREN - 1), random_length(),
+                 random_color());
+        end
+        for (int i = 0; i < 25; i++) begin
+          int s = between(0, 7);
+          case (between(0, 7))
+            0: void'(cfg_write(s, 0, between(0, 15), random_child()));
+            1: void'(cfg_write(s, 2, between(0, 3), random_parent()));
+            2: void'(cfg_write(s, 4, between(0, 15), between(0, 3)));
+            3: void'(cfg_read(s, between(0, 5), between(0, 15)));
+            6: void'(cfg_read(between(8, 15), between(0, 2), between(0, 2)));
+            4: void'(cfg_read(8, 1, between(0, 63)));
+            5: void'(cfg_write(8, 1, between(0, 63), {random_word(), random_word()}));
+            default: begin
+              bit [1:0] opcode = 2'(random_word());
+              int words = between(1, 4);
+              if (opcode == 2'd1 && words == 3) words = 2;
+              void'(packet(opcode, between(0, 15), between(0, 4), between(0, 15),
+                           {random_word(), random_word()}, words));
+            end
+          endcase
+          wait_cycles(between(0, 30));
+        end
+        if (round == 3) begin
+          reset_left = 16;
+          wait_cycles(2);
+          start();
+          for (int s = 0; s < PIPES; s++) void'(cfg_write(s, 0, between(0, 15), random_child()));
+        end
+        wait_idle();
+      end
+    endtask
+  endclass
+
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", half)) half = 0.889;
+    half = half / 2.0;
+    forever #(half) clk = ~clk;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 12;
+    if (!$value$plusargs("refresh_slack=%d", hold_slack)) hold_slack = 0;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = NEVER;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = trace_from + 200;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    void'(random_word());
+    cycle = -1;
+    errors = 0;
+    watchdog = 40000;
+    reset_left = 20;
+    in_reset = 0;
+    waiting_ready = 0;
+    reset_start = -100;
+    release_cycle = -100;
+    ready_rise = -100;
+    ignore_until = 8;
+    word_index = 0;
+    response_open = 0;
+    hold_ready_from = NEVER;
+    out_valid_before = 0;
+    out_moved_before = 0;
+    out_data_before = '0;
+    out_last_before = 0;
+    cfg_load = 100;
+    out_ready_load = 100;
+    next_tag = 1;
+    tick_cycles = 480;
+    divider = 0;
+    tick = 0;
+    boundaries = 0;
+    base_running = 0;
+    tick_uncertain = 0;
+    tick_cycles_written = 0;
+    tick_written = 0;
+    window_from = NEVER;
+    window_to = NEVER;
+    latency_from = NEVER;
+    latency_to = NEVER;
+    latency_max = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      counters[p] = new();
+      load[p] = 100;
+      ready_before[p] = 0;
+      expect_ready[p] = 0;
+      verdicts_seen[p] = 0;
+      window_count[p] = 0;
+      tracked_child[p] = -1;
+      ready_low_cycles[p] = 0;
+      for (int c = 0; c < CHILDREN; c++) begin
+        green_frames[p][c] = 0;
+        other_frames[p][c] = 0;
+      end
+    end
+    reset_models();
+    rst_n = 1'b0;
+    desc_valid = '0;
+    desc_child = '0;
+    desc_length = '0;
+    desc_color = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_in_last = 1'b0;
+    cfg_out_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": sequences::run_workload();
+      "contention": sequences::run_contention();
+      "config": sequences::run_config();
+      "borrow": sequences::run_borrow();
+      "timebase": sequences::run_timebase();
+      "counters": sequences::run_counters();
+      "backpressure": sequences::run_backpressure();
+      "packets": sequences::run_packets();
+      "reset": sequences::run_reset();
+      "rates": sequences::run_rates();
+      "random": sequences::run_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    sequences::finish();
+  end
+
+endmodule
