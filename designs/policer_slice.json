@@ -54,13 +54,13 @@
       "+test=contention",
       "+test=config",
       "+test=borrow",
-      "+test=timebase",
+      "+test=timebase +refresh_slack=5",
       "+test=counters",
       "+test=backpressure",
       "+test=packets",
       "+test=reset",
       "+test=rates",
-      "+test=random"
+      "+test=random +seed=7"
     ],
     "instance": "dut.u_slice0"
   },

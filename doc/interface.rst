@@ -159,6 +159,9 @@ never overflows the queue. A descriptor offered without a preceding ready is a p
 violation, and its outcome is undefined.
 
 ``desc<p>_ready`` is low during reset and until the slice's init sweep ends.
+It also falls for up to 3 cycles while a parent map access to that slice is
+served, because the access uses the slice's parent lookup in a cycle without a
+descriptor.
 
 Verdicts
 --------
@@ -167,9 +170,17 @@ The verdict of each descriptor appears on its pipe for exactly one cycle with
 ``verdict<p>_valid`` high. Verdicts keep descriptor order on each pipe. Without
 contention a verdict appears 10 cycles after its descriptor: a descriptor valid
 at the pins in cycle ``t`` has its verdict valid at the pins in cycle ``t+10``.
-The specification's bound is 11 cycles. Contention on a child or parent delays
-a descriptor by up to five cycles for each older descriptor in conflict, and the
-descriptors behind it wait in order.
+The design meets the specification's bound of 11 cycles with one cycle to
+spare. Contention on a child or parent delays a descriptor by up to five cycles
+for each older descriptor in conflict, and the descriptors behind it wait in
+order.
+
+A forced refresh also delays descriptors. A refresh sweep is forced once it has
+seen two boundaries of the tick counter, which needs more than 59 ms of load
+without idle slots at the reset tick, or software that shortens the tick or
+writes the tick counter. While a sweep is forced, each refresh takes the slot
+ahead of the descriptor at the head of the queue, and a refresh that is held by
+a conflict stops descriptors until it issues, for at most five cycles.
 
 The descriptor is metered at the time base value of cycle ``v-7``, where ``v``
 is the cycle in which its verdict is valid at the pins (see the time base
@@ -336,7 +347,7 @@ A read is the header alone, with ``cfg_in_last`` high. A write is the header
 followed by the data words ``data[63:32]`` and ``data[31:0]``, with
 ``cfg_in_last`` on the third word. A packet of another length, or with opcode 2
 or 3, is malformed: its words are taken up to and including the one with
-``cfg_in_last`` and it is answered with status 3.
+``cfg_in_last`` and it is answered with status 3, whatever its target.
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -439,7 +450,7 @@ width are ignored on a write and read as 0.
    * - 39:16
      - peak tokens ``PT``
    * - 15:0
-     - timestamp, the tick counter at the last write
+     - timestamp, the metering time of the last write
 
 .. list-table:: Parent configuration word
    :header-rows: 1
@@ -555,7 +566,8 @@ response header is first valid.
 A boundary is a cycle in which bit 15 of the tick counter falls, which the
 natural wrap from 0xFFFF to 0 and a write that clears bit 15 both cause. The
 meters stay exact when software writes the tick counter only forward, or while
-every bucket is full.
+every bucket is full, and causes no more than two boundaries in any 2,000
+cycles, so that a forced sweep can end between them.
 
 Ordering
 --------
