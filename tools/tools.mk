@@ -1,5 +1,6 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+PNR_EXE ?= laypnr
 
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
