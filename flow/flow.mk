@@ -1,12 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= $(shell command -v openroad)
+STA_EXE ?= sta
 LAYOUT_CORES ?= 8
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build
 
 SLICE_NETLIST ?= $(LAYOUT_BUILD)/policer_slice/synth.v
-SLICE_SDC ?= $(LAYOUT_ROOT)/constraints/policer_slice_func.sdc
+SLICE_SDC ?= $(LAYOUT_ROOT)/flow/policer_slice/flow.sdc
 SLICE_WORK ?= $(LAYOUT_BUILD)/policer_slice
 TOP_NETLIST ?= $(LAYOUT_BUILD)/policer_top/synth.v
 TOP_SDC ?= $(LAYOUT_ROOT)/constraints/policer_top_func.sdc
@@ -39,16 +40,21 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x28,\
 	$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
-.PHONY: slice-floorplan slice-place slice-views slice-check slice-picture
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-clocks slice-mix slice-check slice-picture
 .PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
+.PHONY: top-cts top-grt top-taps top-tree-picture
 
 # the flow itself decides what is out of date, and leaves its files alone when nothing is
 LAYOUT_FORCE:
 
+# make is told that the copies are up to date, so a new netlist or SDC removes
+# the first stage to restart the flow
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $@
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.odb
 
 slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_FLOW) floorplan
@@ -58,17 +64,61 @@ slice-place: $(SLICE_RESULTS)/3_place.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v LAYOUT_FORCE
 	$(SLICE_FLOW) place
 
-# timing views and abstract of the placed slice, one session a corner, from a copy
-# of the placed SDC without set_driving_cell, which would otherwise add the
-# driver's delay to every arc
+# the flow does not see its settings and hooks, so a change to them removes
+# the clock tree stage and the stages after it are rebuilt from there
+SLICE_CTS_INPUTS = $(LAYOUT_ROOT)/flow/policer_slice/config.mk $(LAYOUT_ROOT)/flow/policer_slice/wire_rc.tcl \
+	$(LAYOUT_ROOT)/flow/pre_cts.tcl $(LAYOUT_ROOT)/flow/post_cts.tcl
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_INPUTS) LAYOUT_FORCE
+	$(if $(filter $(SLICE_CTS_INPUTS),$?),rm -f $(SLICE_RESULTS)/4_1_cts.odb)
+	$(SLICE_FLOW) cts
+
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb LAYOUT_FORCE
+	$(SLICE_FLOW) grt
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb LAYOUT_FORCE
+	$(SLICE_FLOW) route
+
+slice-final: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb LAYOUT_FORCE
+	$(SLICE_FLOW) finish
+
+# timing views and abstract of the routed slice, one session a corner, from the
+# extracted parasitics and a copy of the final SDC without set_driving_cell,
+# which would otherwise add the driver's delay to every arc
 slice-views: $(SLICE_RESULTS)/policer_slice.lef
 
-$(SLICE_RESULTS)/policer_slice.lef: $(SLICE_RESULTS)/3_place.odb
-	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_views.odb
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_RESULTS)/3_views.sdc
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typical
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast
+$(SLICE_RESULTS)/policer_slice.lef: $(SLICE_RESULTS)/6_final.gds
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+
+# clock tree of the routed slice at each corner, with the sign-off slew limit at
+# every pin of the tree, and its share of SLVT cells and hold buffers
+slice-clocks: $(SLICE_RESULTS)/6_final.gds
+	for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner CLOCK_DESIGN=policer_slice CLOCK_SLEW_LIMIT=60 \
+		CLOCK_NETLIST=$(SLICE_RESULTS)/6_final.v CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		CLOCK_SDC=$(LAYOUT_ROOT)/constraints/policer_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+			$(STA_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl > $(SLICE_WORK)/clocks_$$corner.log 2>&1; \
+		status=$$?; grep -E '^(slow|typical|fast|FAIL) ' $(SLICE_WORK)/clocks_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+slice-mix: $(SLICE_RESULTS)/6_final.gds
+	MIX_DESIGN=policer_slice MIX_NETLIST=$(SLICE_RESULTS)/6_final.v FLOW_HOME=$(FLOW_HOME) \
+		$(STA_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/cell_mix.tcl > $(SLICE_WORK)/mix.log 2>&1; \
+		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' $(SLICE_WORK)/mix.log; exit $$status
 
 slice-check:
 	CHECK_DESIGN=policer_slice CHECK_RESULTS=$(SLICE_RESULTS) \
@@ -104,3 +154,34 @@ top-picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 layout-check: slice-check top-check
+
+# The clock and global route stages start from the top's placement as it
+# stands and never rebuild the slice. A change of their own hooks reruns them.
+TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl)
+TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(LAYOUT_ROOT)/flow/policer_top/global_route.tcl
+newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
+
+top-cts:
+	$(TOP_FLOW) $(if $(call newer_than,$(TOP_CTS_HOOKS),$(TOP_RESULTS)/4_cts.odb),do-cts,cts)
+
+top-grt: top-cts
+	$(TOP_FLOW) $(if $(call newer_than,$(TOP_GRT_HOOKS) $(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/5_1_grt.odb),do-grt,grt)
+
+# tap arrivals at SS and FF after the tree and after global routing
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/policer_top/base
+TAP_REPORT_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/tap_report.tcl
+
+top-taps:
+	$(TAP_REPORT_RUN) RUN_LOG_NAME_STEM=4_taps TAP_DB=$(TOP_RESULTS)/4_cts.odb \
+		TAP_SDC=$(TOP_RESULTS)/4_cts.sdc TAP_REPORT=$(TOP_REPORTS)/4_taps.rpt
+	if [ -f $(TOP_RESULTS)/5_1_grt.odb ]; then \
+		$(TAP_REPORT_RUN) RUN_LOG_NAME_STEM=5_taps TAP_DB=$(TOP_RESULTS)/5_1_grt.odb \
+			TAP_SDC=$(TOP_RESULTS)/5_1_grt.sdc TAP_REPORT=$(TOP_REPORTS)/5_taps.rpt; fi
+
+# the H-tree and the top's trees drawn over the floorplan after global routing
+top-tree-picture:
+	TREE_DB=$(TOP_RESULTS)/5_1_grt.odb TREE_DEF=$(TOP_WORK)/top_tree.def \
+		$(PNR_EXE) -exit -no_init $(LAYOUT_ROOT)/flow/policer_top/tree_def.tcl
+	PICTURE_DEF=$(TOP_WORK)/top_tree.def PICTURE_IMAGE=$(TOP_WORK)/top_tree.png \
+	PICTURE_RESOLUTION=0.2 PICTURE_LEFS="$(SLICE_RESULTS)/policer_slice.lef" FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/flow/policer_top/tree_picture.tcl

@@ -54,11 +54,20 @@ if {$column_top > $core_top} {
     of [format %.1f [expr {$core_top - $core_bottom}]] um"
 }
 
+# Flush with the core edge, the mirrored west column left two pins of each
+# child state bank on M4 tracks that gave the router no clean way in. The
+# column is moved in until its M4 tracks mirror those at the east column.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridX]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+set shift [expr {(2 * $track_origin - [$core xMin] - [$core xMax]) % $track_pitch}]
+set west_left [expr {$core_left + $shift / double($dbu)}]
+
 # pins face the middle, so the west column is mirrored
 set y $core_bottom
 foreach west $left_column east $right_column {
   lassign [size_of $block $west] width height
-  place_macro -macro_name $west -location [list $core_left $y] -orientation MY
+  place_macro -macro_name $west -location [list $west_left $y] -orientation MY
   lassign [size_of $block $east] width height
   place_macro -macro_name $east -location [list [expr {$core_right - $width}] $y] -orientation R0
   set y [expr {$core_bottom + ceil(($y - $core_bottom + $height + $gap) / $row_height) * $row_height}]

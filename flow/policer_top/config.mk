@@ -51,3 +51,18 @@ export SCAN_PORT_OFFSET = 32
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock: the H-tree to one tap per slice, then trees under the top taps
+export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
+export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
+export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export HTREE_LAYERS = M6-M7
+export SLICE_CLOCK_LATENCY = 250
+export CTS_ARGS = -clk_nets {clk_top_west_outer clk_top_west_inner clk_top_east_inner clk_top_east_outer} -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export TOP_CONSTRAINTS = $(TOP_SDC)
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
