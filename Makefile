@@ -102,3 +102,35 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 # the Murphi models and the layout
 -include model/model.mk
 include flow/flow.mk
+
+# continuous integration: sign-off of the sources, then the slice through
+# placement with its checks, equivalence of the placed netlist and the early runs
+.PHONY: ci ci-signoff ci-layout ci-equiv ci-early
+
+CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
+CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
+
+ci: ci-signoff ci-layout ci-equiv ci-early
+
+ci-signoff:
+	signoff lock
+	signoff run signoff/policer_slice.toml --only lock,design,bench,mutants --out build/ci/slice
+	signoff run signoff/policer_top.toml --only lock,design,bench --out build/ci/top
+
+ci-layout: synth
+	@mkdir -p build/ci
+	$(MAKE) slice-place
+	CHECK_RESULTS=$(CI_SLICE) CHECK_LIBS='$(CI_LIBS)' \
+		$(PNR_EXE) -exit -no_init scripts/check_placed.tcl > build/ci/check_placed.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)|checks' build/ci/check_placed.log; \
+		if grep -E 'STA-0366|STA-0471|STA-0391|not found' build/ci/check_placed.log; then exit 1; fi; exit $$status
+	$(MAKE) slice-check
+
+ci-equiv: ci-layout
+	NETLIST_DB=$(CI_SLICE)/3_place.odb NETLIST_OUT=build/ci/slice_placed.v \
+		$(PNR_EXE) -exit -no_init scripts/write_netlist.tcl > build/ci/write_netlist.log 2>&1
+	$(MAKE) equiv LEVEL=policer_slice NETLIST=build/ci/slice_placed.v
+
+ci-early: ci-layout
+	signoff run signoff/policer_slice.toml --early $(CI_SLICE)/3_place.def --out build/ci/slice-early
+	signoff run signoff/policer_top.toml --early build/policer_top/synth.v --out build/ci/top-early
