@@ -172,8 +172,9 @@ contention a verdict appears 10 cycles after its descriptor: a descriptor valid
 at the pins in cycle ``t`` has its verdict valid at the pins in cycle ``t+10``.
 The design meets the specification's bound of 11 cycles with one cycle to
 spare. Contention on a child or parent delays a descriptor by up to five cycles
-for each older descriptor in conflict, and the descriptors behind it wait in
-order.
+for each older descriptor or configuration write in conflict, a configuration
+access that takes the slot delays it by one cycle, and the descriptors behind
+it wait in order.
 
 A forced refresh also delays descriptors. A refresh sweep is forced once it has
 seen two boundaries of the tick counter, which needs more than 59 ms of load
@@ -600,8 +601,14 @@ Ordering
    * - Two ring requests
      - Cannot meet, since one request is outstanding at a time.
 
-A configuration access waits at most 8 cycles behind the descriptors in a
-slice's queue before it takes the issue slot.
+A configuration access takes the issue slot ahead of the slice's queue after
+8 cycles at most. It then waits for the accesses in flight on its entry and for
+a forced refresh, at most 11 more cycles, while no new descriptor issues. A
+state read returns every write of a descriptor that issued before it. A parent
+map write corrects the parent of every queued descriptor of its child, so a
+descriptor uses the new parent exactly when it issues after the write.
+
+A response packet that a reset cuts short must be discarded by software.
 
 Slice ports
 -----------

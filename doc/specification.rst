@@ -149,7 +149,12 @@ order, are:
      - the slot is otherwise idle
 
 A candidate that the tracker holds does not issue, and the next one may take
-the slot. Descriptors never overtake one another.
+the slot. Descriptors never overtake one another. Two candidates reserve the
+slot while they are held: a forced refresh, and a ring request that has waited
+8 cycles. While either waits, no descriptor issues, so that a stream of
+descriptors that alternately touches its child and its parent cannot postpone
+it. The pipeline model found that starvation without the reservation (see
+``doc/models.rst``).
 
 Dependency tracker
 ~~~~~~~~~~~~~~~~~~

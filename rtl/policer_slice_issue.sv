@@ -105,11 +105,17 @@ module policer_slice_issue
 
   assign forced_waiting = refresh_enable && refresh_forced && !init_active && hold_refresh && !refresh_issued_last;
   assign ring_go = request_valid && (queue_empty || request_urgent) && !hold_ring && !forced_go && !forced_waiting && !init_active;
-  assign head_allowed = head_valid && !forced_go && !forced_waiting && !ring_go && !init_active;
+
+  // An urgent ring request that is held likewise stops descriptors and idle
+  // refreshes, so that new accesses to its entry cannot keep it waiting.
+  logic urgent_waiting;
+
+  assign urgent_waiting = request_valid && request_urgent && hold_ring && !init_active;
+  assign head_allowed = head_valid && !forced_go && !forced_waiting && !urgent_waiting && !ring_go && !init_active;
 
   assign issue_head = head_allowed && !hold_head;
   assign issue_ring = ring_go;
-  assign issue_refresh = refresh_go && !ring_go && !issue_head;
+  assign issue_refresh = refresh_go && !ring_go && !issue_head && (refresh_forced || !urgent_waiting);
   assign map_write = ring_go && request_write && request_table == TABLE_PARENT_MAP;
 
   // everything but the head descriptor is settled before the tracker answers,
