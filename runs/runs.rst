@@ -1,0 +1,70 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at SS with 5% OCV and
+27 ps of setup uncertainty, hold at the worse of SS and FF. Figures before
+extraction are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synthesis-sizes
+     - 94cc97d
+     - slice, top
+     - synthesis
+     - +6, +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 5,063, 2,402
+   * - slice-place-1
+     - 820823b
+     - slice
+     - detailed placement
+     - +16.1
+     - 0
+     -
+     - 6 edges
+     -
+     - 5,190
+   * - top-place-1
+     - 820823b
+     - top
+     - detailed placement
+     - -177
+     - -813
+     -
+     - 51 edges
+     -
+     - 2,460
+   * - top-clock-1
+     - 414bfbd
+     - top
+     - global route
+     - +54.1
+     - 0
+     - +10.1
+     - 78 edges
+     -
+     - 4,000 (about)
+   * - bench-1
+     - 8ac9650
+     - die (RTL)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
