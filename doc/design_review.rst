@@ -160,3 +160,28 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        the verdict at the pins. Time base writes take effect in the cycle of
        their response header.
      - bench runs ``timebase`` and ``rates`` compare every verdict exactly
+   * - DR-19
+     - Descriptors are not held by refreshes, so two streams that alternately
+       touch a forced refresh's child (child 5 on parent 9) and its parent
+       (child 133 on parent 5), each once every six cycles, keep the refresh
+       held forever, and ages can pass 6.
+     - high
+     - A held forced refresh reserves the slot: no descriptor or ring request
+       issues until it does.
+     - pipeline model (``make model``), bench run ``timebase``
+   * - DR-20
+     - A ring request that has waited 8 cycles can be held again and again by
+       new descriptors on its entry, so its wait has no bound.
+     - medium
+     - A held urgent ring request stops descriptors and idle refreshes until
+       it issues.
+     - pipeline model (``make model``)
+   * - DR-21
+     - A forced refresh takes the slot ahead of the head descriptor, so a
+       descriptor with no conflict can take 11 to 15 cycles while a sweep is
+       forced.
+     - low
+     - Stated in the interface specification as a delay of up to five cycles
+       during a forced sweep, which needs more than 59 ms of load without idle
+       slots at the reset tick.
+     - bench run ``timebase`` with the stated allowance
