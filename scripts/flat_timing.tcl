@@ -1,0 +1,66 @@
+set corner $::env(FLAT_CORNER)
+set failures 0
+
+# libraries of the corner, SRAMs last
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# both levels, linked flat
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design policer_top
+
+# the top's parasitics, then each slice's at its instance
+if {[file exists $::env(FLAT_TOP_SPEF)]} {
+  read_spef $::env(FLAT_TOP_SPEF)
+} else {
+  puts "FAIL parasitics: no top SPEF at $::env(FLAT_TOP_SPEF)"
+  incr failures
+}
+foreach slice [get_cells -filter "ref_name == policer_slice" u_slice*] {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+
+# the top's constraints of the mode; clocks propagate through both trees
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Inside the slices the SRAMs have a typical view only and keep the slice's
+# own 10% derate, as the slice constraints give it.
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregfile_64x64 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# unannotated nets would be timed as ideal wires
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+  puts "FAIL annotation: report not understood"
+  incr failures
+} elseif {$missing > 0} {
+  puts "FAIL annotation: $missing drivers without parasitics"
+  incr failures
+}
+
+# slack of the corner
+foreach check $::env(FLAT_CHECKS) {
+  if {$check eq "setup"} {
+    set slack [worst_slack -max]
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+  } else {
+    set slack [worst_slack -min]
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+  }
+  set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%s flat_%s_%s: worst slack %.1f ps" $verdict $check $corner $slack]
+  if {$slack < 0} {
+    incr failures
+  }
+}
+
+if {$failures} {
+  exit 1
+}
