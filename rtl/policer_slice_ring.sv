@@ -155,14 +155,19 @@ module policer_slice_ring
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ring_out_valid <= 1'b0;
+      ring_out_kind <= 1'b0;
     end else begin
       ring_out_valid <= ring_in_valid ? !take : state == RESPOND;
+      if (ring_in_valid) begin
+        ring_out_kind <= ring_in_kind;
+      end else if (state == RESPOND) begin
+        ring_out_kind <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (ring_in_valid) begin
-      ring_out_kind <= ring_in_kind;
       ring_out_opcode <= ring_in_opcode;
       ring_out_slice <= ring_in_slice;
       ring_out_table <= ring_in_table;
@@ -170,7 +175,6 @@ module policer_slice_ring
       ring_out_data <= ring_in_data;
       ring_out_error <= ring_in_error;
     end else if (state == RESPOND) begin
-      ring_out_kind <= 1'b1;
       ring_out_opcode <= request_opcode;
       ring_out_slice <= request_slice;
       ring_out_table <= request_table;
