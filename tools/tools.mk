@@ -1,6 +1,8 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PNR_EXE ?= laypnr
+SIM ?= poppy
+VERILATOR ?= verilator
 
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
@@ -46,3 +48,6 @@ define prove
 	cd -P $(4) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -n 3 run.log; exit $$status
 endef
+
+# four-state simulation from X with zero-delay cells: $(call simulate,top,file list,log)
+simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) > $(3) 2>&1
