@@ -102,6 +102,7 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 # the Murphi models and the layout
 -include model/model.mk
 include flow/flow.mk
+include tests/netsim/netsim.mk
 
 # continuous integration: sign-off of the sources, then the slice through
 # placement with its checks, equivalence of the placed netlist and the early runs
