@@ -43,7 +43,7 @@ SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregf
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
 .PHONY: slice-clocks slice-mix slice-check slice-picture
 .PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
-.PHONY: top-cts top-grt top-taps top-tree-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-taps top-tree-picture
 
 # the flow itself decides what is out of date, and leaves its files alone when nothing is
 LAYOUT_FORCE:
@@ -135,12 +135,21 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	cp $(TOP_NETLIST) $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/policer_slice.lef
+# The top reads the slice views as they stand and never rebuilds the slice.
+# Newer views restart the top from its netlist, since the slice master is kept
+# in the database, and a changed floorplan hook restarts it from the floorplan.
+SLICE_VIEWS = $(SLICE_RESULTS)/policer_slice.lef $(SLICE_RESULTS)/policer_slice_slow.lib $(SLICE_RESULTS)/policer_slice_fast.lib
+TOP_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk floorplan.tcl pins.tcl pdn.tcl)
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(if $(call newer_than,$(SLICE_VIEWS),$(TOP_RESULTS)/2_floorplan.odb),rm -f $(TOP_RESULTS)/1_synth.odb)
 	$(TOP_FLOW) floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/policer_slice.lef LAYOUT_FORCE
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_HOOKS) LAYOUT_FORCE
+	$(if $(call newer_than,$(SLICE_VIEWS),$@),rm -f $(TOP_RESULTS)/1_synth.odb)
+	$(if $(filter $(TOP_FLOORPLAN_HOOKS),$?),rm -f $(TOP_RESULTS)/2_1_floorplan.odb)
 	$(TOP_FLOW) place
 
 top-check:
@@ -158,7 +167,7 @@ layout-check: slice-check top-check
 # The clock and global route stages start from the top's placement as it
 # stands and never rebuild the slice. A change of their own hooks reruns them.
 TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl)
-TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(LAYOUT_ROOT)/flow/policer_top/global_route.tcl
+TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl)
 newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
 
 top-cts:
@@ -166,6 +175,14 @@ top-cts:
 
 top-grt: top-cts
 	$(TOP_FLOW) $(if $(call newer_than,$(TOP_GRT_HOOKS) $(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/5_1_grt.odb),do-grt,grt)
+
+# detailed route with fill cells, then the final stage: extraction, the
+# hand-off views and the GDS merged with the slice's
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # tap arrivals at SS and FF after the tree and after global routing
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/policer_top/base

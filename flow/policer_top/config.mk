@@ -18,7 +18,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_fast
 # the slice, from its placed abstract
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/policer_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_RESULTS)/policer_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.* policer_slice
 
 # floorplan: five slots by two rows of slices, 12 um channels and 10 um margins
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_RESULTS)/policer_slice.lef 2>/dev/null)
@@ -66,3 +65,11 @@ export TOP_CONSTRAINTS = $(TOP_SDC)
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+
+# detailed route and final stage; the slice GDS is merged in, and the SRAMs
+# inside it have no layout in the kit
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -17,12 +17,30 @@ if {[dict size $slices] != 8} {
 }
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
-set margin_x [expr {($die_width - 5 * $width - 4 * $channel) / 2.0}]
-set margin_y [expr {($die_height - 2 * $height - $channel) / 2.0}]
+
+# Slot positions are stepped from the slice width and snapped down, so that no
+# channel comes out wider than the target however the width falls on the grid.
+# The target is 0.1 um under the 12 um limit to leave room for rounding.
+set target [expr {$channel - 0.1}]
+set pitch 0.048
+set margin_x [expr {($die_width - 5 * $width - 4 * $target) / 2.0}]
+set margin_y [expr {($die_height - 2 * $height - $target) / 2.0}]
+
+# the slice pins on M5 land on the top's M5 tracks, also on a copy mirrored about y
+proc snap_x {x east} {
+  upvar width width pitch pitch
+  set offset [expr {$east ? fmod(0.024 - $width + 100 * $pitch, $pitch) : 0.0}]
+  return [expr {floor(($x - $offset) / $pitch) * $pitch + $offset}]
+}
+
+set columns [list [snap_x $margin_x 0]]
+for {set column 1} {$column < 5} {incr column} {
+  lappend columns [snap_x [expr {[lindex $columns end] + $width + $target}] [expr {$column >= 3}]]
+}
 
 proc slot_x {column} {
-  upvar margin_x margin_x width width channel channel
-  return [expr {$margin_x + $column * ($width + $channel)}]
+  upvar columns columns
+  return [lindex $columns $column]
 }
 
 # slot of each slice: column, row
@@ -30,9 +48,8 @@ set slots {
   0 {0 north} 2 {1 north} 4 {3 north} 6 {4 north}
   1 {0 south} 3 {2 south} 5 {3 south} 7 {4 south}
 }
-set pitch 0.048
 set south_y [expr {round($margin_y / 0.27) * 0.27}]
-set north_y [expr {floor(($south_y + $height + $channel) / 0.27) * 0.27}]
+set north_y [expr {floor(($south_y + $height + $target) / 0.27) * 0.27}]
 
 # north slices mirrored about x and east ones about y, so every slice pin edge
 # faces the central channel
@@ -46,10 +63,7 @@ dict for {number slot} $slots {
     set y $south_y
     set orientation [expr {$east ? "MY" : "R0"}]
   }
-  # the slice pins on M5 land on the top's M5 tracks, also on a copy mirrored about y
   set x [slot_x $column]
-  set offset [expr {$east ? fmod(0.024 - $width + 100 * $pitch, $pitch) : 0.0}]
-  set x [expr {floor(($x - $offset) / $pitch) * $pitch + $offset}]
   place_macro -macro_name [dict get $slices $number] -location [list $x $y] \
     -orientation $orientation -exact
 }

@@ -1,0 +1,23 @@
+# The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR).
+# Its design repair buffered 8,700 nets into and beside the slices against
+# crosstalk, which no slew, capacitance or fanout limit asked for, and cost
+# 170 ps of setup. Timing alone is repaired here, once the limits are checked.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+utl::info FLW 961 "before timing repair on global routes: $slew slew, $capacitance capacitance and $fanout fanout violations"
+if {$slew + $capacitance + $fanout > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::error FLW 962 "electrical limits are broken on global routes"
+}
+
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
