@@ -354,8 +354,10 @@ The twelve macros take 3,212 um2:
      - 2
      - 175.6
 
-With the first estimate of 3,300 um2 of cells, the core is about 12,500 um2,
-or 85 by 148 um. Each long edge holds a column of two child state banks, two
+With the first estimate of 3,300 um2 of cells, the core would be about 12,500
+um2, or 85 by 148 um. The synthesized slice has 5,190 um2 of cells (37,788
+cells), so the core at 52% is 16,162 um2. The core's aspect ratio of 1.74
+keeps the die at 1.5 to 1, and the slice is 97.5 by 168.9 um. Each long edge holds a column of two child state banks, two
 child configuration banks and one parent state bank (138.4 um), and the two
 parent configuration banks lie along the far short edge. The macros' pins (M4,
 on one vertical edge) face the datapath in the middle. Every slice pin is on
@@ -367,9 +369,12 @@ utilization.
 Die outline
 ~~~~~~~~~~~
 
-Five slots of 85 um with four channels of 12 um and margins of 10 um give a
-die width of 493 um. Two rows of 148 um with the central channel of 12 um and
-margins of 10 um give 328 um. The die is 493 by 328 um (1.50 to 1).
+Five slots of 97.5 um with four channels of at most 12 um and margins of
+about 10 um give a die width of 555.6 um. Two rows of 168.9 um with the central
+channel and the margins give 369.9 um. The die is 555.6 by 369.9 um (1.50 to
+1). The plan's slices of 85 by 148 um would have given 493 by 328 um. The
+keep-out takes the south c1 slot, 97.5 by 178.8 um, from the south edge to the
+central channel.
 
 Layers
 ~~~~~~
