@@ -135,3 +135,34 @@ ci-equiv: ci-layout
 ci-early: ci-layout
 	signoff run signoff/policer_slice.toml --early $(CI_SLICE)/3_place.def --out build/ci/slice-early
 	signoff run signoff/policer_top.toml --early build/policer_top/synth.v --out build/ci/top-early
+
+# flat timing across both levels, each slice with its own parasitics
+.PHONY: flat-timing
+
+FLAT_TOP := build/policer_top/results/asap7/policer_top/base
+FLAT_SLICE := build/policer_slice/results/asap7/policer_slice/base
+FLAT_LIBS_slow = $(CELL_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
+FLAT_CHECKS_slow := setup hold
+FLAT_CHECKS_fast := hold
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+# $(call flat_run,mode,corner)
+define flat_run
+	FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_CHECKS='$(FLAT_CHECKS_$(2))' \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
+	FLAT_SDC=constraints/policer_top_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \
+		$(PNR_EXE) -exit -no_init scripts/flat_timing.tcl > build/flat/$(1)-$(2).log 2>&1; \
+		echo $$? > build/flat/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' build/flat/$(1)-$(2).log | sed 's/^/$(1) /'
+endef
+
+flat-timing:
+	@mkdir -p build/flat
+	$(call flat_run,func,slow)
+	$(call flat_run,func,fast)
+	$(call flat_run,shift,slow)
+	$(call flat_run,shift,fast)
+	@failed=0; for run in $(FLAT_RUNS); do \
+		if [ "$$(cat build/flat/$$run.status)" != 0 ]; then echo "FAIL flat timing $$run"; failed=1; fi; \
+	done; exit $$failed

@@ -45,6 +45,37 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
   incr failures
 }
 
+# clock insertion and skew over every register and macro of both levels
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+if {[llength $arrivals] == 0} {
+  puts "FAIL clock_arrivals: no register clock pin has an arrival"
+  incr failures
+} else {
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  set skew [expr {$latest - $earliest}]
+  set insertion_limit $::env(FLAT_MAX_INSERTION)
+  set skew_limit $::env(FLAT_MAX_SKEW)
+  set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
+  puts [format "%s clock_insertion_%s: %.1f ps at most, %.1f ps at least, over %d clock pins (limit %s)" \
+    $verdict $corner $latest $earliest [llength $arrivals] $insertion_limit]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+  puts [format "%s clock_skew_%s: %.1f ps (limit %s)" $verdict $corner $skew $skew_limit]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+}
+
 # slack of the corner
 foreach check $::env(FLAT_CHECKS) {
   if {$check eq "setup"} {
