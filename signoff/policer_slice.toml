@@ -1,4 +1,6 @@
 include = "signoff/policer_slice.limits.toml"
+# reading the whole RTL for the rtl check takes about 7 minutes
+patience = 4
 design = "designs/policer_slice.json"
 
 [vars]
