@@ -166,3 +166,41 @@ flat-timing:
 	@failed=0; for run in $(FLAT_RUNS); do \
 		if [ "$$(cat build/flat/$$run.status)" != 0 ]; then echo "FAIL flat timing $$run"; failed=1; fi; \
 	done; exit $$failed
+
+# hand-off views of both levels
+.PHONY: views signoff
+
+VIEWS := build/views
+
+views: slice-views top-final
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top
+	cp $(FLAT_SLICE)/6_final.gds $(FLAT_SLICE)/6_final.v $(FLAT_SLICE)/6_final.spef $(VIEWS)/policer_slice/
+	cp $(FLAT_SLICE)/policer_slice.lef $(FLAT_SLICE)/policer_slice_slow.lib $(FLAT_SLICE)/policer_slice_typical.lib \
+		$(FLAT_SLICE)/policer_slice_fast.lib $(VIEWS)/policer_slice/
+	cp constraints/policer_slice_func.sdc constraints/policer_slice_shift.sdc $(VIEWS)/policer_slice/
+	cp $(FLAT_TOP)/6_final.gds $(FLAT_TOP)/6_final.v $(FLAT_TOP)/6_final.spef $(VIEWS)/policer_top/
+	cp constraints/policer_top_func.sdc constraints/policer_top_shift.sdc $(VIEWS)/policer_top/
+	$(if $(wildcard $(FLAT_TOP)/policer_top.lef),cp $(FLAT_TOP)/policer_top.lef $(FLAT_TOP)/policer_top_*.lib $(VIEWS)/policer_top/)
+	ls -l $(VIEWS)/*
+
+# every level from the sources to GDS, then sign-off and the project's own checks
+SIGNOFF_CHECKS := flat-timing layout-check slice-clocks slice-mix top-taps \
+	scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+
+.PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+scan-shift-slice:
+	$(MAKE) scan-shift LEVEL=policer_slice NETSIM_STAGE=6_final
+scan-shift-top:
+	$(MAKE) scan-shift LEVEL=policer_top NETSIM_STAGE=6_final
+reset-sim-slice:
+	$(MAKE) reset-sim LEVEL=policer_slice NETSIM_STAGE=6_final
+reset-sim-top:
+	$(MAKE) reset-sim LEVEL=policer_top NETSIM_STAGE=6_final
+
+signoff: synth
+	$(MAKE) views
+	@failed=; \
+	signoff run signoff/policer_slice.toml || failed="$$failed policer_slice"; \
+	signoff run signoff/policer_top.toml || failed="$$failed policer_top"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "all sign-off steps passed"
