@@ -149,7 +149,7 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 # $(call flat_run,mode,corner)
 define flat_run
-	FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_CHECKS='$(FLAT_CHECKS_$(2))' \
+	@FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_CHECKS='$(FLAT_CHECKS_$(2))' \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 	FLAT_SDC=constraints/policer_top_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \

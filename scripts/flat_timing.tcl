@@ -22,15 +22,26 @@ foreach slice [get_cells -filter "ref_name == policer_slice" u_slice*] {
   read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
 }
 
-# the top's constraints of the mode; clocks propagate through both trees
+# the top's constraints of the mode; clocks propagate through both trees, and
+# the port budgets count from the mean register arrival of the built tree
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# Inside the slices the SRAMs have a typical view only and keep the slice's
-# own 10% derate, as the slice constraints give it.
-set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregfile_64x64 */fakeram7_64x28}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
+# The top's constraints derate each slice by 10% because its abstract counts as
+# a typical view. Here the slices' own cells are timed from their corner's
+# Liberty, so they take the specification's 5% again, and only their SRAMs,
+# which have a typical view alone, keep 10% as the slice constraints give it.
+set slices [get_cells -filter "ref_name == policer_slice" u_slice*]
+set_timing_derate -early -cell_delay 0.95 $slices
+set_timing_derate -late -cell_delay 1.05 $slices
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+if {[llength $srams] != 96} {
+  puts "FAIL srams: [llength $srams] SRAM instances found, 96 expected"
+  incr failures
+}
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
 
 # unannotated nets would be timed as ideal wires
 sta::redirect_string_begin
