@@ -103,6 +103,7 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 -include model/model.mk
 include flow/flow.mk
 include tests/netsim/netsim.mk
+include tb/bench.mk
 
 # continuous integration: sign-off of the sources, then the slice through
 # placement with its checks, equivalence of the placed netlist and the early runs
@@ -116,7 +117,7 @@ ci: ci-signoff ci-layout ci-equiv ci-early
 ci-signoff:
 	signoff lock
 	signoff run signoff/policer_slice.toml --only lock,design,bench,mutants --out build/ci/slice
-	signoff run signoff/policer_top.toml --only lock,design,bench --out build/ci/top
+	signoff run signoff/policer_top.toml --only lock,design,bench,mutants --out build/ci/top
 
 ci-layout: synth
 	@mkdir -p build/ci

@@ -54,13 +54,14 @@
       "+test=contention",
       "+test=config",
       "+test=borrow",
-      "+test=timebase +refresh_slack=5",
+      "+test=timebase",
       "+test=counters",
       "+test=backpressure",
       "+test=packets",
       "+test=reset",
       "+test=rates",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=ages"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,8 @@
 package policer_model;
 
-  localparam int CHILDREN = 512;
+  // the largest slice, and the size of the one under test
+  localparam int MOST_CHILDREN = 1024;
+  int children = 512;
   localparam int PARENTS = 128;
   localparam int HISTORY = 16;
 
@@ -43,18 +45,18 @@ package policer_model;
   endfunction
 
   class slice_model;
-    bit [63:0] child_config [CHILDREN];
+    bit [63:0] child_config [MOST_CHILDREN];
     bit [27:0] parent_config [PARENTS];
-    bit [6:0] parent_map [CHILDREN];
+    bit [6:0] parent_map [MOST_CHILDREN];
 
-    longint balance [CHILDREN];
-    longint peak [CHILDREN];
-    longint child_stamp [CHILDREN];
-    bit child_full [CHILDREN];
+    longint balance [MOST_CHILDREN];
+    longint peak [MOST_CHILDREN];
+    longint child_stamp [MOST_CHILDREN];
+    bit child_full [MOST_CHILDREN];
     longint pool [PARENTS];
     longint parent_stamp [PARENTS];
     bit parent_full [PARENTS];
-    state_record_t child_history [CHILDREN][$];
+    state_record_t child_history [MOST_CHILDREN][$];
     state_record_t parent_history [PARENTS][$];
 
     bit [15:0] dither;
@@ -70,7 +72,7 @@ package policer_model;
     endfunction
 
     function void reset();
-      for (int c = 0; c < CHILDREN; c++) begin
+      for (int c = 0; c < MOST_CHILDREN; c++) begin
         child_config[c] = '0;
         parent_map[c] = 7'(c % PARENTS);
         balance[c] = 0;
@@ -161,7 +163,7 @@ package policer_model;
       int committed_exponent, pool_exponent;
       bit aware;
 
-      if (child >= CHILDREN) begin
+      if (child >= children) begin
         color = RED;
         action = INDEX_ERROR;
         return;

@@ -4,7 +4,7 @@ module policer_tb;
   import policer_model::*;
 
   localparam int PIPES = 8;
-  localparam int CHILD_BITS = $clog2(CHILDREN);
+  localparam int CHILD_BITS = $clog2(MOST_CHILDREN);
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
@@ -155,6 +155,7 @@ module policer_tb;
   bit [15:0] written_tick_cycles;
   bit [15:0] written_tick;
   bit [15:0] tick_at [$];
+  longint boundary_cycles [$];
   longint unbounded_at [$];
   bit uncertain_at [$];
 
@@ -198,8 +199,8 @@ module policer_tb;
   longint tracked_time [PIPES][$];
   longint tracked_green [PIPES][$];
   bit tracked_denied [PIPES][$];
-  longint green_frames [PIPES][CHILDREN];
-  longint other_frames [PIPES][CHILDREN];
+  longint green_frames [PIPES][MOST_CHILDREN];
+  longint other_frames [PIPES][MOST_CHILDREN];
   longint ready_low_cycles [PIPES];
 
   // configuration stream
@@ -233,7 +234,7 @@ module policer_tb;
   endfunction
 
   function automatic bit touches(slice_model model, write_t w, int child);
-    if (child >= CHILDREN) return 0;
+    if (child >= children) return 0;
     case (w.kind)
       0, 4: return w.index == child;
       2: return model.parent_map[child] == w.index;
@@ -287,6 +288,13 @@ module policer_tb;
     return $sformatf("color %0d action %0d", color, action);
   endfunction
 
+  // a forced sweep starts at a boundary and ends within one sweep of the children
+  function automatic bit forced_window(longint from, longint to);
+    foreach (boundary_cycles[i])
+      if (boundary_cycles[i] <= to && boundary_cycles[i] + 2 * children + 200 >= from) return 1;
+    return 0;
+  endfunction
+
   function automatic void judge_verdict(int p, descriptor_t d, bit [1:0] color, bit [1:0] action);
     longint metered = cycle - 7;
     longint now;
@@ -298,6 +306,7 @@ module policer_tb;
     string detail;
     int parent;
     longint bound, slack;
+    bit forced;
 
     if (metered < 0 || unbounded_at[metered] < 0) begin
       fail($sformatf("pipe %0d: verdict metered at cycle %0d, before the time base ran", p, metered));
@@ -365,12 +374,14 @@ module policer_tb;
     // latency and hold bound
     if (cycle - d.sent < 10)
       fail($sformatf("pipe %0d: verdict %0d cycles after its descriptor", p, cycle - d.sent));
+    // a forced sweep takes every other slot and may hold the head for five cycles
+    forced = forced_window(d.sent, cycle);
     bound = d.sent + 10;
-    if (last_verdict[p] + 1 > bound) bound = last_verdict[p] + 1;
+    if (last_verdict[p] + (forced ? 2 : 1) > bound) bound = last_verdict[p] + (forced ? 2 : 1);
     for (int j = 0; j < issued[p].size(); j++)
       if (issued[p][j].child == d.child || issued[p][j].parent == parent)
         if (issued[p][j].verdict + 6 > bound) bound = issued[p][j].verdict + 6;
-    slack = hold_slack;
+    slack = hold_slack + (forced ? 5 : 0);
     for (int w = 0; w < ring_start[p].size(); w++)
       if (ring_start[p][w] <= cycle && ring_end[p][w] >= d.sent) slack += 6;
     if (cycle > bound + slack)
@@ -393,7 +404,7 @@ module policer_tb;
     if (cycle >= window_from && cycle < window_to) window_count[p]++;
     if (d.sent >= latency_from && d.sent < latency_to && cycle - d.sent > latency_max)
       latency_max = cycle - d.sent;
-    if (d.child < CHILDREN) begin
+    if (d.child < children) begin
       if (color == GREEN) green_frames[p][d.child]++;
       else other_frames[p][d.child]++;
     end
@@ -806,7 +817,10 @@ module policer_tb;
     end
     tick_cycles_written = 0;
     tick_written = 0;
-    if (was_high && !tick[15]) boundaries++;
+    if (was_high && !tick[15]) begin
+      boundaries++;
+      boundary_cycles.push_back(cycle);
+    end
     tick_at.push_back(16'(tick));
     unbounded_at.push_back(boundaries * 65536 + tick);
     uncertain_at.push_back(tick_uncertain);
@@ -859,8 +873,8 @@ module policer_tb;
         return 2;
       end
       case (table_id)
-        0, 4: return index < CHILDREN ? 0 : 2;
-        1: return (opcode == 2'd0 && index < CHILDREN) ? 0 : 2;
+        0, 4: return index < children ? 0 : 2;
+        1: return (opcode == 2'd0 && index < children) ? 0 : 2;
         2: return index < PARENTS ? 0 : 2;
         3: return (opcode == 2'd0 && index < PARENTS) ? 0 : 2;
         default: return 2;
@@ -1073,7 +1087,7 @@ module policer_tb;
     static task run_workload();
       int map_children;
       real distinct, scattered;
-      if (!$value$plusargs("map_children=%d", map_children)) map_children = CHILDREN;
+      if (!$value$plusargs("map_children=%d", map_children)) map_children = children;
       watchdog = 120000;
       start();
       for (int s = 0; s < PIPES; s++)
@@ -1096,7 +1110,7 @@ module policer_tb;
         for (int c = 0; c < map_children; c++) void'(cfg_write(s, 4, c, c / 4));
       wait_config();
       for (int p = 0; p < PIPES; p++)
-        for (int i = 0; i < 1300; i++) send(p, between(0, CHILDREN - 1), random_length(), random_color());
+        for (int i = 0; i < 1300; i++) send(p, between(0, children - 1), random_length(), random_color());
       latency_from = NEVER;
       measure(1200, 0);
       scattered = lowest_rate();
@@ -1117,7 +1131,7 @@ module policer_tb;
         send(3, i % k, random_length(), random_color());
         send(4, 0, random_length(), random_color());
         send(5, family[between(0, 7)], random_length(), random_color());
-        send(6, chance(50) ? family[between(0, 7)] : between(0, CHILDREN - 1), random_length(),
+        send(6, chance(50) ? family[between(0, 7)] : between(0, children - 1), random_length(),
              random_color());
         send(7, family[(i / 8) % 8], random_length(), random_color());
       end
@@ -1391,6 +1405,12 @@ module policer_tb;
         $display("pipe %0d: read answered in %0d cycles idle, %0d cycles loaded", s, quiet[s], busy);
         if (busy > quiet[s] + 14)
           fail($sformatf("pipe %0d: read waited %0d cycles behind descriptors", s, busy - quiet[s]));
+        // behind a queue that never empties, the request waits its 8 cycles instead of 1
+        if (busy < quiet[s] + 7)
+          fail($sformatf("pipe %0d: read overtook queued descriptors after %0d cycles", s,
+                         busy - quiet[s] + 1));
+        if (quiet[s] != quiet[0])
+          fail($sformatf("pipe %0d: idle read took %0d cycles, %0d on pipe 0", s, quiet[s], quiet[0]));
       end
       wait_pipes();
       for (int p = 0; p < PIPES; p++)
@@ -1399,7 +1419,7 @@ module policer_tb;
       // pipes that pause, with the queue held by contention
       for (int p = 0; p < PIPES; p++) begin
         for (int i = 0; i < 200; i++)
-          send(p, chance(70) ? family[p % 4] : between(0, CHILDREN - 1), random_length(), random_color());
+          send(p, chance(70) ? family[p % 4] : between(0, children - 1), random_length(), random_color());
         load[p] = between(30, 90);
       end
       wait_pipes();
@@ -1426,12 +1446,12 @@ module policer_tb;
         void'(cfg_write(t, between(5, 15), between(0, 127), {random_word(), random_word()}));
         void'(cfg_write(t, 1, family[between(0, 7)], {random_word(), random_word()}));
         void'(cfg_write(t, 3, between(0, 1), {random_word(), random_word()}));
-        void'(cfg_read(t, 0, between(CHILDREN, 65535)));
-        void'(cfg_write(t, 0, CHILDREN + between(0, 3), {random_word(), random_word()}));
-        void'(cfg_read(t, 1, CHILDREN));
+        void'(cfg_read(t, 0, between(children, 65535)));
+        void'(cfg_write(t, 0, children + between(0, 3), {random_word(), random_word()}));
+        void'(cfg_read(t, 1, children));
         void'(cfg_write(t, 2, between(PARENTS, 65535), {random_word(), random_word()}));
         void'(cfg_read(t, 3, PARENTS));
-        void'(cfg_write(t, 4, CHILDREN + between(0, 1000), {random_word(), random_word()}));
+        void'(cfg_write(t, 4, children + between(0, 1000), {random_word(), random_word()}));
       end
       void'(cfg_read(8, 0, between(2, 65535)));
       void'(cfg_write(8, 0, 2, 64'h10));
@@ -1476,7 +1496,7 @@ module policer_tb;
       void'(cfg_read(s, 0, family[between(0, 7)]));
       void'(cfg_read(s, 0, family[1]));
       void'(cfg_read(s, 2, between(0, 1)));
-      void'(cfg_read(s, 4, between(0, CHILDREN - 1)));
+      void'(cfg_read(s, 4, between(0, children - 1)));
       void'(cfg_read(8, 0, 0));
       void'(cfg_read(8, 0, 1));
       void'(cfg_read(8, 1, 8 * s + between(0, 7)));
@@ -1620,7 +1640,7 @@ module policer_tb;
         for (int p = 0; p < PIPES; p++) begin
           load[p] = between(10, 100);
           for (int i = 0; i < 250; i++)
-            send(p, chance(80) ? between(0, 15) : between(0, CHILDREN - 1), random_length(),
+            send(p, chance(80) ? between(0, 15) : between(0, children - 1), random_length(),
                  random_color());
         end
         for (int i = 0; i < 25; i++) begin
@@ -1652,6 +1672,133 @@ module policer_tb;
         wait_idle();
       end
     endtask
+    // balances of slice 0 refilled to the current tick, as the first open order has them
+    static function longint expected_balance(int child);
+      slice_model model = models[0][0];
+      bit [63:0] word = model.child_config[child];
+      return refill(model.balance[child], model.child_stamp[child], model.child_full[child],
+                    unbounded_at[cycle], longint'(word[63:56]), field_size(word[39:28]));
+    endfunction
+
+    static function longint expected_pool(int parent);
+      slice_model model = models[0][0];
+      bit [27:0] word = model.parent_config[parent];
+      return refill(model.pool[parent], model.parent_stamp[parent], model.parent_full[parent],
+                    unbounded_at[cycle], longint'(word[27:20]), field_size(word[15:4]));
+    endfunction
+
+    static function int bytes_below(longint units, int margin);
+      longint length = units / 256 - margin;
+      if (length < 0) return 0;
+      return length > 16383 ? 16383 : int'(length);
+    endfunction
+
+    // frames sized from the model so that one boundary more or less turns a verdict. The first
+    // leaves 40 bytes of committed tokens, the second borrows all but 40 bytes of the pool
+    // (children 0 to 127 only), and the last needs 120 bytes.
+    static task probe_ages();
+      longint left [MOST_CHILDREN];
+      wait_pipes();
+      for (int c = 0; c < children; c++) begin
+        int length = bytes_below(expected_balance(c), 40);
+        left[c] = expected_balance(c) - 256 * longint'(length);
+        send(0, c, length, 2'd0);
+      end
+      for (int c = 0; c < PARENTS; c++) begin
+        int length = bytes_below((left[c] > 0 ? left[c] : 0) + expected_pool(c), 40);
+        send(0, c, length, 2'd0);
+      end
+      for (int c = 0; c < children; c++) send(0, c, 120, 2'd0);
+      load[0] = 100;
+      wait_pipes();
+    endtask
+
+    static task cross_boundaries(int count);
+      for (int i = 0; i < count; i++) begin
+        set_time(2, 16'hFFF0);
+        while (tick_at[cycle][15]) @(posedge clk);
+        wait_cycles(40);
+      end
+    endtask
+
+    static function longint balance_at(int child, longint when);
+      slice_model model = models[0][0];
+      bit [63:0] word = model.child_config[child];
+      return refill(model.balance[child], model.child_stamp[child], model.child_full[child], when,
+                    longint'(word[63:56]), field_size(word[39:28]));
+    endfunction
+
+    // with one tick a cycle each refresh stamps the cycle in which it issued. The stamp of the
+    // child that the sweep has just passed places the sweep, which takes one child every two
+    // idle cycles, so a descriptor can be placed behind the refresh of a child ahead of it. The
+    // frame after it needs one byte more than the model leaves, and a lost debit or a doubled
+    // refill turns it green.
+    static task follow_refresh(int trials);
+      bit [63:0] word;
+      int scout = 0;
+      set_time(1, int'(tick) + 16);
+      wait_cycles(2 * children + 200);
+      for (int trial = 0; trial < trials; trial++) begin
+        longint now, stamp, refreshed, target, when, first, second;
+        int child;
+        read_value(0, 1, scout, word);
+        now = unbounded_at[cycle];
+        stamp = now - ((now - longint'(word[15:0])) & 65535);
+        // the sweep takes a child every two idle cycles, and this slice is nearly idle
+        if (now - stamp > 4 * children)
+          fail($sformatf("child %0d of slice 0 last written %0d cycles ago on a nearly idle slice",
+                         scout, now - stamp));
+        child = int'((scout + (now - stamp) / 2 + 24) % children);
+        // children that borrow can hold a negative balance, so only the others are placed
+        if (child < PARENTS) child += PARENTS;
+        refreshed = stamp + 2 * longint'((child - scout + children) % children);
+        target = refreshed + between(-1, 14);
+        when = cycle + (target - now) - 3;
+        first = bytes_below(balance_at(child, target), 2);
+        second = (balance_at(child, target + 30) - 256 * first) / 256 + 1;
+        if (second < 1) second = 1;
+        send(0, child, int'(first), 2'd0, when);
+        send(0, child, int'(second), 2'd0, when + 30);
+        pending[0].sort() with (item.not_before);
+        while (unbounded_at[cycle] < refreshed + 12) @(posedge clk);
+        scout = (child + children - 1) % children;
+      end
+      wait_pipes();
+    endtask
+
+    static task run_ages();
+      watchdog = 60000 + 40 * children;
+      start();
+      for (int c = 0; c < children; c++)
+        void'(cfg_write(0, 0, c, child_word(field(4, 0), field(255, 15), field(255, 13), field(255, 15),
+                                            c < PARENTS ? field(255, 15) : field(0, 0), 4'b0000)));
+      for (int p = 0; p < PARENTS; p++)
+        void'(cfg_write(0, 2, p, parent_word(field(1, 0), field(255, 12))));
+      wait_config();
+      write_value(8, 0, 0, 64'd480);
+      probe_ages();
+
+      // one boundary, probed at once and after a refresh sweep
+      cross_boundaries(1);
+      probe_ages();
+      cross_boundaries(1);
+      wait_cycles(1200);
+      probe_ages();
+
+      // two and three boundaries close together, which force a sweep
+      cross_boundaries(2);
+      probe_ages();
+      cross_boundaries(3);
+      probe_ages();
+      for (int c = 0; c < 8; c++) begin
+        void'(cfg_read(0, 1, between(0, children - 1)));
+        void'(cfg_read(0, 3, between(0, PARENTS - 1)));
+      end
+      wait_config();
+
+      // descriptors right behind the refresh of their child
+      follow_refresh(160);
+    endtask
   endclass
 
   initial begin
@@ -1666,6 +1813,7 @@ module policer_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 12;
+    if (!$value$plusargs("children=%d", children)) children = 512;
     if (!$value$plusargs("refresh_slack=%d", hold_slack)) hold_slack = 0;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = NEVER;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = trace_from + 200;
@@ -1713,7 +1861,7 @@ module policer_tb;
       window_count[p] = 0;
       tracked_child[p] = -1;
       ready_low_cycles[p] = 0;
-      for (int c = 0; c < CHILDREN; c++) begin
+      for (int c = 0; c < MOST_CHILDREN; c++) begin
         green_frames[p][c] = 0;
         other_frames[p][c] = 0;
       end
@@ -1744,6 +1892,7 @@ module policer_tb;
       "reset": sequences::run_reset();
       "rates": sequences::run_rates();
       "random": sequences::run_random();
+      "ages": sequences::run_ages();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     sequences::finish();
