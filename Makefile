@@ -106,7 +106,8 @@ include tests/netsim/netsim.mk
 include tb/bench.mk
 
 # continuous integration: sign-off of the sources, then the slice through
-# placement with its checks, equivalence of the placed netlist and the early runs
+# placement with its checks, the top placed on the slice's views for the
+# floorplan check, equivalence of the placed slice and the early runs
 .PHONY: ci ci-signoff ci-layout ci-equiv ci-early
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
@@ -127,6 +128,8 @@ ci-layout: synth
 		status=$$?; grep -E '^(PASS|FAIL)|checks' build/ci/check_placed.log; \
 		if grep -E 'STA-0366|STA-0471|STA-0391|not found' build/ci/check_placed.log; then exit 1; fi; exit $$status
 	$(MAKE) slice-check
+	$(MAKE) top-place
+	$(MAKE) top-check
 
 ci-equiv: ci-layout
 	NETLIST_DB=$(CI_SLICE)/3_place.odb NETLIST_OUT=build/ci/slice_placed.v \
