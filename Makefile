@@ -188,10 +188,15 @@ views: slice-views top-final
 	ls -l $(VIEWS)/*
 
 # every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing layout-check slice-clocks slice-mix top-taps \
+SIGNOFF_CHECKS := flat-timing layout-check top-keepout slice-clocks slice-mix top-taps \
 	scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
 
-.PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+.PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout
+
+# the keep-out of the routed top: no cell and no signal wire on M1 to M7
+top-keepout:
+	$(PYTHON) scripts/check_keepout.py $(FLAT_TOP)/6_final.def
+
 scan-shift-slice:
 	$(MAKE) scan-shift LEVEL=policer_slice NETSIM_STAGE=6_final
 scan-shift-top:
