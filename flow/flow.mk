@@ -40,7 +40,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x28,\
 	$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
-.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views
 .PHONY: slice-clocks slice-mix slice-check slice-picture
 .PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
 .PHONY: top-cts top-grt top-route top-eco top-final top-taps top-tree-picture
@@ -61,7 +61,11 @@ slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v LAYOUT_FORCE
+# a change to the floorplan hooks restarts the slice from its floorplan
+SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,floorplan.tcl pins.tcl pdn.tcl)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS) LAYOUT_FORCE
+	$(if $(filter $(SLICE_FLOORPLAN_HOOKS),$?),rm -f $(SLICE_RESULTS)/2_1_floorplan.odb)
 	$(SLICE_FLOW) place
 
 # the flow does not see its settings and hooks, so a change to them removes
@@ -82,12 +86,27 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb LAYOUT_FORCE
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb LAYOUT_FORCE
+SLICE_ROUTE_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,pre_detail_route.tcl post_detail_route.tcl)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_ROUTE_HOOKS) LAYOUT_FORCE
+	$(if $(filter $(SLICE_ROUTE_HOOKS),$?),rm -f $(SLICE_RESULTS)/5_2_route.odb)
 	$(SLICE_FLOW) route
+
+# Markers that the detailed route leaves are checked again as sign-off checks
+# them, and their nets are routed once more. The stage writes the database of
+# the final stage, unchanged where there is no marker, and fails with the
+# database kept as 5_4_eco_failed.odb where markers are left.
+SLICE_ECO = $(LAYOUT_ROOT)/flow/policer_slice/eco.tcl
+
+slice-eco: $(SLICE_RESULTS)/6_1_fill.odb
+
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_ECO)
+	rm -f $(SLICE_RESULTS)/5_4_eco_failed.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ECO) RUN_LOG_NAME_STEM=5_4_eco
 
 slice-final: $(SLICE_RESULTS)/6_final.gds
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb LAYOUT_FORCE
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb LAYOUT_FORCE
 	$(SLICE_FLOW) finish
 
 # timing views and abstract of the routed slice, one session a corner, from the
@@ -170,7 +189,7 @@ TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl
 TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl)
 newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
 
-top-cts:
+top-cts: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) $(if $(call newer_than,$(TOP_CTS_HOOKS),$(TOP_RESULTS)/4_cts.odb),do-cts,cts)
 
 top-grt: top-cts
@@ -181,10 +200,21 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) route
 
-top-final: top-route
+# The timing repair of the routed top is a stage of its own, which writes the
+# database of the final stage. It runs again after a new route or a change of
+# its script, and a failed repair keeps its database under another name.
+TOP_ECO = $(LAYOUT_ROOT)/flow/policer_top/eco.tcl
+
+top-eco: top-route
+	$(if $(call newer_than,$(TOP_RESULTS)/5_route.odb $(TOP_ECO),$(TOP_RESULTS)/6_1_fill.odb),\
+		$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco \
+			|| { mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_4_eco_failed.odb; exit 1; })
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
-# tap arrivals at SS and FF after the tree and after global routing
+# tap arrivals at SS and FF after the tree, after global routing and on the
+# extracted final layout
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/policer_top/base
 TAP_REPORT_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/tap_report.tcl
 
@@ -194,6 +224,9 @@ top-taps:
 	if [ -f $(TOP_RESULTS)/5_1_grt.odb ]; then \
 		$(TAP_REPORT_RUN) RUN_LOG_NAME_STEM=5_taps TAP_DB=$(TOP_RESULTS)/5_1_grt.odb \
 			TAP_SDC=$(TOP_RESULTS)/5_1_grt.sdc TAP_REPORT=$(TOP_REPORTS)/5_taps.rpt; fi
+	if [ -f $(TOP_RESULTS)/6_final.odb ]; then \
+		$(TAP_REPORT_RUN) RUN_LOG_NAME_STEM=6_taps TAP_DB=$(TOP_RESULTS)/6_final.odb \
+			TAP_SDC=$(TOP_RESULTS)/6_final.sdc TAP_REPORT=$(TOP_REPORTS)/6_taps.rpt; fi
 
 # the H-tree and the top's trees drawn over the floorplan after global routing
 top-tree-picture:

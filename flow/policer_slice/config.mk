@@ -59,3 +59,5 @@ export HOLD_SLACK_MARGIN = 8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/post_detail_route.tcl

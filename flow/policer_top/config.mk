@@ -15,7 +15,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_fast.lib
 
-# the slice, from its placed abstract
+# the slice, from the abstract and timing views of its routed layout
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/policer_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_RESULTS)/policer_slice_slow.lib
 

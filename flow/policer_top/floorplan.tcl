@@ -85,10 +85,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     $keepout_left $keepout_bottom $keepout_right $keepout_top
 }
-# rows under the keep-out are cut, so that no tap or rail lands there
+# Rows under the keep-out are cut, so that no tap or rail lands there. The
+# cut reaches a row halo above it, because the rail of the first row there sat
+# too close to the obstruction for a via up to M5 and drew its current along
+# 97 um of M1.
+set row_halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top ||
+  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top + $row_halo ||
       [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} {
     continue
   }

@@ -13,9 +13,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 pass M6 and M7 with no strap there. Their cuts are
+# spread to a 78 nm pitch (45 nm between V6 cuts), and five rows at most keep
+# the M6 pad under the 640 nm that the rules allow across a 1.6 um M8 strap.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: stacks from M8 down to their M5 straps
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells policer_slice -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 5

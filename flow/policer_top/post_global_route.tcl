@@ -1,7 +1,8 @@
 # The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR).
-# Its design repair buffered 8,700 nets into and beside the slices against
-# crosstalk, which no slew, capacitance or fanout limit asked for, and cost
-# 170 ps of setup. Timing alone is repaired here, once the limits are checked.
+# Its design repair put 8,900 buffers on nets into, over and beside the slices
+# against crosstalk, which no slew, capacitance or fanout limit asked for, and
+# left setup over 100 ps short. Timing alone is repaired here, once the limits
+# are checked.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
