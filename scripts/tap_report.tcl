@@ -30,7 +30,11 @@ foreach net [$block getNets] {
 }
 switch $parasitics {
   extraction {
+    # the extraction reaches the timer only through a SPEF
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file join [file dirname $::env(TAP_REPORT)] taps.spef]
+    write_spef $spef
+    read_spef $spef
   }
   "global routes" {
     estimate_parasitics -global_routing
