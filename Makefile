@@ -188,10 +188,17 @@ views: slice-views top-final
 	ls -l $(VIEWS)/*
 
 # every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing layout-check top-keepout slice-clocks slice-mix top-taps \
+SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clocks slice-mix top-taps \
 	scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
 
-.PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout
+.PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
+
+# The top's DRC counts shapes inside the kit's SRAMs nested in the slices,
+# which the slice's own run takes as black boxes. These markers must all lie
+# inside an SRAM of a slice.
+top-drc-markers:
+	$(PYTHON) scripts/check_drc_markers.py build/signoff/policer_top/drc/violations.txt \
+		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:
