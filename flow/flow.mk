@@ -62,7 +62,8 @@ slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
 # a change to the floorplan hooks restarts the slice from its floorplan
-SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,floorplan.tcl pins.tcl pdn.tcl)
+SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,floorplan.tcl pins.tcl pdn.tcl) \
+	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS) LAYOUT_FORCE
 	$(if $(filter $(SLICE_FLOORPLAN_HOOKS),$?),rm -f $(SLICE_RESULTS)/2_1_floorplan.odb)
@@ -158,7 +159,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 # Newer views restart the top from its netlist, since the slice master is kept
 # in the database, and a changed floorplan hook restarts it from the floorplan.
 SLICE_VIEWS = $(SLICE_RESULTS)/policer_slice.lef $(SLICE_RESULTS)/policer_slice_slow.lib $(SLICE_RESULTS)/policer_slice_fast.lib
-TOP_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk floorplan.tcl pins.tcl pdn.tcl)
+TOP_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk floorplan.tcl pins.tcl pdn.tcl) \
+	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
 
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(if $(call newer_than,$(SLICE_VIEWS),$(TOP_RESULTS)/2_floorplan.odb),rm -f $(TOP_RESULTS)/1_synth.odb)

@@ -170,6 +170,13 @@ foreach port $ports strip $strips {
     drop_dead_drivers $old_net
   }
   $out_port connect $previous
+
+  # the tie or driver that the port leaves keeps the port's name, and a netlist
+  # written from the layout would join it to the port again
+  set stale [$block findNet [$out_port getName]]
+  if {$stale ne "NULL" && $stale ne $previous} {
+    $stale rename "[string map {\[ _ \] _} [$out_port getName]]_inner"
+  }
   lappend lengths "$chain:$position"
 }
 close $record

@@ -105,3 +105,11 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# In func the flops' scan inputs are deselected by scan_en = 0 and the tester
+# holds scan_in still, so the SDC times these ports for setup in shift alone.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are held still by the tester in functional operation and move only in shift, which times them at 10 ns"
