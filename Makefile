@@ -117,8 +117,8 @@ ci: ci-signoff ci-layout ci-equiv ci-early
 
 ci-signoff:
 	signoff lock
-	signoff run signoff/policer_slice.toml --only lock,design,bench,mutants --out build/ci/slice
-	signoff run signoff/policer_top.toml --only lock,design,bench,mutants --out build/ci/top
+	signoff run signoff/policer_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice
+	signoff run signoff/policer_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
 
 ci-layout: synth
 	@mkdir -p build/ci
