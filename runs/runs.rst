@@ -68,3 +68,33 @@ extraction are estimates.
      -
      -
      -
+   * - slice-signoff-1
+     - f5b643d
+     - slice
+     - whole sign-off
+     - +16.8
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 6,127
+   * - top-route-1
+     - 12a4841
+     - top
+     - sign-off timing and layout
+     - +89.7
+     - 0
+     - +8.2
+     - none
+     - 0 router, 4,085 DRC in kit SRAMs
+     - 3,092
+   * - flat-1
+     - 764c6de
+     - die, flat
+     - flat timing
+     - +19.4
+     - 0
+     - +8.1
+     -
+     -
+     -
