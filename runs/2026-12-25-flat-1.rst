@@ -4,7 +4,7 @@ First flat timing across both levels (flat-1)
 ``make flat-timing`` links the routed top (``6_final.v``) with the routed
 slice netlist in all eight instances, reads the top's SPEF and each slice's
 SPEF at its instance, and times both modes at SS for setup and at SS and FF for
-hold (commit of this record). Every driver is annotated.
+hold (commit 4afc9a1). Every driver is annotated.
 
 The first two attempts failed for reasons in the script, not in the layout:
 

@@ -89,7 +89,7 @@ extraction are estimates.
      - 0 router, 4,085 DRC in kit SRAMs
      - 3,092
    * - flat-1
-     - 764c6de
+     - 4afc9a1
      - die, flat
      - flat timing
      - +19.4
