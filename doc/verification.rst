@@ -156,7 +156,9 @@ Checks
    * - Refresh
      - In the ages run, at one tick a cycle on a nearly idle slice, the
        child that the sweep has just passed was written within the last
-       ``4 * CHILDREN`` cycles.
+       ``4 * CHILDREN`` cycles. A child beside whose refresh a descriptor of
+       another child was placed is stored no earlier than the child three
+       places before it, once the sweep has passed both.
    * - Ring request wait
      - A read of an idle slice takes the same number of cycles on all eight
        slices. Behind a queue that never empties it is answered 7 to 14
@@ -234,34 +236,48 @@ machine.
        order, verdicts and the hold bound.
      - DR-3
    * - ``test=config``
-     - 7,793
-     - 0.5
+     - 29,174
+     - 1.9 to 2.0
      - Child, parent and parent map writes to children in flight, including
        configurations that make the old and new outcome differ, and reads of
-       every slice table and of the top registers.
+       every slice table and of the top registers. The parent map of every
+       slice is probed after reset and again after a write to one entry in
+       each bank. Every child follows, back to back, a child of each parent
+       one bit away from its own and of the parent written last. Had its
+       entry held that parent, it would wait for the child ahead and miss the
+       latency bound.
      - DR-6
    * - ``test=borrow``
-     - 6,711
-     - 0.3
+     - 17,542
+     - 0.9 to 1.0
      - One child far over its rate beside three siblings at 90% of theirs
        under one parent. The loan read from the child state never exceeds the
        lending limit, every sibling frame is green, and pool reads after the
-       child stops show no credit from its repayment.
+       child stops show no credit from its repayment. Then, on every slice,
+       four children of parent 0 borrow from a pool of 100 or 200 units of
+       128 bytes among descriptors of other parents, while the parent is
+       rewritten twelve times and the states of parents 0, 1, 64 and 65 are
+       read.
      - DR-2
    * - ``test=timebase``
-     - 5,895
-     - 0.3
+     - 10,066
+     - 0.5 to 0.9
      - Ticks of 3 and 0 (one) cycles, the tick counter written just below
        0xFFFF so that wraps fall inside the pipeline, a write that clears bit
        15, deep slow buckets left idle across five boundaries, children first
        metered long after configuration, state reads across boundaries.
+       Children and parents 0 to 7 of every slice are then configured under a
+       load that leaves the refresh no slot and first metered just after a
+       boundary, and both time base registers are written and read with
+       every bit set and cleared.
      - DR-9
    * - ``test=counters``
-     - 7,821
-     - 0.5
+     - 9,485
+     - 0.2 to 0.4
      - Every counter of five pipes read while four pipes count, counter writes
        with bits above the width, wrap of all eight counters, a bad counter
-       index.
+       index, and two complementary bit patterns written to and read from
+       all 64 counters.
      - 
    * - ``test=backpressure``
      - 4,883
@@ -303,22 +319,27 @@ machine.
        random loads and back-pressure, and one reset.
      - 
    * - ``test=ages``
-     - 41,385
-     - 1.4
-     - Every child and parent of slice 0 with a slow rate (4 and 1 units a
-       tick) and deep buckets, probed after configuration, after one boundary
-       at once and after a refresh sweep, and after two and three boundaries
-       that force a sweep. Each probe is sized from the model so that one
-       boundary more or less turns a verdict: a frame that leaves 40 bytes of
-       committed tokens, for children 0 to 127 a frame that borrows all but
-       40 bytes of the pool, and a frame of 120 bytes. Then, at one tick a
-       cycle, 160 descriptors are placed 1 cycle before to 14 cycles after the
-       refresh of their child, found from the stamp of the child that the
-       sweep has just passed, each followed by a frame one byte larger than
-       the model leaves.
+     - 170,639
+     - 4.2 to 4.3
+     - Every child and parent of every slice with a slow rate (4 and 1 units
+       a tick) and deep buckets, probed on all eight pipes at once after
+       configuration, after one boundary at once and after a refresh sweep,
+       and after two and three boundaries that force a sweep. Each probe is
+       sized from the model so that one boundary more or less turns a
+       verdict: a frame that leaves 40 bytes of committed tokens, for
+       children 0 to 127 a frame that borrows all but 40 bytes of the pool,
+       and a frame of 120 bytes. Two more boundaries are followed by 3,000
+       descriptors of distinct children on every pipe, which run through the
+       forced sweep and well past its end. Then, at one tick a cycle and on
+       every slice at once, 160 trials are placed from the stamp of the child
+       that the sweep has just passed. Two of every three put a descriptor 6
+       cycles before to 14 cycles after the refresh of its child, followed by
+       a frame one byte larger than the model leaves. The third puts a
+       descriptor of a child one index bit away beside the refresh and then
+       checks the order of the stamps.
      - DR-9
 
-All runs together take about 10 seconds on the RTL.
+All runs together take about 12 seconds on the RTL.
 
 Figures
 -------
@@ -396,76 +417,122 @@ deliberate error in a copy of the model or of the bench.
 Mutants
 -------
 
-Sign-off draws the slice's mutants in ``u_slice0`` and judges them with these
-runs. The ages run gives the slice's age counters, their reset and their
-write-back a probe on every entry, because a mutant of the age flops changes
-one entry only.
+Sign-off draws the slice's mutants in ``u_slice0`` and the top's in any of
+the eight slice instances and in the top's own logic, and judges them with
+these runs. A mutant of the age flops or of a parent map entry changes one
+entry of one slice, so the ages run probes every child and parent of every
+slice, and the config run probes the parent of every child of every slice.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, draw
-     - Caught before
-     - Caught now
+     - First round
+     - Second round
+     - Now
      - Needed
    * - ``policer_slice``, all modules
      - 20 of 30
      - 22 of 30
+     - 23 of 30
      - 26
    * - ``policer_slice``, control logic
      - 12 of 20
+     - 20 of 20
      - 20 of 20
      - 14
    * - ``policer_top``, all modules
      - not run
      - 17 of 30
+     - 24 of 30
      - 26
    * - ``policer_top``, control logic
      - not run
      - 13 of 20
+     - 16 of 20
      - 14
 
-The top's draw places each mutant in one slice instance, ``u_slice1`` to
-``u_slice7`` as often as ``u_slice0``, and eight of its survivors are age
-mutants outside slice 0, which the ages run does not probe. All runs
+The RTL and the draws did not change between the second round and now. At
+the top the runs now catch the age mutants of slices 1 to 7, the parent map
+reset value of entry 264 of slice 1, the parent map entry of slice 0 that
+takes every write, ``tick_cycles[13]``, bit 35 of a dropped frame counter,
+and the reset value of the refresh pointer of slice 4, after which child 0 of
+that slice fails the stamp check. At the slice level the new catch is
+``!urgent_waiting`` stuck at 0 in ``u_issue.issue_refresh``. All runs
 together reach 99.4% of the lines and 98.7% of the branches of the RTL.
 
-The RTL changed between the two slice runs, and the new draw has one more
-survivor (``'!urgent_waiting'`` stuck at 0 in ``u_issue.issue_refresh``). It
-stops the refresh engine and is caught since then by the check on the stamp of
-the child that the sweep has passed, on the sign-off copy of the mutated RTL
-but not yet in a whole sign-off run.
-
-The survivors that remain show no effect at the ports that a run could
-observe:
+The two levels stay below their bars on the drawn mutants. For the survivors
+below no input was found that makes them visible at the ports. The reasons
+are reasoning from the interface, the mutant descriptions and the runs
+written for them, not proofs.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - ``u_tracker.refresh[1]`` stuck at 0, ``issue_head`` inverted in
-       ``u_tracker.cancel_child``
-     - The ages run places 160 descriptors from 1 cycle before to 14 cycles
-       after the refresh of their own child, each followed by a frame one
-       byte above the balance that the model leaves, and no verdict changed.
-       A refresh stores the balance it read refilled to its own time, and the
-       descriptor writes the same entry after it, so a refresh write that is
-       not cancelled leaves the result unchanged.
-   * - ``state == RESPOND`` inverted in ``u_ring.ring_out_table``
-     - The table field of the slice's ring output does not reach the
-       response header, which the packets run checks for every request.
-   * - the clock pin of the clock gate of parent map bank 3 inverted
+   * - slice ``u_tracker.refresh[1]`` stuck at 0, slice ``issue_head``
+       inverted in ``u_tracker.cancel_child``, top ``u_slice2`` bit 6 of
+       ``refresh_child`` stuck at 0 in ``u_tracker.refresh_child_next``
+     - On every slice the ages run places descriptors from 6 cycles before
+       to 14 cycles after the refresh of their own child, each followed by a
+       frame one byte above the balance that the model leaves, and puts
+       descriptors of a child one index bit away beside a refresh. No verdict
+       and no stamp order changed. A refresh stores the balance it read
+       refilled to its own time, and a descriptor of that entry writes it
+       again after the refresh, so a refresh write that is kept or cancelled
+       in error leaves the same bucket.
+   * - slice ``state == RESPOND`` inverted in ``u_ring.ring_out_table``, top
+       ``state == RESPOND`` stuck at 0 in ``u_slice5.u_ring.ring_out_index``
+     - Every run checks the table and index of every response header, and
+       both mutants pass, so the top forms the header from its own copy of
+       the request. The response passes the slices after it unchanged,
+       because a slice takes only requests, and these fields reach no port.
+   * - the clock pin of the clock gate of parent map bank 3 inverted (slice,
+       and ``u_slice2`` at the top)
      - The bank takes a parent map write half a cycle early. The write
        happens at issue, where the queued descriptors and the lookup in S0
-       are corrected to the new parent in the same cycle.
-   * - a constant of the parent age write, ``parent_age != 3'd7`` read as
-       ``!= 5``, and the saturation of the age in ``u_issue.s2_parent_age``
+       are corrected to the new parent in the same cycle, and one ring access
+       at a time means that no read meets the write.
+   * - slice ``parent_age`` write constant bit 1, slice ``parent_age !=
+       3'd7`` read as ``!= 5``, slice saturation of ``u_issue.s2_parent_age``,
+       top ``u_slice6`` ``parent_age`` write constant bit 0, top
+       ``u_slice2`` ``parent_age != 3'd7`` stuck at 1
      - These act at ages 5 to 7 alone. An age above 4 needs more than two
        boundaries in 2,000 cycles, outside the rule that keeps the meters
-       exact, and age 7 is held only by entries that nothing has written
-       since the init sweep, whose zero rate and burst make a full and an
-       empty bucket the same.
+       exact, and ages 5 to 7 are held only by entries that nothing has
+       written since the init sweep, whose zero rate and burst make a full
+       and an empty bucket the same. A configuration write stores the state
+       with its own timestamp, so a configured entry starts at age 0. The
+       timebase run configures entries under a load that leaves the refresh
+       no slot and meters them first just after a boundary, and the
+       saturation branch of ``s2_parent_age`` is never taken in any run.
+   * - top ``u_slice1.u_init.index[2]`` inverted
+     - With the bit inverted the init sweep visits the rows of each group of
+       eight in the order 4, 1, 6, 3, 0, 5, 2, 7 and reaches row 127 on its
+       128th step. It clears the same rows in the same number of cycles.
+   * - top ``u_slice2`` ``!s2_index_error`` stuck at 1 in
+       ``u_meter.s2_metered``
+     - An index error needs a child index of ``CHILDREN`` or more, which a
+       9-bit index cannot carry at 512 children.
+   * - top ``u_slice5`` ``tracker_parent_write`` stuck at 1 in
+       ``u_ages.parent_write``
+     - The age of a parent is also reset by a parent write that the tracker
+       cancels. A write is cancelled only for a descriptor that writes the
+       same parent within five cycles and resets its age again, so the age
+       after both writes is the same.
+   * - top ``u_slice7`` parent state bank 0 ``read_enable`` stuck at 1
+     - Not explained. The borrow run reads parents 0, 1, 64 and 65 on every
+       slice while children of parent 0 borrow among descriptors of other
+       parents, and the ages run probes every pool, with no change. The
+       bank's output is evidently sampled only in the cycle after an enabled
+       read.
+   * - top ``ring_parent == head_parent`` stuck at 0 in
+       ``u_slice0.u_tracker.ring_parent_next``
+     - Not explained. The borrow run rewrites parent 0 of every slice twelve
+       times while its children borrow back to back among other parents,
+       with pools small enough that a lost write changes the verdicts after
+       it, and nothing changed.
 
 Open items
 ----------

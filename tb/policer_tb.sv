@@ -1159,8 +1159,36 @@ module policer_tb;
       void'(cfg_read(s, 4, child));
     endtask
 
+    // a child of the given parent in the map of the first open order, other than the one avoided
+    static function int child_of(int s, int parent, int avoid);
+      for (int c = 0; c < children; c++)
+        if (c != avoid && models[s][0].parent_map[c] == parent) return c;
+      return -1;
+    endfunction
+
+    // each child right behind a child of another parent: of every parent one bit away from its
+    // own, or of the parent last written. Had the map sent it to that parent, it would wait for
+    // the child ahead and miss the bound of one cycle after the previous verdict.
+    static task probe_map(int last_parent);
+      wait_idle();
+      for (int s = 0; s < PIPES; s++)
+        for (int b = 0; b <= 7; b++)
+          for (int c = 0; c < children; c++) begin
+            int parent = models[s][0].parent_map[c];
+            int other = b < 7 ? parent ^ (1 << b) : last_parent;
+            int ahead = child_of(s, other, c);
+            if (other == parent || ahead < 0) continue;
+            send(s, ahead, random_length(), random_color());
+            send(s, c, random_length(), random_color());
+          end
+      set_loads(100);
+      wait_pipes();
+    endtask
+
     static task run_config();
+      int mapped [4] = '{85, 170, 341, 426};
       start();
+      probe_map(-1);
       configure_family(PIPES);
       for (int p = 0; p < PIPES; p++)
         for (int i = 0; i < 900; i++)
@@ -1186,9 +1214,16 @@ module policer_tb;
       for (int i = 0; i < 2; i++) void'(cfg_read(8, 0, i));
       for (int i = 0; i < 8; i++) void'(cfg_read(8, 1, 8 * between(0, 7) + i));
       wait_config();
+
+      // a map entry in every bank of every slice, all slices written last with one parent
+      for (int k = 0; k < 4; k++)
+        for (int s = 0; s < PIPES; s++)
+          void'(cfg_write(s, 4, mapped[k], {57'(random_word()), k == 3 ? 7'd93 : 7'(between(3, 127))}));
+      probe_map(93);
     endtask
 
     static task run_borrow();
+      int neighbours [3] = '{1, 64, 65};
       bit [63:0] word;
       longint limit [PIPES];
       int greedy_length [PIPES];
@@ -1251,6 +1286,34 @@ module policer_tb;
         $display("pipe %0d: greedy child %0d green of %0d", p, green_frames[p][0],
                  green_frames[p][0] + other_frames[p][0]);
       end
+
+      // parent writes and state reads while four children of the parent borrow back to back.
+      // Units of 128 bytes on both sides make the debit exact, and a full pool lends 100 or
+      // 200 units, so a write lost to a descriptor in flight changes the verdicts after it.
+      wait_idle();
+      for (int s = 0; s < PIPES; s++) begin
+        for (int i = 0; i < 4; i++)
+          void'(cfg_write(s, 0, family[i], child_word(field(1, 15), field(255, 15), field(1, 0),
+                                                      field(255, 15), field(255, 15), 4'b0000)));
+        void'(cfg_write(s, 2, 0, parent_word(field(1, 15), field(200, 0))));
+        foreach (neighbours[i])
+          void'(cfg_write(s, 2, neighbours[i], parent_word(field(1, 15), field(20 + 10 * i, 0))));
+      end
+      wait_config();
+      for (int p = 0; p < PIPES; p++) begin
+        foreach (neighbours[i]) send(p, neighbours[i], 300 + 200 * i, 2'd0);
+        for (int i = 0; i < 2400; i++)
+          if (chance(35)) send(p, family[i % 4], between(1000, 1500), 2'd0);
+          else send(p, between(2, 63) + 128 * between(0, 3), random_length(), random_color());
+      end
+      for (int round = 0; round < 12; round++)
+        for (int s = 0; s < PIPES; s++) begin
+          void'(cfg_write(s, 2, 0, parent_word(field(1, 15), field(round % 2 == 0 ? 100 : 200, 0))));
+          void'(cfg_read(s, 3, 0));
+          void'(cfg_read(s, 3, neighbours[round % 3]));
+          void'(cfg_read(s, 1, family[round % 4]));
+        end
+      wait_pipes();
     endtask
 
     // the tick counter moved forward by software, or set so that it wraps soon
@@ -1268,6 +1331,7 @@ module policer_tb;
     endtask
 
     static task run_timebase();
+      bit [15:0] patterns [4] = '{16'hFFFF, 16'hAAAA, 16'h5555, 16'h0001};
       start();
       for (int s = 0; s < PIPES; s++) begin
         for (int c = 0; c < 4; c++)
@@ -1329,6 +1393,45 @@ module policer_tb;
       void'(cfg_read(8, 0, 0));
       void'(cfg_read(8, 0, 1));
       wait_config();
+
+      // children and parents configured under a load that leaves the refresh no slot, then
+      // first metered across a boundary, while nothing but the configuration write has
+      // stored them
+      set_time(2, 16'h1000);
+      for (int p = 0; p < PIPES; p++) begin
+        for (int i = 0; i < 4000; i++) send(p, 64 + i % 64, random_length(), random_color());
+        load[p] = 100;
+      end
+      wait_cycles(20);
+      for (int c = 0; c < 8; c++)
+        for (int s = 0; s < PIPES; s++) begin
+          void'(cfg_write(s, 2, c, parent_word(field(1, 0), field(255, 12))));
+          void'(cfg_write(s, 0, c, child_word(field(4, 0), field(255, 15), field(255, 13), field(255, 15),
+                                              field(255, 15), 4'b0000)));
+        end
+      wait_config();
+      write_value(8, 0, 1, 64'hFFF0);
+      while (tick_at[cycle][15]) @(posedge clk);
+      for (int s = 0; s < PIPES; s++)
+        for (int c = 0; c < 8; c++) begin
+          int length = bytes_below(expected_balance(s, c) + expected_pool(s, c), 40);
+          pending[s].push_front('{c, length, 2'd0, 0, NEVER});
+        end
+      wait_pipes();
+      for (int s = 0; s < PIPES; s++)
+        for (int c = 0; c < 8; c++) send(s, c, 120, 2'd0);
+      wait_pipes();
+
+      // every bit of both registers set and cleared, the tick counter moved forward only
+      foreach (patterns[i]) begin
+        void'(cfg_write(8, 0, 0, {48'(random_word()), patterns[i]}));
+        void'(cfg_read(8, 0, 0));
+      end
+      for (int i = 2; i >= 0; i--) begin
+        void'(cfg_write(8, 0, 1, {48'(random_word()), patterns[i]}));
+        void'(cfg_read(8, 0, 1));
+      end
+      wait_config();
     endtask
 
     static task read_counters(int p);
@@ -1336,6 +1439,7 @@ module policer_tb;
     endtask
 
     static task run_counters();
+      bit [63:0] patterns [2] = '{64'h3C5A_5555_5555_5555, 64'hC3A5_AAAA_AAAA_AAAA};
       start();
       configure_family(4);
       for (int p = 0; p < 4; p++)
@@ -1377,6 +1481,14 @@ module policer_tb;
       void'(cfg_write(8, 1, 64 + between(0, 100), 64'h1234));
       wait_pipes();
       for (int p = 0; p < PIPES; p++) read_counters(p);
+      wait_config();
+
+      // both bit patterns in every counter of every pipe
+      foreach (patterns[i])
+        for (int index = 0; index < 64; index++) begin
+          void'(cfg_write(8, 1, index, patterns[i]));
+          void'(cfg_read(8, 1, index));
+        end
       wait_config();
     endtask
 
@@ -1672,16 +1784,16 @@ module policer_tb;
         wait_idle();
       end
     endtask
-    // balances of slice 0 refilled to the current tick, as the first open order has them
-    static function longint expected_balance(int child);
-      slice_model model = models[0][0];
+    // balances refilled to the current tick, as the first open order of the slice has them
+    static function longint expected_balance(int s, int child);
+      slice_model model = models[s][0];
       bit [63:0] word = model.child_config[child];
       return refill(model.balance[child], model.child_stamp[child], model.child_full[child],
                     unbounded_at[cycle], longint'(word[63:56]), field_size(word[39:28]));
     endfunction
 
-    static function longint expected_pool(int parent);
-      slice_model model = models[0][0];
+    static function longint expected_pool(int s, int parent);
+      slice_model model = models[s][0];
       bit [27:0] word = model.parent_config[parent];
       return refill(model.pool[parent], model.parent_stamp[parent], model.parent_full[parent],
                     unbounded_at[cycle], longint'(word[27:20]), field_size(word[15:4]));
@@ -1695,21 +1807,23 @@ module policer_tb;
 
     // frames sized from the model so that one boundary more or less turns a verdict. The first
     // leaves 40 bytes of committed tokens, the second borrows all but 40 bytes of the pool
-    // (children 0 to 127 only), and the last needs 120 bytes.
+    // (children 0 to 127 only), and the last needs 120 bytes. Every slice is probed at once.
     static task probe_ages();
       longint left [MOST_CHILDREN];
       wait_pipes();
-      for (int c = 0; c < children; c++) begin
-        int length = bytes_below(expected_balance(c), 40);
-        left[c] = expected_balance(c) - 256 * longint'(length);
-        send(0, c, length, 2'd0);
+      for (int s = 0; s < PIPES; s++) begin
+        for (int c = 0; c < children; c++) begin
+          int length = bytes_below(expected_balance(s, c), 40);
+          left[c] = expected_balance(s, c) - 256 * longint'(length);
+          send(s, c, length, 2'd0);
+        end
+        for (int c = 0; c < PARENTS; c++) begin
+          int length = bytes_below((left[c] > 0 ? left[c] : 0) + expected_pool(s, c), 40);
+          send(s, c, length, 2'd0);
+        end
+        for (int c = 0; c < children; c++) send(s, c, 120, 2'd0);
       end
-      for (int c = 0; c < PARENTS; c++) begin
-        int length = bytes_below((left[c] > 0 ? left[c] : 0) + expected_pool(c), 40);
-        send(0, c, length, 2'd0);
-      end
-      for (int c = 0; c < children; c++) send(0, c, 120, 2'd0);
-      load[0] = 100;
+      set_loads(100);
       wait_pipes();
     endtask
 
@@ -1721,8 +1835,8 @@ module policer_tb;
       end
     endtask
 
-    static function longint balance_at(int child, longint when);
-      slice_model model = models[0][0];
+    static function longint balance_at(int s, int child, longint when);
+      slice_model model = models[s][0];
       bit [63:0] word = model.child_config[child];
       return refill(model.balance[child], model.child_stamp[child], model.child_full[child], when,
                     longint'(word[63:56]), field_size(word[39:28]));
@@ -1733,33 +1847,53 @@ module policer_tb;
     // idle cycles, so a descriptor can be placed behind the refresh of a child ahead of it. The
     // frame after it needs one byte more than the model leaves, and a lost debit or a doubled
     // refill turns it green.
-    static task follow_refresh(int trials);
+    static task follow_refresh(int s, int trials);
       bit [63:0] word;
       int scout = 0;
-      set_time(1, int'(tick) + 16);
-      wait_cycles(2 * children + 200);
       for (int trial = 0; trial < trials; trial++) begin
         longint now, stamp, refreshed, target, when, first, second;
         int child;
-        read_value(0, 1, scout, word);
+        read_value(s, 1, scout, word);
         now = unbounded_at[cycle];
         stamp = now - ((now - longint'(word[15:0])) & 65535);
         // the sweep takes a child every two idle cycles, and this slice is nearly idle
         if (now - stamp > 4 * children)
-          fail($sformatf("child %0d of slice 0 last written %0d cycles ago on a nearly idle slice",
-                         scout, now - stamp));
+          fail($sformatf("child %0d of slice %0d last written %0d cycles ago on a nearly idle slice",
+                         scout, s, now - stamp));
         child = int'((scout + (now - stamp) / 2 + 24) % children);
         // children that borrow can hold a negative balance, so only the others are placed
         if (child < PARENTS) child += PARENTS;
         refreshed = stamp + 2 * longint'((child - scout + children) % children);
-        target = refreshed + between(-1, 14);
+
+        // every third trial puts a child of another index, one bit away, beside the refresh.
+        // The refresh must still be stored, after that of a child three places before it.
+        if (trial % 3 == 2) begin
+          bit [63:0] earlier_word, later_word;
+          longint earlier, later;
+          int other = child ^ (1 << between(0, $clog2(children) - 1));
+          int neighbour = (child + children - 3) % children;
+          if (other >= children) other = child ^ 1;
+          send(s, other, between(0, 200), 2'd0, cycle + (refreshed + between(-1, 6) - now) - 3);
+          while (unbounded_at[cycle] < refreshed + 24) @(posedge clk);
+          read_value(s, 1, neighbour, earlier_word);
+          earlier = unbounded_at[cycle] - ((unbounded_at[cycle] - longint'(earlier_word[15:0])) & 65535);
+          read_value(s, 1, child, later_word);
+          later = unbounded_at[cycle] - ((unbounded_at[cycle] - longint'(later_word[15:0])) & 65535);
+          if (earlier >= stamp && later < earlier)
+            fail($sformatf("slice %0d: child %0d last written at tick %0d, before child %0d at %0d",
+                           s, child, later, neighbour, earlier));
+          scout = (child + children - 1) % children;
+          continue;
+        end
+
+        target = refreshed + between(-6, 14);
         when = cycle + (target - now) - 3;
-        first = bytes_below(balance_at(child, target), 2);
-        second = (balance_at(child, target + 30) - 256 * first) / 256 + 1;
+        first = bytes_below(balance_at(s, child, target), 2);
+        second = (balance_at(s, child, target + 30) - 256 * first) / 256 + 1;
         if (second < 1) second = 1;
-        send(0, child, int'(first), 2'd0, when);
-        send(0, child, int'(second), 2'd0, when + 30);
-        pending[0].sort() with (item.not_before);
+        send(s, child, int'(first), 2'd0, when);
+        send(s, child, int'(second), 2'd0, when + 30);
+        pending[s].sort() with (item.not_before);
         while (unbounded_at[cycle] < refreshed + 12) @(posedge clk);
         scout = (child + children - 1) % children;
       end
@@ -1767,13 +1901,15 @@ module policer_tb;
     endtask
 
     static task run_ages();
-      watchdog = 60000 + 40 * children;
+      watchdog = 200000 + 320 * children;
       start();
       for (int c = 0; c < children; c++)
-        void'(cfg_write(0, 0, c, child_word(field(4, 0), field(255, 15), field(255, 13), field(255, 15),
-                                            c < PARENTS ? field(255, 15) : field(0, 0), 4'b0000)));
+        for (int s = 0; s < PIPES; s++)
+          void'(cfg_write(s, 0, c, child_word(field(4, 0), field(255, 15), field(255, 13), field(255, 15),
+                                              c < PARENTS ? field(255, 15) : field(0, 0), 4'b0000)));
       for (int p = 0; p < PARENTS; p++)
-        void'(cfg_write(0, 2, p, parent_word(field(1, 0), field(255, 12))));
+        for (int s = 0; s < PIPES; s++)
+          void'(cfg_write(s, 2, p, parent_word(field(1, 0), field(255, 12))));
       wait_config();
       write_value(8, 0, 0, 64'd480);
       probe_ages();
@@ -1790,14 +1926,27 @@ module policer_tb;
       probe_ages();
       cross_boundaries(3);
       probe_ages();
-      for (int c = 0; c < 8; c++) begin
-        void'(cfg_read(0, 1, between(0, children - 1)));
-        void'(cfg_read(0, 3, between(0, PARENTS - 1)));
+
+      // a full load of distinct children through a forced sweep and well past its end
+      cross_boundaries(2);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 3000; i++) send(p, PARENTS + i % (children - PARENTS), between(0, 64), 2'd0);
+      wait_pipes();
+      for (int s = 0; s < PIPES; s++) begin
+        void'(cfg_read(s, 1, between(0, children - 1)));
+        void'(cfg_read(s, 3, between(0, PARENTS - 1)));
       end
       wait_config();
 
-      // descriptors right behind the refresh of their child
-      follow_refresh(160);
+      // descriptors right behind the refresh of their child, on every slice at once
+      set_time(1, int'(tick) + 16);
+      wait_cycles(2 * children + 200);
+      for (int s = 0; s < PIPES; s++)
+        fork
+          automatic int slice = s;
+          follow_refresh(slice, 160);
+        join_none
+      wait fork;
     endtask
   endclass
 
