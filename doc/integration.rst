@@ -8,7 +8,7 @@ chip needs from its surroundings and what each slice needs from the top.
 Die and pins
 ------------
 
-The die is 493 by 328 um. Pipes 0 to 3 enter on the west edge and pipes 4 to 7
+The die is 554.7 by 369.4 um. Pipes 0 to 3 enter on the west edge and pipes 4 to 7
 on the east edge. ``clk``, ``rst_n``, the configuration stream and the scan
 ports are on the north edge near its middle. Every port has a driver of
 ``BUFx2_ASAP7_75t_R`` strength and a 5 fF load in the constraints.
@@ -22,9 +22,11 @@ Clock and reset
 ---------------
 
 ``clk`` enters mid-north and is distributed by the project's H-tree on M6 and
-M7 to one tap per slice. The H-tree script reports each tap's arrival at SS and
-FF, and the taps lie within 20 ps. Insertion delay from the pin to any register
-is at most 600 ps and skew across both levels at most 100 ps.
+M7 to one tap per slice. The tap report (``make top-taps``) gives each tap's
+arrival at SS and FF. On the routed top the taps lie at 188.4 to 193.9 ps at SS
+and 124.8 to 128.3 ps at FF. Flat timing across both levels reads an insertion
+delay of at most 432.7 ps at SS and a skew of 36.0 ps (limits 600 and 100
+ps).
 
 ``rst_n`` is synchronous and must be low for at least 16 cycles. The policer
 takes configuration and descriptors again once ``cfg_in_ready`` and

@@ -420,6 +420,14 @@ balanced to the slices' mean register arrival.
    * - Tap to tap
      - 20 ps
 
+The tree that was built has six matched stages of ``BUFx12f`` buffers from the
+pin to every tap. Its spine runs along the central channel, where every slice
+pin lies. Slices 2 and 3 share a leaf halfway between their pins, since the
+keep-out takes the leaf position of the south c1 slot, and the leaves of the
+other pairs are set half a pitch in to match. On the routed top the taps lie
+within 5.6 ps at SS and 3.5 ps at FF, and the slice's own tree adds about 192
+ps at SS.
+
 Hops and top-to-slice paths that span two branches carry the full 5% derate on
 the uncommon clock path at both corners, about 50 ps of setup at SS and 30 ps of
 hold at FF. The per-slice budgets and hold buffers in the channels absorb it.
