@@ -188,7 +188,7 @@ views: slice-views top-final
 	ls -l $(VIEWS)/*
 
 # every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clocks slice-mix top-taps \
+SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clocks slice-mix top-mix top-taps \
 	scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
@@ -199,6 +199,13 @@ SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clo
 top-drc-markers:
 	$(PYTHON) scripts/check_drc_markers.py build/signoff/policer_top/drc/violations.txt \
 		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2
+
+# cell mix of the top's own cells: SLVT share and hold buffers
+.PHONY: top-mix
+top-mix:
+	MIX_DESIGN=policer_top MIX_NETLIST=$(FLAT_TOP)/6_final.v MIX_BLOCK_LIBS=$(FLAT_SLICE)/policer_slice_slow.lib \
+	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > build/policer_top/mix.log 2>&1; \
+		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' build/policer_top/mix.log; exit $$status
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:

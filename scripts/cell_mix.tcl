@@ -10,6 +10,12 @@ foreach vt {R L SL} {
 foreach memory {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x28} {
   read_liberty $lib_dir/$memory.lib
 }
+# hardened blocks of the level, by their own views
+if {[info exists ::env(MIX_BLOCK_LIBS)]} {
+  foreach lib $::env(MIX_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_verilog $::env(MIX_NETLIST)
 link_design $level
 
@@ -21,7 +27,7 @@ set hold_cells 0
 set hold_area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {[string match fake* $master]} {
+  if {[string match fake* $master] || $master eq "policer_slice"} {
     continue
   }
   set cell_area [get_property [get_lib_cells */$master] area]
