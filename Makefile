@@ -207,6 +207,13 @@ top-mix:
 	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > build/policer_top/mix.log 2>&1; \
 		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' build/policer_top/mix.log; exit $$status
 
+# the die's bump feed points for the top's IR analysis, written into the
+# committed signoff/policer_top.sources.toml
+.PHONY: power-sources
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def --lef $(FLAT_SLICE)/policer_slice.lef \
+		-o signoff/policer_top.sources.toml
+
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:
 	$(PYTHON) scripts/check_keepout.py $(FLAT_TOP)/6_final.def

@@ -1,4 +1,4 @@
-include = "signoff/policer_top.limits.toml"
+include = ["signoff/policer_top.limits.toml", "signoff/policer_top.sources.toml"]
 # reading the whole RTL for the rtl check takes about 7 minutes
 patience = 4
 design = "designs/policer_top.json"
