@@ -128,6 +128,7 @@ ci-layout: synth
 		status=$$?; grep -E '^(PASS|FAIL)|checks' build/ci/check_placed.log; \
 		if grep -E 'STA-0366|STA-0471|STA-0391|not found' build/ci/check_placed.log; then exit 1; fi; exit $$status
 	$(MAKE) slice-check
+	$(MAKE) slice-views
 	$(MAKE) top-place
 	$(MAKE) top-check
 
