@@ -534,6 +534,65 @@ written for them, not proofs.
        with pools small enough that a lost write changes the verdicts after
        it, and nothing changed.
 
+Netlist simulation
+------------------
+
+Two checks run a netlist of either level in the four-state simulator, from X,
+with the kit's cell models and no timing. The netlist is written from the
+layout database of a stage (``3_place`` by default, ``6_final`` in ``make
+signoff``), and the top's netlist is simulated with the slice's netlist in all
+eight slices. The kit has models of the RVT cells only, so the simulated copy
+names LVT and SLVT cells as RVT, which have the same function. Every input
+that the check does not drive is held at 0.
+
+::
+
+   make scan-shift LEVEL=policer_slice
+   make reset-sim LEVEL=policer_top NETSIM_STAGE=6_final
+
+Each run prints a PASS or FAIL line for every chain or check, and fails when
+an input is missing.
+
+Scan shift. Chain lengths come from ``scan_chains.tsv`` of each level. Chain
+``k`` of slice ``s`` is chain ``4s+k`` of the top, and chains 32 to 35 are the
+top's own. The number of flops in each netlist must equal the number of
+recorded chain stages. With ``scan_en`` at 1 and a 10 ns clock, every chain of
+the level is shifted at once for three times the longest chain, with a single
+one in a cycle of its own for each chain, then alternating bits, then a hashed
+sequence. Each stage inverts, so ``scan_out`` must carry the input of ``L``
+cycles earlier, inverted when ``L`` is odd. The check failed as it should on
+copies with a scan input tied off, two stages swapped, and chain lengths
+recorded one off.
+
+Reset. ``rst_n`` is low for the first 16 rising edges with the clock at 889 ps
+and every input at rest, and outputs are sampled at each falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``known_controls``
+     - From 2 cycles after the first reset cycle at the top (4 at the slice,
+       whose reset passes three registers), every ready and valid output,
+       ``cfg_out_last``, ``init_done`` and ``ring_out_kind`` is 0 or 1.
+   * - ``quiet_at_rest``
+     - No verdict, response word or ring message appears.
+   * - ``ready_together``
+     - The ready outputs are low until they all rise in the same cycle.
+   * - ``ready_rise``
+     - They rise 128 to 160 cycles after the release.
+   * - ``ready_held``
+     - They stay high for the 64 cycles that follow.
+   * - ``init_done_first``
+     - At the slice, ``init_done`` rises one cycle before ``desc_ready``.
+
+Other outputs are defined only while their valid is high and are not checked.
+The reset check failed on the placed slice, where ``ring_out_kind`` had no
+reset, and on a copy with the reset of ``init_done`` removed. Reset is applied
+only from X at time 0 here; resets in mid-traffic are covered by the bench's
+``reset`` run on the RTL and by the gate-level runs of sign-off.
+
 Open items
 ----------
 
