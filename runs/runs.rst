@@ -98,3 +98,23 @@ extraction are estimates.
      -
      -
      -
+   * - top-signoff-2
+     - see record
+     - top
+     - whole sign-off
+     - +99.4
+     - 0
+     - +12.1
+     - none
+     - 0 router, 4,131 DRC in kit SRAMs
+     - 3,126
+   * - final-checks-1
+     - see record
+     - die, flat
+     - flat timing and project checks
+     - +10.5
+     - 0
+     - +7.2
+     -
+     -
+     -
