@@ -99,7 +99,7 @@ extraction are estimates.
      -
      -
    * - top-signoff-2
-     - see record
+     - 1e010dd
      - top
      - whole sign-off
      - +99.4
@@ -109,7 +109,7 @@ extraction are estimates.
      - 0 router, 4,131 DRC in kit SRAMs
      - 3,126
    * - final-checks-1
-     - see record
+     - 1e010dd
      - die, flat
      - flat timing and project checks
      - +10.5
