@@ -29,3 +29,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# outline fixed at RTL freeze: 97.255 by 168.425 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16381.0

@@ -62,3 +62,8 @@ min = 893.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 554.688 by 369.360 um, 1.50 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 204881.0
