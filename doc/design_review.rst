@@ -185,3 +185,26 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        during a forced sweep, which needs more than 59 ms of load without idle
        slots at the reset tick.
      - bench run ``timebase`` with the stated allowance
+   * - DR-22
+     - The interface let ``desc<p>_ready`` fall for up to 3 cycles during a
+       parent map access. A map read waits for a lookup cycle without an
+       arriving descriptor, which comes only after the descriptors that ready
+       has already admitted, so behind back-to-back descriptors ready is low
+       for 6 cycles. A map write needs no lookup cycle.
+     - low
+     - The interface gives 2 to 6 cycles for a parent map read only. The
+       design is unchanged.
+     - not covered by a run, since the bench does not judge ready near a
+       configuration access
+   * - DR-23
+     - The interface said that a forced sweep needs more than 59 ms of load.
+       A sweep is forced at the second boundary after it starts, and at the
+       reset tick boundaries are 28 ms apart, so about 28 ms of load without
+       idle slots forces one. A slice access that is held after its 8 cycles
+       waits up to 12 more cycles, not 11, and stops descriptors meanwhile.
+     - low
+     - The interface gives about 28 ms, the wait of 12 cycles, the stop of
+       descriptors in the latency rule and a response header within 36 cycles
+       of the last word. The design is unchanged.
+     - bench run ``ages`` forces sweeps with a short tick. The wait of 12
+       cycles and the bound of 36 are not covered by a run.

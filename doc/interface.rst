@@ -159,9 +159,11 @@ never overflows the queue. A descriptor offered without a preceding ready is a p
 violation, and its outcome is undefined.
 
 ``desc<p>_ready`` is low during reset and until the slice's init sweep ends.
-It also falls for up to 3 cycles while a parent map access to that slice is
-served, because the access uses the slice's parent lookup in a cycle without a
-descriptor.
+It also falls while a parent map read of that slice is served, because the
+read uses the slice's parent lookup in a cycle without an arriving descriptor.
+That cycle comes only after the descriptors that ready has already admitted,
+so ready is low for 2 cycles on an idle pipe and for up to 6 cycles when
+descriptors arrive back to back. A parent map write needs no lookup cycle.
 
 Verdicts
 --------
@@ -172,16 +174,18 @@ contention a verdict appears 10 cycles after its descriptor: a descriptor valid
 at the pins in cycle ``t`` has its verdict valid at the pins in cycle ``t+10``.
 The design meets the specification's bound of 11 cycles with one cycle to
 spare. Contention on a child or parent delays a descriptor by up to five cycles
-for each older descriptor or configuration write in conflict, a configuration
-access that takes the slot delays it by one cycle, and the descriptors behind
-it wait in order.
+for each older descriptor or configuration write in conflict. A configuration
+access that takes the slot ahead of it delays it by one cycle, and one that is
+held after it has waited 8 cycles stops it for up to 12 cycles more (see the
+ordering section). The descriptors behind a delayed one wait in order.
 
 A forced refresh also delays descriptors. A refresh sweep is forced once it has
-seen two boundaries of the tick counter, which needs more than 59 ms of load
-without idle slots at the reset tick, or software that shortens the tick or
-writes the tick counter. While a sweep is forced, each refresh takes the slot
-ahead of the descriptor at the head of the queue, and a refresh that is held by
-a conflict stops descriptors until it issues, for at most five cycles.
+seen two boundaries of the tick counter. Boundaries are 28 ms apart at the
+reset tick, so this needs about 28 ms of load without idle slots, or software
+that shortens the tick or writes the tick counter. While a sweep is forced, a
+refresh takes the slot ahead of the descriptor at the head of the queue in at
+most every other cycle, and a refresh that is held by a conflict stops
+descriptors until it issues, for at most five cycles.
 
 The descriptor is metered at the time base value of cycle ``v-7``, where ``v``
 is the cycle in which its verdict is valid at the pins (see the time base
@@ -293,11 +297,13 @@ shorter pulse has no defined effect. During reset and after it:
 
 * ``desc<p>_ready`` and ``cfg_in_ready`` are low within 2 cycles of the first
   cycle in which ``rst_n`` is low, and stay low until every slice has finished
-  its init sweep after the release. The sweep takes about 140 cycles.
-* Every descriptor and configuration packet that has not completed at the pins
-  by the first cycle of reset is discarded. No verdict and no response word
-  appears at the pins from 2 cycles after the first cycle of reset until the
-  release.
+  its init sweep after the release. They rise in cycle ``r+136``, where ``r``
+  is the first cycle in which ``rst_n`` is high.
+* Verdicts and response words can still appear in the first two cycles of
+  reset. No verdict and no response word appears at the pins from 2 cycles
+  after the first cycle of reset until the release. Every descriptor without a
+  verdict by then, and every request whose response has not fully moved by
+  then, is discarded.
 * After the sweep every child and parent configuration is zero (rates, bursts
   and lending limits 0), every bucket is full at its zero burst, the parent map
   sends child ``c`` to parent ``c mod 128``, the counters are zero, the time
@@ -573,42 +579,139 @@ cycles, so that a forced sweep can end between them.
 Ordering
 --------
 
+Descriptors, configuration accesses and refreshes of a slice share one issue
+slot, and one access a cycle enters the slice's pipeline. A descriptor is
+metered in its issue cycle, which is cycle ``v-7`` of its verdict. A slice
+access (a read or write of a slice table) takes effect in its own issue cycle,
+which lies after the last word of the request and before its response header.
+Its place in that window is free, and the rules below hold for every place.
+The run named for each rule is the testbench run (``tb/runs.txt``) that
+checks it.
+
 .. list-table::
    :header-rows: 1
+   :widths: 24 56 20
 
    * - Requests that meet
      - Outcome
-   * - Two descriptors to one child, or to children of one parent
+     - Run
+   * - Two descriptors of one child, or of children of one parent, in one
+       slice
      - The older is metered first, and the younger sees its tokens taken. The
-       younger waits up to five cycles.
-   * - A configuration write and descriptors on one child or parent
-     - The order at issue is free. Each descriptor is metered entirely under
-       the old or entirely under the new configuration, and descriptors keep
-       their own order. A descriptor metered after the write sees full
-       buckets at the new bursts.
+       younger is held as stated under verdicts, so one child runs at one
+       descriptor in six cycles.
+     - ``contention``
+   * - Descriptors on different pipes
+     - They never meet. Each slice has its own children, parents and dither
+       register, and each pipe its own counters, so child ``c`` of one pipe is
+       not child ``c`` of another. Verdicts of different pipes keep no order
+       between them.
+     - ``workload``
+   * - Descriptors and the input queue
+     - A pipe that obeys ``desc<p>_ready`` never overflows the queue (see
+       descriptor transfer).
+     - ``backpressure``
+   * - A child or parent configuration write and descriptors of that entry
+     - The order is free within the window. Descriptors metered before the
+       write's issue cycle use the old configuration and state, and those
+       metered after it the new, so none mixes the two and none uses the new
+       one before an older descriptor. A descriptor metered before the last
+       word of the request uses the old configuration, and one metered after
+       the response header the new.
+     - ``config``, ``borrow``
+   * - A configuration write that arrives while a descriptor of its entry is
+       in the pipeline
+     - The write issues only after that descriptor has stored its state, and
+       then resets the entry. The first descriptor metered after the write
+       finds full buckets at the new bursts, and after a child write also no
+       loan, so tokens taken before the write do not count. A descriptor of
+       the entry behind the write is held by it as by an older descriptor.
+     - ``borrow``
    * - A parent map write and descriptors of that child
-     - The order at issue is free. Each descriptor uses the old or the new
-       parent entirely, and no descriptor uses the new parent before an older
-       one.
-   * - A state read and descriptors of that entry
-     - The read returns the word written by some descriptor, or the word
-       before it, never a partial update.
-   * - A counter read during an increment
+     - The write also corrects the parent of every queued descriptor of the
+       child, so a descriptor uses the new parent exactly when it is metered
+       after the write's issue cycle. A loan of the child stays with the child.
+     - ``config``
+   * - A parent map read and descriptors of that slice
+     - The read returns the last value written to the entry. It lowers
+       ``desc<p>_ready`` as stated under descriptor transfer, and it takes no
+       issue slot.
+     - ``config``, ``packets`` for the value. The time ready is low is not
+       covered by a run.
+   * - A state read and descriptors, refreshes or configuration writes of that
+       entry
+     - The read returns the word stored in its issue cycle, never a partial
+       update. It holds the result of every access that issued before that
+       cycle and of none after it, so it includes every descriptor metered
+       before the last word of the request and none metered after the
+       response header.
+     - ``borrow``, ``config``, ``ages``
+   * - A configuration read after a write of the same entry
+     - The read returns the written value.
+     - ``packets``
+   * - A slice access and the descriptors of that slice
+     - The access takes the slot when the slice's queue is empty, and ahead
+       of the queue once it has waited 8 cycles. It waits for a forced refresh
+       that takes or holds the slot and, unless it is a parent map write, for
+       the accesses of its entry in flight. Once it has waited 8 cycles, that
+       wait is at most 12 cycles and no descriptor issues during it. The
+       response header is first valid 17 cycles after the last word of the
+       request when nothing delays the access, and at most 36 cycles after it.
+       A parent map read is answered after 17 to 21 cycles.
+     - ``backpressure``, which sees 24 to 31 cycles behind a full queue. The
+       bound of 36 cycles is not covered by a run.
+   * - A refresh and descriptors of the same child or parent
+     - A refresh never changes a verdict and, outside a forced sweep, never
+       delays a descriptor. A descriptor that issues while a refresh of its
+       entry is in flight replaces that refresh's write, which gives the same
+       state.
+     - ``ages``, ``contention``
+   * - A forced refresh and descriptors
+     - The refresh takes the slot first, with the delays stated under
+       verdicts.
+     - ``ages``, ``timebase``
+   * - A refresh and a slice access of the same entry
+     - A state read may return a word that a refresh stored after the last
+       descriptor of the entry. It describes the same bucket (see slice
+       tables). A forced refresh takes the slot ahead of the access, within
+       the bound of 36 cycles.
+     - ``ages``, ``timebase`` for the read. The delay by a forced refresh is
+       not covered by a run.
+   * - A counter read or write and verdicts of the same pipe
      - As stated under top registers, exact to the cycle.
+     - ``counters``
+   * - A time base write and a tick step, or descriptors in the pipeline
+     - As stated under time base. A descriptor whose cycle ``v-7`` is at or
+       after the first cycle of the write's response header is metered at a
+       time counted from the written value.
+     - ``timebase``
    * - A tick counter boundary inside the slice pipeline
      - Not lost. An entry written after the boundary counts it from the time
        its descriptor was metered.
-   * - Two ring requests
-     - Cannot meet, since one request is outstanding at a time.
-
-A configuration access takes the issue slot ahead of the slice's queue after
-8 cycles at most. It then waits for the accesses in flight on its entry and for
-a forced refresh, at most 11 more cycles, while no new descriptor issues. A
-state read returns every write of a descriptor that issued before it. A parent
-map write corrects the parent of every queued descriptor of its child, so a
-descriptor uses the new parent exactly when it issues after the write.
-
-A response packet that a reset cuts short must be discarded by software.
+     - ``timebase``, ``ages``
+   * - Reset and descriptors in flight
+     - As stated under reset and initial state.
+     - ``reset``
+   * - Reset and a configuration request or response
+     - A partly sent request is discarded, and so is a request whose response
+       has not fully moved, as stated under reset and initial state. Whether
+       such a request took effect cannot be seen, because the reset clears
+       every table, counter and the time base. A response that reset cuts
+       short must be discarded by software. After the sweep the policer takes
+       the first word of a new request.
+     - ``reset``
+   * - The init sweep and descriptors or requests that arrive during it or
+       right after it
+     - A word offered while ``cfg_in_ready`` is low is not taken, and a
+       descriptor offered before ``desc<p>_ready`` is high is a protocol
+       violation. Both are taken from the first cycle after ready is seen
+       high, and they find the state given under reset.
+     - ``reset``, which checks the rise of ready within 1,000 cycles and not
+       the cycle ``r+136``
+   * - Two configuration requests
+     - They cannot meet, since one request is handled at a time (see
+       configuration stream). Responses come in request order.
+     - ``packets``
 
 Slice ports
 -----------

@@ -304,7 +304,8 @@ Rules of the specification
   flight on its entry and for a forced refresh. Proposed text: "A
   configuration access takes the issue slot ahead of the queue after waiting
   8 cycles. It then waits for accesses in flight on its entry and for a
-  forced refresh, at most 11 more cycles."
+  forced refresh, at most 11 more cycles." The interface now gives the
+  design's bound of 12 more cycles (DR-23).
 * "Contention on a child or parent delays a descriptor by up to five cycles
   for each older descriptor in conflict" leaves out configuration accesses and
   forced refreshes, which also hold a descriptor. Proposed addition: "A

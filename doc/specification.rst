@@ -192,10 +192,11 @@ The refresh engine walks a pointer over the children and, in idle slots,
 issues a zero-length access for child ``c`` and parent ``c mod 128`` that
 refills both and stores them with a new timestamp. A sweep that has seen two
 boundaries since it started takes the slot ahead of descriptors until it ends.
-A boundary is at least 65,536 ticks, and a forced sweep takes about 520 cycles,
-so a sweep ends within three boundaries of its start. Every entry is therefore
-written at least once in any four boundaries, and no age passes 4. At the reset
-value of the tick a forced sweep costs at most 0.001% of the slots.
+Forced refreshes take at most every other slot, so a forced sweep takes about
+1,024 cycles. A boundary is at least 65,536 ticks, so a sweep ends within three
+boundaries of its start. Every entry is therefore written at least once in any
+four boundaries, and no age passes 4. At the reset value of the tick a forced
+sweep costs at most 0.002% of the slots.
 
 Ages and boundaries
 ~~~~~~~~~~~~~~~~~~~
