@@ -176,17 +176,57 @@ flat-timing:
 .PHONY: views signoff
 
 VIEWS := build/views
+VIEW_LIBS_policer_slice = $(CELL_LIBS) $(SRAM_LIBS)
+VIEW_LIBS_policer_top = $(CELL_LIBS) $(SRAM_LIBS) $(FLAT_SLICE)/policer_slice_slow.lib
+
+# a mode's constraints written out by the timer on the routed level, with the
+# port delays resolved and nothing sourced: $(call sdc_view,level,mode,results)
+define sdc_view
+	@VIEW_DESIGN=$(1) VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_NETLIST=$(3)/6_final.v VIEW_SPEF=$(3)/6_final.spef \
+	VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_OUT=$(VIEWS)/$(1)/$(1)_$(2).sdc \
+		$(PNR_EXE) -exit -no_init scripts/write_sdc_view.tcl > $(VIEWS)/logs/$(1)_$(2)_sdc.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL) ' $(VIEWS)/logs/$(1)_$(2)_sdc.log; exit $$status
+endef
 
 views: slice-views top-final
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top $(VIEWS)/logs
 	cp $(FLAT_SLICE)/6_final.gds $(FLAT_SLICE)/6_final.v $(FLAT_SLICE)/6_final.spef $(VIEWS)/policer_slice/
 	cp $(FLAT_SLICE)/policer_slice.lef $(FLAT_SLICE)/policer_slice_slow.lib $(FLAT_SLICE)/policer_slice_typical.lib \
 		$(FLAT_SLICE)/policer_slice_fast.lib $(VIEWS)/policer_slice/
-	cp constraints/policer_slice_func.sdc constraints/policer_slice_shift.sdc $(VIEWS)/policer_slice/
+	$(call sdc_view,policer_slice,func,$(FLAT_SLICE))
+	$(call sdc_view,policer_slice,shift,$(FLAT_SLICE))
 	cp $(FLAT_TOP)/6_final.gds $(FLAT_TOP)/6_final.v $(FLAT_TOP)/6_final.spef $(VIEWS)/policer_top/
-	cp constraints/policer_top_func.sdc constraints/policer_top_shift.sdc $(VIEWS)/policer_top/
+	$(call sdc_view,policer_top,func,$(FLAT_TOP))
+	$(call sdc_view,policer_top,shift,$(FLAT_TOP))
 	$(if $(wildcard $(FLAT_TOP)/policer_top.lef),cp $(FLAT_TOP)/policer_top.lef $(FLAT_TOP)/policer_top_*.lib $(VIEWS)/policer_top/)
 	ls -l $(VIEWS)/*
+
+# each slice port group against its budget: the slice's worst inside delay
+# from its own layout, and the worst outside delay from the flat netlist of
+# both levels, at SS
+.PHONY: port-budgets
+
+BUDGETS := build/budgets
+BUDGET_RUNS := inside-func inside-shift outside-func outside-shift
+
+# $(call budget_run,side,mode,constraints)
+define budget_run
+	@BUDGET_SIDE=$(1) BUDGET_MODE=$(2) BUDGET_LIBS='$(FLAT_LIBS_slow)' BUDGET_SDC=$(3) \
+	BUDGET_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v BUDGET_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
+	BUDGET_TOP_NETLIST=$(FLAT_TOP)/6_final.v BUDGET_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
+		$(PNR_EXE) -exit -no_init scripts/port_budgets.tcl > $(BUDGETS)/$(1)-$(2).log 2>&1; \
+		echo $$? > $(BUDGETS)/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' $(BUDGETS)/$(1)-$(2).log
+endef
+
+port-budgets:
+	@rm -rf $(BUDGETS) && mkdir -p $(BUDGETS)
+	$(call budget_run,inside,func,constraints/policer_slice_func.sdc)
+	$(call budget_run,inside,shift,constraints/policer_slice_shift.sdc)
+	$(call budget_run,outside,func,constraints/policer_top_func.sdc)
+	$(call budget_run,outside,shift,constraints/policer_top_shift.sdc)
+	@failed=0; for run in $(BUDGET_RUNS); do \
+		if [ "$$(cat $(BUDGETS)/$$run.status)" != 0 ]; then echo "FAIL port budgets $$run"; failed=1; fi; \
+	done; exit $$failed
 
 # every level from the sources to GDS, then sign-off and the project's own checks
 SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clocks slice-mix top-mix top-taps \

@@ -35,31 +35,150 @@ takes configuration and descriptors again once ``cfg_in_ready`` and
 Per-slice budgets
 -----------------
 
-The slice's constraints give the outside of every port 60% of the period. Inside
-the slice every input is registered at its pin and every output comes from a
-register.
+Every slice input except ``clk``, ``scan_en`` and ``scan_in`` is registered
+next to its pin, and every output comes from a register, so a port path inside
+the slice is a register and a buffer. The slice constraints therefore give the
+outside of each port 60% of the period and leave the rest inside. At 889 ps
+that is 533 ps outside and 356 ps inside, and in ``shift`` it is 6 ns outside
+and 4 ns inside of the 10 ns period. A hop from one slice to another keeps 178
+ps for wire and buffers after both insides.
+
+Both sides count from the mean late clock arrival at the registers of the slice
+concerned, since setup takes the late arrival of the reference register in the
+slice constraints. The inside figures are timed on the slice alone, from its
+routed netlist and SPEF. For an input the inside figure is the period less the
+time from the mean arrival to the required time at the pin. It holds the setup
+of the first register, the clock uncertainty and the offset of that register
+from the mean. For an output it is the latest arrival at the pin. The outside
+figures are timed on the flat netlist of both levels, with the parasitics of
+each slice read at its instance. For an input the outside figure is the latest
+arrival at the first cell inside the slice, and for an output it is the period
+less the required time at the output buffer of the slice. Where the ring links
+two slices, the outside figure thus includes the share that the neighbouring
+slice takes inside. Hops that span two branches of the H-tree also carry the 5%
+derate on the uncommon clock path, about 50 ps of setup at SS.
+
+``make port-budgets`` prints the budget, the figure reached and the margin of
+each group at SS. It fails when a figure is over its budget, when a pin has no
+timed path, or when a netlist, parasitics or constraints file cannot be read.
+Inputs that the top ties to a constant and outputs that it leaves unloaded are
+counted apart. ``scan_en`` is held by case analysis in both modes and has no
+timed path. The figures below come from the slice layout of slice-signoff-1 and
+the top layout of top-signoff-2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slice port group
+   * - Port group
      - Outside budget (ps)
-     - Inside (ps)
-   * - Descriptor inputs, ``time_now``, ``ring_in_*``, ``rst_n``,
-       ``slice_id``
-     - 533 input delay
+     - Inside budget (ps)
+     - Slice inside, SS, slice-signoff-1 (ps)
+     - Top outside, SS, top-signoff-2 (ps)
+   * - Descriptor inputs (``desc_valid``, ``desc_child``, ``desc_length``,
+       ``desc_color``)
+     - 533
      - 356
-   * - ``desc_ready``, ``verdict_*``, ``ring_out_*``, ``init_done``
-     - 533 output delay
+     - 303.8
+     - 317.1
+   * - ``desc_ready`` and ``verdict_*`` outputs
+     - 533
      - 356
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
-     - 60% of 10 ns
-     - 40% of 10 ns
+     - 222.9
+     - 469.6
+   * - Ring inputs (``ring_in_*``)
+     - 533
+     - 356
+     - 330.0
+     - 436.2
+   * - Ring outputs (``ring_out_*``)
+     - 533
+     - 356
+     - 251.5
+     - 548.7, over by 15.7
+   * - Time base (``time_now``)
+     - 533
+     - 356
+     - 232.6
+     - 474.7
+   * - Reset (``rst_n``)
+     - 533
+     - 356
+     - 209.2
+     - 292.2
+   * - Slice number (``slice_id``)
+     - 533
+     - 356
+     - 210.5
+     - tied to constants
+   * - ``init_done``
+     - 533
+     - 356
+     - 235.6
+     - 373.7
+   * - ``scan_in`` in ``shift``
+     - 6,000
+     - 4,000
+     - 198.6
+     - 5,383.5
+   * - ``scan_out`` in ``shift``
+     - 6,000
+     - 4,000
+     - 184.7
+     - 5,738.9
 
-A slice-to-slice ring hop keeps 178 ps for wire and buffers after both
-insides. Hops that span two branches of the H-tree also carry the 5% derate on
-the uncommon clock path (about 50 ps of setup at SS and 30 ps of hold at FF),
-which the hold buffers in the channels absorb.
+The ring output of slice 1 misses its outside budget. The hop to slice 3 runs
+around the keep-out through two buffers of the top, which take about 195 ps
+with their wire, and slice 3 needs most of its inside share for the ring input.
+The flat path still has 169 ps of slack, because slice 1 drives the pin 175 ps
+after its mean clock arrival and leaves half of its inside share unused. The
+top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice on
+the ring, and leaves the index, opcode, slice and table outputs of slice 4, the
+last one, unloaded.
+
+The insertion limit of 600 ps is split as in the clock budget of the
+specification, with about 300 ps for the H-tree and 250 ps for the slice tree.
+The top guarantees that the taps lie within 20 ps of each other, which leaves
+the slice 80 ps of the 100 ps skew limit. The top balances its own registers to
+the mean of the slices. Of the 3% IR-drop limit, 1% is left to the slice
+because the drops of both levels add. The slice figures below are from the
+sign-off run slice-signoff-1 and the tap report of the top-signoff-2 layout
+(``make top-taps``). Figures marked as estimates rest on the Liberty views of
+the SRAMs, which are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Reached
+   * - Tap arrival at SS, from the top
+     - within 20 ps
+     - 194.9 to 198.7 ps
+   * - Tap arrival at FF, from the top
+     - within 20 ps
+     - 129.1 to 131.5 ps
+   * - Slice insertion, ``clk`` pin to the mean register, SS
+     - 250 ps
+     - 198.7 ps
+   * - Slice skew over its registers
+     - 80 ps
+     - 19.5 ps
+   * - Static IR drop
+     - 1%
+     - 0.68% on VSS (4.75 mV) and 0.65% on VDD (4.53 mV), estimate
+   * - Power at the workload, TT
+     -
+     - 90.4 mW, of which 81.0 mW in the SRAMs, estimate
+   * - Outline
+     - 16,381 um2, fixed at RTL freeze
+     - 16,380 um2, 97.255 by 168.425 um, core 96.174 by 167.13 um
+   * - Pins
+     - one short edge
+     - all 263 signal pins on M5 along the north edge, in the frame of the
+       slice
+   * - Routing layers
+     - M1 to M5
+     - signals on M2 to M5, power on M1 to M5 with M5 straps
 
 Power
 -----
@@ -73,7 +192,69 @@ state, parent configuration), 26 mW a slice.
 Hand-off views
 --------------
 
-``make views`` builds, for the slice and for the top, the GDS, the LEF, the
-Liberty of each corner, the netlist, the SPEF and the SDC of each mode, in
-``build/views/``. Figures of the current build, and whether each level is
-signed off, are in the README and in ``runs/``.
+``make views`` collects the views of both levels in
+``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
+the constraint views in ``build/views/logs``. It depends on the views of the
+slice and on the final stage of the top, so it first runs the layout flow for
+whatever is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slice
+     - Top
+     - Use
+     - Made by
+   * - GDS
+     - ``6_final.gds``
+     - ``6_final.gds``
+     - The layout. The top's contains the slice layout, and the SRAMs are
+       empty cells because the kit has no layout for them.
+     - The final stage of the flow.
+   * - LEF
+     - ``policer_slice.lef``
+     - none yet
+     - The abstract on which the top is placed and routed.
+     - The abstract step of the flow, from the extracted final layout.
+   * - Liberty
+     - ``policer_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - none yet
+     - Timing of the slice as a block in the top, one file per corner.
+     - The abstract step, one corner per session, from the final database
+       and its SPEF. It reads a copy of the final SDC without the
+       ``set_driving_cell`` lines, which would otherwise add the driver's
+       delay to every arc.
+   * - Netlist
+     - ``6_final.v``
+     - ``6_final.v``
+     - Flat timing, gate-level simulation and equivalence.
+     - The final stage of the flow.
+   * - SPEF
+     - ``6_final.spef``
+     - ``6_final.spef``
+     - Parasitics. In flat timing the slice's file is read once for each
+       instance (``read_spef -path``).
+     - Extraction in the final stage.
+   * - SDC
+     - ``policer_slice_func.sdc``, ``policer_slice_shift.sdc``
+     - ``policer_top_func.sdc``, ``policer_top_shift.sdc``
+     - Constraints of each mode that need no file outside the views.
+     - The timer, from the routed netlist, its SPEF and the SS Liberty (at
+       the top with the slice's slow view), after reading the committed
+       constraints of the mode (``scripts/write_sdc_view.tcl``).
+
+The committed constraints take their port delays from a helper of the sign-off
+tools, which an integrator does not have. The SDC views are written by the
+timer after it has read them on the routed level, so each port delay stands as
+a number against the reference register that the helper chose near the mean
+clock arrival, and the clock is propagated. ``make views`` fails when a view
+contains a ``source`` line, lacks ``create_clock`` for ``clk`` with the mode's
+period, or lacks a ``-min`` or ``-max`` delay on a data port. The reference
+register is a pin of the netlist that the view was written from, so the SDC
+views go with that netlist and are written again after each layout. The top
+has no LEF or Liberty of its own in the current build, and ``make views``
+copies them only where the flow has written them.
+
+Figures of the current build, and whether each level is signed off, are in the
+README and in ``runs/``.
