@@ -108,17 +108,33 @@ include tb/bench.mk
 # continuous integration: sign-off of the sources, then the slice through
 # placement with its checks, the top placed on the slice's views for the
 # floorplan check, equivalence of the placed slice and the early runs
-.PHONY: ci ci-signoff ci-layout ci-equiv ci-early
+.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-build ci-layout ci-equiv ci-early
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
 CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
+CI_JOBS ?= 4
 
-ci: ci-signoff ci-layout ci-equiv ci-early
-
-ci-signoff:
+# The three parts share no files and run side by side. Each sign-off run
+# writes its own log, which is printed when it ends.
+ci:
 	signoff lock
-	signoff run signoff/policer_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice
-	signoff run signoff/policer_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
+	@mkdir -p build/ci
+	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build
+
+ci-signoff: ci-signoff-slice ci-signoff-top
+
+ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage --out build/ci/$(2) \
+		> build/ci/$(2).log 2>&1; status=$$?; cat build/ci/$(2).log; \
+	echo "ci: $(1) sign-off groups took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-signoff-slice:
+	$(call ci_signoff,policer_slice,slice)
+
+ci-signoff-top:
+	$(call ci_signoff,policer_top,top)
+
+ci-build: ci-layout ci-equiv ci-early
 
 ci-layout: synth
 	@mkdir -p build/ci
