@@ -237,3 +237,78 @@ top-tree-picture:
 	PICTURE_DEF=$(TOP_WORK)/top_tree.def PICTURE_IMAGE=$(TOP_WORK)/top_tree.png \
 	PICTURE_RESOLUTION=0.2 PICTURE_LEFS="$(SLICE_RESULTS)/policer_slice.lef" FLOW_HOME=$(FLOW_HOME) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/flow/policer_top/tree_picture.tcl
+
+# Pictures of the routed levels go to build/pictures. Each view is drawn over
+# the whole die under full/, where the overlays are added, and the results are
+# downscaled and cut to a few colours.
+PICTURE_DIR = $(LAYOUT_BUILD)/pictures
+PICTURE_SCRIPT = $(LAYOUT_ROOT)/flow/layout_picture.tcl
+PICTURE_OVERLAY = $(LAYOUT_ROOT)/scripts/picture_overlay.py
+PICTURE_DRAW = FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PICTURE_SCRIPT)
+PICTURES = $(addprefix $(PICTURE_DIR)/,slice_layout.png top_layout.png top_grid.png)
+PICTURE_MAX_KB ?= 150
+PYTHON ?= python3
+SLICE_PICTURE_RESOLUTION ?= 0.1
+TOP_PICTURE_RESOLUTION ?= 0.2
+TOP_SOURCES = $(LAYOUT_ROOT)/signoff/policer_top.sources.toml
+
+.PHONY: pictures pictures-commit
+
+pictures: $(PICTURES)
+
+# the openroad log stays beside each view, and its end is shown when it fails
+draw_view = $(PICTURE_DRAW) > $(@:.png=.log) 2>&1 || { tail -n 5 $(@:.png=.log); exit 1; }
+
+$(PICTURE_DIR)/full/slice_%.png: $(SLICE_RESULTS)/6_final.def $(PICTURE_SCRIPT)
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEFS="$(SLICE_MEMORY_LEFS)" PICTURE_VIEW=$* \
+	PICTURE_RESOLUTION=$(SLICE_PICTURE_RESOLUTION) PICTURE_IMAGE=$@ $(draw_view)
+
+# the slice abstract is read as it stands, since its own rule would rebuild the slice
+$(PICTURE_DIR)/full/top_%.png: $(TOP_RESULTS)/6_final.def $(PICTURE_SCRIPT)
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEFS="$(SLICE_RESULTS)/policer_slice.lef" PICTURE_VIEW=$* \
+	PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) PICTURE_IMAGE=$@ $(draw_view)
+
+# The clock wires are picked out of their views by saturation, because the die
+# and core outlines drawn there as well are grey. They are widened on a black
+# edge, by radii in pixels of the full view, so that they stay visible once the
+# picture is downscaled: $(call clock_layer,view,edge,core,colour)
+clock_mask = \( $(1) -alpha off -colorspace HSL -channel G -separate +channel \
+	-threshold 25% -morphology Dilate Disk:$(2) \)
+clock_layer = \( +clone -fill black -colorize 100 \) $(call clock_mask,$(1),$(2)) -composite \
+	\( +clone -fill $(4) -colorize 100 \) $(call clock_mask,$(1),$(3)) -composite
+
+# the root and the upper levels of the slice tree, drawn over its leaf nets
+$(PICTURE_DIR)/full/slice_trunk.png: export PICTURE_TRUNK = ^(clk|clknet_[0-9].*)$$
+
+$(PICTURE_DIR)/slice_layout.png: $(addprefix $(PICTURE_DIR)/full/,slice_cells.png slice_clock.png slice_trunk.png)
+	convert $< -alpha off $(call clock_layer,$(word 2,$^),1.5,0.8,yellow) \
+		$(call clock_layer,$(word 3,$^),3,1.5,cyan) -resize x840 +dither -colors 32 -strip $@
+
+$(PICTURE_DIR)/full/top_keepout.png: $(PICTURE_DIR)/full/top_cells.png $(PICTURE_OVERLAY)
+	$(PYTHON) $(PICTURE_OVERLAY) $< $@ --def $(TOP_RESULTS)/6_final.def --keepout
+
+# the H-tree from the clock pin to the slice taps, drawn over the top's own trees
+$(PICTURE_DIR)/full/top_trunk.png: export PICTURE_TRUNK = ^clk(_htree_|_tap|$$)
+
+$(PICTURE_DIR)/top_layout.png: $(addprefix $(PICTURE_DIR)/full/,top_keepout.png top_clock.png top_trunk.png)
+	convert $< -alpha off $(call clock_layer,$(word 2,$^),5,2.5,yellow) \
+		$(call clock_layer,$(word 3,$^),7,3.5,cyan) -resize 600x +dither -colors 64 -strip $@
+
+# the whole die beside a 100 um square at its south-west corner, in um
+TOP_GRID_ZOOM ?= 24 30 124 130
+
+$(PICTURE_DIR)/full/top_bumps.png: $(PICTURE_DIR)/full/top_grid.png $(TOP_SOURCES) $(PICTURE_OVERLAY)
+	$(PYTHON) $(PICTURE_OVERLAY) $< $@ --def $(TOP_RESULTS)/6_final.def \
+		--sources $(TOP_SOURCES) --zoom $(TOP_GRID_ZOOM) $(@D)/top_zoom.png
+
+$(PICTURE_DIR)/top_grid.png: $(PICTURE_DIR)/full/top_bumps.png
+	convert $< -resize x500 \( $(<D)/top_zoom.png -resize x500 -background black -splice 6x0 \) \
+		+append +dither -colors 32 -strip $@
+
+# the pictures shown in the documents, refused when one grows past the limit
+pictures-commit: $(PICTURES)
+	@large=$$(find $^ -size +$(PICTURE_MAX_KB)k); \
+	if [ -n "$$large" ]; then echo "over $(PICTURE_MAX_KB) kB: $$large"; exit 1; fi
+	cp $^ $(LAYOUT_ROOT)/runs/
