@@ -21,7 +21,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/policer_top/base
 
 # the netlist and SDC enter the flow as its synthesis results, and make is told
 # that these are up to date, or the flow would rerun every stage on each call
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_slice/config.mk \
 	WORK_HOME=$(SLICE_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -29,7 +29,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
 	LAYOUT_ROOT=$(LAYOUT_ROOT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_top/config.mk \
 	WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
