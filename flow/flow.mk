@@ -188,7 +188,7 @@ layout-check: slice-check top-check
 # The clock and global route stages start from the top's placement as it
 # stands and never rebuild the slice. A change of their own hooks reruns them.
 TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl)
-TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl)
+TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl ring_hops.tcl)
 newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
 
 top-cts: $(TOP_RESULTS)/3_place.odb
