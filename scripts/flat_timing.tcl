@@ -103,6 +103,37 @@ foreach check $::env(FLAT_CHECKS) {
   }
 }
 
+# named paths: a ring hop between the two halves of the tree, the hop across
+# the keep-out, and the descriptor inputs of the slices beside the keep-out
+set named {
+  ring_hop_slice3_to_slice5 {u_slice3/ring_out_* u_slice5/ring_in_*}
+  ring_hop_slice1_to_slice3 {u_slice1/ring_out_* u_slice3/ring_in_*}
+  descriptor_into_slice1 {u_slice1/desc_*}
+  descriptor_into_slice3 {u_slice3/desc_*}
+}
+foreach {name pins} $named {
+  set through {}
+  foreach pattern $pins {
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] == 0} {
+      puts "FAIL named_$name: no pin matches $pattern"
+      incr failures
+    }
+    lappend through -through $found
+  }
+  foreach check $::env(FLAT_CHECKS) {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set paths [find_timing_paths -path_delay $delay {*}$through]
+    if {[llength $paths] == 0} {
+      puts "FAIL named_${name}_$check: no path"
+      incr failures
+      continue
+    }
+    puts [format "path %s %s_%s: slack %.1f ps" $name $check $corner [get_property [lindex $paths 0] slack]]
+    report_checks -path_delay $delay {*}$through -format full_clock_expanded -digits 1
+  }
+}
+
 if {$failures} {
   exit 1
 }
