@@ -8,7 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 1.2
+# The top's stacks land on these straps, and each strap carries the current of
+# a 3.6 um column of the slice to them. 0.408 um is the widest strap of the
+# layer's width table below the 480 nm rule limit, and holds five cuts across.
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.096 -pitch 3.6 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
