@@ -245,10 +245,18 @@ port-budgets:
 	done; exit $$failed
 
 # every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing layout-check top-keepout top-drc-markers slice-clocks slice-mix top-mix top-taps \
-	scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-strap-drop slice-clocks \
+	slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
+
+# The top's IR analysis loads each slice strap at its middle. The drop is
+# also bounded for that load drawn anywhere between the strap's stacks, and
+# spread along it, from the analysis's currents and the kit's resistances.
+.PHONY: top-strap-drop
+top-strap-drop:
+	$(PYTHON) scripts/strap_drop.py --def $(FLAT_TOP)/6_final.def --lef $(FLAT_SLICE)/policer_slice.lef \
+		--ir build/signoff/policer_top/ir
 
 # The top's DRC counts shapes inside the kit's SRAMs nested in the slices,
 # which the slice's own run takes as black boxes. These markers must all lie
