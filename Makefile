@@ -204,7 +204,7 @@ define sdc_view
 		status=$$?; grep -E '^(PASS|FAIL) ' $(VIEWS)/logs/$(1)_$(2)_sdc.log; exit $$status
 endef
 
-views: slice-views top-final
+views: slice-views top-views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top $(VIEWS)/logs
 	cp $(FLAT_SLICE)/6_final.gds $(FLAT_SLICE)/6_final.v $(FLAT_SLICE)/6_final.spef $(VIEWS)/policer_slice/
 	cp $(FLAT_SLICE)/policer_slice.lef $(FLAT_SLICE)/policer_slice_slow.lib $(FLAT_SLICE)/policer_slice_typical.lib \

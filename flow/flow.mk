@@ -43,7 +43,7 @@ SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregf
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views
 .PHONY: slice-clocks slice-mix slice-check slice-picture
 .PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
-.PHONY: top-cts top-grt top-route top-eco top-final top-taps top-tree-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-views top-taps top-tree-picture
 
 # the flow itself decides what is out of date, and leaves its files alone when nothing is
 LAYOUT_FORCE:
@@ -214,6 +214,18 @@ top-eco: top-route
 
 top-final: top-eco
 	$(TOP_FLOW) finish
+
+# timing views and abstract of the routed top for the chip, made as the
+# slice's are
+top-views: $(TOP_RESULTS)/policer_top.lef
+
+$(TOP_RESULTS)/policer_top.lef: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
 
 # tap arrivals at SS and FF after the tree, after global routing and on the
 # extracted final layout

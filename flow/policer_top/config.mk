@@ -14,6 +14,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/policer_slice_typical.lib
 
 # the slice, from the abstract and timing views of its routed layout
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/policer_slice.lef
