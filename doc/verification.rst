@@ -123,6 +123,15 @@ without the write, and the copies whose verdict differs from the one seen are
 dropped. Copies that end in the same state are merged. A write is applied to
 every copy once all descriptors metered before its response have been judged.
 
+The model has no ages. The interface keeps the meters exact while no entry
+goes more than six boundaries without an access, and the specification makes
+an entry of age 7 full. The ages run takes pools to age 7 only from stamps
+written just after a boundary, so that seven boundaries are at least 458,000
+ticks, and its pools of 430,080 units at one unit a tick are short of their
+burst after six boundaries and full after seven. Exact refill and a full
+pool then agree. The children from 128 on also pass age 7 there, and nothing
+judges them afterwards.
+
 A state read may return a word that the refresh engine rewrote. The read word
 and every model state that the read may have seen (from the last update known
 before the request to the last update metered before the response) are
@@ -182,6 +191,12 @@ Checks
      - One response for every request, in order, never before the request is
        complete. The header matches opcode, target, table, status and index.
        Only a done read has data words. Read data match the model.
+   * - Read in a stream
+     - In the borrow run, a parent state read that takes a slot in a stream
+       of one descriptor a cycle leaves the first gap in the stream's
+       verdicts, with at least 8 verdicts on either side. Its pool, refilled
+       to the time of its header, equals that of the model after exactly the
+       descriptors whose verdicts come before the gap.
    * - Response hold
      - ``cfg_out_valid``, ``cfg_out_data`` and ``cfg_out_last`` do not change
        until the word moves.
@@ -191,7 +206,8 @@ Checks
    * - Time base
      - A tick counter read returns the counter of some cycle from the last
        word of the request to its response header. ``tick_cycles`` reads
-       exactly.
+       exactly. In the ages run, every write of a burst that sets the tick
+       counter to 0xFFFF is followed by a boundary.
    * - Rates
      - Green bytes of a child held back by its rate, between two metering
        times at which it was refused, are within 1% of its rate times the
@@ -248,8 +264,8 @@ machine.
        latency bound.
      - DR-6
    * - ``test=borrow``
-     - 17,542
-     - 0.9 to 1.0
+     - 27,791
+     - 1.0 to 1.6
      - One child far over its rate beside three siblings at 90% of theirs
        under one parent. The loan read from the child state never exceeds the
        lending limit, every sibling frame is green, and pool reads after the
@@ -257,7 +273,12 @@ machine.
        four children of parent 0 borrow from a pool of 100 or 200 units of
        128 bytes among descriptors of other parents, while the parent is
        rewritten twelve times and the states of parents 0, 1, 64 and 65 are
-       read.
+       read. Last, on every slice, 18 state reads of parent 0 are each sent
+       into a stream of 56 descriptors, one a cycle, of sixteen children of
+       other parents, so that the read takes one slot after its 8 cycles.
+       After a first trial that finds the read's slot, a descriptor of child
+       0 that borrows 2 to 4 units from the pool replaces the stream entry
+       at each of the 8 slots before the read's slot to 8 after it.
      - DR-2
    * - ``test=timebase``
      - 10,066
@@ -319,8 +340,8 @@ machine.
        random loads and back-pressure, and one reset.
      - 
    * - ``test=ages``
-     - 170,639
-     - 4.2 to 4.3
+     - 209,625
+     - 5.0 to 6.9
      - Every child and parent of every slice with a slow rate (4 and 1 units
        a tick) and deep buckets, probed on all eight pipes at once after
        configuration, after one boundary at once and after a refresh sweep,
@@ -328,18 +349,25 @@ machine.
        sized from the model so that one boundary more or less turns a
        verdict: a frame that leaves 40 bytes of committed tokens, for
        children 0 to 127 a frame that borrows all but 40 bytes of the pool,
-       and a frame of 120 bytes. Two more boundaries are followed by 3,000
-       descriptors of distinct children on every pipe, which run through the
-       forced sweep and well past its end. Then, at one tick a cycle and on
-       every slice at once, 160 trials are placed from the stamp of the child
-       that the sweep has just passed. Two of every three put a descriptor 6
-       cycles before to 14 cycles after the refresh of its child, followed by
-       a frame one byte larger than the model leaves. The third puts a
-       descriptor of a child one index bit away beside the refresh and then
-       checks the order of the stamps.
+       and a frame of 120 bytes. Seven boundaries follow, each a sweep after
+       the last, with nothing sent, and every entry is probed again. Two more
+       boundaries are followed by 3,000 descriptors of distinct children on
+       every pipe, which run through the forced sweep and well past its end.
+       Then every twelfth child from 128 on is mapped to another parent than
+       the one its refresh writes, and at one tick a cycle and on every slice
+       at once 160 trials are placed from the stamp of the child that the
+       sweep has just passed. Two of every three put a descriptor 6 cycles
+       before to 14 cycles after the refresh of its child, one of them a
+       remapped child, followed by a frame one byte larger than the model
+       leaves. The third puts a descriptor of a child one index bit away
+       beside the refresh and then checks the order of the stamps. Last,
+       children 0 to 127 are configured to refill within a boundary, and
+       bursts of 5, 6, 7 and 8 boundaries, written a few cycles apart, are
+       each followed by a probe of every pool that borrows all but 40 bytes
+       of it and then 120 bytes.
      - DR-9
 
-All runs together take about 12 seconds on the RTL.
+All runs together take about 15 seconds on the RTL.
 
 Figures
 -------
@@ -413,6 +441,12 @@ deliberate error in a copy of the model or of the bench.
    * - hold bound of four cycles
      - contention
      - latency bound
+   * - stream of 12 descriptors beside the read
+     - borrow
+     - no gap in the stream
+   * - bursts at 40 cycles a tick
+     - ages
+     - boundary count
 
 Mutants
 -------
@@ -429,15 +463,18 @@ slice, and the config run probes the parent of every child of every slice.
    * - Level, draw
      - First round
      - Second round
+     - Third round
      - Now
      - Needed
    * - ``policer_slice``, all modules
      - 20 of 30
      - 22 of 30
      - 23 of 30
+     - 26 of 30
      - 26
    * - ``policer_slice``, control logic
      - 12 of 20
+     - 20 of 20
      - 20 of 20
      - 20 of 20
      - 14
@@ -445,43 +482,90 @@ slice, and the config run probes the parent of every child of every slice.
      - not run
      - 17 of 30
      - 24 of 30
+     - not run
      - 26
    * - ``policer_top``, control logic
      - not run
      - 13 of 20
      - 16 of 20
+     - not run
      - 14
 
-The RTL and the draws did not change between the second round and now. At
-the top the runs now catch the age mutants of slices 1 to 7, the parent map
+The RTL and the draws did not change between the rounds. In the third round
+the runs caught, at the top, the age mutants of slices 1 to 7, the parent map
 reset value of entry 264 of slice 1, the parent map entry of slice 0 that
-takes every write, ``tick_cycles[13]``, bit 35 of a dropped frame counter,
-and the reset value of the refresh pointer of slice 4, after which child 0 of
-that slice fails the stamp check. At the slice level the new catch is
-``!urgent_waiting`` stuck at 0 in ``u_issue.issue_refresh``. All runs
-together reach 99.4% of the lines and 98.7% of the branches of the RTL.
+takes every write, ``tick_cycles[13]``, bit 35 of a dropped frame counter, and
+the reset value of the refresh pointer of slice 4, after which child 0 of that
+slice fails the stamp check. At the slice level the new catch was
+``!urgent_waiting`` stuck at 0 in ``u_issue.issue_refresh``.
 
-The two levels stay below their bars on the drawn mutants. For the survivors
-below no input was found that makes them visible at the ports. The reasons
-are reasoning from the interface, the mutant descriptions and the runs
-written for them, not proofs.
+In this round the borrow and ages runs took the parts that their rows above
+describe last: the stream reads, the seven boundaries a sweep apart,
+the remapped children beside their refreshes and the bursts of boundaries.
+Sign-off takes twelve runs at most, so no run was added. Each part was first
+run on a copy of the RTL with one survivor made by hand in the instance of
+the draw, built with the file list and flags of ``tb/bench.mk``, and every
+run passed on the same copy with no mutant on. Mutants are numbered as in
+sign-off's mutant lists.
+
+.. list-table:: Survivors of the third round made by hand
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Result
+   * - slice 19, ``issue_head`` inverted in bit 3 of ``u_tracker.cancel_child``
+     - ages
+     - Caught. A refresh in S5 loses its write whenever the head does not
+       issue and holds the refresh's child, and an empty queue keeps the
+       child of an old entry at its head. On an idle slice that child is
+       never refreshed, so it reaches age 7 over the seven boundaries a sweep
+       apart and reads as full.
+   * - slice 21, ``parent_age != 3'd7`` read as ``!= 5`` for parent 124
+     - ages
+     - Caught after the bursts of six and of eight boundaries, not after
+       the burst of seven.
+   * - slice 27, ``u_issue.s2_parent_age`` saturated at 6
+     - ages
+     - Caught after the burst of eight boundaries, where the refresh under
+       way at the eighth takes a parent of age 7.
+   * - top 26, ``ring_parent == head_parent`` stuck at 0 in
+       ``u_slice0.u_tracker.ring_parent_next``
+     - borrow
+     - Caught with the borrower in the slot just before the read, which
+       then issues beside it and returns the pool before its debit.
+   * - top 6, ``refresh_child[6]`` stuck at 0 in the stage 3 comparison of
+       ``u_slice2.u_tracker.refresh_child_next``
+     - ages
+     - Caught on remapped children. Under the reset map a descriptor beside
+       the refresh of its child also shares the refresh's parent, and the
+       parent comparison holds the refresh by itself.
+   * - slice 4, 13 and 16, top 17, 19, 20, 28 and 109
+     - every run
+     - Not caught.
+
+Sign-off's slice check then caught 26 of 30 mutants over all modules,
+mutants 19, 21 and 27 in the ages run, and 20 of 20 in control logic. The top
+check was not run again. With mutants 26 and 6 caught as on the hand-made
+copies it would reach 26 of 30. All runs together reach 99.4% of the lines of
+the RTL, as before, and 99.0% of its branches, up from 98.7%, because the
+saturation branch of ``saturated_add`` in ``u_issue`` is now taken. On the
+slice's RTL alone the figures are 99.1% and 98.4%.
+
+No input was found that makes the survivors below visible at the ports. The
+reasons are reasoning from the interface, the RTL and the runs, not proofs.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - slice ``u_tracker.refresh[1]`` stuck at 0, slice ``issue_head``
-       inverted in ``u_tracker.cancel_child``, top ``u_slice2`` bit 6 of
-       ``refresh_child`` stuck at 0 in ``u_tracker.refresh_child_next``
-     - On every slice the ages run places descriptors from 6 cycles before
-       to 14 cycles after the refresh of their own child, each followed by a
-       frame one byte above the balance that the model leaves, and puts
-       descriptors of a child one index bit away beside a refresh. No verdict
-       and no stamp order changed. A refresh stores the balance it read
-       refilled to its own time, and a descriptor of that entry writes it
-       again after the refresh, so a refresh write that is kept or cancelled
-       in error leaves the same bucket.
+   * - slice 4, ``u_tracker.refresh[1]`` stuck at 0, top 106,
+       ``u_slice5.tracker_parent_write`` stuck at 1 in ``u_ages.parent_write``
+     - Both keep a refresh write that a descriptor should cancel. The
+       descriptor issued after the refresh, so its own write lands later and
+       replaces the kept one, and the descriptor holds every other access to
+       the entry until then. The hand-made copy of slice 4 passes every run.
    * - slice ``state == RESPOND`` inverted in ``u_ring.ring_out_table``, top
        ``state == RESPOND`` stuck at 0 in ``u_slice5.u_ring.ring_out_index``
      - Every run checks the table and index of every response header, and
@@ -490,49 +574,40 @@ written for them, not proofs.
        because a slice takes only requests, and these fields reach no port.
    * - the clock pin of the clock gate of parent map bank 3 inverted (slice,
        and ``u_slice2`` at the top)
-     - The bank takes a parent map write half a cycle early. The write
-       happens at issue, where the queued descriptors and the lookup in S0
-       are corrected to the new parent in the same cycle, and one ring access
-       at a time means that no read meets the write.
-   * - slice ``parent_age`` write constant bit 1, slice ``parent_age !=
-       3'd7`` read as ``!= 5``, slice saturation of ``u_issue.s2_parent_age``,
-       top ``u_slice6`` ``parent_age`` write constant bit 0, top
-       ``u_slice2`` ``parent_age != 3'd7`` stuck at 1
-     - These act at ages 5 to 7 alone. An age above 4 needs more than two
-       boundaries in 2,000 cycles, outside the rule that keeps the meters
-       exact, and ages 5 to 7 are held only by entries that nothing has
-       written since the init sweep, whose zero rate and burst make a full
-       and an empty bucket the same. A configuration write stores the state
-       with its own timestamp, so a configured entry starts at age 0. The
-       timebase run configures entries under a load that leaves the refresh
-       no slot and meters them first just after a boundary, and the
-       saturation branch of ``s2_parent_age`` is never taken in any run.
+     - The bank's flops take a map write at the falling edge of the issue
+       cycle instead of the rising edge that ends it. The only reader, the
+       lookup in S0, is sampled at that rising edge, where the queue takes
+       the written parent for the written child in either case, and one ring
+       access at a time means that no map read meets a map write. The
+       hand-made copies pass every run.
+   * - slice 16 and top 28, the reset value of the age of one parent (5 for
+       parent 91 of slice 0, 6 for parent 33 of ``u_slice6``)
+     - Only a parent that nothing has written since the init sweep keeps its
+       reset age, because a refresh, a descriptor and a configuration write
+       all store an age. Such a parent has a zero rate and burst, so its pool
+       is 0 whether it counts as full or not. The hand-made copies pass every
+       run.
+   * - top ``u_slice7`` parent state bank 0 ``read_enable`` stuck at 1
+     - The bank's output is sampled only in the cycle after a read that the
+       issue logic enables, and the extra reads change it in other cycles
+       only. The hand-made copy passes every run.
    * - top ``u_slice1.u_init.index[2]`` inverted
      - With the bit inverted the init sweep visits the rows of each group of
        eight in the order 4, 1, 6, 3, 0, 5, 2, 7 and reaches row 127 on its
-       128th step. It clears the same rows in the same number of cycles.
+       128th step. It clears the same rows in the same number of cycles. The
+       hand-made copy passes every run.
    * - top ``u_slice2`` ``!s2_index_error`` stuck at 1 in
        ``u_meter.s2_metered``
      - An index error needs a child index of ``CHILDREN`` or more, which a
        9-bit index cannot carry at 512 children.
-   * - top ``u_slice5`` ``tracker_parent_write`` stuck at 1 in
-       ``u_ages.parent_write``
-     - The age of a parent is also reset by a parent write that the tracker
-       cancels. A write is cancelled only for a descriptor that writes the
-       same parent within five cycles and resets its age again, so the age
-       after both writes is the same.
-   * - top ``u_slice7`` parent state bank 0 ``read_enable`` stuck at 1
-     - Not explained. The borrow run reads parents 0, 1, 64 and 65 on every
-       slice while children of parent 0 borrow among descriptors of other
-       parents, and the ages run probes every pool, with no change. The
-       bank's output is evidently sampled only in the cycle after an enabled
-       read.
-   * - top ``ring_parent == head_parent`` stuck at 0 in
-       ``u_slice0.u_tracker.ring_parent_next``
-     - Not explained. The borrow run rewrites parent 0 of every slice twelve
-       times while its children borrow back to back among other parents,
-       with pools small enough that a lost write changes the verdicts after
-       it, and nothing changed.
+   * - top ``u_slice2`` ``parent_age != 3'd7`` stuck at 1 for parent 4
+     - The age of the parent wraps from 7 to 0 at its eighth boundary without
+       an access, which the burst of eight boundaries causes. When its next
+       access comes at a lower tick count than its stamp, the elapsed time
+       wraps as well and the pool comes out full, as without the mutant, and
+       the hand-made copy passes every run. A probe would need the parent's
+       last write just after one boundary and its next access well after the
+       eighth.
 
 Netlist simulation
 ------------------

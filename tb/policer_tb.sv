@@ -202,6 +202,8 @@ module policer_tb;
   longint green_frames [PIPES][MOST_CHILDREN];
   longint other_frames [PIPES][MOST_CHILDREN];
   longint ready_low_cycles [PIPES];
+  bit logging [PIPES];
+  longint logged_verdicts [PIPES][$];
 
   // configuration stream
   request_t to_send [$];
@@ -220,6 +222,7 @@ module policer_tb;
   bit [63:0] read_data [int];
   int read_status [int];
   int reply_cycles [int];
+  longint reply_header [int];
 
   // model bookkeeping
 
@@ -408,6 +411,7 @@ module policer_tb;
       if (color == GREEN) green_frames[p][d.child]++;
       else other_frames[p][d.child]++;
     end
+    if (logging[p]) logged_verdicts[p].push_back(cycle);
     if (d.child == tracked_child[p]) begin
       longint total = tracked_green[p].size() > 0 ? tracked_green[p][$] : 0;
       tracked_time[p].push_back(now);
@@ -473,6 +477,7 @@ module policer_tb;
     read_status[r.tag] = r.status;
     read_data[r.tag] = data;
     reply_cycles[r.tag] = r.header_cycle - r.last_cycle;
+    reply_header[r.tag] = r.header_cycle;
     if (r.status != 0 || r.opcode != 2'd0) return;
     if (r.target == 8) begin
       if (r.table_id == 0 && r.index == 1) begin
@@ -1314,6 +1319,86 @@ module policer_tb;
           void'(cfg_read(s, 1, family[round % 4]));
         end
       wait_pipes();
+
+      // parent state reads in a stream on every slice, a borrowing descriptor of the parent
+      // from 8 slots before the read to 8 after it
+      for (int s = 0; s < PIPES; s++) begin
+        void'(cfg_write(s, 2, 0, parent_word(field(1, 15), field(255, 0))));
+        void'(cfg_write(s, 0, 0, child_word(field(1, 15), field(255, 15), field(1, 0), field(255, 15),
+                                            field(255, 15), 4'b0000)));
+      end
+      wait_config();
+      for (int s = 0; s < PIPES; s++) begin
+        int gap, ignored;
+        stream_read(s, -1, gap);
+        for (int offset = -8; offset <= 8; offset++) stream_read(s, gap + offset, ignored);
+      end
+    endtask
+
+    // the pool of a read, refilled to the time of its header, against the record that the model
+    // holds after exactly the descriptors metered before the read's slot
+    static function bit pool_read_exact(int s, int parent, bit [63:0] word, longint slot,
+                                        longint now);
+      slice_model model = models[s][0];
+      state_record_t record;
+      bit found = 0;
+      longint rate, burst, expected, stamp;
+      foreach (model.parent_history[parent][i])
+        if (model.parent_history[parent][i].earliest < slot) begin
+          record = model.parent_history[parent][i];
+          found = 1;
+        end
+      if (!found || word[15:0] != 16'd0) return 0;
+      burst = field_size(model.parent_config[parent][15:4]);
+      rate = longint'(model.parent_config[parent][27:20]);
+      expected = refill(record.tokens, record.stamp, record.full, now, rate, burst);
+      for (int k = 0; k < 8; k++) begin
+        stamp = model.unwrap(word[31:16], now, k);
+        if (stamp < 0) break;
+        if (refill(longint'(word[63:32]), stamp, 1'b0, now, rate, burst) == expected) return 1;
+      end
+      return 0;
+    endfunction
+
+    // sixteen children of distinct parents other than parent 0 in turn, one a cycle, keep the
+    // queue from emptying, so a state read of parent 0 waits its 8 cycles and then takes one
+    // slot, which shows as a gap in the verdicts. A descriptor of child 0 that borrows from the
+    // pool replaces the stream entry at the given position. The read must return exactly the
+    // writes of the descriptors before the gap. Gap is the position of the last verdict before it.
+    static task stream_read(int s, int position, output int gap);
+      bit [63:0] word;
+      int tag;
+      wait_idle();
+      for (int c = 1; c <= 16; c++)
+        for (int other = 0; other < c; other++)
+          if (models[s][0].parent_map[c] == models[s][0].parent_map[other])
+            fail($sformatf("slice %0d: children %0d and %0d of the stream share a parent", s, other, c));
+      logged_verdicts[s].delete();
+      logging[s] = 1;
+      for (int i = 0; i < 56; i++)
+        if (i == position) send(s, 0, 400, 2'd0);
+        else send(s, 1 + i % 16, random_length(), random_color());
+      wait_cycles(4);
+      tag = cfg_read(s, 3, models[s][0].parent_map[0]);
+      wait_pipes();
+      wait_reply(tag, word);
+      logging[s] = 0;
+      gap = -1;
+      for (int i = 0; i + 1 < logged_verdicts[s].size(); i++)
+        if (logged_verdicts[s][i + 1] > logged_verdicts[s][i] + 1) begin
+          gap = i;
+          break;
+        end
+      if (gap < 8 || gap + 9 >= logged_verdicts[s].size()) begin
+        fail($sformatf("slice %0d: the read left no gap with 8 verdicts of the stream on either side",
+                       s));
+        gap = logged_verdicts[s].size() / 2;
+        return;
+      end
+      if (!pool_read_exact(s, models[s][0].parent_map[0], word, logged_verdicts[s][gap] - 6,
+                           unbounded_at[reply_header[tag]]))
+        fail($sformatf("slice %0d: parent state %h read after stream position %0d, with the borrower at %0d, is not the state after the descriptors before its slot",
+                       s, word, gap, position));
     endtask
 
     // the tick counter moved forward by software, or set so that it wraps soon
@@ -1863,6 +1948,11 @@ module policer_tb;
         child = int'((scout + (now - stamp) / 2 + 24) % children);
         // children that borrow can hold a negative balance, so only the others are placed
         if (child < PARENTS) child += PARENTS;
+        // every third trial takes the next child mapped to another parent than the one that its
+        // refresh writes, so that only the child comparison holds the refresh
+        if (trial % 3 == 1)
+          for (int i = 0; i < children && models[s][0].parent_map[child] == 7'(child % PARENTS); i++)
+            child = child + 1 < children ? child + 1 : PARENTS;
         refreshed = stamp + 2 * longint'((child - scout + children) % children);
 
         // every third trial puts a child of another index, one bit away, beside the refresh.
@@ -1907,9 +1997,11 @@ module policer_tb;
         for (int s = 0; s < PIPES; s++)
           void'(cfg_write(s, 0, c, child_word(field(4, 0), field(255, 15), field(255, 13), field(255, 15),
                                               c < PARENTS ? field(255, 15) : field(0, 0), 4'b0000)));
+      // a pool of 430,080 units at one unit a tick fills from empty within seven boundaries but
+      // not within six, so an entry at age 7 is full in the model as well
       for (int p = 0; p < PARENTS; p++)
         for (int s = 0; s < PIPES; s++)
-          void'(cfg_write(s, 2, p, parent_word(field(1, 0), field(255, 12))));
+          void'(cfg_write(s, 2, p, parent_word(field(1, 0), field(210, 11))));
       wait_config();
       write_value(8, 0, 0, 64'd480);
       probe_ages();
@@ -1927,6 +2019,14 @@ module policer_tb;
       cross_boundaries(3);
       probe_ages();
 
+      // seven boundaries a sweep apart with nothing sent, so the idle sweep alone keeps every
+      // entry exact, whatever the queues held last
+      for (int i = 0; i < 7; i++) begin
+        cross_boundaries(1);
+        wait_cycles(2 * children + 100);
+      end
+      probe_ages();
+
       // a full load of distinct children through a forced sweep and well past its end
       cross_boundaries(2);
       for (int p = 0; p < PIPES; p++)
@@ -1938,7 +2038,11 @@ module policer_tb;
       end
       wait_config();
 
-      // descriptors right behind the refresh of their child, on every slice at once
+      // descriptors right behind the refresh of their child, on every slice at once, some of
+      // them of children whose parent is not the one that the refresh takes
+      for (int c = PARENTS; c < children; c += 12)
+        for (int s = 0; s < PIPES; s++) void'(cfg_write(s, 4, c, (c + 64) % PARENTS));
+      wait_config();
       set_time(1, int'(tick) + 16);
       wait_cycles(2 * children + 200);
       for (int s = 0; s < PIPES; s++)
@@ -1947,6 +2051,47 @@ module policer_tb;
           follow_refresh(slice, 160);
         join_none
       wait fork;
+
+      // ages 5 to 8 after bursts of boundaries far faster than a sweep. Children 0 to 127 refill
+      // to their zero burst within a boundary, so their pools alone decide, and each probe leaves
+      // 40 bytes in every pool.
+      for (int c = 0; c < PARENTS; c++)
+        for (int s = 0; s < PIPES; s++)
+          void'(cfg_write(s, 0, c, child_word(field(255, 0), field(255, 15), field(0, 0), field(255, 15),
+                                              field(255, 15), 4'b0000)));
+      wait_config();
+      set_time(2, 16'hFFFF);
+      probe_pools();
+      for (int count = 5; count <= 8; count++) begin
+        rapid_boundaries(count);
+        probe_pools();
+      end
+    endtask
+
+    // every pool borrowed down to 40 bytes by its child, then a frame of 120 bytes, all slices at once
+    static task probe_pools();
+      wait_pipes();
+      for (int s = 0; s < PIPES; s++) begin
+        for (int c = 0; c < PARENTS; c++) begin
+          longint own = expected_balance(s, c);
+          send(s, c, bytes_below((own > 0 ? own : 0) + expected_pool(s, c), 40), 2'd0);
+        end
+        for (int c = 0; c < PARENTS; c++) send(s, c, 120, 2'd0);
+      end
+      set_loads(100);
+      wait_pipes();
+    endtask
+
+    // the tick counter written to 0xFFFF back to back, at two cycles a tick, so that every write
+    // is a boundary and the next one follows within a few cycles
+    static task rapid_boundaries(int count);
+      longint first = boundaries;
+      wait_pipes();
+      for (int i = 0; i < count; i++) void'(cfg_write(8, 0, 1, 64'hFFFF));
+      wait_config();
+      wait_cycles(4);
+      if (boundaries - first != count)
+        fail($sformatf("%0d tick counter writes gave %0d boundaries", count, boundaries - first));
     endtask
   endclass
 
@@ -2010,6 +2155,7 @@ module policer_tb;
       window_count[p] = 0;
       tracked_child[p] = -1;
       ready_low_cycles[p] = 0;
+      logging[p] = 0;
       for (int c = 0; c < MOST_CHILDREN; c++) begin
         green_frames[p][c] = 0;
         other_frames[p][c] = 0;
