@@ -292,10 +292,13 @@ reset-sim-slice:
 reset-sim-top:
 	$(MAKE) reset-sim LEVEL=policer_top NETSIM_STAGE=6_final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the figures of the run
+SIGNOFF_FLAGS ?=
+
 signoff: synth
 	$(MAKE) views
 	@failed=; \
-	signoff run signoff/policer_slice.toml || failed="$$failed policer_slice"; \
-	signoff run signoff/policer_top.toml || failed="$$failed policer_top"; \
+	signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice"; \
+	signoff run signoff/policer_top.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "all sign-off steps passed"
