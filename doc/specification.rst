@@ -469,6 +469,46 @@ top, since their drops add. For the analysis each ``fakeregfile_128x64`` counts
 3 mW, each ``fakeram7_128x64`` 2 mW, each ``fakeregfile_64x64`` 1.5 mW and each
 ``fakeram7_64x28`` 1 mW, 26 mW a slice.
 
+A slice carries its supply on M1 and M2 rails under the rows and on M5 straps,
+which are its supply pins. The top adds its own rails and M5 straps in the
+channels, and M8 and M9 over the whole die, fed from bumps on M9. Stacked vias
+reach from M8 down to every slice strap that an M8 strap of the same rail
+crosses, and M6 and M7 carry no supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a rail (um)
+     - Direction
+   * - M5 in a slice
+     - 0.408
+     - 3.6
+     - vertical
+   * - M5 in the top's channels
+     - 0.216
+     - 5.4
+     - vertical
+   * - M8
+     - 0.8
+     - 2.732
+     - horizontal
+   * - M9
+     - 1.6
+     - 5.4
+     - vertical
+
+The grid is sized for the current of a slice strap. A slice draws about 91 mW,
+130 mA on each rail, so each of its 27 straps a rail carries about 4.8 mA. A
+strap of 0.408 um has 1.135 ohm/um at the kit's 0.463 ohm a square, and a
+stack with 40 cuts in each of V5, V6 and V7 has 0.705 ohm. With an M8 strap of
+the rail every 2.732 um, the worst point of a strap lies 1.37 um from two
+stacks and sees 1.13 ohm, about 5.4 mV at the mean current and 9.3 mV on the
+most loaded strap, within the top's 14 mV. 0.408 um is the widest M5 of the
+width table below the 480 nm rule, and eight rows of cuts keep the M6 pad of a
+stack under the 640 nm rule.
+
 Test and scan
 -------------
 

@@ -118,3 +118,13 @@ extraction are estimates.
      -
      -
      -
+   * - grid-trial-1
+     - cee8b8c
+     - both, flat
+     - routed, top IR check, flat timing
+     - +17.1
+     - 0
+     - +8.2
+     - none
+     - 0 router
+     -
