@@ -340,7 +340,7 @@ machine.
        random loads and back-pressure, and one reset.
      - 
    * - ``test=ages``
-     - 209,625
+     - 210,147
      - 5.0 to 6.9
      - Every child and parent of every slice with a slow rate (4 and 1 units
        a tick) and deep buckets, probed on all eight pipes at once after
@@ -351,8 +351,11 @@ machine.
        children 0 to 127 a frame that borrows all but 40 bytes of the pool,
        and a frame of 120 bytes. Seven boundaries follow, each a sweep after
        the last, with nothing sent, and every entry is probed again. Two more
-       boundaries are followed by 3,000 descriptors of distinct children on
-       every pipe, which run through the forced sweep and well past its end.
+       boundaries are followed by ``4 * CHILDREN + 1000`` descriptors of
+       distinct children on every pipe, which run through the forced sweep
+       and past its end. Two boundaries written once that sweep has ended
+       force a second one, which starts from child 0 because the load leaves
+       the idle sweep no slot.
        Then every twelfth child from 128 on is mapped to another parent than
        the one its refresh writes, and at one tick a cycle and on every slice
        at once 160 trials are placed from the stamp of the child that the
@@ -551,6 +554,14 @@ copies it would reach 26 of 30. All runs together reach 99.4% of the lines of
 the RTL, as before, and 99.0% of its branches, up from 98.7%, because the
 saturation branch of ``saturated_add`` in ``u_issue`` is now taken. On the
 slice's RTL alone the figures are 99.1% and 98.4%.
+
+Top mutant 27, ``refresh_parent_next[2]`` stuck at 1 in ``u_slice0.u_tracker``,
+holds a refresh behind every parent write in S4, so a forced sweep under load
+leaves the descriptors of slice 0 gaps of 5 and 2 cycles in turn. After the
+seven spaced boundaries the forced sweep of the full load ended inside the
+window of its boundary even so, and the mutant survived. The second forced
+sweep, from child 0, outlasts the window with the mutant, and the ages run
+catches it there on the hand-made copy.
 
 No input was found that makes the survivors below visible at the ports. The
 reasons are reasoning from the interface, the RTL and the runs, not proofs.

@@ -2027,10 +2027,23 @@ module policer_tb;
       end
       probe_ages();
 
-      // a full load of distinct children through a forced sweep and well past its end
+      // a full load of distinct children through a forced sweep and well past its end. Two more
+      // boundaries, written once that sweep has ended, force a second one. The load leaves the
+      // idle sweep no slot, so the second starts from child 0 and meets the load all the way.
       cross_boundaries(2);
       for (int p = 0; p < PIPES; p++)
-        for (int i = 0; i < 3000; i++) send(p, PARENTS + i % (children - PARENTS), between(0, 64), 2'd0);
+        for (int i = 0; i < 4 * children + 1000; i++)
+          send(p, PARENTS + i % (children - PARENTS), between(0, 64), 2'd0);
+      wait_cycles(2 * children + 300);
+      begin
+        longint first = boundaries;
+        void'(cfg_write(8, 0, 1, 64'hFFFF));
+        void'(cfg_write(8, 0, 1, 64'hFFFF));
+        wait_config();
+        wait_cycles(4);
+        if (boundaries - first != 2)
+          fail($sformatf("two tick counter writes under load gave %0d boundaries", boundaries - first));
+      end
       wait_pipes();
       for (int s = 0; s < PIPES; s++) begin
         void'(cfg_read(s, 1, between(0, children - 1)));
