@@ -451,6 +451,10 @@ deliberate error in a copy of the model or of the bench.
      - ages
      - boundary count
 
+The check that the two tick counter writes under the full load of the ages
+run give exactly two boundaries has not yet been shown to fail on such an
+error.
+
 Mutants
 -------
 
