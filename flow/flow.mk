@@ -217,7 +217,8 @@ top-final: top-eco
 
 # timing views and abstract of the routed top for the chip, made as the
 # slice's are
-top-views: $(TOP_RESULTS)/policer_top.lef
+top-views: top-final
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/policer_top.lef
 
 $(TOP_RESULTS)/policer_top.lef: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb
