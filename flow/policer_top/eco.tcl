@@ -14,6 +14,10 @@ proc time_layout {} {
   set ::clock_tree_built 1
   source $::env(TOP_CONSTRAINTS)
   set_propagated_clock [all_clocks]
+
+  # Sign-off extracts the wires itself and has read a slew a few ps above the
+  # flow's, so the routed top is held to 90% of the 320 ps limit.
+  set_max_transition 288 [current_design]
 }
 
 proc worst {kind} {
@@ -30,8 +34,10 @@ time_layout
 lassign [worst max] setup_slow setup_fast
 lassign [worst min] hold_slow hold_fast
 utl::info FLW 971 "routed: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 976 "routed: $electrical slew and capacitance violations"
 
-if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_margin} {
+if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_margin && $electrical == 0} {
   utl::info FLW 972 "no repair needed"
 } else {
   report_checks -path_delay min -scene fast -format end -endpoint_count 20
@@ -46,6 +52,11 @@ if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_m
     }
   }
   repair_timing -setup_margin 0 -hold_margin $hold_margin -verbose
+
+  # A hold buffer can end up driving a long wire, so slew and capacitance are
+  # repaired too, on estimated wires.
+  estimate_parasitics -placement
+  repair_design
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
@@ -92,6 +103,8 @@ if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_m
   lassign [worst max] setup_slow setup_fast
   lassign [worst min] hold_slow hold_fast
   utl::info FLW 974 "after repair: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::info FLW 977 "after repair: $electrical slew and capacitance violations"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
