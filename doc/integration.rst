@@ -23,14 +23,15 @@ Clock and reset
 
 ``clk`` enters mid-north and is distributed by the project's H-tree on M6 and
 M7 to one tap per slice. The tap report (``make top-taps``) gives each tap's
-arrival at SS and FF. On the routed top the taps lie at 188.4 to 193.9 ps at SS
-and 124.8 to 128.3 ps at FF. Flat timing across both levels reads an insertion
-delay of at most 432.7 ps at SS and a skew of 36.0 ps (limits 600 and 100
-ps).
+arrival at SS and FF. On the routed top the taps lie at 199.0 to 205.3 ps at SS
+and 131.6 to 135.9 ps at FF. Flat timing across both levels reads an insertion
+delay of at most 434.3 ps at SS and a skew of 28.1 ps at SS and 40.8 ps at FF
+(limits 600 and 100 ps, release-1).
 
 ``rst_n`` is synchronous and must be low for at least 16 cycles. The policer
 takes configuration and descriptors again once ``cfg_in_ready`` and
-``desc<p>_ready`` rise, about 140 cycles after the release.
+``desc<p>_ready`` rise, 136 cycles after the first cycle in which ``rst_n`` is
+high.
 
 Per-slice budgets
 -----------------
@@ -63,8 +64,8 @@ each group at SS. It fails when a figure is over its budget, when a pin has no
 timed path, or when a netlist, parasitics or constraints file cannot be read.
 Inputs that the top ties to a constant and outputs that it leaves unloaded are
 counted apart. ``scan_en`` is held by case analysis in both modes and has no
-timed path. The figures below come from the slice layout of slice-signoff-1 and
-the top layout of top-signoff-2.
+timed path. The figures below come from the layouts of both levels of
+release-1.
 
 .. list-table::
    :header-rows: 1
@@ -72,68 +73,68 @@ the top layout of top-signoff-2.
    * - Port group
      - Outside budget (ps)
      - Inside budget (ps)
-     - Slice inside, SS, slice-signoff-1 (ps)
-     - Top outside, SS, top-signoff-2 (ps)
+     - Slice inside, SS (ps)
+     - Top outside, SS (ps)
    * - Descriptor inputs (``desc_valid``, ``desc_child``, ``desc_length``,
        ``desc_color``)
      - 533
      - 356
-     - 303.8
-     - 317.1
+     - 324.0
+     - 313.8
    * - ``desc_ready`` and ``verdict_*`` outputs
      - 533
      - 356
-     - 222.9
-     - 469.6
+     - 244.6
+     - 468.4
    * - Ring inputs (``ring_in_*``)
      - 533
      - 356
      - 330.0
-     - 436.2
+     - 400.3
    * - Ring outputs (``ring_out_*``)
      - 533
      - 356
-     - 251.5
-     - 548.7, over by 15.7
+     - 254.3
+     - 512.3
    * - Time base (``time_now``)
      - 533
      - 356
-     - 232.6
-     - 474.7
+     - 277.4
+     - 445.1
    * - Reset (``rst_n``)
      - 533
      - 356
-     - 209.2
-     - 292.2
+     - 268.6
+     - 173.4
    * - Slice number (``slice_id``)
      - 533
      - 356
-     - 210.5
+     - 209.6
      - tied to constants
    * - ``init_done``
      - 533
      - 356
-     - 235.6
-     - 373.7
+     - 269.4
+     - 361.5
    * - ``scan_in`` in ``shift``
      - 6,000
      - 4,000
-     - 198.6
-     - 5,383.5
+     - 206.0
+     - 5,362.7
    * - ``scan_out`` in ``shift``
      - 6,000
      - 4,000
-     - 184.7
-     - 5,738.9
+     - 193.7
+     - 5,804.5
 
-The ring output of slice 1 misses its outside budget. The hop to slice 3 runs
-around the keep-out through two buffers of the top, which take about 195 ps
-with their wire, and slice 3 needs most of its inside share for the ring input.
-The flat path still has 169 ps of slack, because slice 1 drives the pin 175 ps
-after its mean clock arrival and leaves half of its inside share unused. The
-top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice on
-the ring, and leaves the index, opcode, slice and table outputs of slice 4, the
-last one, unloaded.
+Every group meets its budget, and the ring outputs come closest. After global
+routing the top resizes the buffers of every ring hop until its wire and
+buffers fit into the 178 ps that two insides leave. The hop from slice 1 round
+the keep-out to slice 3 is the longest, at 512.3 ps of its 533 ps with the
+inside share of slice 3.
+The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice
+on the ring, and leaves the index, opcode, slice and table outputs of slice 4,
+the last one, unloaded.
 
 The insertion limit of 600 ps is split as in the clock budget of the
 specification, with about 300 ps for the H-tree and 250 ps for the slice tree.
@@ -141,8 +142,8 @@ The top guarantees that the taps lie within 20 ps of each other, which leaves
 the slice 80 ps of the 100 ps skew limit. The top balances its own registers to
 the mean of the slices. Of the 3% IR-drop limit, 1% is left to the slice
 because the drops of both levels add. The slice figures below are from the
-sign-off run slice-signoff-1 and the tap report of the top-signoff-2 layout
-(``make top-taps``). Figures marked as estimates rest on the Liberty views of
+slice's sign-off run and the tap report of the top in release-1. Figures
+marked as estimates rest on the Liberty views of
 the SRAMs, which are typical only.
 
 .. list-table::
@@ -153,13 +154,13 @@ the SRAMs, which are typical only.
      - Reached
    * - Tap arrival at SS, from the top
      - within 20 ps
-     - 194.9 to 198.7 ps
+     - 199.0 to 205.3 ps
    * - Tap arrival at FF, from the top
      - within 20 ps
-     - 129.1 to 131.5 ps
+     - 131.6 to 135.9 ps
    * - Slice insertion, ``clk`` pin to the mean register, SS
      - 250 ps
-     - 198.7 ps
+     - 190.9 ps
    * - Slice skew over its registers
      - 80 ps
      - 19.5 ps
@@ -183,11 +184,18 @@ the SRAMs, which are typical only.
 Power
 -----
 
-Slices carry power on M1 to M5 with M5 straps. The top carries power on M8 and
-M9 and reaches the slices' M5 straps with stacked vias. The static IR-drop
-limit of 3% is shared as 1% inside a slice and 2% in the top. For analysis the
-macros count 3, 2, 1.5 and 1 mW (child state, child configuration, parent
-state, parent configuration), 26 mW a slice.
+Slices carry power on M1 and M2 rails and on M5 straps of 0.408 um, 27 a rail
+at a 3.6 um pitch, which are their supply pins. The top carries power on M8
+(0.8 um, each rail every 2.732 um) and M9 (1.6 um, each rail every 5.4 um) and
+reaches every crossing of a slice strap with an M8 strap of its rail by a stack
+of 40 cuts a level. The static IR-drop limit of 3% is shared as 1% inside a
+slice and 2% in the top. For analysis the macros count 3, 2, 1.5 and 1 mW
+(child state, child configuration, parent state, parent configuration), 26 mW
+a slice. The top is fed from 84 bumps of 16 um on each rail, in 7 rows placed
+on the lines where the analysis loads the slices
+(``signoff/policer_top.sources.toml``). With the bumps in even rows the top
+read 2.03% and 2.65% (grid-trial-1), so a package with another bump map needs
+its own analysis.
 
 Hand-off views
 --------------
@@ -195,8 +203,8 @@ Hand-off views
 ``make views`` collects the views of both levels in
 ``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
 the constraint views in ``build/views/logs``. It depends on the views of the
-slice and on the final stage of the top, so it first runs the layout flow for
-whatever is out of date.
+slice and of the top, so it first runs the layout flow for whatever is out of
+date.
 
 .. list-table::
    :header-rows: 1
@@ -214,13 +222,15 @@ whatever is out of date.
      - The final stage of the flow.
    * - LEF
      - ``policer_slice.lef``
-     - none yet
-     - The abstract on which the top is placed and routed.
+     - ``policer_top.lef``
+     - The abstract with which the level above places and routes the level
+       (the slice in the top, the die in the chip).
      - The abstract step of the flow, from the extracted final layout.
    * - Liberty
      - ``policer_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - none yet
-     - Timing of the slice as a block in the top, one file per corner.
+     - ``policer_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing of the level as a block in the level above, one file per
+       corner.
      - The abstract step, one corner per session, from the final database
        and its SPEF. It reads a copy of the final SDC without the
        ``set_driving_cell`` lines, which would otherwise add the driver's
@@ -252,9 +262,7 @@ clock arrival, and the clock is propagated. ``make views`` fails when a view
 contains a ``source`` line, lacks ``create_clock`` for ``clk`` with the mode's
 period, or lacks a ``-min`` or ``-max`` delay on a data port. The reference
 register is a pin of the netlist that the view was written from, so the SDC
-views go with that netlist and are written again after each layout. The top
-has no LEF or Liberty of its own in the current build, and ``make views``
-copies them only where the flow has written them.
+views go with that netlist and are written again after each layout.
 
 Figures of the current build, and whether each level is signed off, are in the
 README and in ``runs/``.

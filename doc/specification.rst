@@ -425,13 +425,19 @@ The tree that was built has six matched stages of ``BUFx12f`` buffers from the
 pin to every tap. Its spine runs along the central channel, where every slice
 pin lies. Slices 2 and 3 share a leaf halfway between their pins, since the
 keep-out takes the leaf position of the south c1 slot, and the leaves of the
-other pairs are set half a pitch in to match. On the routed top the taps lie
-within 5.6 ps at SS and 3.5 ps at FF, and the slice's own tree adds about 192
-ps at SS.
+other pairs are set half a pitch in to match, so the branches to slices 1 and
+3 beside the keep-out get no longer than the rest. ``make top-taps`` reports each
+tap (``runs/2026-12-25-release-1.rst`` holds the report of the final layout).
+The taps lie at 199.0 to 205.3 ps at SS and 131.6 to 135.9 ps at FF, within
+6.3 ps and 4.3 ps, and the slice's own tree adds about 191 ps at SS.
 
-Hops and top-to-slice paths that span two branches carry the full 5% derate on
-the uncommon clock path at both corners, about 50 ps of setup at SS and 30 ps of
-hold at FF. The per-slice budgets and hold buffers in the channels absorb it.
+A path between two slices on the two halves of the tree shares only the pin,
+root and trunk of the clock, 71 ps at SS. With the 5% derates the rest of its
+launch and capture clock paths, about 360 ps at SS and 210 ps at FF, cost
+about 33 ps of setup at SS and 21 ps of hold at FF. The ring hop from slice 3
+to slice 5 keeps 186.2 ps of setup slack at SS and 118.0 ps of hold slack at
+FF in flat timing, and the descriptor inputs of slice 1 beside the keep-out
+keep 458.1 ps and 44.1 ps (release-1).
 
 Timing budgets
 --------------

@@ -471,7 +471,7 @@ slice, and the config run probes the parent of every child of every slice.
      - First round
      - Second round
      - Third round
-     - Now
+     - Now (release-1)
      - Needed
    * - ``policer_slice``, all modules
      - 20 of 30
@@ -489,13 +489,13 @@ slice, and the config run probes the parent of every child of every slice.
      - not run
      - 17 of 30
      - 24 of 30
-     - not run
+     - 26 of 30
      - 26
    * - ``policer_top``, control logic
      - not run
      - 13 of 20
      - 16 of 20
-     - not run
+     - 16 of 20
      - 14
 
 The RTL and the draws did not change between the rounds. In the third round
