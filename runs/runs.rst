@@ -128,3 +128,13 @@ extraction are estimates.
      - none
      - 0 router
      -
+   * - release-1
+     - b443fe5
+     - slice, top, flat
+     - make signoff and release runs
+     - +21.6, +92.4, +17.1
+     - 0
+     - +6.4, +10.3, +8.2
+     - none
+     - slice 0, top 490 in kit SRAMs
+     - 6,138, 3,097
