@@ -51,3 +51,7 @@ endef
 
 # four-state simulation from X with zero-delay cells: $(call simulate,top,file list,log)
 simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) > $(3) 2>&1
+
+# gates of a functional ECO, built for area from the SS cells: $(call synthesize_gates,top,netlist,sources)
+synthesize_gates = $(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) \
+	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') -o $(2) $(3)
