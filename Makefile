@@ -253,10 +253,13 @@ SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-mark
 # The top's IR analysis loads each slice strap at its middle. The drop is
 # also bounded for that load drawn anywhere between the strap's stacks, and
 # spread along it, from the analysis's currents and the kit's resistances.
+# STRAP_DROP_IR may add the IR folder of a run with the bumps moved by half a
+# pitch, so that the worse offset bounds the grid's share.
+STRAP_DROP_IR ?= build/signoff/policer_top/ir
 .PHONY: top-strap-drop
 top-strap-drop:
 	$(PYTHON) scripts/strap_drop.py --def $(FLAT_TOP)/6_final.def --lef $(FLAT_SLICE)/policer_slice.lef \
-		--ir build/signoff/policer_top/ir
+		--ir $(STRAP_DROP_IR)
 
 # The top's DRC counts shapes inside the kit's SRAMs nested in the slices,
 # which the slice's own run takes as black boxes. These markers must all lie
@@ -272,12 +275,13 @@ top-mix:
 	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > build/policer_top/mix.log 2>&1; \
 		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' build/policer_top/mix.log; exit $$status
 
-# the die's bump feed points for the top's IR analysis, written into the
-# committed signoff/policer_top.sources.toml
+# the die's bump array for the top's IR analysis, written into the committed
+# signoff/policer_top.sources.toml; POWER_SOURCES_ARGS=--half-pitch and
+# another POWER_SOURCES write the array moved by half a pitch for a trial
+POWER_SOURCES ?= signoff/policer_top.sources.toml
 .PHONY: power-sources
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def --lef $(FLAT_SLICE)/policer_slice.lef \
-		-o signoff/policer_top.sources.toml
+	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def $(POWER_SOURCES_ARGS) -o $(POWER_SOURCES)
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:

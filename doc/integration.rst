@@ -186,16 +186,16 @@ Power
 
 Slices carry power on M1 and M2 rails and on M5 straps of 0.408 um, 27 a rail
 at a 3.6 um pitch, which are their supply pins. The top carries power on M8
-(0.8 um, each rail every 2.732 um) and M9 (1.6 um, each rail every 5.4 um) and
+(0.8 um, each rail every 2.732 um) and M9 (2.0 um, each rail every 6.0 um) and
 reaches every crossing of a slice strap with an M8 strap of its rail by a stack
 of 40 cuts a level. The static IR-drop limit of 3% is shared as 1% inside a
 slice and 2% in the top. For analysis the macros count 3, 2, 1.5 and 1 mW
 (child state, child configuration, parent state, parent configuration), 26 mW
-a slice. The top is fed from 84 bumps of 16 um on each rail, in 7 rows placed
-on the lines where the analysis loads the slices
-(``signoff/policer_top.sources.toml``). With the bumps in even rows the top
-read 2.03% and 2.65% (grid-trial-1), so a package with another bump map needs
-its own analysis.
+a slice. The top is fed from a regular array of 14 um bumps, 24 um apart in x
+and 22.54 um in y with VDD and VSS alternating, 173 VDD and 172 VSS
+(``signoff/policer_top.sources.toml``, written by ``make power-sources``). The
+Power section of the specification derives the array. A package with another
+bump map needs its own analysis.
 
 Hand-off views
 --------------

@@ -501,8 +501,8 @@ crosses, and M6 and M7 carry no supply.
      - 2.732
      - horizontal
    * - M9
-     - 1.6
-     - 5.4
+     - 2.0
+     - 6.0
      - vertical
 
 The grid is sized for the current of a slice strap. A slice draws about 91 mW,
@@ -510,10 +510,51 @@ The grid is sized for the current of a slice strap. A slice draws about 91 mW,
 strap of 0.408 um has 1.135 ohm/um at the kit's 0.463 ohm a square, and a
 stack with 40 cuts in each of V5, V6 and V7 has 0.705 ohm. With an M8 strap of
 the rail every 2.732 um, the worst point of a strap lies 1.37 um from two
-stacks and sees 1.13 ohm, about 5.4 mV at the mean current and 9.3 mV on the
-most loaded strap, within the top's 14 mV. 0.408 um is the widest M5 of the
-width table below the 480 nm rule, and eight rows of cuts keep the M6 pad of a
-stack under the 640 nm rule.
+stacks and sees 1.13 ohm, about 5.4 mV at the mean current. The analysis ties
+a slice's straps together at their middles, so the straps nearest a bump carry
+more, up to 10.4 mA (grid-array-1). 0.408 um is the widest M5 of the width
+table below the 480 nm rule, and eight rows of cuts keep the M6 pad of a stack
+under the 640 nm rule.
+
+The die is fed from a regular array of bumps with 14 um pads on M9, VDD and
+VSS alternating in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump pitch in x
+     - 24 um
+   * - Bump pitch in y
+     - 22.54 um
+   * - Pad
+     - 14 um square
+   * - Bumps, VDD and VSS
+     - 173 and 172 (23 columns by 15 rows)
+   * - Current a bump
+     - about 6 mA
+
+The array is sized for a slice's load, which the top carries across the rows
+of bumps. A slice draws 130 mA a rail over its 97.3 um width, 1.34 mA/um, and
+a line load halfway between two bump rows p apart sees a drop of
+1.34 mA/um x R x p / 4, where R is the sheet resistance of the vertical
+supply of one rail. M9 of 2.0 um every 6.0 um gives 1.20 ohm a square, and the
+slice's own M5 straps (4.09 ohm a square) bring R to 0.93 ohm. A load spread
+over a slice is a weighted sum of line loads at different offsets from the
+rows, so its drop is at most that of the worst line load. Of the top's 14 mV,
+about 5 mV is taken by the slice's straps at their middles (27 straps of about
+1.0 ohm to M8 on VSS) and 1.4 mV is kept as margin, which leaves 7.6 mV for the
+grid and allows rows up to 24 um apart. The rows are 22.54 um apart, an eighth
+of the 180.29 um between the middles of the two slice rows, so that both rows
+of slices stand at the same offset from the array.
+
+M9 is drawn at the layer's largest width, 1.0 um from the other rail. A pad of
+2 x 6.0 + 2.0 = 14 um then covers two straps of its rail wherever it sits. The
+pitch in x is four M9 pitches, so every VDD pad lies between two straps of its
+rail and every VSS pad covers three, which favours VSS, the rail with the
+larger strap share. The pads stand 10 um apart. M8 keeps the width and pitch
+that the stacks into the slices need.
 
 Test and scan
 -------------

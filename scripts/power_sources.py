@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write the flip-chip bump feed points of the top as a sign-off TOML fragment."""
+"""Write the flip-chip bump array of the top as a sign-off TOML fragment."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -10,7 +11,6 @@ def read_def(path):
     units = 1000.0
     die = None
     straps = {"VDD": [], "VSS": []}
-    components = []
     net = None
     section = None
     with open(path) as handle:
@@ -23,15 +23,10 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(n) for n in re.findall(r"-?\d+", line)]
                 die = [n / units for n in numbers[:4]]
-            elif words[0] in ("COMPONENTS", "SPECIALNETS"):
+            elif words[0] == "SPECIALNETS":
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
-            elif section == "COMPONENTS" and words[0] == "-":
-                match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", line)
-                if match:
-                    x, y, orient = match.groups()
-                    components.append((words[1], words[2], float(x) / units, float(y) / units, orient))
             elif section == "SPECIALNETS":
                 if words[0] == "-":
                     net = words[1]
@@ -51,112 +46,79 @@ def read_def(path):
         if not found:
             sys.exit(f"{path}: no vertical M9 stripes on {net}")
         found.sort()
-    return die, straps, components
+    return die, straps
 
 
-def macro_height(lef, name):
-    inside = False
-    with open(lef) as handle:
-        for line in handle:
-            words = line.split()
-            if words[:2] == ["MACRO", name]:
-                inside = True
-            elif inside and words and words[0] == "SIZE":
-                return float(words[3])
-    sys.exit(f"{lef}: no SIZE for {name}")
-
-
-def pin_rows(components, master, height, pin_low, pin_high):
-    rows = set()
-    for _, cell, _, y, orient in components:
-        if cell != master:
-            continue
-        if orient in ("N", "FN"):
-            centre = y + (pin_low + pin_high) / 2
-        else:
-            centre = y + height - (pin_low + pin_high) / 2
-        rows.add(round(centre, 3))
-    return sorted(rows)
-
-
-def all_rows(anchors, pitch, low, high):
-    if not anchors:
-        count = max(1, int((high - low) / pitch))
-        return [low + (high - low) * k / count for k in range(count + 1)]
-    rows = []
-    step = pitch
-    for first, second in zip(anchors, anchors[1:]):
-        count = max(1, round((second - first) / pitch))
-        step = (second - first) / count
-        rows += [first + step * k for k in range(count)]
-    rows.append(anchors[-1])
-    while rows[0] - step >= low:
-        rows.insert(0, rows[0] - step)
-    while rows[-1] + step <= high:
-        rows.append(rows[-1] + step)
-    return rows
+def lattice(low, high, pitch, origin):
+    """Positions origin + k * pitch within [low, high]."""
+    first = math.ceil((low - origin) / pitch - 1e-9)
+    last = math.floor((high - origin) / pitch + 1e-9)
+    return [(k, origin + k * pitch) for k in range(first, last + 1)]
 
 
 def bump_points(straps, x, y, pad):
+    """Points along every strap of the rail that lies whole under the pad.
+
+    Sign-off makes each point a square of the strap's width, so the points
+    stand one width apart and their squares cover the strap under the pad.
+    """
     half = pad / 2
     points = []
     for centre, width, bottom, top in straps:
-        left = max(centre - width / 2 + 0.1, x - half)
-        right = min(centre + width / 2 - 0.1, x + half)
-        if left > right:
+        if abs(centre - x) > half - width / 2 + 1e-6:
             continue
-        across = sorted({round(left, 3), round((left + right) / 2, 3), round(right, 3)})
-        along = [y - half + pad * k / 4 for k in range(5)]
-        along = [v for v in along if bottom + 0.1 <= v <= top - 0.1]
-        points += [(u, round(v, 3)) for u in across for v in along]
+        count = max(1, int(round(pad / width)))
+        step = (pad - width) / max(1, count - 1)
+        for k in range(count):
+            v = y - half + width / 2 + k * step
+            if bottom + width / 2 <= v <= top - width / 2:
+                points.append((round(centre, 3), round(v, 3)))
     return points
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="routed DEF of the top")
+    parser.add_argument("def_file", help="DEF of the top with its M9 straps")
     parser.add_argument("-o", "--output", default="-", help="TOML fragment to write")
-    parser.add_argument("--lef", help="abstract of the hardened block, for its height")
-    parser.add_argument("--macro", default="policer_slice")
-    parser.add_argument("--pin-span", nargs=2, type=float, default=[0.531, 167.682],
-                        help="y extent of the block's supply pins in its own frame")
-    parser.add_argument("--pitch-x", type=float, default=43.2, help="bump pitch of one rail in x")
-    parser.add_argument("--pitch-y", type=float, default=45.0, help="row pitch")
-    parser.add_argument("--pad", type=float, default=16.0, help="pad size")
+    parser.add_argument("--pitch-x", type=float, default=24.0, help="bump pitch in x")
+    parser.add_argument("--pitch-y", type=float, default=22.54, help="bump pitch in y")
+    parser.add_argument("--pad", type=float, default=14.0, help="pad size")
+    parser.add_argument("--margin", type=float, default=2.0, help="least distance from a pad to the die edge")
+    parser.add_argument("--half-pitch", action="store_true",
+                        help="move the array by half a pitch in x and in y")
     args = parser.parse_args()
 
-    die, straps, components = read_def(args.def_file)
-    margin = args.pad / 2 + 2.0
-    low, high = die[1] + margin, die[3] - margin
-    anchors = []
-    if args.lef:
-        height = macro_height(args.lef, args.macro)
-        anchors = pin_rows(components, args.macro, height, *args.pin_span)
-    rows = all_rows(anchors, args.pitch_y, low, high)
+    die, straps = read_def(args.def_file)
+    edge = args.pad / 2 + args.margin
+    shift = 0.5 if args.half_pitch else 0.0
 
-    centres = {net: [s[0] for s in found] for net, found in straps.items()}
-    start = min(centres["VDD"][0], centres["VSS"][0])
+    # The middle column stands halfway between two VDD straps at the centre
+    # of the die. With a pitch of whole strap pitches, every VDD pad then
+    # covers two straps and every VSS pad three.
+    centres = [strap[0] for strap in straps["VDD"]]
+    middle = (die[0] + die[2]) / 2
+    left = max(c for c in centres if c <= middle)
+    right = min(c for c in centres if c > middle)
+    origin_x = (left + right) / 2 + shift * args.pitch_x
+    origin_y = (die[1] + die[3]) / 2 + shift * args.pitch_y
+    columns = lattice(die[0] + edge, die[2] - edge, args.pitch_x, origin_x)
+    rows = lattice(die[1] + edge, die[3] - edge, args.pitch_y, origin_y)
+
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
-    for index, y in enumerate(rows):
-        step = 0
-        while True:
-            x = start + step * args.pitch_x / 2
-            if x > die[2] - margin:
-                break
-            net = "VDD" if (step + index) % 2 == 0 else "VSS"
-            x = min(centres[net], key=lambda c: abs(c - x))
-            step += 1
-            if x < die[0] + margin or x > die[2] - margin:
-                continue
+    for row, y in rows:
+        for column, x in columns:
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
             points = bump_points(straps[net], x, y, args.pad)
-            if points:
-                bumps[net] += 1
-                sources[net] += [("M9", px, py) for px, py in points]
+            if not points:
+                sys.exit(f"no {net} strap lies whole under the pad at ({x:.3f}, {y:.3f})")
+            bumps[net] += 1
+            sources[net] += [("M9", px, py) for px, py in points]
 
+    shifted = ", moved by half a pitch" if args.half_pitch else ""
     lines = [
-        f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {args.pad:g} um in {len(rows)} rows,"
-        f" written by scripts/power_sources.py",
+        f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {args.pad:g} um at {args.pitch_x:g} by"
+        f" {args.pitch_y:g} um{shifted}, written by scripts/power_sources.py",
         "[power]",
     ]
     for net in ("VDD", "VSS"):
@@ -168,7 +130,8 @@ def main():
     else:
         with open(args.output, "w") as handle:
             handle.write(text)
-    print(f"rows at y = {', '.join(f'{y:.2f}' for y in rows)}", file=sys.stderr)
+    print(f"{len(columns)} columns from x = {columns[0][1]:.3f}, {len(rows)} rows from y = {rows[0][1]:.3f}",
+          file=sys.stderr)
     print(f"{bumps['VDD']} VDD bumps ({len(sources['VDD'])} points), "
           f"{bumps['VSS']} VSS bumps ({len(sources['VSS'])} points)", file=sys.stderr)
 

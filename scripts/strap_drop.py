@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Static drop of the top with each slice strap's load moved along the strap.
 
-The IR analysis loads each slice supply pin at one point, its middle. For
-each strap this script takes the analysed drop of the slice, removes the share
-of the strap and its stacks at that point, and adds the worst share for the
-same current drawn at any point between the outermost stacks of the strap, and
-for that current spread evenly along the strap. The strap is solved as a line of M5
-segments between the stacks that land on it, each stack a resistor to the M8
-grid above, which is taken as equipotential. The stretches beyond the outermost
-stacks are reported apart.
+The IR analysis ties a slice's supply to the middle of each of its straps.
+For each strap this script takes the analysed drop of the slice, removes the
+share of the strap and its stacks at that point, and adds the worst share for
+the same current drawn at any point between the outermost stacks of the strap,
+and for that current spread evenly along the strap. The strap is solved as a
+line of M5 segments between the stacks that land on it, each stack a resistor
+to the M8 grid above, which is taken as equipotential. The stretches beyond the
+outermost stacks are reported apart. Given the runs of the bump array at two
+offsets, the worse of them bounds the share of the grid above for a load
+anywhere between two bump rows.
 """
 
 import argparse
@@ -184,6 +186,10 @@ class Strap:
 
 
 def read_currents(path):
+    """Current into or out of each M5 node, through every segment that ends there.
+
+    A strap's middle may sit on a stack, so the via current counts as well.
+    """
     nodes = defaultdict(float)
     with open(path) as table:
         rows = csv.reader(table)
@@ -197,9 +203,12 @@ def read_currents(path):
                 second = (row[3], round(float(row[4]), 3), round(float(row[5]), 3))
             except (ValueError, IndexError):
                 fail(f"{path}: unreadable line {row}")
-            if row[0] == "M5" and row[3] == "M5":
+            if row[0] == "M5":
                 nodes[first] += current
+            if row[3] == "M5":
                 nodes[second] += current
+    if not nodes:
+        fail(f"{path}: no M5 segment")
     return nodes
 
 
@@ -221,63 +230,81 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--ir", required=True, help="folder with NET.current.csv and NET.voltage.csv")
+    parser.add_argument("--ir", required=True, nargs="+",
+                        help="folders with NET.current.csv and NET.voltage.csv, one for each offset of the bumps")
     parser.add_argument("--master", default="policer_slice")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=2.0)
     parser.add_argument("--step-um", type=float, default=0.02)
+    parser.add_argument("--balance-pct", type=float, default=5.0,
+                        help="largest difference between a slice's VDD and VSS current at the strap middles")
     args = parser.parse_args()
 
     size, pins = read_lef(args.lef)
     slices, stacks = read_def(args.design, args.master)
     worst = 0.0
     worst_ends = 0.0
-    for net in ("VDD", "VSS"):
-        nodes = read_currents(f"{args.ir}/{net}.current.csv")
-        drops = read_drops(f"{args.ir}/{net}.voltage.csv", net, args.volts)
-        for name in sorted(slices):
-            x, y, orient = slices[name]
-            if name not in drops:
-                fail(f"{net}: no drop for {name}")
-            rows = []
-            for rect in pins[net]:
-                x0, y0, x1, y1 = place(rect, (x, y), size, orient)
-                ohms_per_um = M5_OHMS_PER_SQUARE / (x1 - x0)
-                on_strap = [(sy, ohms) for sx, sy, ohms in stacks.get(net, []) if x0 <= sx <= x1 and y0 <= sy <= y1]
-                if not on_strap:
-                    fail(f"{net} {name}: no stack on the strap at x {x0:.3f}")
-                centre = (y0 + y1) / 2
-                near = [(abs(ny - centre), load) for (layer, nx, ny), load in nodes.items()
-                        if layer == "M5" and x0 <= nx <= x1 and abs(ny - centre) < 0.1]
-                if not near:
-                    fail(f"{net} {name}: no load node at the middle of the strap at x {x0:.3f}")
-                load = min(near)[1]
-                if load < 1e-6:
-                    fail(f"{net} {name}: no current drawn at the middle of the strap at x {x0:.3f}")
-                strap = Strap(on_strap, ohms_per_um)
-                at_centre = load * strap.point(centre)
-                low, high = strap.y[0], strap.y[-1]
-                anywhere = load * max(strap.point(sy) for sy in np.arange(low, high, args.step_um))
-                ends = load * max(strap.point(y0), strap.point(y1))
-                even = strap.spread(y0, y1, load, args.step_um)
-                rows.append((load, at_centre, anywhere, ends, even, len(on_strap), min(ohms for _, ohms in on_strap),
-                             max(low - y0, y1 - high)))
-            # the analysed drop bounds each strap's grid share, since it is
-            # at least that share plus the strap's own at its middle
-            inside = max(drops[name] - row[1] + row[2] for row in rows)
-            ends = max(drops[name] - row[1] + row[3] for row in rows)
-            even = max(drops[name] - row[1] + row[4] for row in rows)
-            worst = max(worst, inside, even)
-            worst_ends = max(worst_ends, ends)
-            print(f"{net} {name}: strap current up to {max(row[0] for row in rows) * 1e3:.2f} mA, "
-                  f"{min(row[5] for row in rows)} stacks a strap, the smallest {min(row[6] for row in rows):.3f} ohm; "
-                  f"analysed {drops[name] * 1e3:.2f} mV with a strap share of {max(row[1] for row in rows) * 1e3:.2f} mV; "
-                  f"load between the stacks {inside * 1e3:.2f} mV, spread evenly {even * 1e3:.2f} mV, "
-                  f"beyond the outermost stacks (up to {max(row[7] for row in rows):.2f} um) {ends * 1e3:.2f} mV")
+    for folder in args.ir:
+        totals = defaultdict(dict)
+        for net in ("VDD", "VSS"):
+            nodes = read_currents(f"{folder}/{net}.current.csv")
+            drops = read_drops(f"{folder}/{net}.voltage.csv", net, args.volts)
+            for name in sorted(slices):
+                x, y, orient = slices[name]
+                if name not in drops:
+                    fail(f"{folder} {net}: no drop for {name}")
+                rows = []
+                for rect in pins[net]:
+                    x0, y0, x1, y1 = place(rect, (x, y), size, orient)
+                    ohms_per_um = M5_OHMS_PER_SQUARE / (x1 - x0)
+                    on_strap = [(sy, ohms) for sx, sy, ohms in stacks.get(net, [])
+                                if x0 <= sx <= x1 and y0 <= sy <= y1]
+                    if not on_strap:
+                        fail(f"{net} {name}: no stack on the strap at x {x0:.3f}")
+                    centre = (y0 + y1) / 2
+                    near = [(abs(ny - centre), load) for (layer, nx, ny), load in nodes.items()
+                            if layer == "M5" and x0 <= nx <= x1 and abs(ny - centre) < 0.1]
+                    if not near:
+                        fail(f"{folder} {net} {name}: no load node at the middle of the strap at x {x0:.3f}")
+                    load = min(near)[1]
+                    if load < 1e-6:
+                        fail(f"{folder} {net} {name}: no current drawn at the middle of the strap at x {x0:.3f}")
+                    strap = Strap(on_strap, ohms_per_um)
+                    at_centre = load * strap.point(centre)
+                    low, high = strap.y[0], strap.y[-1]
+                    anywhere = load * max(strap.point(sy) for sy in np.arange(low, high, args.step_um))
+                    ends = load * max(strap.point(y0), strap.point(y1))
+                    even = strap.spread(y0, y1, load, args.step_um)
+                    rows.append((load, at_centre, anywhere, ends, even, len(on_strap),
+                                 min(ohms for _, ohms in on_strap), max(low - y0, y1 - high)))
+                totals[name][net] = sum(row[0] for row in rows)
+                # the analysed drop bounds each strap's grid share, since it is
+                # at least that share plus the strap's own at its middle
+                inside = max(drops[name] - row[1] + row[2] for row in rows)
+                ends = max(drops[name] - row[1] + row[3] for row in rows)
+                even = max(drops[name] - row[1] + row[4] for row in rows)
+                worst = max(worst, inside, even)
+                worst_ends = max(worst_ends, ends)
+                print(f"{folder} {net} {name}: {totals[name][net] * 1e3:.1f} mA at the strap middles, "
+                      f"up to {max(row[0] for row in rows) * 1e3:.2f} mA a strap, "
+                      f"{min(row[5] for row in rows)} stacks a strap, the smallest {min(row[6] for row in rows):.3f} ohm; "
+                      f"analysed {drops[name] * 1e3:.2f} mV with a strap share of {max(row[1] for row in rows) * 1e3:.2f} mV; "
+                      f"load between the stacks {inside * 1e3:.2f} mV, spread evenly {even * 1e3:.2f} mV, "
+                      f"beyond the outermost stacks (up to {max(row[7] for row in rows):.2f} um) {ends * 1e3:.2f} mV")
+        # each rail carries a slice's whole current, so a shortfall on one
+        # rail means that current left the middles by a path not counted here
+        for name, rails in sorted(totals.items()):
+            larger = max(rails.values())
+            if abs(rails["VDD"] - rails["VSS"]) > args.balance_pct / 100 * larger:
+                fail(f"{folder} {name}: {rails['VDD'] * 1e3:.1f} mA on VDD and {rails['VSS'] * 1e3:.1f} mA on VSS "
+                     f"at the strap middles")
+    if len(args.ir) == 1:
+        print("note: one offset of the bumps only, so the share of the grid above is taken at that offset")
     percent = 100 * worst / args.volts
     verdict = "PASS" if percent <= args.limit_pct else "FAIL"
     print(f"note: with the load beyond the outermost stacks of a strap, {100 * worst_ends / args.volts:.2f}%")
-    print(f"{verdict} drop with each strap's load between its stacks or spread along it: {percent:.2f}% (at most {args.limit_pct}%)")
+    print(f"{verdict} drop with each strap's load between its stacks or spread along it: {percent:.2f}% "
+          f"(at most {args.limit_pct}%)")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

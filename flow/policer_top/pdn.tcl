@@ -11,9 +11,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 1.2
 # M8 crosses every slice strap each 2.732 um for either rail, so that a slice
 # strap's current reaches a stack within 1.37 um wherever along the strap it is
-# drawn. M9 runs at 5.4 um, so a bump pad covers three straps of its rail.
+# drawn. M9 carries the current between the bump rows and the slices, so it
+# is at the layer's 2.0 um maximum width and 1.0 um from the other rail. A
+# 14 um pad then covers two straps of its rail wherever it sits.
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.566 -pitch 2.732 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacks from M5 to M8 pass M6 and M7 with no strap there. Their cuts are
