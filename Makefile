@@ -102,37 +102,120 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 # the Murphi models and the layout
 -include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include tests/netsim/netsim.mk
 include tb/bench.mk
 
-# continuous integration: sign-off of the sources, then the slice through
-# placement with its checks, the top placed on the slice's views for the
-# floorplan check, equivalence of the placed slice and the early runs
-.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-build ci-layout ci-equiv ci-early
+# Release 1.1 is an ECO on the frozen top. The patches in eco/ are applied to
+# a copy of the locked RTL, models and testbench, which the ECO's design file
+# names, and the patched top is synthesized again as the reference of its
+# equivalence check.
+.PHONY: eco-sources eco-synth
+
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_rtl = $(filter $(ECO_SRC)/rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/policer_top_eco.json))
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/stamp: FORCE
+	$(call stamp,rtl/*.sv models/*.sv tb/* $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_SRC)/patched: $(ECO_SRC)/stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/models $(ECO_SRC)/tb $@
+	cp -r rtl models tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+eco-synth: build/eco/synth.v
+
+build/eco/synth.stamp: FORCE
+	$(call stamp,rtl/*.sv $(ECO_PATCHES) constraints/policer_top_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+
+build/eco/synth.v: build/eco/synth.stamp $(ECO_SRC)/patched
+	$(call synthesize,policer_top,constraints/policer_top_func.sdc,$@,build/eco/synth,$(eco_rtl)) \
+		> build/eco/synth.log 2>&1 || { tail -n 20 build/eco/synth.log; exit 1; }
+	@grep -h -E 'FLOW-040|FLOW-042' build/eco/synth.log
+	@grep -E '^(cells|registers|area)' build/eco/synth/results.txt
+
+# The patch enters the frozen top at nets found by their function: the select
+# nets of every counter, the D pins of the low counter bits that take the
+# clear's increment, and the D pins of four flops of the request decode. The
+# map names the pin of the frozen top for every port bit of the patch.
+.PHONY: eco-patch
+ECO_PATCH := build/eco/patch/patch.v
+ECO_MAP := build/eco/patch/map.tsv
+ECO_FROZEN_NETLIST := build/policer_top/results/asap7/policer_top/base/6_final.v
+ECO_LIBERTY := $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*
+
+eco-patch: $(ECO_PATCH)
+
+build/eco/patch/points.stamp: FORCE
+	$(call stamp,$(ECO_FROZEN_NETLIST) eco/read_clear_points.py eco/netlist_functions.py,points)
+
+build/eco/patch/patch.sv: build/eco/patch/points.stamp
+	$(PYTHON) eco/read_clear_points.py $(ECO_FROZEN_NETLIST) --liberty '$(ECO_LIBERTY)' \
+		--patch $@ --map $(ECO_MAP)
+
+build/eco/patch/gates.stamp: FORCE
+	$(call stamp,eco/read_clear_decode.sv $(ECO_PATCHES) tools/tools.mk,$(SYNTH_DONT_USE))
+
+$(ECO_PATCH): build/eco/patch/patch.sv build/eco/patch/gates.stamp $(ECO_SRC)/patched
+	$(call synthesize_gates,policer_top_read_clear_patch,$@,$(ECO_SRC)/rtl/policer_pkg.sv eco/read_clear_decode.sv $<) \
+		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# a quick screen of the patch against the patched RTL synthesized again, on
+# random flop states: the frozen netlist with the patch spliced in, and the
+# patched layout's netlist once it exists
+.PHONY: eco-compare
+eco-compare: $(ECO_PATCH) build/eco/synth.v
+	$(PYTHON) eco/read_clear_compare.py build/eco/synth.v $(ECO_FROZEN_NETLIST) \
+		--patch $(ECO_PATCH) --map $(ECO_MAP) --liberty '$(ECO_LIBERTY)'
+	$(if $(wildcard $(ECO_RESULTS)/6_final.v),$(PYTHON) eco/read_clear_compare.py build/eco/synth.v \
+		$(ECO_RESULTS)/6_final.v --liberty '$(ECO_LIBERTY)')
+
+# equivalence of the patched top's netlist, the routed ECO's by default, with
+# the patched RTL
+ECO_NETLIST ?= build/policer_top_eco/results/asap7/policer_top/base/6_final.v
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/patched
+	$(call prove,policer_top,$(ECO_NETLIST),build/eco/no-hints,build/eco/equiv,$(eco_rtl))
+
+# continuous integration: sign-off of the sources of both levels and of the
+# ECO, then the slice through placement with its checks, the top placed on the
+# slice's views for the floorplan check, equivalence of the placed slice and
+# the early runs. The frozen top's RTL and testbench are locked, so its mutant
+# result can move only with the draw and is left to make signoff.
+.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-signoff-eco ci-build ci-layout ci-equiv ci-early
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
 CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
 CI_JOBS ?= 4
 
-# The three parts share no files and run side by side. Each sign-off run
+# The four parts share no files and run side by side. Each sign-off run
 # writes its own log, which is printed when it ends.
 ci:
 	signoff lock
 	@mkdir -p build/ci
-	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build
+	$(MAKE) -j $(CI_JOBS) ci-signoff-eco ci-signoff-top ci-signoff-slice ci-build
 
-ci-signoff: ci-signoff-slice ci-signoff-top
+ci-signoff: ci-signoff-slice ci-signoff-top ci-signoff-eco
 
+# $(call ci_signoff,configuration,out,groups)
 ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage --out build/ci/$(2) \
+	signoff run signoff/$(1).toml --only $(3) --out build/ci/$(2) \
 		> build/ci/$(2).log 2>&1; status=$$?; cat build/ci/$(2).log; \
 	echo "ci: $(1) sign-off groups took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-signoff-slice:
-	$(call ci_signoff,policer_slice,slice)
+	$(call ci_signoff,policer_slice,slice,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-signoff-top:
-	$(call ci_signoff,policer_top,top)
+	$(call ci_signoff,policer_top,top,lock$(comma)design$(comma)bench$(comma)coverage)
+
+ci-signoff-eco: eco-sources
+	$(call ci_signoff,policer_top_eco,eco,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-build: ci-layout ci-equiv ci-early
 
@@ -156,11 +239,17 @@ ci-equiv: ci-layout
 ci-early: ci-layout
 	signoff run signoff/policer_slice.toml --early $(CI_SLICE)/3_place.def --out build/ci/slice-early
 	signoff run signoff/policer_top.toml --early build/policer_top/synth.v --out build/ci/top-early
+	$(MAKE) eco-synth
+	signoff run signoff/policer_top_eco.toml --early build/eco/synth.v --out build/ci/eco-early
 
 # flat timing across both levels, each slice with its own parasitics
 .PHONY: flat-timing
 
-FLAT_TOP := build/policer_top/results/asap7/policer_top/base
+# The top's checks take the frozen top by default, and the ECO's layout,
+# sign-off run and output folder when these are set.
+FLAT_TOP ?= build/policer_top/results/asap7/policer_top/base
+TOP_SIGNOFF ?= build/signoff/policer_top
+CHECKS_OUT ?= build
 FLAT_SLICE := build/policer_slice/results/asap7/policer_slice/base
 FLAT_LIBS_slow = $(CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
@@ -174,21 +263,21 @@ define flat_run
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 	FLAT_SDC=constraints/policer_top_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \
-		$(PNR_EXE) -exit -no_init scripts/flat_timing.tcl > build/flat/$(1)-$(2).log 2>&1; \
-		echo $$? > build/flat/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' build/flat/$(1)-$(2).log | sed 's/^/$(1) /'
+		$(PNR_EXE) -exit -no_init scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(1)-$(2).log 2>&1; \
+		echo $$? > $(CHECKS_OUT)/flat/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/flat/$(1)-$(2).log | sed 's/^/$(1) /'
 endef
 
 flat-timing:
-	@mkdir -p build/flat
+	@mkdir -p $(CHECKS_OUT)/flat
 	$(call flat_run,func,slow)
 	$(call flat_run,func,fast)
 	$(call flat_run,shift,slow)
 	$(call flat_run,shift,fast)
 	@failed=0; for run in $(FLAT_RUNS); do \
-		if [ "$$(cat build/flat/$$run.status)" != 0 ]; then echo "FAIL flat timing $$run"; failed=1; fi; \
+		if [ "$$(cat $(CHECKS_OUT)/flat/$$run.status)" != 0 ]; then echo "FAIL flat timing $$run"; failed=1; fi; \
 	done; exit $$failed
 
-# hand-off views of both levels
+# hand-off views of both levels, the top as the release 1.1 ECO left it
 .PHONY: views signoff
 
 VIEWS := build/views
@@ -205,16 +294,17 @@ define sdc_view
 endef
 
 views: slice-views top-views
+	$(MAKE) eco-views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top $(VIEWS)/logs
 	cp $(FLAT_SLICE)/6_final.gds $(FLAT_SLICE)/6_final.v $(FLAT_SLICE)/6_final.spef $(VIEWS)/policer_slice/
 	cp $(FLAT_SLICE)/policer_slice.lef $(FLAT_SLICE)/policer_slice_slow.lib $(FLAT_SLICE)/policer_slice_typical.lib \
 		$(FLAT_SLICE)/policer_slice_fast.lib $(VIEWS)/policer_slice/
 	$(call sdc_view,policer_slice,func,$(FLAT_SLICE))
 	$(call sdc_view,policer_slice,shift,$(FLAT_SLICE))
-	cp $(FLAT_TOP)/6_final.gds $(FLAT_TOP)/6_final.v $(FLAT_TOP)/6_final.spef $(VIEWS)/policer_top/
-	$(call sdc_view,policer_top,func,$(FLAT_TOP))
-	$(call sdc_view,policer_top,shift,$(FLAT_TOP))
-	$(if $(wildcard $(FLAT_TOP)/policer_top.lef),cp $(FLAT_TOP)/policer_top.lef $(FLAT_TOP)/policer_top_*.lib $(VIEWS)/policer_top/)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/policer_top/
+	$(call sdc_view,policer_top,func,$(ECO_RESULTS))
+	$(call sdc_view,policer_top,shift,$(ECO_RESULTS))
+	cp $(ECO_RESULTS)/policer_top.lef $(ECO_RESULTS)/policer_top_*.lib $(VIEWS)/policer_top/
 	ls -l $(VIEWS)/*
 
 # each slice port group against its budget: the slice's worst inside delay
@@ -222,7 +312,7 @@ views: slice-views top-views
 # both levels, at SS
 .PHONY: port-budgets
 
-BUDGETS := build/budgets
+BUDGETS = $(CHECKS_OUT)/budgets
 BUDGET_RUNS := inside-func inside-shift outside-func outside-shift
 
 # $(call budget_run,side,mode,constraints)
@@ -255,7 +345,7 @@ SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-mark
 # spread along it, from the analysis's currents and the kit's resistances.
 # STRAP_DROP_IR may add the IR folder of a run with the bumps moved by half a
 # pitch, so that the worse offset bounds the grid's share.
-STRAP_DROP_IR ?= build/signoff/policer_top/ir
+STRAP_DROP_IR ?= $(TOP_SIGNOFF)/ir
 .PHONY: top-strap-drop
 top-strap-drop:
 	$(PYTHON) scripts/strap_drop.py --def $(FLAT_TOP)/6_final.def --lef $(FLAT_SLICE)/policer_slice.lef \
@@ -265,15 +355,15 @@ top-strap-drop:
 # which the slice's own run takes as black boxes. These markers must all lie
 # inside an SRAM of a slice.
 top-drc-markers:
-	$(PYTHON) scripts/check_drc_markers.py build/signoff/policer_top/drc/violations.txt \
+	$(PYTHON) scripts/check_drc_markers.py $(TOP_SIGNOFF)/drc/violations.txt \
 		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2
 
 # cell mix of the top's own cells: SLVT share and hold buffers
 .PHONY: top-mix
 top-mix:
 	MIX_DESIGN=policer_top MIX_NETLIST=$(FLAT_TOP)/6_final.v MIX_BLOCK_LIBS=$(FLAT_SLICE)/policer_slice_slow.lib \
-	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > build/policer_top/mix.log 2>&1; \
-		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' build/policer_top/mix.log; exit $$status
+	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > $(CHECKS_OUT)/top-mix.log 2>&1; \
+		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' $(CHECKS_OUT)/top-mix.log; exit $$status
 
 # the die's bump array for the top's IR analysis, written into the committed
 # signoff/policer_top.sources.toml; POWER_SOURCES_ARGS=--half-pitch and
@@ -304,5 +394,47 @@ signoff: synth
 	@failed=; \
 	signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice"; \
 	signoff run signoff/policer_top.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top"; \
+	signoff run signoff/policer_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top_eco"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "all sign-off steps passed"
+
+# The ECO's checks are the same scripts on its layout, its sign-off run and an
+# output folder of its own. Its floorplan and placement are the frozen top's,
+# to which the sign-off run's frozen check holds it.
+ECO_CHECK_VARS = FLAT_TOP=$(ECO_RESULTS) TOP_SIGNOFF=build/signoff/policer_top_eco CHECKS_OUT=build/eco/checks
+ECO_SIGNOFF_CHECKS := flat-timing port-budgets top-keepout top-drc-markers top-strap-drop top-mix \
+	eco-taps eco-scan-shift eco-reset-sim eco-compare
+
+.PHONY: eco eco-views eco-taps eco-scan-shift eco-reset-sim
+
+# the patch, then the ECO stage and the final stage on the frozen top
+eco: top-final
+	$(MAKE) eco-patch
+	$(MAKE) top-eco-final
+
+eco-views: eco
+	$(MAKE) $(ECO_RESULTS)/policer_top.lef
+
+$(ECO_RESULTS)/policer_top.lef: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_views.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
+	$(ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
+	$(ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+
+# the H-tree of the ECO is the frozen top's, so only its final layout is read
+eco-taps:
+	@mkdir -p build/eco/checks
+	$(ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/tap_report.tcl RUN_LOG_NAME_STEM=6_taps \
+		TAP_DB=$(ECO_RESULTS)/6_final.odb TAP_SDC=$(ECO_RESULTS)/6_final.sdc \
+		TAP_REPORT=$(abspath build/eco/checks/6_taps.rpt)
+
+# the patch adds no flop, so the chains are the frozen top's
+ECO_NETSIM = LEVEL=policer_top NETSIM_STAGE=6_final NETSIM_ROOT=build/eco/netsim \
+	NETSIM_RESULTS_policer_top=$(ECO_RESULTS) NETSIM_TOP_CHAINS=$(TOP_RESULTS)/scan_chains.tsv
+eco-scan-shift:
+	$(MAKE) scan-shift $(ECO_NETSIM)
+eco-reset-sim:
+	$(MAKE) reset-sim $(ECO_NETSIM)

@@ -6,7 +6,8 @@ NETSIM_ROOT := build/netsim
 NETSIM_LEVELS := policer_slice policer_top
 NETSIM_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
-netsim_results = build/$(1)/results/asap7/$(1)/base
+# a level's results, which NETSIM_RESULTS_<level> can point elsewhere
+netsim_results = $(or $(NETSIM_RESULTS_$(1)),build/$(1)/results/asap7/$(1)/base)
 
 # The Makefile gives NETLIST the synthesized netlist by default, which has no
 # chains yet, so only a NETLIST set on the command line replaces the placed one.
