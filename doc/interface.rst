@@ -340,7 +340,8 @@ Request packets
    * - Bits of the header
      - Field
    * - 31:30
-     - opcode: 0 read, 1 write, 2 and 3 malformed
+     - opcode: 0 read, 1 write, 2 and 3 malformed (2 is also the read-and-clear
+       of release 1.1)
    * - 29:26
      - target: 0 to 7 slice, 8 top registers, 9 to 15 nobody
    * - 25:22
@@ -355,6 +356,8 @@ followed by the data words ``data[63:32]`` and ``data[31:0]``, with
 ``cfg_in_last`` on the third word. A packet of another length, or with opcode 2
 or 3, is malformed: its words are taken up to and including the one with
 ``cfg_in_last`` and it is answered with status 3, whatever its target.
+In release 1.1 a packet of one word with opcode 2, target 8 and table 1 is not
+malformed but a read-and-clear of a counter (see the revision 1.1 section).
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -380,9 +383,10 @@ Every request packet gets exactly one response packet, in request order.
      - index of the request
 
 A read that is done is answered with the header and the data words
-``data[63:32]`` and ``data[31:0]``. Every other response is the header alone.
-``cfg_out_last`` marks the last word. A malformed request echoes the fields of
-its first word.
+``data[63:32]`` and ``data[31:0]``. In release 1.1 a read-and-clear that is done
+is answered in the same way, with two data words. Every other response is the
+header alone. ``cfg_out_last`` marks the last word. A malformed request echoes
+the fields of its first word.
 
 Slice tables
 ~~~~~~~~~~~~
@@ -513,7 +517,7 @@ Top registers
    * - 1
      - ``8p + k``
      - counter ``k`` of pipe ``p``
-     - read, write
+     - read, write, and in release 1.1 read-and-clear
      - 40 or 48
 
 .. list-table:: Counters of each pipe
@@ -679,7 +683,7 @@ checks it.
        not covered by a run.
    * - A counter read or write and verdicts of the same pipe
      - As stated under top registers, exact to the cycle.
-     - ``counters``
+     - ``counters`` in release 1.0, ``read_clear`` in release 1.1
    * - A time base write and a tick step, or descriptors in the pipeline
      - As stated under time base. A descriptor whose cycle ``v-7`` is at or
        after the first cycle of the write's response header is metered at a
@@ -712,6 +716,99 @@ checks it.
      - They cannot meet, since one request is handled at a time (see
        configuration stream). Responses come in request order.
      - ``packets``
+
+Revision 1.1: read-and-clear of the counters
+--------------------------------------------
+
+Release 1.1 adds one request, which reads a verdict counter and clears it in
+the same cycle, so that software can poll the counters without losing the
+verdicts that a read followed by a write of zero would lose. Everything else
+in this document holds for both releases. The ``eco/`` patches give the
+revision's RTL and testbench.
+
+Encoding
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Release 1.0
+     - Release 1.1
+   * - Opcode 2, target 8, table 1, one word
+     - malformed, status 3
+     - read-and-clear of counter ``index``
+   * - Opcode 2 with another target or table
+     - malformed, status 3
+     - malformed, status 3
+   * - Opcode 2 with two or more words
+     - malformed, status 3
+     - malformed, status 3
+   * - Opcode 3
+     - malformed, status 3
+     - malformed, status 3
+
+A read-and-clear is a header alone with ``cfg_in_last`` high. It is answered
+as a counter read is: the header echoes opcode 2, target 8, table 1 and the
+index, with status 0 and the two data words, or with status 2 and no data
+words when ``index`` is 64 or more, in which case no counter changes. A
+malformed opcode 2 never reaches the ring, so the slices and their ports are
+the same in both releases.
+
+Counter rule
+~~~~~~~~~~~~
+
+Let ``h`` be the cycle in which the response header of a read-and-clear is
+first valid. The data words hold the counter's value in cycle ``h``, which
+counts every verdict of the cycles before ``h`` and none from ``h`` on, exactly
+as for a read. In cycle ``h`` the counter is also set as a write of zero sets
+it, so the verdict of cycle ``h`` is the first one counted in the new value.
+Over any sequence of read-and-clears of one counter, the returned values and
+the final value therefore add up to the counter's total over the same time,
+with no verdict lost or counted twice. Other counters do not change.
+
+A counter's carry from its low 24 bits reaches its high part one cycle later.
+In release 1.0 a read of a 40-bit counter in that cycle, right after the
+counter wrapped, returns 2 to the 40th instead of 0. Release 1.1 returns 0, as
+the counter's width requires, for reads and read-and-clears alike.
+
+Ordering
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Requests that meet
+     - Outcome
+     - Run
+   * - A read-and-clear and a verdict of the same pipe and counter in cycle
+       ``h``
+     - The verdict is not in the returned value and is the first one in the
+       cleared counter.
+     - ``read_clear``
+   * - A read-and-clear and verdicts of the same counter before ``h``
+     - Every one is in the returned value.
+     - ``read_clear``
+   * - A read-and-clear and verdicts of other counters or pipes
+     - They are counted as without the request.
+     - ``read_clear``
+   * - A read-and-clear and a write of the same counter
+     - They cannot meet, since one request is handled at a time. A write that
+       follows sets the counter in its own cycle ``h``, and a read-and-clear
+       after a write returns the written value plus the verdicts counted
+       since.
+     - ``read_clear``
+   * - Reset in the middle of a read-and-clear
+     - As for any request (see reset and initial state): the request is
+       discarded and the reset clears every counter, so whether the clear took
+       effect cannot be seen.
+     - ``reset`` for requests in general, and ``read_clear`` with 9 resets
+       that start 1 to 6 cycles after the word of a read-and-clear
+   * - A read-and-clear or read and the verdict that wraps the counter
+     - As stated under counter rule, also for a header in the cycle after
+       the verdict, while the carry is pending.
+     - ``read_clear``
 
 Slice ports
 -----------

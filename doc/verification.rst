@@ -372,6 +372,172 @@ machine.
 
 All runs together take about 15 seconds on the RTL.
 
+Read-and-clear run
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the read-and-clear of the verdict counters (see the revision
+1.1 section of the interface specification). Its testbench is this one with the
+testbench patch in ``eco/`` applied, and it is built on the patched RTL. The run
+``test=read_clear`` takes the place of ``test=counters``, so the bench keeps
+twelve runs. It first does everything that the counters run does, then reads
+and read-and-clears counters at their wrap, and then sends the read-and-clears
+under load, within the default limit of 40,000 cycles. A packet with opcode 2
+to target 8, table 1 and one word is a read-and-clear for the model of this
+bench, and every other packet with opcode 2 or 3 is malformed. The random run's
+packets follow the same rule, although seed 7 draws no read-and-clear.
+
+A read-and-clear is answered with the model's counter of the cycle in which its
+response header is first valid, and the model sets that counter to zero in the
+same cycle, before the verdicts of the cycle are added. Beside each counter the
+model keeps the total counted since the last write or reset and the sum of the
+values that read-and-clears returned since then. Every counter read and
+read-and-clear must bring that sum plus its own value to the total, modulo the
+counter's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stimulus
+     - Checked
+   * - Counters
+     - The counters run of release 1.0.
+     - As there.
+   * - Wrap
+     - 24 trials on random pipes. A frames, bytes or dropped counter is
+       written to its largest value, 2 to the 40th minus 1 or, for bytes, 2
+       to the 48th minus 1, and one verdict of it wraps it while the other
+       verdicts of the pipe count elsewhere. A read, and in the second half
+       a read-and-clear, is timed so that its header comes 1 cycle before the
+       verdict, in its cycle, or 1 or 2 cycles after it. A read-and-clear is
+       followed by a second one, and each trial ends with a read. The bytes
+       counters wrap with frames of 1 byte and of 64 to 1,518 bytes.
+     - Values against the model at the counter's width and the sum rule
+       across the wrap. A header in another cycle than the one aimed at, or a
+       second verdict of the counter, fails the run.
+   * - Read-and-clears under load
+     - Sixteen color-aware children in turn on every pipe, so that each pipe
+       has a verdict in every cycle and each verdict has the color of its
+       precolor. Even children drop red frames and odd ones mark them. Every
+       counter of pipes 0, 2, 5 and 7 is read-and-cleared at least three times
+       and until a verdict of that counter has landed in the header cycle twice,
+       at most 40 times. A read of a random counter follows one request in
+       four, and the response is held at random.
+     - Values exact to the header cycle, the sum rule, and the counters of
+       pipes 1, 3, 4 and 6 read at the end. A counter from 0 to 6 that sees
+       fewer than two verdicts in its header cycles fails the run.
+   * - Writes
+     - For each counter, a write with bits above the width, two
+       read-and-clears, a second write, a read and a read-and-clear, back to
+       back under load.
+     - The written value plus the verdicts counted since its header.
+   * - Refused indices
+     - Indices from 64 to 65,535 whose low six bits name a loaded counter,
+       each followed by a read of that counter.
+     - Status 2 with no data words, and the counter unchanged.
+   * - Malformed packets
+     - Opcode 2 to every slice, to targets 9 to 15, to both registers of table
+       0 of the top, to random tables from 2 to 15 of the top and to the
+       counter table with 2 to 8 words, and opcode 3 to the counter table with
+       one word.
+     - Status 3 with the fields of the first word. Each packet to the top is
+       followed by a read of the register or counter that it names, which
+       must be unchanged.
+   * - Reset
+     - A reset of 16 cycles whose first cycle is 1 to 6 cycles after the word
+       of a read-and-clear, with the response held, and 4 to 6 cycles after
+       it with the response moving. The header is valid 3 cycles after the
+       word in this run. Every pipe sends 24 descriptors before each request.
+     - After the init sweep, a read-and-clear of the same counter, the other
+       counters of its pipe and one counter of every other pipe read 0.
+
+Counter 7 counts index errors, which no child index can cause at 512
+children, so only written values of it are read-and-cleared, and the frames and
+dropped counters stand for the 40-bit counters at the wrap. The wrap part has
+one verdict of the counter in each trial. A second verdict of it in the header
+cycle after a wrap, and a read in the cycle after a carry from the low 24 bits
+that does not wrap the counter, are not covered.
+
+Built on the frozen RTL, the run passes the counters part and first fails in
+the wrap part, at the read of red frames of pipe 3 whose header comes in the
+cycle after the verdict::
+
+   BENCH FAIL cycle 12270: read of target 8 table 1 index 26 (header at 12262): seen 0000010000000000, expected 0000000000000000
+
+The read of the dropped counter of pipe 1 with its header in the cycle after
+the verdict fails in the same way (index 14 at cycle 12870). The other reads of
+the wrap part pass, those of the bytes counters too, and every read-and-clear
+is answered as malformed. The other eleven runs of the same bench pass on the
+frozen RTL. Six errors put into copies of the bench or its model were each
+caught by the run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - First failure
+   * - counter cleared after the verdicts of the header cycle
+     - counter read
+   * - verdict of the header cycle included in the returned value
+     - counter read
+   * - totals without the verdict of the header cycle
+     - sum rule
+   * - request of a wrap sent one cycle late
+     - header cycle of a wrap
+   * - verdicts beside a wrap drawn without regard to the counter
+     - verdicts of a wrap
+   * - every counter modeled at 48 bits
+     - sum rule, in the counters part
+
+The figures below come from sign-off's bench, coverage and mutant checks of
+the ECO configuration, run with ``test=read_clear`` in the place of
+``test=counters`` and with the wrap part in it. The bench check wrote
+``build/eco-check/bench2`` and the coverage and mutant checks wrote
+``build/eco-check/mutants2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``test=read_clear``, cycles
+     - 21,515
+     - bench check
+   * - ``test=read_clear``, time
+     - 0.5 s
+     - bench check
+   * - all twelve runs, simulation time
+     - 11.3 s of the 40 s allowed
+     - bench check
+   * - lines reached
+     - 99.4% (683 of 687)
+     - coverage check
+   * - branches reached
+     - 99.0% (301 of 304)
+     - coverage check
+   * - mutants caught, all modules
+     - 26 of 30
+     - mutant check
+   * - mutants caught, control logic
+     - 17 of 20, 3 of them hung
+     - mutant check
+
+The lines and branches not reached are those of release 1.0, in the index
+error path of the meter and the slice's ring. The draw is that of release 1.0,
+every mutant with the same number and text, so it has none in the logic that
+the revision adds. The mutant check names ``test=read_clear`` for mutants 22,
+93 and 94, which the counters run caught before.
+
+The mutant check counts control mutants 100, 105 and 109 as hung, but each
+passes its run when that run is repeated alone with the check's bench. Run
+alone in the same way, mutant 100 fails ``test=ages`` and mutant 105 fails
+``test=config``, the runs that caught them in the check before the wrap part
+was added (``build/eco-check/mutants``). Mutant 109 passes ``test=reset`` and
+``test=read_clear`` and stays among the survivors. Counted by failing runs,
+the control draw is 16 of 20, and the eight survivors of the top are those
+listed under mutants below, for the reasons given there.
+
 Figures
 -------
 
