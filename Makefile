@@ -114,6 +114,7 @@ include tb/bench.mk
 
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES := $(filter %_rtl.patch,$(ECO_PATCHES))
 eco_rtl = $(filter $(ECO_SRC)/rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/policer_top_eco.json))
 
 eco-sources: $(ECO_SRC)/patched
@@ -130,7 +131,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/stamp
 eco-synth: build/eco/synth.v
 
 build/eco/synth.stamp: FORCE
-	$(call stamp,rtl/*.sv $(ECO_PATCHES) constraints/policer_top_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+	$(call stamp,rtl/*.sv $(ECO_RTL_PATCHES) constraints/policer_top_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
 
 build/eco/synth.v: build/eco/synth.stamp $(ECO_SRC)/patched
 	$(call synthesize,policer_top,constraints/policer_top_func.sdc,$@,build/eco/synth,$(eco_rtl)) \
@@ -158,7 +159,7 @@ build/eco/patch/patch.sv: build/eco/patch/points.stamp
 		--patch $@ --map $(ECO_MAP)
 
 build/eco/patch/gates.stamp: FORCE
-	$(call stamp,eco/read_clear_decode.sv $(ECO_PATCHES) tools/tools.mk,$(SYNTH_DONT_USE))
+	$(call stamp,eco/read_clear_decode.sv $(ECO_RTL_PATCHES) tools/tools.mk,$(SYNTH_DONT_USE))
 
 $(ECO_PATCH): build/eco/patch/patch.sv build/eco/patch/gates.stamp $(ECO_SRC)/patched
 	$(call synthesize_gates,policer_top_read_clear_patch,$@,$(ECO_SRC)/rtl/policer_pkg.sv eco/read_clear_decode.sv $<) \
@@ -372,6 +373,20 @@ POWER_SOURCES ?= signoff/policer_top.sources.toml
 .PHONY: power-sources
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def $(POWER_SOURCES_ARGS) -o $(POWER_SOURCES)
+
+# The top's IR check with the bump array moved by half a pitch in x and y, so
+# that each slice's load line lies halfway between two rows of bumps. The trial
+# configuration is the committed one with the moved array in place of the
+# committed sources.
+.PHONY: top-ir-trial
+IR_TRIAL := build/ir-trial
+top-ir-trial:
+	@mkdir -p $(IR_TRIAL)
+	$(MAKE) power-sources POWER_SOURCES_ARGS=--half-pitch POWER_SOURCES=$(IR_TRIAL)/sources.toml
+	sed -e 's|"signoff/policer_top.sources.toml"|"$(IR_TRIAL)/sources.toml"|' signoff/policer_top.toml \
+		> $(IR_TRIAL)/policer_top.toml
+	grep -q '"$(IR_TRIAL)/sources.toml"' $(IR_TRIAL)/policer_top.toml
+	signoff run $(IR_TRIAL)/policer_top.toml --only ir --out build/signoff/policer_top_half_pitch
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:

@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed by reading, in three independent passes: ordinary
 operation, limits and mode changes, and budgets. A second pass later worked
-further cases through the plan. Each finding below has its failing case, its
+further cases through the plan. Release 1.1 was reviewed in the same way:
+the top's supply against a load anywhere under a regular bump array (DR-24),
+and the read-and-clear with its RTL patch, gate patch and documents, by a
+reviewer with no part in the change (DR-25 to DR-29). Each finding below has its failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
 
@@ -208,3 +211,63 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        of the last word. The design is unchanged.
      - bench run ``ages`` forces sweeps with a short tick. The wait of 12
        cycles and the bound of 36 are not covered by a run.
+   * - DR-24
+     - Release 1.0 passed 2% of drop in the top only with its bumps on the
+       lines where the IR analysis loads each slice. A slice draws current
+       over its whole area and a package gives a regular array; with the same
+       bumps in 8 even rows the top read 2.03% on VDD and 2.65% on VSS.
+     - high
+     - A regular array of 14 um bumps at 24 by 22.54 um, VDD and VSS
+       alternating, and M9 at 2.0 um every 6.0 um a rail, sized from the
+       lateral resistance between a bump row and a line load at half a
+       pitch. A spread load is a weighted sum of line loads, so the worst
+       line load bounds it.
+     - the top's IR check on the committed array and on the array moved by
+       half a pitch (``make top-ir-trial``), ``make top-strap-drop`` on both;
+       ``runs/2026-12-25-grid-array-1.rst`` and the release 1.1 record
+   * - DR-25
+     - A 40-bit counter read in the cycle after it wraps, with the carry of
+       its low part still pending, returns 2 to the 40th instead of 0
+       (written to 0xFF_FFFF_FFFF, one verdict at ``h-1``, read-and-clear at
+       ``h``). Release 1.0's read path has the fault, and a read-and-clear
+       would hand the extra count to software.
+     - high
+     - The read cuts the pending sum to the counter's width. The patch
+       clears bit 40 of the response register and of the first data word
+       for a 40-bit counter. Release 1.0 keeps the fault, which the interface
+       document states.
+     - bench run ``read_clear`` (counters at their wrap), which fails on the
+       release 1.0 RTL; the patch screen biases counters to their wrap
+   * - DR-26
+     - The ECO's design file listed ``+test=counters``, which the patched
+       testbench renames, so sign-off would stop on an unknown run and never
+       run ``read_clear``.
+     - low
+     - The ECO's design file lists ``+test=read_clear``.
+     - the ECO's bench check in CI
+   * - DR-27
+     - The interface document's request, response and register sections
+       still called every opcode 2 malformed and table 1 read and write only.
+     - low
+     - Each section names the release 1.1 read-and-clear.
+     - not a design change
+   * - DR-28
+     - Two figures of the specification's patch section did not follow from
+       the builds: the size of the RTL change and the spare cells that a
+       metal-only ECO would need.
+     - low
+     - Both figures recomputed from the synthesis logs and the built patch.
+     - not a design change
+   * - DR-29
+     - ``eco/read_clear_points.py`` with another seed simulated its checks
+       with the wrong flop values and stopped, and with seed 2 it took a
+       select net without the core reset, because the reset happened to be
+       on in every sampled write of one counter. The patch was still exact.
+     - low
+     - Every simulation takes the seed, and the sampled writes see the core
+       reset off half the time. The spliced patch is screened against the
+       resynthesized netlist before layout, and sign-off's equivalence check
+       proves the routed netlist.
+     - the review proved the spliced patch of seed 1 equal to the patched RTL
+       for all 3,726 flops with a SAT check of each next state; sign-off's
+       equiv check of the ECO

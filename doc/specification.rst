@@ -568,6 +568,79 @@ stage. Clock gates are ICG cells behind a wrapper, with the test enable on
 clock-gate test enables through a buffer tree. The ``shift`` mode holds
 ``scan_en`` at 1 and runs ``clk`` at 10 ns.
 
+Revision 1.1
+------------
+
+Release 1.1 adds the read-and-clear of the verdict counters (see the
+revision section of the interface document) as an ECO on the routed top of
+release 1.0. The slices, their views and the top's RTL, scripts and database of
+release 1.0 stay as they are, and ``make`` still rebuilds them. The patches in
+``eco/`` change a copy of the RTL and the testbench under ``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL unit
+     - Change
+   * - ``policer_pkg``
+     - ``OPCODE_READ_CLEAR`` (2)
+   * - ``policer_top_config``
+     - A one-word opcode 2 to target 8 and table 1 is no longer malformed. It
+       is answered as a top read, and ``clear_counter`` is high in the cycle
+       in which the response header is first valid.
+   * - ``policer_top_counters``
+     - With ``clear_enable``, the counter at ``read_index`` takes the
+       increment of its own cycle and clears its carry and high part. A
+       clear ranks below reset and above a write.
+   * - ``policer_top``
+     - ``clear_counter`` from the parser to the counters
+
+The read also cuts a pending carry to the counter's width, so a 40-bit
+counter read right after its wrap returns 0 (DR-25).
+
+Patch
+~~~~~
+
+Synthesis gives 17,209 cells for the patched RTL against 16,566 for release
+1.0, so the change itself is about 640 cells. The patch on the routed top
+adds no flop:
+
+* Each counter's flops take their next state through two nets of the frozen
+  top, the counter's write select and its hold select, both gated by the core
+  reset. ``eco/read_clear_points.py`` finds these nets by the function that
+  they carry, on 8,192 random flop states biased towards counter writes, and
+  checks that they reach no flop of another counter. There are 134 of them for
+  the 64 counters. A clear turns both off through a two-input gate, so every
+  flop of the counter takes 0, as in reset.
+* The increment of the clear's own cycle enters at the D pins of the low bits
+  that can take it (bit 0 of every counter and bits 0 to 13 of the byte
+  counters, 308 flops) through an AND-OR gate. Flops whose next state does
+  not settle to 0 with both selects off (90 flops, where synthesis shared the
+  adder with a select of its own) take a multiplexer at the D pin instead.
+* Six flops of the parser and the response (``malformed``,
+  ``top_read_first``, bit 1 of ``words_left``, ``cfg_out_last``, bit 40 of
+  ``response_data`` and bit 8 of ``cfg_out_data``) take a gate at the D pin
+  that adds the change to their release 1.0 next state.
+* The clear decode and the increments come from flop outputs of the frozen
+  top (``eco/read_clear_decode.sv``).
+
+Synthesis builds the patch as 892 cells, 532 of them at the counters' selects
+and D pins. Its inputs are flop outputs and existing nets, and its outputs
+replace the nets at the select loads and the D pins. ``eco-compare`` screens
+the frozen netlist with the patch spliced in against the patched RTL
+synthesized again, flop by flop on 32,768 random states with the request
+decode and the counters' wraps made frequent. The ECO stage places the new
+cells in free space next to their loads, takes out fill only where they go,
+reroutes the changed nets incrementally and writes the GDS, netlist and
+parasitics again.
+
+Release 1.0 placed no spare cells, so the ECO adds cells on every layer. A
+metal-only ECO would have needed spares of the same kinds beside each of the
+64 counters, two two-input gates for the selects and up to fourteen AND-OR
+gates or multiplexers for the low bits (532 gates in all), and about 360 more
+for the decode, the increments and the parser beside the configuration
+registers.
+
 Sizes
 -----
 

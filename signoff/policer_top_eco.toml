@@ -20,6 +20,26 @@ gds = "$results/6_final.gds"
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# The patch is 892 cells, and the stage may add buffers for fanout and hold,
+# up to a tenth more. Each added cell drives a new net, and the splice changes
+# 1,293 nets of the frozen layout (new loads or moved pins), so at most 2,280
+# nets are routed again. No cell of the frozen layout moves or goes.
+[[goal]]
+figure = "cells_added"
+max = 981
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2280
+
 [[mode]]
 name = "func"
 sdc = ["constraints/policer_top_func.sdc"]
