@@ -336,8 +336,8 @@ port-budgets:
 	done; exit $$failed
 
 # every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-strap-drop slice-clocks \
-	slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
+	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
 
@@ -365,6 +365,11 @@ top-mix:
 	MIX_DESIGN=policer_top MIX_NETLIST=$(FLAT_TOP)/6_final.v MIX_BLOCK_LIBS=$(FLAT_SLICE)/policer_slice_slow.lib \
 	FLOW_HOME=$(FLOW_HOME) $(STA_EXE) -exit -no_init scripts/cell_mix.tcl > $(CHECKS_OUT)/top-mix.log 2>&1; \
 		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' $(CHECKS_OUT)/top-mix.log; exit $$status
+
+# the bound with the bumps at both offsets, after the trial
+.PHONY: top-strap-drop-both
+top-strap-drop-both:
+	$(MAKE) top-strap-drop STRAP_DROP_IR="$(TOP_SIGNOFF)/ir build/signoff/policer_top_half_pitch/ir"
 
 # the die's bump array for the top's IR analysis, written into the committed
 # signoff/policer_top.sources.toml; POWER_SOURCES_ARGS=--half-pitch and
@@ -424,7 +429,7 @@ ECO_SIGNOFF_CHECKS := flat-timing port-budgets top-keepout top-drc-markers top-s
 .PHONY: eco eco-views eco-taps eco-scan-shift eco-reset-sim
 
 # the patch, then the ECO stage and the final stage on the frozen top
-eco: top-final
+eco: top-final eco-synth
 	$(MAKE) eco-patch
 	$(MAKE) top-eco-final
 
