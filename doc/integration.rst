@@ -202,9 +202,11 @@ Hand-off views
 
 ``make views`` collects the views of both levels in
 ``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
-the constraint views in ``build/views/logs``. It depends on the views of the
-slice and of the top, so it first runs the layout flow for whatever is out of
-date.
+the constraint views in ``build/views/logs``. The top's views are those of the
+release 1.1 ECO (``build/policer_top_eco``), which has the read-and-clear and
+the same ports, pins, outline, clock tree and placement as the frozen top. It
+depends on the views of the slice, the frozen top and the ECO, so it first
+runs the layout flow for whatever is out of date.
 
 .. list-table::
    :header-rows: 1
