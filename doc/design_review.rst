@@ -271,3 +271,50 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
      - the review proved the spliced patch of seed 1 equal to the patched RTL
        for all 3,726 flops with a SAT check of each next state; sign-off's
        equiv check of the ECO
+
+Cases of the release 1.1 review that held
+-----------------------------------------
+
+The review of the read-and-clear also worked these cases, which held. The
+first two were proofs on the built patch, the rest simulations of the patched
+top or of the counters alone, each against the interface document. The second
+column says how much of each the testbench covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Testbench and sign-off
+   * - The frozen netlist with the patch spliced in, against the patched RTL,
+       every flop's next state in every state (3,726 flops, slices as boxes)
+     - sign-off's equiv and rtl checks prove the routed ECO
+   * - The frozen netlist against the release 1.0 RTL, and its failure on
+       exactly the 2,816 counter flops and four parser flops against the
+       patched RTL
+     - none
+   * - A single verdict of the counter in each cycle from four before ``h``
+       to four after it, for each of the eight kinds
+     - ``read_clear`` lands verdicts in cycle ``h`` of counters 0 to 6, not
+       at each offset
+   * - A carry pending from the low part in cycle ``h`` below the wrap, and
+       48-bit counters at their wrap
+     - ``read_clear`` covers the wraps of 40-bit and 48-bit counters, not a
+       carry below the wrap
+   * - 3,008 back-to-back read-and-clears of one pipe's counters with a
+       verdict every cycle and ``cfg_out_ready`` low 30% of the time, the
+       returned values adding up to the verdicts
+     - ``read_clear`` clears every counter of four pipes at least three times
+       under full load and checks the sums
+   * - Random requests of every kind over six seeds, indices up to 65,535,
+       opcode 2 with two to four words, words held while ``cfg_in_ready``
+       falls
+     - ``read_clear`` sends each kind once or more; ``random`` draws no
+       read-and-clear at seed 7
+   * - A reset at each of 12 cycles of a read-and-clear
+     - ``read_clear`` resets at 1 to 6 cycles after the word (9 resets)
+   * - ``clear_counter`` only in cycle ``h``, and data of cycle ``h`` while
+       the header waits for ``cfg_out_ready``
+     - ``read_clear`` holds the response in some clears
+   * - A malformed opcode 2 never reaching the ring
+     - none, since it is not seen at the ports

@@ -138,3 +138,33 @@ extraction are estimates.
      - none
      - slice 0, top 490 in kit SRAMs
      - 6,138, 3,097
+   * - grid-array-1
+     - 9d4e3ed
+     - top
+     - floorplan, IR harness
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-signoff-3
+     - 9d4e3ed
+     - top
+     - whole sign-off, IR trial
+     - +92.3
+     - 0
+     - +10.3
+     - none
+     - 0 router, 490 in kit SRAMs
+     - 3,097
+   * - eco-1
+     - 4b49a2e
+     - ECO top
+     - whole sign-off
+     - +48.0
+     - 0
+     - +10.0
+     - none
+     - 0 router, 490 in kit SRAMs
+     - 3,177
