@@ -168,3 +168,13 @@ extraction are estimates.
      - none
      - 0 router, 490 in kit SRAMs
      - 3,177
+   * - release-1-1
+     - eb1779c
+     - slice, top, ECO, flat
+     - make signoff and release runs
+     - +21.6, +92.3, +48.0, +17.1
+     - 0
+     - +6.4, +10.3, +10.0, +8.2
+     - none
+     - slice 0, both tops 490 in kit SRAMs
+     - 6,138, 3,097, 3,177
