@@ -634,8 +634,9 @@ cells in free space next to their loads, takes out fill only where they go,
 reroutes the changed nets incrementally and writes the GDS, netlist and
 parasitics again.
 
-Release 1.0 placed no spare cells, so the ECO adds cells on every layer. A
-metal-only ECO would have needed spares of the same kinds beside each of the
+Release 1.0 placed no spare cells, so this is an all-layer ECO: the patch
+adds cells, which changes the base layers as well as the metal. A metal-only
+ECO would have needed spares of the same kinds beside each of the
 64 counters, two two-input gates for the selects and up to fourteen AND-OR
 gates or multiplexers for the low bits (532 gates in all), and about 360 more
 for the decode, the increments and the parser beside the configuration
