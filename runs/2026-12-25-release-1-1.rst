@@ -123,5 +123,5 @@ Power grid, port budgets, taps and the ECO's screen:
 
 Cell mix, keep-out, floorplan, scan shift through every chain and the reset
 simulation passed on both tops. The ECO's scan shift used the frozen top's
-chains, since the patch adds no flop. Not run: the CI command, whose last
-clean-clone run was on commit 3ae013c (1,626 s, passed).
+chains, since the patch adds no flop. The CI command was not part of this
+run; a clean clone of 7bd43bb passed it in 819 s with an empty ``HOME``.
