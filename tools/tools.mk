@@ -55,3 +55,8 @@ simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) 
 # gates of a functional ECO, built for area from the SS cells: $(call synthesize_gates,top,netlist,sources)
 synthesize_gates = $(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) \
 	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') -o $(2) $(3)
+
+# the team's tool commands, for the checks that CI makes before it starts
+.PHONY: tools-list
+tools-list:
+	@echo $(GATESYN) $(PNR_EXE) $(SIM) $(EQCHECK)
