@@ -254,11 +254,13 @@ module policer_slice
   logic                   issue_ordered;
   logic                   ring_uses_child;
   logic                   ring_uses_parent;
+  logic [CHILD_BANKS-1:0] child_clock_enable;
   logic [CHILD_BANKS-1:0] child_read_enable;
   logic [CHILD_BANKS-1:0] child_config_enable;
   logic [CHILD_BANKS-1:0] child_config_write;
   logic [6:0]             child_address;
   logic [63:0]            child_config_data;
+  logic [1:0]             parent_clock_enable;
   logic [1:0]             parent_read_enable;
   logic [1:0]             parent_config_enable;
   logic [1:0]             parent_config_write;
@@ -312,6 +314,8 @@ module policer_slice
     .ring_uses_child(ring_uses_child),
     .ring_uses_parent(ring_uses_parent),
     .map_write(map_write),
+    .child_clock_enable(child_clock_enable),
+    .parent_clock_enable(parent_clock_enable),
     .child_read_enable(child_read_enable),
     .child_config_enable(child_config_enable),
     .child_config_write(child_config_write),
@@ -378,13 +382,16 @@ module policer_slice
 
   policer_slice_memory u_memory (
     .clk(clk),
+    .scan_en(scan_en),
     .init_active(init_active),
     .init_index(init_index),
+    .child_clock_enable(child_clock_enable),
     .child_read_enable(child_read_enable),
     .child_config_enable(child_config_enable),
     .child_config_write(child_config_write),
     .child_address(child_address),
     .child_config_data(child_config_data),
+    .parent_clock_enable(parent_clock_enable),
     .parent_read_enable(parent_read_enable),
     .parent_config_enable(parent_config_enable),
     .parent_config_write(parent_config_write),

@@ -38,6 +38,8 @@ module policer_slice_issue
   output logic                   ring_uses_child,
   output logic                   ring_uses_parent,
   output logic                   map_write,
+  output logic [CHILD_BANKS-1:0] child_clock_enable,
+  output logic [1:0]             parent_clock_enable,
   output logic [CHILD_BANKS-1:0] child_read_enable,
   output logic [CHILD_BANKS-1:0] child_config_enable,
   output logic [CHILD_BANKS-1:0] child_config_write,
@@ -164,6 +166,35 @@ module policer_slice_issue
   assign parent_config_write = {2{init_active}} | (other_parent_bank & {2{ring_go && ring_parent_config && request_write}});
   assign parent_address = issue_head ? head_parent[5:0] : other_parent_address;
   assign parent_config_data = init_active ? 28'd0 : request_data[27:0];
+
+  // The bank clocks open for every candidate that can take the slot, from
+  // signals that settle before the tracker answers. A refresh that issued in
+  // the last cycle is held, so its pointer is left out then.
+  logic                   refresh_candidate;
+  logic [CHILD_BANKS-1:0] request_child_bank;
+  logic [CHILD_BANKS-1:0] refresh_child_bank;
+  logic [1:0]             request_parent_bank;
+  logic [1:0]             refresh_parent_bank;
+
+  assign refresh_candidate = refresh_enable && !refresh_issued_last;
+
+  always_comb begin
+    for (int bank = 0; bank < CHILD_BANKS; bank++) begin
+      request_child_bank[bank] = 32'(request_child) / 128 == bank;
+      refresh_child_bank[bank] = 32'(refresh_child) / 128 == bank;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      request_parent_bank[bank] = 32'(request_child[PARENT_BITS-1:0]) / 64 == bank;
+      refresh_parent_bank[bank] = 32'(refresh_child[PARENT_BITS-1:0]) / 64 == bank;
+    end
+  end
+
+  assign child_clock_enable = {CHILD_BANKS{init_active}} | (head_child_bank & {CHILD_BANKS{head_valid}})
+                            | (request_child_bank & {CHILD_BANKS{request_valid}})
+                            | (refresh_child_bank & {CHILD_BANKS{refresh_candidate}});
+  assign parent_clock_enable = {2{init_active}} | (head_parent_bank & {2{head_valid}})
+                             | (request_parent_bank & {2{request_valid}})
+                             | (refresh_parent_bank & {2{refresh_candidate}});
 
   // tracker flags of the access entering S2
   assign issue_write_child = (issue_head && !head_index_error) || issue_refresh || (ring_go && ring_child_config && request_write);

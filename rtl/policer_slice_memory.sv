@@ -2,13 +2,16 @@ module policer_slice_memory
   import policer_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   init_active,
   input  logic [6:0]             init_index,
+  input  logic [CHILD_BANKS-1:0] child_clock_enable,
   input  logic [CHILD_BANKS-1:0] child_read_enable,
   input  logic [CHILD_BANKS-1:0] child_config_enable,
   input  logic [CHILD_BANKS-1:0] child_config_write,
   input  logic [6:0]             child_address,
   input  logic [63:0]            child_config_data,
+  input  logic [1:0]             parent_clock_enable,
   input  logic [1:0]             parent_read_enable,
   input  logic [1:0]             parent_config_enable,
   input  logic [1:0]             parent_config_write,
@@ -51,6 +54,8 @@ module policer_slice_memory
 
     policer_ram_child_state u_state (
       .clk(clk),
+      .scan_en(scan_en),
+      .read_clock_enable(child_clock_enable[bank]),
       .read_enable(child_read_enable[bank]),
       .read_address(child_address),
       .read_data(child_state_data[bank]),
@@ -61,6 +66,8 @@ module policer_slice_memory
 
     policer_ram_child_config u_config (
       .clk(clk),
+      .scan_en(scan_en),
+      .clock_enable(child_clock_enable[bank]),
       .enable(child_config_enable[bank]),
       .write(child_config_write[bank]),
       .address(child_address),
@@ -76,6 +83,8 @@ module policer_slice_memory
 
     policer_ram_parent_state u_state (
       .clk(clk),
+      .scan_en(scan_en),
+      .read_clock_enable(parent_clock_enable[bank]),
       .read_enable(parent_read_enable[bank]),
       .read_address(parent_address),
       .read_data(parent_state_data[bank]),
@@ -86,6 +95,8 @@ module policer_slice_memory
 
     policer_ram_parent_config u_config (
       .clk(clk),
+      .scan_en(scan_en),
+      .clock_enable(parent_clock_enable[bank]),
       .enable(parent_config_enable[bank]),
       .write(parent_config_write[bank]),
       .address(parent_address),
