@@ -71,7 +71,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOO
 
 # the flow does not see its settings and hooks, so a change to them removes
 # the clock tree stage and the stages after it are rebuilt from there
-SLICE_CTS_INPUTS = $(LAYOUT_ROOT)/flow/policer_slice/config.mk $(LAYOUT_ROOT)/flow/policer_slice/wire_rc.tcl \
+SLICE_CTS_INPUTS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk wire_rc.tcl pre_cts.tcl memory_clock_gates.tcl) \
 	$(LAYOUT_ROOT)/flow/pre_cts.tcl $(LAYOUT_ROOT)/flow/post_cts.tcl
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
@@ -124,14 +124,17 @@ $(SLICE_RESULTS)/policer_slice.lef: $(SLICE_RESULTS)/6_final.gds
 	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
 
 # clock tree of the routed slice at each corner, with the sign-off slew limit at
-# every pin of the tree, and its share of SLVT cells and hold buffers
+# every pin of the tree and each gated macro clock pin held to the mean register
+# arrival, and its share of SLVT cells and hold buffers
+SLICE_MACRO_CLOCK_OFFSET ?= 25
 slice-clocks: $(SLICE_RESULTS)/6_final.gds
 	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DESIGN=policer_slice CLOCK_SLEW_LIMIT=60 \
+		CLOCK_MACRO_OFFSET=$(SLICE_MACRO_CLOCK_OFFSET) CLOCK_MACRO_PINS=18 \
 		CLOCK_NETLIST=$(SLICE_RESULTS)/6_final.v CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef \
 		CLOCK_SDC=$(LAYOUT_ROOT)/constraints/policer_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
 			$(STA_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl > $(SLICE_WORK)/clocks_$$corner.log 2>&1; \
-		status=$$?; grep -E '^(slow|typical|fast|FAIL) ' $(SLICE_WORK)/clocks_$$corner.log; \
+		status=$$?; grep -E '^(slow|typical|fast|FAIL) ' $(SLICE_WORK)/clocks_$$corner.log | grep -v ' macro pin '; \
 		test $$status -eq 0 || exit 1; \
 	done
 

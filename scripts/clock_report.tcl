@@ -63,10 +63,40 @@ proc spread {pins} {
 lassign [spread $registers] low mean high skew
 puts [format "%-8s registers %5d  insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
   $corner [llength $registers] $low $high $mean $skew]
+lassign [spread $registers] register_low register_mean register_high register_skew
 if {[llength $macros]} {
   lassign [spread $macros] low mean high skew
   puts [format "%-8s macros    %5d  insertion %6.1f to %6.1f ps, mean %6.1f" \
     $corner [llength $macros] $low $high $mean]
+}
+
+# Every macro clock pin sits behind a gate of its own. Its arrival is held to
+# the mean register arrival, and its slew to the clock limit.
+set macro_failures 0
+set offsets {}
+set slews {}
+if {[info exists ::env(CLOCK_MACRO_OFFSET)]} {
+  set offset_limit $::env(CLOCK_MACRO_OFFSET)
+  if {[llength $macros] != $::env(CLOCK_MACRO_PINS)} {
+    puts "FAIL [llength $macros] macro clock pins in the tree, expected $::env(CLOCK_MACRO_PINS)"
+    exit 1
+  }
+  foreach pin $macros {
+    set arrival [get_property $pin arrival_max_rise]
+    set offset [expr {$arrival - $register_mean}]
+    set slew [get_property $pin slew_max]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    puts [format "%-8s macro pin %-50s from %-6s arrival %6.1f ps, offset %+6.1f ps, slew %5.1f ps" \
+      $corner [get_full_name $pin] [string range [get_property $driver ref_name] 0 5] $arrival $offset $slew]
+    if {abs($offset) > $offset_limit || $slew > $::env(CLOCK_SLEW_LIMIT)} {
+      incr macro_failures
+    }
+    lappend offsets $offset
+    lappend slews $slew
+  }
+  puts [format "%-8s macro pins %4d  offset %+6.1f to %+6.1f ps from the register mean, worst slew %5.1f ps" \
+    $corner [llength $macros] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [tcl::mathfunc::max {*}$slews]]
 }
 
 # slew at every pin of the tree, and at the register pins alone
@@ -86,7 +116,13 @@ foreach pin $tree_pins {
 puts [format "%-8s slew      %5d pins, worst %5.1f ps at %s, worst at a clock pin %5.1f ps" \
   $corner [llength $tree_pins] $worst $worst_pin $worst_sink]
 
+set failed 0
 if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $worst > $::env(CLOCK_SLEW_LIMIT)} {
   puts "FAIL clock slew $worst ps over $::env(CLOCK_SLEW_LIMIT) ps at $corner"
-  exit 1
+  set failed 1
 }
+if {$macro_failures} {
+  puts "FAIL $macro_failures macro clock pins more than $offset_limit ps from the mean register arrival or over the slew limit at $corner"
+  set failed 1
+}
+exit $failed

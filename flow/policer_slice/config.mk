@@ -48,7 +48,9 @@ export SCAN_PORT_OFFSET = 0
 # clock tree
 export LAYER_PARASITICS_FILE = $(SLICE_DIR)/wire_rc.tcl
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
-export PRE_CTS_TCL = $(LAYOUT_ROOT)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(SLICE_DIR)/pre_cts.tcl
+export MEMORY_CLOCK_GATES_TCL = $(SLICE_DIR)/memory_clock_gates.tcl
+export COMMON_PRE_CTS_TCL = $(LAYOUT_ROOT)/flow/pre_cts.tcl
 export PORT_BUFFER_CELL = $(firstword $(MIN_BUF_CELL_AND_PORTS))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_ROOT)/flow/post_cts.tcl
