@@ -137,11 +137,13 @@ class Netlist:
     def is_flop(self, cell):
         return cell.startswith(("SDFH", "DFFH", "DHL", "DLL", "ICG"))
 
-    def simulate(self, functions, seed=1, forced=None):
-        """Words of every net; forced maps nets to fixed words."""
+    def simulate(self, functions, seed=1, forced=None, pin_forced=None):
+        """Words of every net; forced maps nets to fixed words, and pin_forced
+        (instance, pin) inputs to words that only that pin sees."""
         rng = random.Random(seed)
         value = {}
         forced = forced or {}
+        pin_forced = pin_forced or {}
         order = sorted(self.instances)
         for name in order:
             cell, pins = self.instances[name]
@@ -164,7 +166,8 @@ class Netlist:
             left = []
             for name in pending:
                 cell, pins = self.instances[name]
-                inputs = {pin: value.get(net) for pin, net in pins.items() if pin not in OUTPUT_PINS}
+                inputs = {pin: pin_forced.get((name, pin), value.get(net))
+                          for pin, net in pins.items() if pin not in OUTPUT_PINS}
                 if any(word is None for word in inputs.values()):
                     left.append(name)
                     continue

@@ -185,8 +185,41 @@ def equal(words, value):
     return result
 
 
+class Reached:
+    """Flops that an instance's outputs reach through logic."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def of(self, name):
+        if name in self.memo:
+            return self.memo[name]
+        if self.netlist.is_flop(self.netlist.instances[name][0]):
+            self.memo[name] = {name}
+            return self.memo[name]
+        found = set()
+        stack = [name]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            cell, pins = self.netlist.instances[current]
+            if current != name and self.netlist.is_flop(cell):
+                found.add(current)
+                continue
+            for pin, net in pins.items():
+                if pin in nf.OUTPUT_PINS:
+                    stack.extend(load for load, _ in self.netlist.loads.get(net, []))
+        self.memo[name] = found
+        return found
+
+
 def find_points(frozen):
     netlist = frozen.netlist
+    reached = Reached(netlist)
     reset_n = frozen.register("u_reset.core_reset_n")
     state = [frozen.register(f"u_config.state[{bit}]") for bit in range(2)]
     header = {bit: frozen.register(f"u_config.header[{bit}]") for bit in list(range(22, 32)) + list(range(16))}
@@ -225,17 +258,30 @@ def find_points(frozen):
                 fail(f"counter {index}: no net carries its {kind} select")
             roots += own
 
+        # A select net can also feed another counter's decode, where the layout's
+        # repair shared logic between them. Such loads stay on the frozen net,
+        # so they see its value while this counter's loads see the patch.
         prefix = counter_prefix(index)
+        kept = {}
+        for net in roots:
+            for load, pin in netlist.loads.get(net, []):
+                if any(not flop.startswith(prefix) for flop in reached.of(load)):
+                    kept[(load, pin)] = net
         forced = dict(frozen.forced, **{net: 0 for net in roots})
-        values = netlist.simulate(frozen.functions, seed=frozen.seed, forced=forced)
+        pin_forced = {key: frozen.values[net] for key, net in kept.items()}
+        values = netlist.simulate(frozen.functions, seed=frozen.seed, forced=forced, pin_forced=pin_forced)
         changed = [pin for pin, net in endpoints.items() if values[net] != frozen.values[net]]
         stray = [pin for pin in changed if not pin.startswith(prefix)]
         if stray:
             fail(f"counter {index}: its select nets also reach {stray[:3]}")
 
         # both nets off, as in the cycle of a clear of this counter
-        forced = dict(frozen.clearing(index), **{net: 0 for net in roots})
-        values = netlist.simulate(frozen.functions, seed=frozen.seed, forced=forced)
+        clearing = frozen.clearing(index)
+        if kept:
+            unpatched = netlist.simulate(frozen.functions, seed=frozen.seed, forced=clearing)
+            pin_forced = {key: unpatched[net] for key, net in kept.items()}
+        forced = dict(clearing, **{net: 0 for net in roots})
+        values = netlist.simulate(frozen.functions, seed=frozen.seed, forced=forced, pin_forced=pin_forced)
         flops = sorted(name for name in frozen.flops if name.startswith(prefix))
         added = []
         muxed = []
@@ -246,7 +292,7 @@ def find_points(frozen):
                 muxed.append((name, bit))
             elif bit is not None and bit < increment_width(index):
                 added.append((name, bit))
-        points.append({"index": index, "roots": roots, "added": added, "muxed": muxed})
+        points.append({"index": index, "roots": roots, "kept": set(kept), "added": added, "muxed": muxed})
     return points
 
 
@@ -331,11 +377,13 @@ def write_patch(frozen, points, patch, table):
             fail(f"port {name} drives nothing in the frozen netlist")
         load, load_pin = sorted(netlist.loads[name])[0]
         rows.append((name, "in", load, load_pin))
+    kept = set().union(*(point["kept"] for point in points))
     for position, (_, net) in enumerate(roots):
         driver, pin = netlist.driver[net]
         rows.append((f"select_d[{position}]", "in", driver, pin))
         for load, load_pin in netlist.loads.get(net, []):
-            rows.append((f"select_next[{position}]", "out", load, load_pin))
+            if (load, load_pin) not in kept:
+                rows.append((f"select_next[{position}]", "out", load, load_pin))
     for group, entries in (("low", added), ("other", muxed)):
         for position, (_, name, _) in enumerate(entries):
             rows.append((f"{group}_d[{position}]", "in", frozen.flop(name), "D"))
