@@ -405,8 +405,18 @@ proc route_again {nets} {
   # touched. The wires of the nets that the message names are taken out too,
   # and the route is run again.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_patch_drc.rpt -verbose 1} message]} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_patch_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$stopped} {
       break
+    }
+
+    # The Tcl error of a logged message holds only its id, so the names are
+    # read from the error lines that the router wrote.
+    set logged [regexp -all -inline -line {^\[ERROR .*$} $route_log]
+    if {[llength $logged] > 0} {
+      set message [join $logged "; "]
     }
     if {$attempt == 3} {
       fail "detailed route: $message"
