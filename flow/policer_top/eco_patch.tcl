@@ -16,7 +16,10 @@ proc constrain {} {
 
 define_process_corner -ext_model_index 0 X
 proc time_layout {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # A route that does not close can leave shorts, which the extractor refuses.
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)}]} {
+    fail "the routed layout cannot be extracted"
+  }
   write_spef $::env(OBJECTS_DIR)/5_4_eco_patch.spef
   read_spef $::env(OBJECTS_DIR)/5_4_eco_patch.spef
   constrain
