@@ -425,7 +425,7 @@ signoff: synth
 # to which the sign-off run's frozen check holds it.
 ECO_CHECK_VARS = FLAT_TOP=$(ECO_RESULTS) TOP_SIGNOFF=build/signoff/policer_top_eco CHECKS_OUT=build/eco/checks
 ECO_SIGNOFF_CHECKS := flat-timing port-budgets top-keepout top-drc-markers top-strap-drop top-mix \
-	eco-taps eco-scan-shift eco-reset-sim eco-compare
+	eco-taps eco-scan-shift eco-reset-sim eco-compare eco-check-failures
 
 .PHONY: eco eco-views eco-taps eco-scan-shift eco-reset-sim
 

@@ -60,3 +60,39 @@ top-eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/final.stamp
 	rm -f $(ECO_LOGS)/6_report.log $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(ECO_FLOW) finish
+
+# The stage's own stops, each seen on a bad input. A script in tests/eco_checks
+# loads a copy of the frozen top, spoils it and runs the stage unchanged, which
+# must fail with the message given here, after the given number of route
+# retries, and keep its failed database. Any other end fails the check.
+.PHONY: eco-check-failures
+
+ECO_STOP_WORK ?= $(LAYOUT_BUILD)/eco-checks
+ECO_STOPS := open_net no_sites router_stop shut_pin
+
+# $(call eco_stop,script,message,retries)
+define eco_stop
+	@rm -rf $(ECO_STOP_WORK)/$(1) && mkdir -p $(ECO_STOP_WORK)/$(1)/results/asap7/policer_top/base
+	@cp $(TOP_RESULTS)/6_final.odb $(ECO_STOP_WORK)/$(1)/results/asap7/policer_top/base/5_route.odb
+	@cp $(TOP_RESULTS)/6_final.sdc $(ECO_STOP_WORK)/$(1)/results/asap7/policer_top/base/5_route.sdc
+	@start=$$(date +%s); log=$(ECO_STOP_WORK)/$(1).log; results=$(ECO_STOP_WORK)/$(1)/results/asap7/policer_top/base; \
+	$(ECO_FLOW) run WORK_HOME=$(ECO_STOP_WORK)/$(1) ECO_SPLICE=$(ECO_SPLICE) ECO_SCRIPT=$(ECO_SCRIPT) \
+		RUN_SCRIPT=$(LAYOUT_ROOT)/tests/eco_checks/$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_patch > $$log 2>&1; \
+	status=$$?; message=$$(grep -m 1 'ERROR FLW-0989' $$log); retries=$$(grep -c 'WARNING FLW-0984' $$log); \
+	if [ $$status -ne 0 ] && echo "$$message" | grep -q -F '$(2)' && [ $$retries -eq $(3) ] && \
+		[ -f $$results/5_4_eco_patch_failed.odb ] && [ ! -f $$results/6_1_fill.odb ]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $(1): $${message:-no stop of the stage}; $$retries retries, exit $$status, $$(( $$(date +%s) - start )) s"; \
+	if [ $$result = FAIL ]; then tail -n 5 $$log; fi; echo $$result > $(ECO_STOP_WORK)/$(1).result; \
+	rm -f $$results/5_route.odb
+endef
+
+eco-check-failures: $(ECO_SPLICE)
+	@mkdir -p $(ECO_STOP_WORK) && rm -f $(ECO_STOP_WORK)/*.result
+	$(call eco_stop,open_net,0 router markers and 1 nets without wires are left,0)
+	$(call eco_stop,no_sites,no free sites for eco_,0)
+	$(call eco_stop,router_stop,detailed route: [ERROR DRT-1231] No access point for,2)
+	$(call eco_stop,shut_pin,the routed layout cannot be extracted,0)
+	@passed=0; failed=0; for stop in $(ECO_STOPS); do \
+		if [ "$$(cat $(ECO_STOP_WORK)/$$stop.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; echo "eco-check-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
