@@ -178,3 +178,13 @@ extraction are estimates.
      - none
      - slice 0, both tops 490 in kit SRAMs
      - 6,138, 3,097, 3,177
+   * - eco-checks-1
+     - 4f7838a
+     - ECO top
+     - ECO stage on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
