@@ -410,6 +410,20 @@ reset-sim-top:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with the figures of the run
 SIGNOFF_FLAGS ?=
 
+# make runs a recipe line that names $(MAKE) even under -n, and this recipe
+# would then run every step for real, so a dry run only lists the steps.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+ifneq ($(DRY_RUN),)
+signoff: synth
+	@echo "make signoff runs, in this order:"
+	@echo "  make views (every level from the sources to GDS, the ECO and the hand-off views)"
+	@echo "  signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS)"
+	@echo "  signoff run signoff/policer_top.toml $(SIGNOFF_FLAGS)"
+	@echo "  signoff run signoff/policer_top_eco.toml $(SIGNOFF_FLAGS)"
+	@echo "  make $(SIGNOFF_CHECKS)"
+	@echo "  make $(ECO_SIGNOFF_CHECKS) on the ECO"
+else
 signoff: synth
 	$(MAKE) views
 	@failed=; \
@@ -419,6 +433,7 @@ signoff: synth
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "all sign-off steps passed"
+endif
 
 # The ECO's checks are the same scripts on its layout, its sign-off run and an
 # output folder of its own. Its floorplan and placement are the frozen top's,
