@@ -58,3 +58,8 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# the slice at the bench's workload, with its SRAM clocks gated (release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 60.0

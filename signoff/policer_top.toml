@@ -113,3 +113,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs are held still by the tester in functional operation and move only in shift, which times them at 10 ns"
+
+# the die at the bench's workload, its slices' SRAM clocks gated (release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 500.0

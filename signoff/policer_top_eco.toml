@@ -13,20 +13,22 @@ synth = "build/eco/synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# The read-and-clear is patched into the routed top of release 1.0. Every cell,
-# pin, clock tree cell and port of that layout stays where it is. Fill is not
-# counted, so the fill taken out under the patch cells needs no exception.
+# The read-and-clear is patched into the routed frozen top, the release 1.0
+# RTL and scripts laid out on the slice's views. Every cell, pin, clock tree
+# cell and port of that layout stays where it is. Fill is not counted, so the
+# fill taken out under the patch cells needs no exception.
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The patch is 892 cells, and the stage may add buffers for fanout and hold,
-# up to a tenth more. Each added cell drives a new net, and the splice changes
-# 1,293 nets of the frozen layout (new loads or moved pins), so at most 2,280
-# nets are routed again. No cell of the frozen layout moves or goes.
+# On the frozen top of release 1.2 the patch is 890 cells, and the stage may
+# add buffers for fanout and hold, up to a tenth more (979). Each added cell
+# drives a new net, and the splice changes 1,289 nets of the frozen layout (new
+# loads or moved pins), so at most 2,268 nets are routed again. No cell of the
+# frozen layout moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 981
+max = 979
 
 [[goal]]
 figure = "cells_moved"
@@ -38,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2280
+max = 2268
 
 [[mode]]
 name = "func"
@@ -141,3 +143,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs are held still by the tester in functional operation and move only in shift, which times them at 10 ns"
+
+# the die at the bench's workload, its slices' SRAM clocks gated (release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 500.0
