@@ -186,9 +186,9 @@ eco-equiv: $(ECO_SRC)/patched
 # continuous integration: sign-off of the sources of both levels and of the
 # ECO, then the slice through placement with its checks, the top placed on the
 # slice's views for the floorplan check, equivalence of the placed slice and
-# the early runs. The RTL and testbench of the slice and of the frozen top are
-# locked, so their mutant results can move only with the draw and are left to
-# make signoff.
+# the early runs. The frozen top's RTL and testbench are locked, so its mutant
+# results can move only with the draw and are left to make signoff. The slice's
+# RTL changes in release 1.2, so CI draws its mutants.
 .PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-signoff-eco ci-build ci-layout ci-equiv ci-early
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
@@ -211,7 +211,7 @@ ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
 	echo "ci: $(1) sign-off groups took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-signoff-slice:
-	$(call ci_signoff,policer_slice,slice,lock$(comma)design$(comma)bench$(comma)coverage)
+	$(call ci_signoff,policer_slice,slice,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-signoff-top:
 	$(call ci_signoff,policer_top,top,lock$(comma)design$(comma)bench$(comma)coverage)
