@@ -61,8 +61,8 @@ slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
-# a change to the floorplan hooks restarts the slice from its floorplan
-SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,floorplan.tcl pins.tcl pdn.tcl) \
+# a change to the floorplan hooks or settings restarts the slice from its floorplan
+SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk floorplan.tcl pins.tcl pin_positions.tcl pdn.tcl) \
 	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS) LAYOUT_FORCE

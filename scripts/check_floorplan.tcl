@@ -175,13 +175,14 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set target [setting CORE_UTILIZATION]
 set before_scan [expr {100.0 * ($cell_area - $scan_growth + $macro_area) / $core_area}]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$design eq "policer_top"} {
   report utilization [expr {$placed < 70.0}] [format "%.1f%% of the core after placement" $placed]
 } else {
-  report utilization_setting [expr {$target == 52}] "CORE_UTILIZATION $target, wanted 52"
+  set outline [list [setting DIE_AREA] [setting CORE_AREA]]
+  report outline_setting [expr {$outline eq {{0 0 97.255 168.425} {0.54 0.54 96.714 167.67}}}] \
+    "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of RTL freeze"
   report utilization [expr {abs($before_scan - 52.0) <= 4.0}] \
     [format "%.1f%% before scan (wanted 48 to 56), %.1f%% placed" $before_scan $placed]
 }

@@ -1,16 +1,3 @@
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-
-# every signal pin on the north edge, the clock at its middle
-set other_ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[get_name $port] ne "clk"} {
-    lappend other_ports [get_name $port]
-  }
-}
-
-set_io_pin_constraint -pin_names clk \
-  -region top:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
-set_io_pin_constraint -pin_names $other_ports -region top:*
+# Every signal pin stays where release 1.1 placed it on the north edge, so that
+# the top's floorplan, buses and stations stay as released.
+source [file join [file dirname [info script]] pin_positions.tcl]
