@@ -380,11 +380,12 @@ Release 1.1 adds the read-and-clear of the verdict counters (see the revision
 testbench patch in ``eco/`` applied, and it is built on the patched RTL. The run
 ``test=read_clear`` takes the place of ``test=counters``, so the bench keeps
 twelve runs. It first does everything that the counters run does, then reads
-and read-and-clears counters at their wrap, and then sends the read-and-clears
-under load, within the default limit of 40,000 cycles. A packet with opcode 2
-to target 8, table 1 and one word is a read-and-clear for the model of this
-bench, and every other packet with opcode 2 or 3 is malformed. The random run's
-packets follow the same rule, although seed 7 draws no read-and-clear.
+and read-and-clears counters at their wrap and after a carry below it, and then
+sends the read-and-clears under load, within the default limit of 40,000
+cycles. A packet with opcode 2 to target 8, table 1 and one word is a
+read-and-clear for the model of this bench, and every other packet with opcode
+2 or 3 is malformed. The random run's packets follow the same rule, although
+seed 7 draws no read-and-clear.
 
 A read-and-clear is answered with the model's counter of the cycle in which its
 response header is first valid, and the model sets that counter to zero in the
@@ -407,14 +408,31 @@ counter's width.
      - 24 trials on random pipes. A frames, bytes or dropped counter is
        written to its largest value, 2 to the 40th minus 1 or, for bytes, 2
        to the 48th minus 1, and one verdict of it wraps it while the other
-       verdicts of the pipe count elsewhere. A read, and in the second half
-       a read-and-clear, is timed so that its header comes 1 cycle before the
-       verdict, in its cycle, or 1 or 2 cycles after it. A read-and-clear is
-       followed by a second one, and each trial ends with a read. The bytes
-       counters wrap with frames of 1 byte and of 64 to 1,518 bytes.
+       verdicts of the pipe count elsewhere. A read or a read-and-clear is
+       timed so that its header comes 1 cycle before the verdict, in its
+       cycle, or 1 or 2 cycles after it. A read-and-clear is followed by a
+       second one, and each trial ends with a read. The bytes counters wrap
+       with frames of 1 byte and of 64 to 1,518 bytes.
      - Values against the model at the counter's width and the sum rule
        across the wrap. A header in another cycle than the one aimed at, or a
        second verdict of the counter, fails the run.
+   * - Carry below the wrap
+     - 8 trials as in the wrap part, with the header in the cycle after a
+       verdict that carries out of the low 24 bits without wrapping the
+       counter. The high part is written with a random value below 0xFFFF
+       for a frames counter, 0xFFFE for the dropped counter, 0x00FFFF for a
+       bytes counter, whose carry reaches bit 40, and a random value from
+       0x010000 to 0xFFFFFE for another bytes counter. The low part is
+       written so that the count of 1, or the frame of 64 to 1,518 bytes,
+       carries out of it.
+     - As in the wrap part. A written value that the verdict does not carry
+       out of fails the run.
+   * - Second verdict after a wrap
+     - 6 trials as in the wrap part, in which a frames, bytes or dropped
+       counter wraps, a second verdict of it follows in the next cycle, and
+       the header comes in that cycle.
+     - As in the wrap part, with two verdicts of the counter. A second
+       verdict in another cycle than the header's fails the run.
    * - Read-and-clears under load
      - Sixteen color-aware children in turn on every pipe, so that each pipe
        has a verdict in every cycle and each verdict has the color of its
@@ -451,12 +469,25 @@ counter's width.
      - After the init sweep, a read-and-clear of the same counter, the other
        counters of its pipe and one counter of every other pipe read 0.
 
-Counter 7 counts index errors, which no child index can cause at 512
-children, so only written values of it are read-and-cleared, and the frames and
-dropped counters stand for the 40-bit counters at the wrap. The wrap part has
-one verdict of the counter in each trial. A second verdict of it in the header
-cycle after a wrap, and a read in the cycle after a carry from the low 24 bits
-that does not wrap the counter, are not covered.
+The wrap, carry and second verdict trials run first with reads and then
+again with read-and-clears. The frames and dropped counters stand for the
+40-bit counters in them.
+
+Counter 7 of each pipe (index ``8p + 7``) counts index errors, and it cannot
+reach its wrap, nor any carry out of its low 24 bits. A verdict is an index
+error only for a child index of ``CHILDREN`` or more, and the child port is
+``ceil(log2(CHILDREN))`` bits wide, so at 512 children no descriptor can carry
+such an index (nor at 256 or 1,024, which are powers of two as well). The
+counter therefore changes only by a write, a read-and-clear or a reset, and a
+written 2 to the 40th minus 1 stays as written. The only route to its wrap
+would be a preset of its registers or a forced verdict action inside the top,
+and sign-off's design check allows no bench to reach inside the design. In the
+RTL counter 7 is the same generated 40-bit counter as counters 0, 1, 2 and 6,
+with only its increment taken from the index error verdict, so the wrap and
+carry trials of those counters cover its low part, carry and read width.
+Written values of counter 7 are read and read-and-cleared in the counters and
+writes parts, and it is read-and-cleared three times on each of four pipes
+under load.
 
 Built on the frozen RTL, the run passes the counters part and first fails in
 the wrap part, at the read of red frames of pipe 3 whose header comes in the
@@ -465,11 +496,13 @@ cycle after the verdict::
    BENCH FAIL cycle 12270: read of target 8 table 1 index 26 (header at 12262): seen 0000010000000000, expected 0000000000000000
 
 The read of the dropped counter of pipe 1 with its header in the cycle after
-the verdict fails in the same way (index 14 at cycle 12870). The other reads of
-the wrap part pass, those of the bytes counters too, and every read-and-clear
-is answered as malformed. The other eleven runs of the same bench pass on the
-frozen RTL. Six errors put into copies of the bench or its model were each
-caught by the run on the patched RTL.
+the verdict fails in the same way (index 14 at cycle 12870), and so do the
+reads beside a second verdict of red frames of pipe 5 and of the dropped
+counter of pipe 7 (indices 42 and 62 at cycles 13320 and 13470). The other
+reads pass, those of the bytes counters and those after a carry below the wrap
+too, and every read-and-clear is answered as malformed. The other eleven runs
+of the same bench pass on the frozen RTL. Six errors put into copies of the
+bench or its model were each caught by the run on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +522,45 @@ caught by the run on the patched RTL.
    * - every counter modeled at 48 bits
      - sum rule, in the counters part
 
+Three errors put into copies of the patched RTL are caught by the carry and
+second verdict trials, and three put into copies of the bench by the checks of
+those trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - First failure
+   * - a pending carry read as the wrap, so that the high part reads 0
+     - carry below the wrap, the read of yellow frames of pipe 3 (index 25)
+       with its header at cycle 13012, the cycle after the carry
+   * - the increment of the header cycle dropped by a read-and-clear while a
+       carry is pending
+     - second verdict after a wrap, the second read-and-clear of red frames
+       of pipe 7 (index 58, header at cycle 14761)
+   * - an increment dropped in the cycle after a carry
+     - second verdict after a wrap, the read of red frames of pipe 5 that
+       ends the trial (index 42, header at cycle 13324)
+   * - second descriptor of a trial sent one cycle late
+     - cycle of the second verdict
+   * - second descriptor of a trial left out
+     - verdicts of a trial
+   * - low part written one frame short of the carry
+     - written value that does not carry
+
+Built with the bench before these trials, Verilator passed the run with each of
+the three RTL errors. The simulator draws the bench's random numbers in another
+order. In its run of that bench a wrap of the counters part was followed by a
+second verdict of the same counter, so it caught the third error there (red
+frames of pipe 1, header at cycle 1771).
+
 The figures below come from sign-off's bench, coverage and mutant checks of
 the ECO configuration, run with ``test=read_clear`` in the place of
-``test=counters`` and with the wrap part in it. The bench check wrote
-``build/eco-check/bench2`` and the coverage and mutant checks wrote
-``build/eco-check/mutants2``.
+``test=counters``. The bench check is that of the run record of the second
+read-and-clear bench (read-clear-bench-2), with the carry and second verdict
+trials in the run. The coverage and mutant checks wrote
+``build/eco-check/mutants2`` with the wrap part in the run but before those
+trials were added, and they were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -502,13 +569,13 @@ the ECO configuration, run with ``test=read_clear`` in the place of
      - Value
      - Run
    * - ``test=read_clear``, cycles
-     - 21,515
+     - 22,500
      - bench check
    * - ``test=read_clear``, time
-     - 0.5 s
+     - 0.6 s
      - bench check
    * - all twelve runs, simulation time
-     - 11.3 s of the 40 s allowed
+     - 11.9 s of the 40 s allowed
      - bench check
    * - lines reached
      - 99.4% (683 of 687)

@@ -197,7 +197,7 @@
      static function bit config_idle();
        return to_send.size() == 0 && outstanding.size() == 0 && !response_open;
      endfunction
-@@ -1577,6 +1616,250 @@
+@@ -1577,6 +1616,289 @@
        wait_config();
      endtask
  
@@ -239,26 +239,34 @@
 +      send(p, child, length, precolor);
 +    endfunction
 +
-+    // The request is timed from the wrapping descriptor's latency of 10 cycles and from the last
-+    // answer time of its own kind, and the header cycle it reached is checked afterwards.
-+    static task wrap_trial(int p, int k, bit clear, int offset, int length, inout int answer);
++    // The counter is written to preset, and one verdict of it carries out of the low 24 bits. The
++    // request is timed from that descriptor's latency of 10 cycles and from the last answer time
++    // of its own kind, and the header cycle it reached is checked afterwards. With twice, a second
++    // verdict of the counter follows in the next cycle.
++    static task wrap_trial(int p, int k, bit clear, int offset, int length, inout int answer,
++                           input bit [47:0] preset, input bit twice);
 +      int index = 8 * p + k;
 +      int behind = 24;
 +      int child, tag;
 +      bit [1:0] precolor;
 +      bit [63:0] data;
 +      longint sent, word;
++      int increment = (k >= 3 && k <= 5) ? length : 1;
 +
-+      // largest value, beside verdicts of other counters
++      if (25'(preset[23:0]) + 25'(increment) < 25'h100_0000)
++        fail($sformatf("pipe %0d counter %0d: an increment of %0d does not carry from %h",
++                       p, k, increment, preset));
++
++      // preset value, beside verdicts of other counters
 +      wait_idle();
 +      wrap_pipe = p;
 +      wrap_counter = k;
 +      wrap_verdicts.delete();
 +      keep_loaded(p);
 +      repeat (behind) send_beside(p, k);
-+      write_value(8, 1, index, 64'(pipe_counters::mask(k)));
++      write_value(8, 1, index, 64'(preset));
 +
-+      // the verdict that wraps it
++      // the verdict that carries
 +      while (pending[p].size() > 0) @(posedge clk);
 +      child = next_child(p);
 +      if (k == 6 && child % 2 == 1) child = (child + 1) % 16;
@@ -268,8 +276,9 @@
 +        default: precolor = 2'(between(2, 3));
 +      endcase
 +      send(p, child, length, precolor);
++      if (twice) send(p, (child + (k == 6 ? 2 : 1)) % 16, between(64, 1518), precolor);
 +      repeat (behind) send_beside(p, k);
-+      while (pending[p].size() > behind) @(posedge clk);
++      while (pending[p].size() > behind + int'(twice)) @(posedge clk);
 +      sent = cycle;
 +
 +      // the request
@@ -279,16 +288,19 @@
 +      wait_reply(tag, data);
 +      answer = reply_cycles[tag];
 +
-+      // what is left, and the sum rule across the wrap
++      // what is left, and the sum rule across the carry
 +      if (clear) void'(cfg_clear(index));
 +      void'(cfg_read(8, 1, index));
 +      wait_idle();
-+      if (wrap_verdicts.size() != 1)
-+        fail($sformatf("pipe %0d counter %0d: %0d verdicts of the counter around its wrap, expected 1",
-+                       p, k, wrap_verdicts.size()));
++      if (wrap_verdicts.size() != 1 + int'(twice))
++        fail($sformatf("pipe %0d counter %0d: %0d verdicts of the counter around its carry, expected %0d",
++                       p, k, wrap_verdicts.size(), 1 + int'(twice)));
 +      else if (reply_header[tag] - wrap_verdicts[0] != offset)
-+        fail($sformatf("pipe %0d counter %0d: header at %0d, %0d cycles after the verdict that wraps the counter, expected %0d",
++        fail($sformatf("pipe %0d counter %0d: header at %0d, %0d cycles after the verdict that carries, expected %0d",
 +                       p, k, reply_header[tag], reply_header[tag] - wrap_verdicts[0], offset));
++      else if (twice && wrap_verdicts[1] != wrap_verdicts[0] + 1)
++        fail($sformatf("pipe %0d counter %0d: second verdict %0d cycles after the one that carries, expected 1",
++                       p, k, wrap_verdicts[1] - wrap_verdicts[0]));
 +      wrap_pipe = -1;
 +    endtask
 +
@@ -306,6 +318,8 @@
 +      int wrapping [3] = '{0, 3, 6};
 +      int answer [2];
 +      int wraps = 0;
++      int carries = 0;
++      int seconds = 0;
 +      int last_tag = 0;
 +      int latency;
 +      run_counters();
@@ -330,12 +344,37 @@
 +            int k = wrapping[kind] + (wrapping[kind] < 6 ? (offset + 1) % 3 : 0);
 +            int length = random_length();
 +            if (k >= 3 && k <= 5) length = offset % 2 == 0 ? 1 : between(64, 1518);
-+            wrap_trial(between(0, 7), k, clear, offset, length, answer[clear]);
++            wrap_trial(between(0, 7), k, clear, offset, length, answer[clear], pipe_counters::mask(k), 0);
 +            wraps++;
 +          end
++
++        // carries below the wrap with the header in the next cycle: a frames counter, the dropped
++        // counter just below its wrap, a bytes counter into bit 40 and one higher up
++        for (int trial = 0; trial < 4; trial++) begin
++          int k = trial == 0 ? between(0, 2) : (trial == 1 ? 6 : between(3, 5));
++          int length = between(64, 1518);
++          bit [23:0] high, low;
++          case (trial)
++            0: high = 24'(between(0, 'hFFFE));
++            1: high = 24'h00_FFFE;
++            2: high = 24'h00_FFFF;
++            default: high = 24'(between('h1_0000, 'hFF_FFFE));
++          endcase
++          low = (k >= 3 && k <= 5) ? 24'('hFF_FFFF - between(0, length - 1)) : 24'hFF_FFFF;
++          wrap_trial(between(0, 7), k, clear, 1, length, answer[clear], {high, low}, 0);
++          carries++;
++        end
++
++        // a second verdict of the counter in the header cycle after its wrap
++        foreach (wrapping[kind]) begin
++          int k = wrapping[kind] + (wrapping[kind] < 6 ? between(0, 2) : 0);
++          wrap_trial(between(0, 7), k, clear, 1, between(1, 1518), answer[clear], pipe_counters::mask(k), 1);
++          seconds++;
++        end
 +      end
-+      $display("counters wrapped %0d times, read answered %0d cycles after its word, read-and-clear %0d",
-+               wraps, answer[0], answer[1]);
++      $display("counters wrapped %0d times, carried below the wrap %0d times, wrapped beside a second verdict %0d times",
++               wraps, carries, seconds);
++      $display("read answered %0d cycles after its word, read-and-clear %0d", answer[0], answer[1]);
 +      foreach (landed[p, k]) landed[p][k] = 0;
 +
 +      // full load on every pipe
@@ -448,7 +487,7 @@
      static task timed_read(int s, output longint cycles);
        bit [63:0] ignored;
        int tag = cfg_read(s, 0, family[between(0, 7)]);
-@@ -2159,6 +2442,11 @@
+@@ -2159,6 +2481,11 @@
      latency_from = NEVER;
      latency_to = NEVER;
      latency_max = 0;
@@ -460,7 +499,7 @@
      for (int p = 0; p < PIPES; p++) begin
        counters[p] = new();
        load[p] = 100;
-@@ -2169,6 +2457,7 @@
+@@ -2169,6 +2496,7 @@
        tracked_child[p] = -1;
        ready_low_cycles[p] = 0;
        logging[p] = 0;
@@ -468,7 +507,7 @@
        for (int c = 0; c < MOST_CHILDREN; c++) begin
          green_frames[p][c] = 0;
          other_frames[p][c] = 0;
-@@ -2194,7 +2483,7 @@
+@@ -2194,7 +2522,7 @@
        "config": sequences::run_config();
        "borrow": sequences::run_borrow();
        "timebase": sequences::run_timebase();
@@ -485,7 +524,7 @@
  +test=timebase
 -# every counter of several pipes read and written during increments, wrap and bits above the width, both bit patterns in every counter of every pipe
 -+test=counters
-+# every counter of several pipes read and written during increments, wrap and bits above the width, both bit patterns in every counter of every pipe, then frames, bytes and dropped counters read and read-and-cleared in the cycles around their wrap, read-and-clears of every counter of four pipes under full load with verdicts in the header cycle, writes beside them, refused indices, malformed opcode 2 and resets during a read-and-clear
++# every counter of several pipes read and written during increments, wrap and bits above the width, both bit patterns in every counter of every pipe, then frames, bytes and dropped counters read and read-and-cleared in the cycles around their wrap, in the cycle after a carry below the wrap and beside a second verdict in the cycle after the wrap, read-and-clears of every counter of four pipes under full load with verdicts in the header cycle, writes beside them, refused indices, malformed opcode 2 and resets during a read-and-clear
 ++test=read_clear
  # queues held by contention with pipes that obey ready, ready falling and rising, configuration access under load
  +test=backpressure
