@@ -188,3 +188,13 @@ extraction are estimates.
      -
      -
      -
+   * - read-clear-bench-2
+     - d797c0d
+     - ECO top (RTL)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
