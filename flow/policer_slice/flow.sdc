@@ -8,3 +8,8 @@ unset_case_analysis [get_ports scan_en]
 # scan_en is static in functional operation and changes only between shift
 # cycles of 10 ns, so its own paths have no setup check at 889 ps. Hold stays.
 set_false_path -setup -from [get_ports scan_en]
+
+# The outputs drive the top's wires to its stations, counters and the next
+# slice, 9 to 20 fF at the top, so the layout sizes their buffers for 20 fF.
+# Sign-off keeps the 5 fF of the budget.
+set_load 20 [all_outputs]
