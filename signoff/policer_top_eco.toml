@@ -21,14 +21,14 @@ gds = "$results/6_final.gds"
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# On the frozen top of release 1.2 the patch is 914 cells, and the stage may
-# add buffers for fanout and hold, up to a tenth more (1,005). Each added cell
-# drives a new net, and the splice changes 1,335 nets of the frozen layout (new
-# loads or moved pins), so at most 2,340 nets are routed again. No cell of the
+# On the frozen top of release 1.2 the patch is 895 cells, and the stage may
+# add buffers for fanout and hold, up to a tenth more (984). Each added cell
+# drives a new net, and the splice changes 1,293 nets of the frozen layout (new
+# loads or moved pins), so at most 2,277 nets are routed again. No cell of the
 # frozen layout moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 1005
+max = 984
 
 [[goal]]
 figure = "cells_moved"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2340
+max = 2277
 
 [[mode]]
 name = "func"
