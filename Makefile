@@ -104,6 +104,7 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 include flow/flow.mk
 include flow/eco.mk
 include tests/netsim/netsim.mk
+include tests/gating/gating.mk
 include tb/bench.mk
 
 # Release 1.1 is an ECO on the frozen top. The patches in eco/ are applied to

@@ -1,0 +1,1 @@
+bind policer_top gating_report u_gating_report ();

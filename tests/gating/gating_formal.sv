@@ -1,0 +1,60 @@
+module gating_formal
+  import policer_pkg::*;
+(
+  input logic                   clk,
+  input logic                   rst_n,
+  input logic [2:0]             slice_id,
+  input logic                   desc_valid,
+  input logic [CHILD_BITS-1:0]  desc_child,
+  input logic [LENGTH_BITS-1:0] desc_length,
+  input logic [1:0]             desc_color,
+  input logic                   ring_in_valid,
+  input logic                   ring_in_kind,
+  input logic [1:0]             ring_in_opcode,
+  input logic [3:0]             ring_in_slice,
+  input logic [3:0]             ring_in_table,
+  input logic [15:0]            ring_in_index,
+  input logic [63:0]            ring_in_data,
+  input logic                   ring_in_error,
+  input logic [15:0]            time_now,
+  input logic                   scan_en,
+  input logic [3:0]             scan_in
+);
+
+  policer_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .slice_id(slice_id),
+    .desc_valid(desc_valid),
+    .desc_child(desc_child),
+    .desc_length(desc_length),
+    .desc_color(desc_color),
+    .desc_ready(),
+    .init_done(),
+    .verdict_valid(),
+    .verdict_color(),
+    .verdict_action(),
+    .verdict_length(),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_kind(ring_in_kind),
+    .ring_in_opcode(ring_in_opcode),
+    .ring_in_slice(ring_in_slice),
+    .ring_in_table(ring_in_table),
+    .ring_in_index(ring_in_index),
+    .ring_in_data(ring_in_data),
+    .ring_in_error(ring_in_error),
+    .ring_out_valid(),
+    .ring_out_kind(),
+    .ring_out_opcode(),
+    .ring_out_slice(),
+    .ring_out_table(),
+    .ring_out_index(),
+    .ring_out_data(),
+    .ring_out_error(),
+    .time_now(time_now),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out()
+  );
+
+endmodule
