@@ -318,3 +318,124 @@ column says how much of each the testbench covers.
      - ``read_clear`` holds the response in some clears
    * - A malformed opcode 2 never reaching the ring
      - none, since it is not seen at the ports
+
+Review of the SRAM clock gates (release 1.2)
+--------------------------------------------
+
+The 18 SRAM clock gates of release 1.2 were worked through the cases below on
+the RTL, the locked testbench and the routed slice, and none of them showed a
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case or case worked
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - G-1
+     - In every cycle in which ``ren_in``, ``wen_in`` or ``ce_in`` of a macro
+       is high, its gate's enable is high, and each ``wclk`` gate's enable
+       equals ``wen_in``. Proved on the slice with any inputs, from any state
+       after one clock edge, with the meter, ages and parent map cut to free
+       outputs, and again at 256 and 1,024 children (12 and 30 clock pins).
+     - none
+     - Holds. The covers reach each gate open with and without an access and
+       closed, so the proof is not vacuous.
+     - ``make gating-formal`` (k-induction, smtbmc with Yices),
+       ``make gating-sizes``; the bound checkers in all twelve bench runs
+   * - G-2
+     - The issue stage and the memories alone, with ``hold_refresh`` free,
+       fail the proof at step 2. In the cycle after a refresh issues,
+       ``refresh_go`` with ``hold_refresh`` low reads the pointer's bank while
+       ``refresh_candidate`` keeps that gate closed. The slice holds because
+       the tracker's ``hold_refresh`` takes in its own register of the same
+       ``issue_refresh``.
+     - low
+     - Finding, no change. The refresh's read gate depends on a rule of the
+       tracker, and a tracker without that term fails the proof on the whole
+       slice and the slice testbench.
+     - proof of ``policer_slice_issue`` with ``policer_slice_memory`` (run
+       gating-review-1); ``make gating-failures`` (tracker copy)
+   * - G-3
+     - A state bank read and written at one edge, at the same word (a
+       descriptor issuing beside a refresh of its entry in S6) and at another
+       word. The read returns the old word and both gated clocks rise.
+     - none
+     - Holds. The slice testbench saw 16 such edges at one word and 4,748 at
+       two on child banks and 58 and 7,906 on parent banks, and the bench run
+       ``config`` saw 15 and 37,531 on child banks and 14 and 96,661 on
+       parent banks.
+     - ``make gating-slice`` (outputs against the ungated reference),
+       ``make gating-bench``
+   * - G-4
+     - Init sweep with every macro word nonzero before reset: every word of
+       the twelve macros is zero after it, every gate is open in all 128 sweep
+       cycles and each is closed in some cycle after it, a child
+       configuration read taken during the sweep is answered 0 from the first
+       free slot, and a descriptor enters at the first ready cycle.
+     - none
+     - Holds, also on the routed slice, whose 18 pins rise in every sweep
+       cycle and each stay low in some cycle after it.
+     - ``make gating-slice``, ``make gating-scan``; bench run ``reset``
+   * - G-5
+     - Reset at the pin for 1 to 3 cycles in dense traffic, nine times. When
+       the slice's own reset fell, nine had a read in S2 with a write-back
+       pending and eight had a write-back at that edge.
+     - none
+     - Holds. Every word is zero after each sweep, the first accesses after
+       reset and all outputs match the reference.
+     - ``make gating-slice``; bench run ``reset``; ``make reset-sim-slice``
+       on the routed slice (run gating-review-1)
+   * - G-6
+     - Ring reads and writes of child and parent configuration and reads of
+       child and parent state in the bank of running descriptors (131, 87,
+       100 and 88 issued in all), with half of the busy children moved to a
+       parent in the other parent bank.
+     - none
+     - Holds. A copy of the RTL whose parent gates took their bank from the
+       child index passed all twelve runs of the locked bench on its own
+       verdicts. The bound checkers failed it in ``workload``, ``config`` and
+       ``ages``, and the slice testbench and the proof fail it too.
+     - ``make gating-slice``; bench runs ``config``, ``borrow`` and
+       ``random``
+   * - G-7
+     - Scan shift and capture. With ``scan_en`` high every gated clock rises
+       in every cycle, with it low each follows its enable. Each gate's test
+       enable comes from ``scan_en`` through buffers alone, and the four
+       chains of the routed slice still shift their 1,842 bits.
+     - none
+     - Holds for the 18 pins of the routed slice in 45,604 shift cycles and
+       24 capture cycles. The test enables are held constant in both modes, as the
+       flops' scan enables are, so the edge of ``scan_en`` at a gate is not
+       timed. The macros' contents are not kept through shift.
+     - ``make gating-scan``, ``make gating-timing`` (test enable wiring),
+       the bound checkers
+   * - G-8
+     - An enable that arrives late at SS: the clock-gating setup check of each
+       of the 18 gates on the routed slice.
+     - none
+     - Holds. The worst setup slack is 140.7 ps (read gate of child bank 2),
+       209.3 ps or more at the write gates. Hold slack is 245.5 ps or more at
+       SS and 118.9 ps or more at FF (gating-review-1).
+     - ``make gating-timing``
+   * - G-9
+     - The gated pins against the mean register arrival, and the pin that
+       each gate drives. Both clock pins of each of the six two-port banks
+       get a tree buffer after their gate, and each configuration bank's gate
+       drives its pin directly.
+     - none
+     - Holds. The pins lie -4.0 to +10.9 ps from the mean at SS and +0.2 to
+       +12.6 ps at FF, with at most 33.4 ps of slew, and every pin traces back
+       to the gate of its own bank and port.
+     - the slice's clock report (run gating-review-1), ``make gating-timing``
+   * - G-10
+     - The cost of the early superset, in cycles in which a read or
+       configuration gate is open and its macro is not accessed.
+     - none
+     - Finding. In the bench run ``workload`` the child read gates are open
+       in 13.8% of bank cycles, and 7.7% of these openings read nothing. The
+       write gates open on their writes alone.
+     - the bound checkers' counts, bench run ``workload``
