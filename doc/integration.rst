@@ -190,7 +190,7 @@ at a 3.6 um pitch, which are their supply pins. The top carries power on M8
 reaches every crossing of a slice strap with an M8 strap of its rail by a stack
 of 40 cuts a level. The static IR-drop limit of 3% is shared as 1% inside a
 slice and 2% in the top. For analysis the macros count 3, 2, 1.5 and 1 mW
-(child state, child configuration, parent state, parent configuration), 26 mW
+(child state, child configuration, parent state, parent configuration), 25 mW
 a slice. The top is fed from a regular array of 14 um bumps, 24 um apart in x
 and 22.54 um in y with VDD and VSS alternating, 173 VDD and 172 VSS
 (``signoff/policer_top.sources.toml``, written by ``make power-sources``). The

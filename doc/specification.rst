@@ -255,11 +255,60 @@ Memories
      - rate, burst, 4 flags
 
 Each macro type sits behind a wrapper (``policer_ram_*``). Read data appear one
-cycle after the address, and the read and write clocks of the two-port banks
-are both ``clk``. The project writes a simulation model of each macro with the
-macro's own pins, because the kit's are empty or have other ports. The parent
-map (7 bits a child) and the ages (3 bits a child and a parent) are flops, so
-``CHILDREN`` moves the cell count most.
+cycle after the address. The project writes a simulation model of each macro
+with the macro's own pins, because the kit's are empty or have other ports.
+The parent map (7 bits a child) and the ages (3 bits a child and a parent) are
+flops, so ``CHILDREN`` moves the cell count most.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every macro clock pin has a clock gate of its own in the wrapper, 18 in a
+slice, since the two-port banks have a read clock and a write clock. A gate
+opens its pin's clock only in a cycle in which that port may be used, and the
+macro's own enables (``ren_in``, ``wen_in``, ``ce_in``) still select the
+cycles that read or write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Gate enable
+   * - ``wclk`` of a state bank
+     - the bank's write enable: the init sweep, or the S6 write-back to the bank
+   * - ``rclk`` of a state bank, ``clk`` of a configuration bank
+     - the init sweep, or a candidate for the issue slot in the bank: the head
+       descriptor, a waiting ring request, or the refresh pointer unless the
+       refresh issued in the last cycle
+
+The write enable comes from the S6 registers and settles early, so the write
+gate takes it unchanged. The exact read and configuration enables wait for
+the tracker's answer on the head (``hold_head``) and for the choice of the
+slot, which is the late select of the issue stage. On the routed slice of
+release 1.1 these enables met the macro pins with 45.6 ps (``ce_in`` of parent
+configuration bank 1) to 144.9 ps of setup slack at SS without derates. A gate
+sees its clock 16 to 40 ps before its macro pin and needs 90 ps of enable
+setup at SS against 50 ps at ``ce_in``, so the exact select would miss at
+several gates. The gate enable is therefore the superset above, built from
+registers and a bank decode, and takes no tracker answer. Its clock-gating
+setup slack at SS is 165.6 ps or more, and that of the write gates 161.7 ps or
+more (power-1). The superset opens a clock that no access uses only when a
+candidate other than the one that issues lies in another bank. At the
+workload that costs 0.11 clocked pins a cycle, 0.35 mW a slice.
+
+The gate's test enable is ``scan_en``, as at the parent map's gates. In shift
+every gate is open, so the macros see the free-running clock of release 1.1
+and the gates need no enable timing in that mode. Their contents are not kept
+across a scan test, since the macros' own enables then follow the shifted
+flops. In capture (``scan_en`` low) each gate follows its enable, so a capture
+cycle clocks a macro exactly as a functional cycle does.
+
+Synthesis maps each gate to ``ICGx1``, which drives the 25 fF pin with about
+290 ps of slew at SS. A layout step swaps each gate to ``ICGx8DC``, places it
+in the row nearest its pin and lets the tree builder balance the gated pins
+against the registers. The routed pins arrive within 8 ps of the mean register
+arrival at every corner, with at most 35 ps of slew at SS (``make slice-clocks``
+holds them to 25 ps and 60 ps).
 
 Top
 ---
@@ -473,7 +522,73 @@ Power
 The static IR-drop limit of 3% is shared as 1% inside a slice and 2% in the
 top, since their drops add. For the analysis each ``fakeregfile_128x64`` counts
 3 mW, each ``fakeram7_128x64`` 2 mW, each ``fakeregfile_64x64`` 1.5 mW and each
-``fakeram7_64x28`` 1 mW, 26 mW a slice.
+``fakeram7_64x28`` 1 mW, 25 mW a slice (4 x 3 + 4 x 2 + 2 x 1.5 + 2 x 1).
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes power at TT from the activity of the testbench's workload
+run on the routed netlist. Its macro power is the 25 mW analysis figure, the
+leakage in the kit's views, and the clock-pin energy of those views, 1.345 pJ
+on each edge whether or not the macro is enabled. An SRAM clock pin that runs
+every cycle therefore draws 3.03 mW at 889 ps, and the 18 pins of a slice
+drew 54.5 mW in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, at the workload
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - SRAM clock pins
+     - 54.49
+     - 9.67
+   * - SRAM analysis figure
+     - 25.00
+     - 25.00
+   * - SRAM leakage
+     - 1.55
+     - 1.55
+   * - Flops (sequential)
+     - 5.26
+     - 5.27
+   * - Clock tree
+     - 2.73
+     - 2.59
+   * - Other logic (combinational)
+     - 1.46
+     - 1.46
+   * - Total
+     - 90.49
+     - 45.62
+
+Release 1.1 figures are from its release run, and release 1.2 figures from
+power-1. The workload's own bank accesses use 3.08 clock pins a cycle on
+average (the macros' enables in the activity), which bounds the SRAM clock
+power with exact gates at 9.33 mW. Nearly all of them belong to the refresh
+engine, which takes every other idle slot, while the workload issues about
+0.03 descriptors a cycle to each slice. The gates reach 3.19 pins a cycle
+(9.67 mW), and the difference is the superset of the read and configuration
+gates.
+
+The report also showed these, which release 1.2 leaves as they are:
+
+* The ages are 1,920 flops that change only at a write-back or a boundary,
+  and they draw 2.60 mW at their clock pins. One gate for each bank, as at the
+  parent map (whose 3,584 gated flops draw 0.008 mW), would recover about
+  2.3 mW and some of the tree. The trial (power-1) added two mutants that
+  survive the testbench, a test enable and a bank select of an ages gate that
+  only add clock edges, and the mutant check could no longer prove or set
+  aside a survivor, since it cannot model the gated arrays. The slice's mutant
+  score then fell below its bar, so the ages keep the free clock.
+* A slower refresh would recover most of the remaining SRAM clock power, but
+  the refresh schedule is seen at the ports (a state read returns the stamp
+  of the last refresh, see the interface document) and the testbench follows
+  it, so it would change released behaviour.
+* The metering pipeline (1,165 flops, 1.60 mW) loads its stages in every
+  cycle in which an access passes, about half the cycles at the workload.
+  Gating the stages by their valid bits would recover at most 0.8 mW, with
+  new enables on the timing-critical stages S3 to S6.
 
 A slice carries its supply on M1 and M2 rails under the rows and on M5 straps,
 which are its supply pins. The top adds its own rails and M5 straps in the
@@ -505,8 +620,10 @@ crosses, and M6 and M7 carry no supply.
      - 6.0
      - vertical
 
-The grid is sized for the current of a slice strap. A slice draws about 91 mW,
-130 mA on each rail, so each of its 27 straps a rail carries about 4.8 mA. A
+The grid is sized for the current of a slice strap. A slice of release 1.1
+drew about 91 mW, 130 mA on each rail, so each of its 27 straps a rail carries
+about 4.8 mA. The gated slice of release 1.2 draws half of that, and the grid
+keeps the size derived here. A
 strap of 0.408 um has 1.135 ohm/um at the kit's 0.463 ohm a square, and a
 stack with 40 cuts in each of V5, V6 and V7 has 0.705 ohm. With an M8 strap of
 the rail every 2.732 um, the worst point of a strap lies 1.37 um from two

@@ -857,6 +857,28 @@ reasons are reasoning from the interface, the RTL and the runs, not proofs.
        last write just after one boundary and its next access well after the
        eighth.
 
+Release 1.2 draw of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gated SRAM clocks add a gate, its enable and a test enable to every RAM
+wrapper, and the superset enables to ``u_issue``. The draw comes from the text
+of each expression, so the new wrapper text moved part of it. On the gated
+RTL the mutant check caught 27 of 30 over all modules and 20 of 20 in control
+logic (power-1). Four of the new draws lie in the wrappers (an address bit at
+``raddr_in``, a write data bit at ``wd_in`` and at ``wdata_in``, and the gated
+clock of parent configuration bank 1 inverted at its macro pin), and the
+bench catches all four. The survivors are slice 4, the ``state == RESPOND``
+mutant and slice 16 of the table above, for the reasons given there. The
+parent map's clock pin mutant is no longer drawn.
+
+A trial that also gated the age flops, one gate a bank, caught 25 of 30
+(power-1). Its two new survivors were the test enable of the gate of child
+age bank 3 inverted and ``parent_write_index[6]`` stuck at 1 in the enable of
+parent age bank 1. Both only add clock edges to flops that keep their value,
+and the check could not prove them equivalent, since its prover cannot model
+the age arrays once their clocks are gated. The ages keep their free clock
+(see the Power section of the specification).
+
 Netlist simulation
 ------------------
 
