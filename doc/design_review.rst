@@ -6,8 +6,12 @@ operation, limits and mode changes, and budgets. A second pass later worked
 further cases through the plan. Release 1.1 was reviewed in the same way:
 the top's supply against a load anywhere under a regular bump array (DR-24),
 and the read-and-clear with its RTL patch, gate patch and documents, by a
-reviewer with no part in the change (DR-25 to DR-29). Each finding below has its failing case, its
-severity, the fix now in the specification, and the test or run that covers it.
+reviewer with no part in the change (DR-25 to DR-29). The plan of release 1.2,
+which gates the slice's SRAM clocks, was reviewed by reading before the RTL
+was written (P-1 to P-3), the change as built by a reviewer with no part in
+it (G-1 to G-10), and the building of release 1.2 met DR-30 to DR-36. Each
+finding below has its failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
 Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
 
 .. list-table::
@@ -271,6 +275,67 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
      - the review proved the spliced patch of seed 1 equal to the patched RTL
        for all 3,726 flops with a SAT check of each next state; sign-off's
        equiv check of the ECO
+   * - DR-30
+     - The gated netlist is 291 cells larger, and the outline that the flow
+       derived from 52% utilization grew to 97.398 by 168.673 um (16,428 um2
+       against the goal of 16,381 um2). The slice's pins moved with it, and
+       the top rebuilt on that slice grew to 555.1 um.
+     - high
+     - The slice takes the outline of RTL freeze as its die and core area, and
+       every signal pin is placed where the routed slice of release 1.1 has
+       it (``scripts/pin_positions.py``). The outline, the 263 pins, the M5
+       strap pins and the macros then match release 1.1.
+     - sign-off goal ``die_area_um2``, ``make layout-check`` (release-1-2);
+       the DEF comparison in power-1
+   * - DR-31
+     - The frozen top rebuilt on the gated slice's views, with its scripts
+       unchanged, started the repair on global routes with a counter path
+       3.5 ps short. The repair's finish then put 8,102 buffers on the top's
+       nets, and the outside budgets of the verdict, time base and
+       ``init_done`` ports failed by up to 71.4 ps.
+     - high
+     - The slice's layout loads its outputs with 20 fF, the top's wires, in
+       place of the budget's 5 fF, which sizes their buffers for the top. The
+       rebuilt top starts that repair with 18.3 ps in hand and keeps every
+       budget. The top's flow stays sensitive to its slice views: a rebuild
+       whose repair starts below zero can break the budgets again.
+     - ``make port-budgets`` on both tops (release-1-2)
+   * - DR-32
+     - On the rebuilt frozen top the layout's repair made counter 62's write
+       select from counter 61's hold select, so forcing 61's selects off
+       changed 62's flops, and ``eco/read_clear_points.py`` stopped.
+     - medium
+     - A select net's loads whose logic reaches another counter's flops stay
+       on the frozen net, in the finder's simulation and in the map.
+     - ``make eco-compare``, sign-off's equiv and rtl checks of the ECO
+       (release-1-2)
+   * - DR-33
+     - The ECO stage's retry on a router stop never ran: a logged error gives
+       Tcl only its id, so the stage read no net names and stopped at once.
+     - medium
+     - The retry reads the net names from the router's output.
+     - ``make eco-check-failures`` (router_stop, eco-checks-1)
+   * - DR-34
+     - A route that does not close left a layout that the extractor refused,
+       and the stage died on the extractor's error without its own message
+       and without keeping its database.
+     - low
+     - Extraction goes through the stage's failure path.
+     - ``make eco-check-failures`` (shut_pin, eco-checks-1)
+   * - DR-35
+     - ``make -n signoff`` started the layout and the sign-off runs, since
+       make runs a recipe line that names ``$(MAKE)`` even in a dry run.
+     - low
+     - A dry run lists the steps and runs nothing.
+     - ``make -n signoff`` in a clean clone wrote nothing into an empty build
+       folder
+   * - DR-36
+     - The specification summed the macros' analysis power to 26 mW a slice,
+       where 4 x 3 + 4 x 2 + 2 x 1.5 + 2 x 1 is 25 mW.
+     - low
+     - 25 mW in the specification and the integration notes. No figure was
+       derived from the sum.
+     - not a design change
 
 Cases of the release 1.1 review that held
 -----------------------------------------
@@ -318,6 +383,60 @@ column says how much of each the testbench covers.
      - ``read_clear`` holds the response in some clears
    * - A malformed opcode 2 never reaching the ring
      - none, since it is not seen at the ports
+
+Review of the power recovery plan (release 1.2)
+-----------------------------------------------
+
+The plan to gate the slice's SRAM clocks was reviewed by reading before the
+RTL was written. No functional fault was found, since the macro models do
+nothing on an edge without an enable, and the init sweep is in every write
+and configuration enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The smallest gate cannot drive its macro pin, and a tree builder that
+       skips a net with one sink leaves the pin late by the gate's delay. A
+       copy of the routed slice with one gate back at ``ICGx1`` puts its pin
+       145.6 ps after the mean register arrival with 288.6 ps of slew at SS.
+     - high
+     - A layout step swaps each gate to ``ICGx8DC`` and places it in the row
+       nearest its pin, and the tree builder balances the gated pins against
+       the registers.
+     - ``make slice-clocks`` at SS, TT and FF (each pin within 25 ps of the
+       register mean and under 60 ps of slew), which fails on the copy
+       (power-1); sign-off's clocks check; flat insertion and skew
+       (release-1-2)
+   * - P-2
+     - The read and configuration enables wait for the tracker's answer. On
+       the release 1.1 layout they met the macro pins with 45.6 to 144.9 ps of
+       setup slack at SS, and a gate sees its clock 16 to 40 ps before its
+       pin and needs 90 ps of enable setup against 50 ps at ``ce_in``.
+     - high
+     - The read and configuration gates open on a superset of the access
+       from registers (the head, the waiting ring request and the refresh
+       pointer), and the macros keep the exact select. The write gates take
+       the exact write enable.
+     - gating setup slack at SS (release-1-2, ``make gating-timing``), G-1,
+       the superset's power cost of 0.35 mW (power-1)
+   * - P-3
+     - The slice catches 26 of 30 mutants, exactly the bar, so one new
+       survivor fails the check and a pending row fails the release. A trial
+       that also gated the age flops caught 25 of 30, with two survivors that
+       only add clock edges, and the check could then prove nothing.
+     - medium
+     - Only the SRAM clocks are gated, with enables whose mutants are caught
+       or change only an idle RAM's pins. The mutant check ran as soon as the
+       RTL passed the bench.
+     - mutant check on the gated RTL, 27 of 30 and 20 of 20 (power-1); the
+       slice's release run (release-1-2)
 
 Review of the SRAM clock gates (release 1.2)
 --------------------------------------------
