@@ -287,14 +287,15 @@ the tracker's answer on the head (``hold_head``) and for the choice of the
 slot, which is the late select of the issue stage. On the routed slice of
 release 1.1 these enables met the macro pins with 45.6 ps (``ce_in`` of parent
 configuration bank 1) to 144.9 ps of setup slack at SS without derates. A gate
-sees its clock 16 to 40 ps before its macro pin and needs 90 ps of enable
+sees its clock 18 to 39 ps before its macro pin and needs 93 ps of enable
 setup at SS against 50 ps at ``ce_in``, so the exact select would miss at
 several gates. The gate enable is therefore the superset above, built from
-registers and a bank decode, and takes no tracker answer. Its clock-gating
-setup slack at SS is 165.6 ps or more, and that of the write gates 161.7 ps or
-more (power-1). The superset opens a clock that no access uses only when a
+registers and a bank decode, and takes no tracker answer. The clock-gating
+setup slack at SS is 139.4 ps or more at the read and configuration gates and
+135.6 ps or more at the write gates, and the hold slack 246.5 ps or more
+(release-1-2). The superset opens a clock that no access uses only when a
 candidate other than the one that issues lies in another bank. At the
-workload that costs 0.11 clocked pins a cycle, 0.35 mW a slice.
+workload that costs 0.11 clocked pins a cycle, 0.35 mW a slice (power-1).
 
 The gate's test enable is ``scan_en``, as at the parent map's gates. In shift
 every gate is open, so the macros see the free-running clock of release 1.1
@@ -306,9 +307,9 @@ cycle clocks a macro exactly as a functional cycle does.
 Synthesis maps each gate to ``ICGx1``, which drives the 25 fF pin with about
 290 ps of slew at SS. A layout step swaps each gate to ``ICGx8DC``, places it
 in the row nearest its pin and lets the tree builder balance the gated pins
-against the registers. The routed pins arrive within 8 ps of the mean register
-arrival at every corner, with at most 35 ps of slew at SS (``make slice-clocks``
-holds them to 25 ps and 60 ps).
+against the registers. The routed pins arrive 0.9 ps before to 11.9 ps after
+the mean register arrival at SS, TT and FF, with at most 34.3 ps of slew at SS
+(release-1-2). ``make slice-clocks`` holds them to 25 ps and 60 ps.
 
 Top
 ---
