@@ -760,6 +760,34 @@ gates or multiplexers for the low bits (532 gates in all), and about 360 more
 for the decode, the increments and the parser beside the configuration
 registers.
 
+Revision 1.2
+------------
+
+Release 1.2 gates the slice's SRAM clocks (see Memory clock gates and Power
+at the workload). The function at the ports is that of release 1.1. The top's
+RTL and scripts stay as they are, and the frozen top and the ECO are built
+again on the new slice views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL unit
+     - Change
+   * - ``policer_ram_child_state``, ``policer_ram_parent_state``
+     - a read gate on ``rclk`` and a write gate on ``wclk``, and the ports
+       ``scan_en`` and ``read_clock_enable``
+   * - ``policer_ram_child_config``, ``policer_ram_parent_config``
+     - a gate on ``clk``, and the ports ``scan_en`` and ``clock_enable``
+   * - ``policer_slice_issue``
+     - ``child_clock_enable`` and ``parent_clock_enable``, the superset of
+       the accesses of the slot, one bit a bank
+   * - ``policer_slice_memory``, ``policer_slice``
+     - the new ports passed to the wrappers
+
+Sign-off counts 37,543 synthesized cells in the slice against 37,252 in
+release 1.1. The slice's layout keeps the outline of RTL freeze and the pin positions of
+release 1.1, and sizes its output buffers for a 20 fF load, the top's wires.
+
 Sizes
 -----
 
