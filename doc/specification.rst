@@ -295,7 +295,7 @@ setup slack at SS is 139.4 ps or more at the read and configuration gates and
 135.6 ps or more at the write gates, and the hold slack 246.5 ps or more
 (release-1-2). The superset opens a clock that no access uses only when a
 candidate other than the one that issues lies in another bank. At the
-workload that costs 0.11 clocked pins a cycle, 0.35 mW a slice (power-1).
+workload that costs 0.11 clocked pins a cycle, 0.34 mW a slice (release-1-2).
 
 The gate's test enable is ``scan_en``, as at the parent map's gates. In shift
 every gate is open, so the macros see the free-running clock of release 1.1
@@ -543,7 +543,7 @@ drew 54.5 mW in release 1.1.
      - Release 1.2 (mW)
    * - SRAM clock pins
      - 54.49
-     - 9.67
+     - 9.75
    * - SRAM analysis figure
      - 25.00
      - 25.00
@@ -555,21 +555,21 @@ drew 54.5 mW in release 1.1.
      - 5.27
    * - Clock tree
      - 2.73
-     - 2.59
+     - 2.57
    * - Other logic (combinational)
      - 1.46
-     - 1.46
+     - 1.45
    * - Total
      - 90.49
-     - 45.62
+     - 45.59
 
-Release 1.1 figures are from its release run, and release 1.2 figures from
-power-1. The workload's own bank accesses use 3.08 clock pins a cycle on
+The figures are from the release runs of release 1.1 and 1.2 (release-1-1,
+release-1-2). The workload's own bank accesses use 3.08 clock pins a cycle on
 average (the macros' enables in the activity), which bounds the SRAM clock
-power with exact gates at 9.33 mW. Nearly all of them belong to the refresh
+power with exact gates at 9.41 mW. Nearly all of them belong to the refresh
 engine, which takes every other idle slot, while the workload issues about
-0.03 descriptors a cycle to each slice. The gates reach 3.19 pins a cycle
-(9.67 mW), and the difference is the superset of the read and configuration
+0.03 descriptors a cycle to each slice. The gates open 3.20 pins a cycle
+(9.75 mW), and the difference is the superset of the read and configuration
 gates.
 
 The report also showed these, which release 1.2 leaves as they are:
