@@ -23,10 +23,10 @@ Clock and reset
 
 ``clk`` enters mid-north and is distributed by the project's H-tree on M6 and
 M7 to one tap per slice. The tap report (``make top-taps``) gives each tap's
-arrival at SS and FF. On the routed top the taps lie at 199.0 to 205.3 ps at SS
-and 131.6 to 135.9 ps at FF. Flat timing across both levels reads an insertion
-delay of at most 434.3 ps at SS and a skew of 28.1 ps at SS and 40.8 ps at FF
-(limits 600 and 100 ps, release-1).
+arrival at SS and FF. On the routed top the taps lie at 195.4 to 202.4 ps at SS
+and 129.5 to 134.1 ps at FF. Flat timing across both levels reads an insertion
+delay of at most 448.3 ps at SS and a skew of 42.6 ps at SS and 41.6 ps at FF
+(limits 600 and 100 ps, release-1-2).
 
 ``rst_n`` is synchronous and must be low for at least 16 cycles. The policer
 takes configuration and descriptors again once ``cfg_in_ready`` and
@@ -142,7 +142,7 @@ The top guarantees that the taps lie within 20 ps of each other, which leaves
 the slice 80 ps of the 100 ps skew limit. The top balances its own registers to
 the mean of the slices. Of the 3% IR-drop limit, 1% is left to the slice
 because the drops of both levels add. The slice figures below are from the
-slice's sign-off run and the tap report of the top in release-1. Figures
+slice's sign-off run and the tap report of the top in release-1-2. Figures
 marked as estimates rest on the Liberty views of
 the SRAMs, which are typical only.
 
@@ -154,22 +154,25 @@ the SRAMs, which are typical only.
      - Reached
    * - Tap arrival at SS, from the top
      - within 20 ps
-     - 199.0 to 205.3 ps
+     - 195.4 to 202.4 ps
    * - Tap arrival at FF, from the top
      - within 20 ps
-     - 131.6 to 135.9 ps
+     - 129.5 to 134.1 ps
    * - Slice insertion, ``clk`` pin to the mean register, SS
      - 250 ps
-     - 190.9 ps
+     - 196.7 ps
    * - Slice skew over its registers
      - 80 ps
      - 19.5 ps
+   * - SRAM clock pins against the mean register arrival, SS to FF
+     - 25 ps
+     - 0.9 ps before to 11.9 ps after, slew at most 34.3 ps at SS
    * - Static IR drop
      - 1%
-     - 0.68% on VSS (4.75 mV) and 0.65% on VDD (4.53 mV), estimate
+     - 0.18% on VDD (1.26 mV) and 0.14% on VSS (1.01 mV), estimate
    * - Power at the workload, TT
-     -
-     - 90.4 mW, of which 81.0 mW in the SRAMs, estimate
+     - 60.0 mW
+     - 45.6 mW, of which 36.3 mW in the SRAMs, estimate
    * - Outline
      - 16,381 um2, fixed at RTL freeze
      - 16,380 um2, 97.255 by 168.425 um, core 96.174 by 167.13 um

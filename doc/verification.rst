@@ -871,6 +871,16 @@ bench catches all four. The survivors are slice 4, the ``state == RESPOND``
 mutant and slice 16 of the table above, for the reasons given there. The
 parent map's clock pin mutant is no longer drawn.
 
+At the top, sign-off draws in the same way and caught 26 of 30 and 16 of 20 on
+the frozen top and on the ECO (release-1-2), the bars. Mutant top 17 now lies
+in the new text: the test enable of the configuration gate of child bank 3 of
+``u_slice6`` stuck at 1. The gate then opens in every cycle, and the macro's
+own enable still selects the cycles that read or write, so only the clock pin
+of an idle RAM changes. Sign-off sets such a mutant aside when its analysis
+finishes, but on the top it ran out of memory (yosys killed), so the mutant
+counts as a survivor. Top 19, 20, 28, 90, 91, 106 and 109 are those of the
+table above.
+
 A trial that also gated the age flops, one gate a bank, caught 25 of 30
 (power-1). Its two new survivors were the test enable of the gate of child
 age bank 3 inverted and ``parent_write_index[6]`` stuck at 1 in the enable of
