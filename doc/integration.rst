@@ -65,7 +65,7 @@ timed path, or when a netlist, parasitics or constraints file cannot be read.
 Inputs that the top ties to a constant and outputs that it leaves unloaded are
 counted apart. ``scan_en`` is held by case analysis in both modes and has no
 timed path. The figures below come from the layouts of both levels of
-release-1.
+release-1-2.
 
 .. list-table::
    :header-rows: 1
@@ -79,59 +79,60 @@ release-1.
        ``desc_color``)
      - 533
      - 356
-     - 324.0
-     - 313.8
+     - 325.4
+     - 364.6
    * - ``desc_ready`` and ``verdict_*`` outputs
      - 533
      - 356
-     - 244.6
-     - 468.4
+     - 222.2
+     - 477.2
    * - Ring inputs (``ring_in_*``)
      - 533
      - 356
-     - 330.0
-     - 400.3
+     - 340.4
+     - 375.1
    * - Ring outputs (``ring_out_*``)
      - 533
      - 356
-     - 254.3
-     - 512.3
+     - 230.2
+     - 496.3
    * - Time base (``time_now``)
      - 533
      - 356
-     - 277.4
-     - 445.1
+     - 287.5
+     - 445.9
    * - Reset (``rst_n``)
      - 533
      - 356
-     - 268.6
-     - 173.4
+     - 242.9
+     - 193.2
    * - Slice number (``slice_id``)
      - 533
      - 356
-     - 209.6
+     - 211.8
      - tied to constants
    * - ``init_done``
      - 533
      - 356
-     - 269.4
-     - 361.5
+     - 204.9
+     - 472.8
    * - ``scan_in`` in ``shift``
      - 6,000
      - 4,000
-     - 206.0
-     - 5,362.7
+     - 196.4
+     - 5,385.6
    * - ``scan_out`` in ``shift``
      - 6,000
      - 4,000
-     - 193.7
-     - 5,804.5
+     - 177.4
+     - 5,729.8
 
 Every group meets its budget, and the ring outputs come closest. After global
 routing the top resizes the buffers of every ring hop until its wire and
 buffers fit into the 178 ps that two insides leave. The hop from slice 1 round
-the keep-out to slice 3 is the longest, at 512.3 ps of its 533 ps with the
-inside share of slice 3.
+the keep-out to slice 3 is the longest, at 496.3 ps of its 533 ps with the
+inside share of slice 3. The slice's layout sizes its output buffers for a
+20 fF load, the top's wires, while the budgets keep 5 fF.
 The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice
 on the ring, and leaves the index, opcode, slice and table outputs of slice 4,
 the last one, unloaded.
@@ -206,7 +207,7 @@ Hand-off views
 ``make views`` collects the views of both levels in
 ``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
 the constraint views in ``build/views/logs``. The top's views are those of the
-release 1.1 ECO (``build/policer_top_eco``), which has the read-and-clear and
+ECO (``build/policer_top_eco``), which has the read-and-clear and
 the same ports, pins, outline, clock tree and placement as the frozen top. It
 depends on the views of the slice, the frozen top and the ECO, so it first
 runs the layout flow for whatever is out of date.
