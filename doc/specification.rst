@@ -291,9 +291,9 @@ sees its clock 18 to 39 ps before its macro pin and needs 93 ps of enable
 setup at SS against 50 ps at ``ce_in``, so the exact select would miss at
 several gates. The gate enable is therefore the superset above, built from
 registers and a bank decode, and takes no tracker answer. The clock-gating
-setup slack at SS is 139.4 ps or more at the read and configuration gates and
-135.6 ps or more at the write gates, and the hold slack 246.5 ps or more
-(release-1-2). The superset opens a clock that no access uses only when a
+setup slack at SS is 139.5 ps or more at the read and configuration gates and
+135.7 ps or more at the write gates, and the hold slack 248.9 ps or more at SS
+and 126.8 ps at FF (``make gating-timing`` on release-1-2). The superset opens a clock that no access uses only when a
 candidate other than the one that issues lies in another bank. At the
 workload that costs 0.11 clocked pins a cycle, 0.34 mW a slice (release-1-2).
 
