@@ -198,3 +198,23 @@ extraction are estimates.
      -
      -
      -
+   * - power-1
+     - 6d56142
+     - slice
+     - sign-off slack, clocks, power, mutants
+     - +17.7
+     - 0
+     - +8.7
+     - none
+     -
+     - 6,126
+   * - release-1-2
+     - 208aa04
+     - slice, top, ECO, flat
+     - make signoff and release runs
+     - +18.6, +76.1, +44.4, +13.8
+     - 0
+     - +7.3, +10.5, +11.4, +8.3
+     - none
+     - slice 0, both tops 490 in kit SRAMs
+     - 6,128, 3,097, 3,175
