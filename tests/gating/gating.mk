@@ -147,8 +147,7 @@ gating-scan:
 	@printf '%s\n' $(NETSIM_CELL_MODELS) models/*.sv $(GATING_SCAN_NETLIST) \
 		tests/netsim/policer_slice_netsim.sv tests/gating/gating_scan_tb.sv > $(GATING_SCAN)/files.f
 	@start=$$(date +%s); \
-	$(SIM) sim -nospecify --threads $(GATING_THREADS) --top gating_scan_tb -f $(GATING_SCAN)/files.f \
-		> $(GATING_SCAN)/sim.log 2>&1; \
+	$(call simulate,gating_scan_tb,$(GATING_SCAN)/files.f,$(GATING_SCAN)/sim.log); \
 	grep -E '^(PASS|FAIL) |^pin ' $(GATING_SCAN)/sim.log; \
 	$(call gating_close,scan,$(GATING_SCAN)/sim.log,$$(( $$(date +%s) - start )))
 
