@@ -948,6 +948,42 @@ reset, and on a copy with the reset of ``init_done`` removed. Reset is applied
 only from X at time 0 here; resets in mid-traffic are covered by the bench's
 ``reset`` run on the RTL and by the gate-level runs of sign-off.
 
+SRAM clock gates
+----------------
+
+``make gating`` checks the 18 SRAM clock gates of release 1.2 beside the
+testbench, in six parts, and ``make gating-failures`` runs each part on a bad
+input (a copy of the RTL or of the routed netlist with one gate or enable
+spoiled) and fails unless that part fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it checks
+   * - ``gating-formal``
+     - proof that every macro enable implies its gate's enable, and that each
+       write gate's enable equals the write enable, under any inputs
+   * - ``gating-sizes``
+     - the same proof at 256 and 1,024 children
+   * - ``gating-slice``
+     - a slice testbench against a copy whose gates stay open: reads and
+       writes of one bank in one edge, the init sweep, resets in mid-access
+       and ring accesses beside descriptors of the same bank
+   * - ``gating-bench``
+     - the twelve runs of the testbench with checkers bound into the RAM
+       wrappers: no macro access on a closed gate
+   * - ``gating-timing``
+     - clock-gating setup and hold of every gate on the routed slice at SS
+       and FF
+   * - ``gating-scan``
+     - the routed slice's gated pins in shift (all open) and in capture
+       (following their enables)
+
+The review of the gates (G-1 to G-10 of the design review) made these checks
+and ran them all (gating-review-1). On the release build only
+``gating-timing`` and ``gating-scan`` were run again (release-1-2).
+
 Open items
 ----------
 
