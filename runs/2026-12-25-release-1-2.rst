@@ -209,6 +209,7 @@ Not run here
 ------------
 
 ``make gating`` and ``make gating-failures`` are not part of ``make
-signoff``, and of them only the timing part was run on this build. The first release runs of the slice and of the frozen top were
+signoff``. Of them the timing and scan parts were run on this build and
+passed (scan: 4 passed, 0 failed). The first release runs of the slice and of the frozen top were
 killed by the kernel for memory, because a CI run had been started beside
 them. Both were run again alone (above).
