@@ -26,7 +26,26 @@ lock`` passes in the working tree.
 Release runs
 ------------
 
-@RELEASE@
+The release runs (``signoff run signoff/NAME.toml --release``) on the same
+build took 872 s, 948 s and 1,002 s. The slice passed the release bars, and
+the frozen top and the ECO failed them on the pending DRC item alone, since a
+release allows nothing to be pending.
+
+.. code-block:: text
+
+   SIGNOFF PASS policer_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  drc          3 of 5 items passed, 944 s
+   SIGNOFF FAIL policer_top (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+   FAIL  drc          3 of 5 items passed, 997 s
+   SIGNOFF FAIL policer_top_eco (not signed off): 29 passed; failed: drc; not applicable: lock, antenna, rebuilt, faults
+
+The first release runs of the slice and of the frozen top were killed by the
+kernel for memory (exit 137), because a CI run had been started beside them,
+and the first run of the ECO then also failed ``levels`` and ``record``, since
+no release run of the slice had judged its GDS. All three were run again one
+at a time, the slice first, with the results above. The CI command
+(``.ci/run`` with an empty ``HOME``) then passed alone on a clean clone of
+b669882 in 796 s.
 
 Power
 -----
@@ -210,6 +229,4 @@ Not run here
 
 ``make gating`` and ``make gating-failures`` are not part of ``make
 signoff``. Of them the timing and scan parts were run on this build and
-passed (scan: 4 passed, 0 failed). The first release runs of the slice and of the frozen top were
-killed by the kernel for memory, because a CI run had been started beside
-them. Both were run again alone (above).
+passed (scan: 4 passed, 0 failed).
