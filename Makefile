@@ -337,6 +337,86 @@ port-budgets:
 		if [ "$$(cat $(BUDGETS)/$$run.status)" != 0 ]; then echo "FAIL port budgets $$run"; failed=1; fi; \
 	done; exit $$failed
 
+# The metal-only slice of release 1.3 has the base's cells in the same places,
+# and the top is not laid out again for it. Its abstract must be the base's,
+# and no table of its timing views may move by more than SLICE_ECO_TOLERANCE_PS.
+#
+# The frozen top is timed against the base slice's Liberty, so an arc that
+# moves by T takes up to T from a path through a slice pin. T is half the
+# smallest slack of such paths, hold at FF and setup at SS.
+#
+# In the flat timing of the release 1.2 run (release-1-2, make flat-timing) the
+# worst hold slack at FF is +8.3 ps and the worst setup slack at SS +13.8 ps.
+# Both paths lie inside a slice (u_slice1/u_queue.entries[0][30] to
+# entries[1][30] for hold), but as the worst of all paths they bound every path
+# through a slice pin from below. The named paths through slice pins in the
+# same run keep at least +53.7 ps of hold at FF and +214.3 ps of setup at SS.
+# The frozen top's own worst paths (+10.5 ps hold at FF, +76.1 ps setup at SS)
+# do not reach a slice, and every port budget keeps a margin of 15.6 ps or more.
+# The worst slack through a slice pin is not reported on its own, so T is half
+# of the 8.3 ps bound, rounded down.
+.PHONY: slice-eco-views slice-eco-views-failures
+
+SLICE_ECO_RESULTS ?= build/policer_slice_eco/results/asap7/policer_slice/base
+SLICE_ECO_TOLERANCE_PS := 4
+
+# $(call compare_slice_views,folder of the metal-only slice's views)
+compare_slice_views = $(PYTHON) scripts/compare_views.py --tolerance-ps $(SLICE_ECO_TOLERANCE_PS) \
+	--base-lef $(SLICE_RESULTS)/policer_slice.lef --eco-lef $(1)/policer_slice.lef \
+	--base-lib slow=$(SLICE_RESULTS)/policer_slice_slow.lib --eco-lib slow=$(1)/policer_slice_slow.lib \
+	--base-lib fast=$(SLICE_RESULTS)/policer_slice_fast.lib --eco-lib fast=$(1)/policer_slice_fast.lib
+
+slice-eco-views:
+	$(call compare_slice_views,$(SLICE_ECO_RESULTS))
+
+# The check is run on copies of the base views: a plain copy, which must pass,
+# then a signal pin moved by one M5 track, one clock-to-output table of the
+# slow Liberty raised by twice the tolerance and a missing fast Liberty, each
+# of which must fail with the given line.
+SLICE_ECO_FAILURES ?= build/slice-eco-views-failures
+SLICE_VIEW_CASES := same_views pin_moved arc_raised fast_missing
+# M5 track pitch of the kit, in um
+SLICE_PIN_PITCH := 0.048
+SLICE_ECO_RAISE = $(shell awk 'BEGIN { printf "%.2f", 2 * $(SLICE_ECO_TOLERANCE_PS) }')
+
+# $(call slice_view_case,case,verdict,expected line as an extended regular expression)
+define slice_view_case
+	@output=$$($(call compare_slice_views,$(SLICE_ECO_FAILURES)/$(1)) 2>&1); status=$$?; \
+	line=$$(echo "$$output" | grep -m 1 -E -e '$(3)' | sed 's/^ *//'); \
+	if [ $(2) = PASS ]; then expected=0; else expected=1; fi; \
+	if [ $$status -eq $$expected ] && echo "$$output" | tail -n 1 | grep -q '^$(2) ' && [ -n "$$line" ]; \
+		then result=PASS; else result=FAIL; fi; \
+	echo "$$result $(1): exit $$status, $${line:-no line matches '$(3)'}"; \
+	if [ $$result = FAIL ]; then echo "$$output" | tail -n 5; fi; \
+	echo $$result > $(SLICE_ECO_FAILURES)/$(1).result
+endef
+
+slice-eco-views-failures:
+	@rm -rf $(SLICE_ECO_FAILURES) && mkdir -p $(addprefix $(SLICE_ECO_FAILURES)/,$(SLICE_VIEW_CASES))
+	@for case in $(SLICE_VIEW_CASES); do cp $(SLICE_VIEWS) $(SLICE_ECO_FAILURES)/$$case/ || exit 1; done
+	@awk -v pitch=$(SLICE_PIN_PITCH) '$$1 == "PIN" { pin = $$2 } $$1 == "USE" { signal = $$2 == "SIGNAL" } \
+		$$1 == "END" && $$2 == pin { signal = 0 } \
+		$$1 == "RECT" && signal && !moved { $$2 = sprintf("%.3f", $$2 + pitch); $$4 = sprintf("%.3f", $$4 + pitch); moved = 1 } \
+		{ print }' $(SLICE_RESULTS)/policer_slice.lef > $(SLICE_ECO_FAILURES)/pin_moved/policer_slice.lef
+	@awk -v raise=$(SLICE_ECO_RAISE) '/timing_type : rising_edge/ && !state { state = 1 } \
+		state == 1 && /cell_rise\(/ { state = 2 } \
+		state == 2 && /values\(/ { state = 3 } \
+		state == 3 { rest = $$0; $$0 = ""; \
+			while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+				$$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + raise); \
+				rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = $$0 rest; if (rest ~ /\);/) state = 4 } \
+		{ print }' $(SLICE_RESULTS)/policer_slice_slow.lib > $(SLICE_ECO_FAILURES)/arc_raised/policer_slice_slow.lib
+	@rm $(SLICE_ECO_FAILURES)/fast_missing/policer_slice_fast.lib
+	$(call slice_view_case,same_views,PASS,^PASS views)
+	$(call slice_view_case,pin_moved,FAIL,lef pin [^ ]+: M5 RECT [0-9. ]+ only in the base)
+	$(call slice_view_case,arc_raised,FAIL,slow: [^ ]+ <- clk rising_edge.* cell_rise differs by $(SLICE_ECO_RAISE) ps)
+	$(call slice_view_case,fast_missing,FAIL,fast: cannot read the ECO fast Liberty [^ ]+/fast_missing/policer_slice_fast.lib)
+	@passed=0; failed=0; for case in $(SLICE_VIEW_CASES); do \
+		if [ "$$(cat $(SLICE_ECO_FAILURES)/$$case.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; echo "slice-eco-views-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # every level from the sources to GDS, then sign-off and the project's own checks
 SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
 	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
