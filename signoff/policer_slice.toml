@@ -59,6 +59,25 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The outputs are timed into the largest load that the frozen top puts on
+# each port group, wire and load pins, as measured on the top's extracted
+# layout (runs/2026-12-26-release-1-3.rst). The layout sizes them for 20 fF.
+[[timing.port]]
+name = ["ring_out*"]
+load_ff = 17.0
+
+[[timing.port]]
+name = ["verdict*"]
+load_ff = 17.0
+
+[[timing.port]]
+name = ["desc_ready", "init_done"]
+load_ff = 16.0
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 14.0
+
 # the slice at the bench's workload, with its SRAM clocks gated (release 1.2)
 [[goal]]
 figure = "power_mw"

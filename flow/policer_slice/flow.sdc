@@ -10,6 +10,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # The outputs drive the top's wires to its stations, counters and the next
-# slice, 9 to 20 fF at the top, so the layout sizes their buffers for 20 fF.
-# Sign-off keeps the 5 fF of the budget.
+# slice, up to 17 fF at the top, so the layout sizes their buffers for 20 fF.
+# Sign-off times them at the largest load measured on each group.
 set_load 20 [all_outputs]
