@@ -56,6 +56,19 @@ simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) 
 synthesize_gates = $(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) \
 	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') -o $(2) $(3)
 
+# gates of a metal-only change, built from the cell types named in a file
+# (the spares' types) and no other: $(call synthesize_spares,top,netlist,sources,cell list)
+synthesize_spares = $(PYTHON) -c 'import gzip, re, sys; \
+	allowed = set(open(sys.argv[1]).read().split()); \
+	names = {name for path in sys.argv[2:] for name in re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", \
+		(gzip.open if path.endswith(".gz") else open)(path, "rt").read(), re.M)}; \
+	missing = allowed - names; \
+	sys.exit(f"no Liberty cell {sorted(missing)[0]}") if missing else None; \
+	print("\n".join(f"--dont-use {name}" for name in sorted(names - allowed)))' \
+	$(4) $(CELL_LIBS) > $(2).dont_use && \
+	$(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) --same-polarity \
+		-f $(2).dont_use -o $(2) $(3)
+
 # the team's tool commands, for the checks that CI makes before it starts
 .PHONY: tools-list
 tools-list:
