@@ -57,7 +57,8 @@ synthesize_gates = $(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)
 	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') -o $(2) $(3)
 
 # gates of a metal-only change, built from the cell types named in a file
-# (the spares' types) and no other: $(call synthesize_spares,top,netlist,sources,cell list)
+# (the spares' types) and no other, for the timing of its own constraints:
+# $(call synthesize_spares,top,netlist,sources,cell list,sdc)
 synthesize_spares = $(PYTHON) -c 'import gzip, re, sys; \
 	allowed = set(open(sys.argv[1]).read().split()); \
 	names = {name for path in sys.argv[2:] for name in re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", \
@@ -67,7 +68,7 @@ synthesize_spares = $(PYTHON) -c 'import gzip, re, sys; \
 	print("\n".join(f"--dont-use {name}" for name in sorted(names - allowed)))' \
 	$(4) $(CELL_LIBS) > $(2).dont_use && \
 	$(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) --same-polarity \
-		-f $(2).dont_use -o $(2) $(3)
+		--sdc $(5) $$(cat $(2).dont_use) -o $(2) $(3)
 
 # the team's tool commands, for the checks that CI makes before it starts
 .PHONY: tools-list
