@@ -537,11 +537,53 @@ def numeric(text):
         return text
 
 
+def interpolate(table, point):
+    """The table's value at a point, linear between its indices and beyond its ends."""
+    axes = [index for _, index in table["axes"]]
+    values = table["values"]
+
+    def value_at(position):
+        flat = 0
+        for axis, place in zip(axes, position):
+            flat = flat * len(axis) + place
+        return values[flat]
+
+    def bracket(axis, x):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        low = max(0, min(len(axis) - 2, sum(1 for item in axis[1:-1] if item <= x)))
+        span = axis[low + 1] - axis[low]
+        return low, low + 1, (x - axis[low]) / span if span else 0.0
+
+    brackets = [bracket(axis, x) for axis, x in zip(axes, point)]
+    total = 0.0
+    for corner in range(2 ** len(axes)):
+        weight = 1.0
+        position = []
+        for bit, (low, high, fraction) in enumerate(brackets):
+            if corner >> bit & 1:
+                weight *= fraction
+                position.append(high)
+            else:
+                weight *= 1.0 - fraction
+                position.append(low)
+        if weight:
+            total += weight * value_at(position)
+    return total
+
+
+def table_points(table):
+    points = [[]]
+    for _, index in table["axes"]:
+        points = [point + [x] for point in points for x in index]
+    return points
+
+
 def close(first, second):
     return abs(first - second) <= 1e-6 * max(1.0, abs(first), abs(second))
 
 
-def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance):
+def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance, period):
     differences = []
     label = corner
     if base["cell"] != eco["cell"]:
@@ -585,6 +627,8 @@ def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance):
 
     compared = 0
     tables = 0
+    interpolated = 0
+    periods = []
     worst = (-1.0, None)
     latency = {}
     for key in sorted(set(base["arcs"]) | set(eco["arcs"])):
@@ -605,10 +649,17 @@ def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance):
             table, other = first[kind], second[kind]
             if len(table["axes"]) != len(other["axes"]) or any(
                     variable != other_variable or len(index) != len(other_index)
-                    or not all(close(a, b) for a, b in zip(index, other_index))
                     for (variable, index), (other_variable, other_index) in zip(table["axes"], other["axes"])):
-                differences.append(f"{label}: {where} has other indices in the ECO, so its values are not compared")
+                differences.append(f"{label}: {where} has other axes in the ECO, so its values are not compared")
                 continue
+
+            # The timer derives a port's load indices from its own pin
+            # capacitance, so where they moved, the ECO's table is read at the
+            # base's indices.
+            if not all(close(a, b) for (_, index), (_, other_index) in zip(table["axes"], other["axes"])
+                       for a, b in zip(index, other_index)):
+                other = dict(other, values=[interpolate(other, point) for point in table_points(table)])
+                interpolated += 1
             if table["rows"] != other["rows"] or len(table["values"]) != len(other["values"]):
                 differences.append(f"{label}: {where} has {len(table['values'])} values in the base, "
                                    f"{len(other['values'])} in the ECO")
@@ -617,6 +668,17 @@ def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance):
                 differences.append(f"{label}: {where} has no values")
                 continue
             tables += 1
+
+            # The minimum period is the block's own slowest path between its
+            # registers, which its sign-off times, and no port arc: it only has
+            # to stay within the clock period.
+            if key[2] == "minimum_period":
+                longest = max(other["values"])
+                periods.append(longest)
+                if period is None or longest > period + 1e-9:
+                    differences.append(f"{label}: {where} is {longest:.2f} ps in the ECO, over the clock period of "
+                                       f"{period} ps" if period else f"{label}: {where} needs --period-ps")
+                continue
             difference = max(abs(a - b) for a, b in zip(table["values"], other["values"]))
             if difference > worst[0]:
                 worst = (difference, where)
@@ -634,8 +696,10 @@ def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance):
         worst_text = "0.00 ps, every table identical"
     else:
         worst_text = f"{worst[0]:.2f} ps on {worst[1]}"
-    summary = [f"{label}: {pins} pins, {compared} arcs and {tables} tables compared, worst difference {worst_text}, "
-               f"{count(len(differences), 'difference')}"]
+    summary = [f"{label}: {pins} pins, {compared} arcs and {tables} tables compared ({interpolated} read at the "
+               f"base's indices), worst difference {worst_text}, {count(len(differences), 'difference')}"]
+    if periods:
+        summary.append(f"{label}: minimum period {max(periods):.2f} ps in the ECO, within {period} ps")
     if worst_attribute[1]:
         summary.append(f"{label}: worst pin attribute difference {worst_attribute[0]:.4g} on {worst_attribute[1]}")
     clocks = sorted(name for name, pin in base["pins"].items() if pin["clock"])
@@ -691,6 +755,7 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--tolerance-ff", type=float, default=0.0,
                         help="largest change of a pin capacitance, in fF (default 0)")
+    parser.add_argument("--period-ps", type=float, help="clock period that the minimum period must keep within")
     arguments = parser.parse_args()
     if arguments.tolerance_ps < 0 or arguments.tolerance_ff < 0:
         print("FAIL arguments: a tolerance cannot be negative")
@@ -737,7 +802,7 @@ def main():
         if base_lef and base["cell"] != base_lef["name"]:
             failures.append(f"{corner}: the base Liberty holds cell {base['cell']}, the abstract MACRO {base_lef['name']}")
         summary, differences, worst[corner] = compare_liberty(corner, base, eco, arguments.tolerance_ps,
-                                                              arguments.tolerance_ff)
+                                                              arguments.tolerance_ff, arguments.period_ps)
         lines += summary
         failures += differences
 
