@@ -103,6 +103,7 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 -include model/model.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/slice_eco.mk
 include tests/netsim/netsim.mk
 include tests/gating/gating.mk
 include tb/bench.mk
@@ -139,6 +140,24 @@ build/eco/synth.v: build/eco/synth.stamp $(ECO_SRC)/patched
 		> build/eco/synth.log 2>&1 || { tail -n 20 build/eco/synth.log; exit 1; }
 	@grep -h -E 'FLOW-040|FLOW-042' build/eco/synth.log
 	@grep -E '^(cells|registers|area)' build/eco/synth/results.txt
+
+# Release 1.3 changes the slice in metal. Its patched RTL, in the same copy, is
+# synthesized again as the reference of the metal-only level's equivalence
+# check.
+.PHONY: slice-eco-synth
+
+slice_eco_rtl = $(filter $(ECO_SRC)/rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/policer_slice_eco.json))
+
+slice-eco-synth: build/slice_eco/synth.v
+
+build/slice_eco/synth.stamp: FORCE
+	$(call stamp,rtl/*.sv $(ECO_RTL_PATCHES) constraints/policer_slice_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+
+build/slice_eco/synth.v: build/slice_eco/synth.stamp $(ECO_SRC)/patched
+	$(call synthesize,policer_slice,constraints/policer_slice_func.sdc,$@,build/slice_eco/synth,$(slice_eco_rtl)) \
+		> build/slice_eco/synth.log 2>&1 || { tail -n 20 build/slice_eco/synth.log; exit 1; }
+	@grep -h -E 'FLOW-040|FLOW-042' build/slice_eco/synth.log
+	@grep -E '^(cells|registers|area)' build/slice_eco/synth/results.txt
 
 # The patch enters the frozen top at nets found by their function: the select
 # nets of every counter, the D pins of the low counter bits that take the
@@ -280,7 +299,8 @@ flat-timing:
 		if [ "$$(cat $(CHECKS_OUT)/flat/$$run.status)" != 0 ]; then echo "FAIL flat timing $$run"; failed=1; fi; \
 	done; exit $$failed
 
-# hand-off views of both levels, the top as the release 1.1 ECO left it
+# hand-off views of both levels as they ship: the metal-only slice of release
+# 1.3 and the top as the release 1.1 ECO left it
 .PHONY: views signoff
 
 VIEWS := build/views
@@ -299,11 +319,12 @@ endef
 views: slice-views top-views
 	$(MAKE) eco-views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/policer_slice $(VIEWS)/policer_top $(VIEWS)/logs
-	cp $(FLAT_SLICE)/6_final.gds $(FLAT_SLICE)/6_final.v $(FLAT_SLICE)/6_final.spef $(VIEWS)/policer_slice/
-	cp $(FLAT_SLICE)/policer_slice.lef $(FLAT_SLICE)/policer_slice_slow.lib $(FLAT_SLICE)/policer_slice_typical.lib \
-		$(FLAT_SLICE)/policer_slice_fast.lib $(VIEWS)/policer_slice/
-	$(call sdc_view,policer_slice,func,$(FLAT_SLICE))
-	$(call sdc_view,policer_slice,shift,$(FLAT_SLICE))
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.spef \
+		$(VIEWS)/policer_slice/
+	cp $(SLICE_ECO_RESULTS)/policer_slice.lef $(SLICE_ECO_RESULTS)/policer_slice_slow.lib \
+		$(SLICE_ECO_RESULTS)/policer_slice_typical.lib $(SLICE_ECO_RESULTS)/policer_slice_fast.lib $(VIEWS)/policer_slice/
+	$(call sdc_view,policer_slice,func,$(SLICE_ECO_RESULTS))
+	$(call sdc_view,policer_slice,shift,$(SLICE_ECO_RESULTS))
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/policer_top/
 	$(call sdc_view,policer_top,func,$(ECO_RESULTS))
 	$(call sdc_view,policer_top,shift,$(ECO_RESULTS))
@@ -360,8 +381,17 @@ port-budgets:
 SLICE_ECO_RESULTS ?= build/policer_slice_eco/results/asap7/policer_slice/base
 SLICE_ECO_TOLERANCE_PS := 4
 
+# The metal-only change moves a few wires beside the port nets, and the
+# extraction then gives a port a slightly other capacitance. A BUFx2 at SS
+# slows by 3.2 ps a fF, so 0.5 fF moves a driver at the top by 1.6 ps, within
+# the tables' tolerance. The slice's own minimum period is its slowest path
+# between registers, which its sign-off times, so it is held to the period.
+SLICE_ECO_TOLERANCE_FF := 0.5
+SLICE_PERIOD_PS := 889
+
 # $(call compare_slice_views,folder of the metal-only slice's views)
 compare_slice_views = $(PYTHON) scripts/compare_views.py --tolerance-ps $(SLICE_ECO_TOLERANCE_PS) \
+	--tolerance-ff $(SLICE_ECO_TOLERANCE_FF) --period-ps $(SLICE_PERIOD_PS) \
 	--base-lef $(SLICE_RESULTS)/policer_slice.lef --eco-lef $(1)/policer_slice.lef \
 	--base-lib slow=$(SLICE_RESULTS)/policer_slice_slow.lib --eco-lib slow=$(1)/policer_slice_slow.lib \
 	--base-lib fast=$(SLICE_RESULTS)/policer_slice_fast.lib --eco-lib fast=$(1)/policer_slice_fast.lib
@@ -419,7 +449,9 @@ slice-eco-views-failures:
 
 # every level from the sources to GDS, then sign-off and the project's own checks
 SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
-	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top
+	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top gating \
+	slice-spares slice-spares-failures slice-eco-spares slice-eco-views slice-eco-views-failures slice-metal-failures \
+	scan-shift-slice-eco reset-sim-slice-eco
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
 
@@ -488,6 +520,17 @@ reset-sim-slice:
 reset-sim-top:
 	$(MAKE) reset-sim LEVEL=policer_top NETSIM_STAGE=6_final
 
+# the metal-only slice's chains hold the used spare flops where the base's held them
+SLICE_ECO_NETSIM = LEVEL=policer_slice NETSIM_STAGE=6_final NETSIM_ROOT=build/slice_eco/netsim \
+	NETSIM_RESULTS_policer_slice=$(SLICE_ECO_RESULTS)
+.PHONY: scan-shift-slice-eco reset-sim-slice-eco slice-eco-spares
+scan-shift-slice-eco:
+	$(MAKE) scan-shift $(SLICE_ECO_NETSIM)
+reset-sim-slice-eco:
+	$(MAKE) reset-sim $(SLICE_ECO_NETSIM)
+slice-eco-spares:
+	$(MAKE) slice-spares SPARES_DEF=$(SLICE_ECO_RESULTS)/6_final.def
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with the figures of the run
 SIGNOFF_FLAGS ?=
 
@@ -500,6 +543,7 @@ signoff: synth
 	@echo "make signoff runs, in this order:"
 	@echo "  make views (every level from the sources to GDS, the ECO and the hand-off views)"
 	@echo "  signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS)"
+	@echo "  signoff run signoff/policer_slice_eco.toml $(SIGNOFF_FLAGS)"
 	@echo "  signoff run signoff/policer_top.toml $(SIGNOFF_FLAGS)"
 	@echo "  signoff run signoff/policer_top_eco.toml $(SIGNOFF_FLAGS)"
 	@echo "  make $(SIGNOFF_CHECKS)"
@@ -509,6 +553,7 @@ signoff: synth
 	$(MAKE) views
 	@failed=; \
 	signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice"; \
+	signoff run signoff/policer_slice_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice_eco"; \
 	signoff run signoff/policer_top.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top"; \
 	signoff run signoff/policer_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top_eco"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
@@ -519,14 +564,15 @@ endif
 # The ECO's checks are the same scripts on its layout, its sign-off run and an
 # output folder of its own. Its floorplan and placement are the frozen top's,
 # to which the sign-off run's frozen check holds it.
-ECO_CHECK_VARS = FLAT_TOP=$(ECO_RESULTS) TOP_SIGNOFF=build/signoff/policer_top_eco CHECKS_OUT=build/eco/checks
+ECO_CHECK_VARS = FLAT_TOP=$(ECO_RESULTS) FLAT_SLICE=$(SLICE_ECO_RESULTS) TOP_SIGNOFF=build/signoff/policer_top_eco \
+	CHECKS_OUT=build/eco/checks
 ECO_SIGNOFF_CHECKS := flat-timing port-budgets top-keepout top-drc-markers top-strap-drop top-mix \
 	eco-taps eco-scan-shift eco-reset-sim eco-compare eco-check-failures
 
 .PHONY: eco eco-views eco-taps eco-scan-shift eco-reset-sim
 
 # the patch, then the ECO stage and the final stage on the frozen top
-eco: top-final eco-synth
+eco: top-final eco-synth slice-metal-abstract
 	$(MAKE) eco-patch
 	$(MAKE) top-eco-final
 
@@ -550,7 +596,8 @@ eco-taps:
 
 # the patch adds no flop, so the chains are the frozen top's
 ECO_NETSIM = LEVEL=policer_top NETSIM_STAGE=6_final NETSIM_ROOT=build/eco/netsim \
-	NETSIM_RESULTS_policer_top=$(ECO_RESULTS) NETSIM_TOP_CHAINS=$(TOP_RESULTS)/scan_chains.tsv
+	NETSIM_RESULTS_policer_top=$(ECO_RESULTS) NETSIM_TOP_CHAINS=$(TOP_RESULTS)/scan_chains.tsv \
+	NETSIM_RESULTS_policer_slice=$(SLICE_ECO_RESULTS)
 eco-scan-shift:
 	$(MAKE) scan-shift $(ECO_NETSIM)
 eco-reset-sim:

@@ -10,6 +10,7 @@ ECO_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$
 	$(SLICE_RESULTS)/policer_slice.lef
 
 # The frozen top's final database enters the ECO folder as its routed stage,
+# with the views, netlist and GDS of the metal-only slice in place of the base's,
 # and make is told that this is up to date, so that the flow never rebuilds an
 # earlier stage there.
 ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,7 +18,7 @@ ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_top/config.mk \
 	WORK_HOME=$(ECO_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_WORK=$(SLICE_WORK) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_WORK=$(SLICE_ECO_WORK) \
 	LAYOUT_ROOT=$(LAYOUT_ROOT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 .PHONY: top-eco-patch top-eco-final
@@ -37,7 +38,7 @@ $(ECO_SPLICE): $(ECO_WORK)/splice.stamp
 # 5_4_eco_patch_failed.odb.
 $(ECO_WORK)/patch.stamp: $(ECO_SPLICE) FORCE
 	$(call stamp,$(ECO_SPLICE) $(ECO_SCRIPT) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
-		$(LAYOUT_ROOT)/flow/policer_top/config.mk $(TOP_SDC) $(SLICE_VIEWS),$(LAYOUT_DONT_USE))
+		$(LAYOUT_ROOT)/flow/policer_top/config.mk $(TOP_SDC) $(SLICE_ECO_VIEWS),$(LAYOUT_DONT_USE))
 
 top-eco-patch: $(ECO_RESULTS)/6_1_fill.odb
 
@@ -50,10 +51,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch.stamp
 	test -f $@
 
 # the final stage of the ECO folder, run anew whenever its database or the
-# slice layout change
+# metal-only slice change
 $(ECO_WORK)/final.stamp: $(ECO_RESULTS)/6_1_fill.odb FORCE
 	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
-		$(LAYOUT_ROOT)/flow/policer_top/final_report.tcl $(SLICE_RESULTS)/6_final.gds,)
+		$(LAYOUT_ROOT)/flow/policer_top/final_report.tcl $(SLICE_ECO_RESULTS)/6_final.gds,)
 
 top-eco-final: $(ECO_RESULTS)/6_final.gds
 

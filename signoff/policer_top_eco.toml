@@ -6,7 +6,7 @@ design = "designs/policer_top_eco.json"
 [vars]
 results = "build/policer_top_eco/results/asap7/policer_top/base"
 frozen = "build/policer_top/results/asap7/policer_top/base"
-slice = "build/policer_slice/results/asap7/policer_slice/base"
+slice = "build/policer_slice_eco/results/asap7/policer_slice/base"
 
 [files]
 synth = "build/eco/synth.v"
@@ -67,9 +67,12 @@ model = ["build/eco/src/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["build/eco/src/models/fakeram7_64x28.sv"]
 
-# the hardened slice, with the views of its own layout
+# The slice as it ships, the metal-only level of release 1.3, with its views and
+# its own sign-off run. The frozen top names the same block with the base's
+# run, so the report is named here.
 [[macro]]
 name = "policer_slice"
+report = "build/signoff/policer_slice_eco/report.json"
 lef = "$slice/policer_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/policer_slice_slow.lib", typical = "$slice/policer_slice_typical.lib", fast = "$slice/policer_slice_fast.lib" }
