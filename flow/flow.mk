@@ -41,7 +41,7 @@ SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregf
 	$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views
-.PHONY: slice-clocks slice-mix slice-check slice-picture
+.PHONY: slice-clocks slice-mix slice-spares slice-spares-failures slice-check slice-picture
 .PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
 .PHONY: top-cts top-grt top-route top-eco top-final top-views top-taps top-tree-picture
 
@@ -62,8 +62,8 @@ slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
 # a change to the floorplan hooks or settings restarts the slice from its floorplan
-SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk floorplan.tcl pins.tcl pin_positions.tcl pdn.tcl) \
-	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
+SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk floorplan.tcl pins.tcl pin_positions.tcl pdn.tcl \
+	post_global_place.tcl spare_cells.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS) LAYOUT_FORCE
 	$(if $(filter $(SLICE_FLOORPLAN_HOOKS),$?),rm -f $(SLICE_RESULTS)/2_1_floorplan.odb)
@@ -142,6 +142,49 @@ slice-mix: $(SLICE_RESULTS)/6_final.gds
 	MIX_DESIGN=policer_slice MIX_NETLIST=$(SLICE_RESULTS)/6_final.v FLOW_HOME=$(FLOW_HOME) \
 		$(STA_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/cell_mix.tcl > $(SLICE_WORK)/mix.log 2>&1; \
 		status=$$?; grep -E '^(cells|slvt|hold|FAIL)' $(SLICE_WORK)/mix.log; exit $$status
+
+# spare groups of the routed slice, or of the layout that SPARES_DEF names
+SPARES_DEF ?= $(SLICE_RESULTS)/6_final.def
+SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MEMORY_LEFS)
+SPARE_CHECK = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_check.py $(addprefix --lef ,$(SPARE_LEFS))
+SPARE_FAILURES = $(SLICE_WORK)/spare_failures
+
+slice-spares:
+	$(SPARE_CHECK) $(SPARES_DEF)
+
+# Bad copies of the layout, each of which the check must fail with its own
+# message: the group that the check names as most needed deleted, and one
+# input of a free spare taken off its tie net. A copy with one spare inverter
+# used on a real net must pass.
+slice-spares-failures:
+	rm -rf $(SPARE_FAILURES) && mkdir -p $(SPARE_FAILURES)
+	$(SPARE_CHECK) $(SPARES_DEF) > $(SPARE_FAILURES)/layout.log || { tail -n 5 $(SPARE_FAILURES)/layout.log; exit 1; }
+	group=$$(sed -n 's/^most needed group \([0-9]*\):.*/\1/p' $(SPARE_FAILURES)/layout.log); \
+	test -n "$$group" || { echo "no group named in $(SPARE_FAILURES)/layout.log"; exit 1; }; \
+	awk -v prefix=spare_$${group}_ 'FNR == NR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
+			else if (inside && $$1 == "-" && index($$2, prefix) == 1) dropped++; next } \
+		/^COMPONENTS / { inside = 1; $$2 = $$2 - dropped } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && index($$2, prefix) == 1 { next } \
+		/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets { gsub("\\( " prefix "[a-z0-9_]+ [A-Za-z0-9]+ \\)", "") } \
+		{ print }' $(SPARES_DEF) $(SPARES_DEF) > $(SPARE_FAILURES)/no_group.def
+	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets { sub(/\( spare_00_nand2_0 A \)/, "") } { print }' \
+		$(SPARES_DEF) > $(SPARE_FAILURES)/open_input.def
+	awk '/^NETS / { $$2 = $$2 + 1; nets = 1 } /^END NETS/ { print "    - spare_00_inv_0_y ( spare_00_inv_0 Y ) ;"; nets = 0 } \
+		nets { sub(/\( spare_00_inv_0 A \)/, "") } nets && $$1 == "-" && $$2 == "scan_en" { sub(/- scan_en /, "- scan_en ( spare_00_inv_0 A ) ") } \
+		{ print }' $(SPARES_DEF) > $(SPARE_FAILURES)/used.def
+	@cd $(SPARE_FAILURES) && failed=0; \
+	for case in "no_group:^FAIL (reach|groups):" "open_input:^FAIL input: spare_00_nand2_0/A on no net"; do \
+		name=$${case%%:*}; pattern=$${case#*:}; \
+		$(SPARE_CHECK) $$name.def > $$name.log; status=$$?; \
+		message=$$(grep -m 1 -E "$$pattern" $$name.log); \
+		if [ $$status -eq 1 ] && [ -n "$$message" ]; then echo "PASS $$name: $$message"; \
+		else echo "FAIL $$name: exit $$status, $$(grep -m 1 '^FAIL' $$name.log || echo 'no failure')"; failed=1; fi; \
+	done; \
+	$(SPARE_CHECK) used.def > used.log; status=$$?; \
+	if [ $$status -eq 0 ] && awk '$$1 == "inv" && $$3 == 1 { found = 1 } END { exit !found }' used.log; then \
+		echo "PASS used: $$(grep -m 1 '^inv ' used.log | tr -s ' ')"; \
+	else echo "FAIL used: exit $$status, $$(grep -m 1 '^FAIL' used.log || grep -m 1 '^inv ' used.log)"; failed=1; fi; \
+	exit $$failed
 
 slice-check:
 	CHECK_DESIGN=policer_slice CHECK_RESULTS=$(SLICE_RESULTS) \
