@@ -648,17 +648,17 @@ def compare_liberty(corner, base, eco, tolerance, capacitance_tolerance, period)
                 continue
             table, other = first[kind], second[kind]
             if len(table["axes"]) != len(other["axes"]) or any(
-                    variable != other_variable or len(index) != len(other_index)
-                    for (variable, index), (other_variable, other_index) in zip(table["axes"], other["axes"])):
+                    variable != other_variable
+                    for (variable, _), (other_variable, _) in zip(table["axes"], other["axes"])):
                 differences.append(f"{label}: {where} has other axes in the ECO, so its values are not compared")
                 continue
 
-            # The timer derives a port's load indices from its own pin
-            # capacitance, so where they moved, the ECO's table is read at the
-            # base's indices.
-            if not all(close(a, b) for (_, index), (_, other_index) in zip(table["axes"], other["axes"])
-                       for a, b in zip(index, other_index)):
-                other = dict(other, values=[interpolate(other, point) for point in table_points(table)])
+            # The timer chooses a port's load indices from its own pin
+            # capacitance and the table's shape, so where they moved, the ECO's
+            # table is read at the base's indices.
+            if any(len(index) != len(other_index) or not all(close(a, b) for a, b in zip(index, other_index))
+                   for (_, index), (_, other_index) in zip(table["axes"], other["axes"])):
+                other = dict(other, rows=table["rows"], values=[interpolate(other, point) for point in table_points(table)])
                 interpolated += 1
             if table["rows"] != other["rows"] or len(table["values"]) != len(other["values"]):
                 differences.append(f"{label}: {where} has {len(table['values'])} values in the base, "
