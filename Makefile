@@ -203,13 +203,14 @@ ECO_NETLIST ?= build/policer_top_eco/results/asap7/policer_top/base/6_final.v
 eco-equiv: $(ECO_SRC)/patched
 	$(call prove,policer_top,$(ECO_NETLIST),build/eco/no-hints,build/eco/equiv,$(eco_rtl))
 
-# continuous integration: sign-off of the sources of both levels and of the
-# ECO, then the slice through placement with its checks, the top placed on the
-# slice's views for the floorplan check, equivalence of the placed slice and
-# the early runs. The frozen top's RTL and testbench are locked, so its mutant
-# results can move only with the draw and are left to make signoff. The slice's
-# RTL changes in release 1.2, so CI draws its mutants.
-.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-signoff-eco ci-build ci-layout ci-equiv ci-early
+# continuous integration: sign-off of the sources of every level, then the
+# slice through placement with its checks, the top placed on the slice's views
+# for the floorplan check, equivalence of the placed slice and the early runs.
+# The RTL and testbench of the base slice and the frozen top are locked, so
+# their mutant results can move only with the draw and are left to make
+# signoff. CI draws the mutants of the two patched levels, the metal-only
+# slice and the ECO top.
+.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-slice-eco ci-signoff-top ci-signoff-eco ci-build ci-layout ci-equiv ci-early
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
 CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
@@ -220,9 +221,10 @@ CI_JOBS ?= 4
 ci:
 	signoff lock
 	@mkdir -p build/ci
-	$(MAKE) -j $(CI_JOBS) ci-signoff-eco ci-signoff-top ci-signoff-slice ci-build
+	$(MAKE) eco-sources
+	$(MAKE) -j $(CI_JOBS) ci-signoff-eco ci-signoff-slice-eco ci-signoff-top ci-signoff-slice ci-build
 
-ci-signoff: ci-signoff-slice ci-signoff-top ci-signoff-eco
+ci-signoff: ci-signoff-slice ci-signoff-slice-eco ci-signoff-top ci-signoff-eco
 
 # $(call ci_signoff,configuration,out,groups)
 ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
@@ -231,7 +233,10 @@ ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
 	echo "ci: $(1) sign-off groups took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-signoff-slice:
-	$(call ci_signoff,policer_slice,slice,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+	$(call ci_signoff,policer_slice,slice,lock$(comma)design$(comma)bench$(comma)coverage)
+
+ci-signoff-slice-eco: eco-sources
+	$(call ci_signoff,policer_slice_eco,slice-eco,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-signoff-top:
 	$(call ci_signoff,policer_top,top,lock$(comma)design$(comma)bench$(comma)coverage)
@@ -539,7 +544,7 @@ SIGNOFF_FLAGS ?=
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 ifneq ($(DRY_RUN),)
-signoff: synth
+signoff: synth slice-eco-synth
 	@echo "make signoff runs, in this order:"
 	@echo "  make views (every level from the sources to GDS, the ECO and the hand-off views)"
 	@echo "  signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS)"
@@ -549,7 +554,7 @@ signoff: synth
 	@echo "  make $(SIGNOFF_CHECKS)"
 	@echo "  make $(ECO_SIGNOFF_CHECKS) on the ECO"
 else
-signoff: synth
+signoff: synth slice-eco-synth
 	$(MAKE) views
 	@failed=; \
 	signoff run signoff/policer_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice"; \
