@@ -44,16 +44,32 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # unannotated nets would be timed as ideal wires
+# A spare cell's open output drives no net, so it has nothing to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts "FAIL annotation: report not understood"
   incr failures
-} elseif {$missing > 0} {
-  puts "FAIL annotation: $missing drivers without parasitics"
-  incr failures
+} else {
+  set missing 0
+  set open 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open
+    } else {
+      incr missing
+    }
+  }
+  puts "annotation: $unannotated unannotated drivers, $open of them open outputs"
+  if {$missing > 0} {
+    puts "FAIL annotation: $missing drivers without parasitics"
+    incr failures
+  }
 }
 
 # clock insertion and skew over every register and macro of both levels

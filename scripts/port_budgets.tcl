@@ -88,13 +88,26 @@ if {$side eq "outside"} {
   set_timing_derate -late -cell_delay 1.10 $srams
 }
 
+# A spare cell's open output drives no net, so it has nothing to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "annotation: report not understood"
-} elseif {$missing > 0} {
-  fail "annotation: $missing drivers without parasitics"
+} else {
+  set missing 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    fail "annotation: $missing drivers without parasitics"
+  }
 }
 
 set clocks [get_clocks clk]
