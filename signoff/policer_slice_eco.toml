@@ -34,9 +34,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch is 35 cells on spares: 24 gates and flops of the change and 11
+# buffers that feed it from the base. It joins 46 nets, 31 of its own, the 11
+# base nets that drive its buffers and the outputs of its 4 flops, which keep
+# their scan successors. Its spares come from 12 groups, whose tie nets lose
+# pins. No other net may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 58
 
 [[mode]]
 name = "func"
