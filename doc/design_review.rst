@@ -3,14 +3,20 @@ Design review
 
 The plan was reviewed by reading, in three independent passes: ordinary
 operation, limits and mode changes, and budgets. A second pass later worked
-further cases through the plan. Release 1.1 was reviewed in the same way:
-the top's supply against a load anywhere under a regular bump array (DR-24),
-and the read-and-clear with its RTL patch, gate patch and documents, by a
-reviewer with no part in the change (DR-25 to DR-29). The plan of release 1.2,
-which gates the slice's SRAM clocks, was reviewed by reading before the RTL
-was written (P-1 to P-3), the change as built by a reviewer with no part in
-it (G-1 to G-10), and the building of release 1.2 met DR-30 to DR-36. Each
-finding below has its failing case, its severity, the fix now in the
+further cases through the plan. Release 1.1 was reviewed in the same way: the
+top's supply against a load anywhere under a regular bump array (DR-24), and
+the read-and-clear (DR-25 to DR-29) in an independent review by reading of its
+RTL patch, gate patch, testbench patch and documents, with proofs on the built
+patch and simulations of the patched top for the cases listed under "Cases of
+the release 1.1 review that held". The plan of release 1.2, which gates the
+slice's SRAM clocks, was reviewed by reading before the RTL was written (P-1
+to P-3). The gates as built were then the subject of an independent review by
+reading of the RTL, the locked testbench and the routed slice, whose cases
+were run as the checks of ``make gating`` and ``make gating-failures``
+(G-1 to G-10, record gating-review-1). The building of release 1.2 met DR-30
+to DR-36. Release 1.3's plan was reviewed by reading (S-1 to S-4), and its
+building and the metal-only change as built are covered in the sections at the
+end. Each finding below has its failing case, its severity, the fix now in the
 specification, and the test or run that covers it.
 Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
 
@@ -337,6 +343,87 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        derived from the sum.
      - not a design change
 
+   * - DR-37
+     - The slice's sign-off timed its outputs into 5 fF, while its layout
+       sized them for 20 fF because the top's wires are 9 to 20 fF (DR-31). A
+       slice signed off alone did not hold where it is placed.
+     - medium
+     - The slice's SDCs load each output group with the largest load of wire
+       and pins that the frozen top puts on it (ring_out and verdict 17 fF,
+       ``desc_ready`` and ``init_done`` 16 fF, ``scan_out`` 14 fF, from
+       16.7, 16.2, 15.4 and 13.2 fF measured on release 1.2's top).
+     - slice sign-off timing before and after on release 1.2's layout
+       (release-1-3), and every release 1.3 run
+   * - DR-38
+     - The design review said that the as-built reviews were made by a
+       reviewer with no part in the change, which names a person rather than
+       the review.
+     - low
+     - Each is described as an independent review by reading, with its scope
+       and what it read.
+     - not a design change
+   * - DR-39
+     - The proof and the bench checkers of ``make gating`` were not run on the
+       release 1.2 build.
+     - low
+     - ``make gating`` is a step of ``make signoff``.
+     - ``make signoff`` (release-1-3)
+   * - DR-40
+     - Synthesized for area onto the spare types, the ``yellow_drop`` patch was
+       42 cells with eleven levels from ``s2_child[7]`` to the S3 flop, and
+       the metal-only slice missed setup at SS by 51.6 ps.
+     - high
+     - The patch is synthesized for the timing of its own port budgets
+       (``eco/yellow_drop_patch.sdc``): 24 cells, with AND-OR gates.
+     - the stage's final report and sign-off timing of
+       ``policer_slice_eco``
+   * - DR-41
+     - The patch's cells joined base nets directly, and their wires put 13 fF
+       on the output of ``s2_child[7]``, a critical flop of the base. The
+       base's path from it to ``s3_child_elapsed`` then missed by 47.1 ps.
+     - high
+     - Each base net feeds the patch through a spare buffer placed beside its
+       driver (``--buffer-inputs``), 11 buffers. The slice then met setup.
+     - sign-off timing of ``policer_slice_eco``, ``make slice-eco-views``
+   * - DR-42
+     - The spares, their tie nets and the base's cells are dont_touch, and
+       the database refused to move a tie connection (ODB-0372).
+     - low
+     - The stage lifts dont_touch for each edit alone and sets it again.
+     - the stage (``make slice-metal``)
+   * - DR-43
+     - The view comparison failed the metal-only slice on port capacitances
+       that moved by 0.002 to 0.12 fF where new wires pass beside the port
+       nets, on output tables whose load indices the timer chose anew, and on
+       the minimum period, which is the slice's own slowest path.
+     - medium
+     - Pin capacitance may move by 0.5 fF (1.6 ps at a BUFx2 at SS), a moved
+       table is read at the base's indices, and the minimum period is held to
+       the clock period. The three bad copies still fail.
+     - ``make slice-eco-views`` and ``make slice-eco-views-failures``
+   * - DR-44
+     - The stage's make target was first called ``slice-eco``, the name of the
+       base's own repair stage after detailed routing, so make ran the base's
+       stage.
+     - low
+     - The stage is ``make slice-metal``.
+     - ``make views``
+   * - DR-45
+     - The spare cells added after global placement had their 1,720 supply
+       pins on no net.
+     - high
+     - The spare hook connects them to the grid before the placement
+       continues.
+     - the placed check of CI (``scripts/check_placed.tcl``)
+   * - DR-46
+     - The port budget and flat timing checks failed their annotation item on
+       688 drivers without parasitics in each slice, the open outputs of the
+       unused spares.
+     - low
+     - An output that drives no net is counted apart; any other driver
+       without parasitics still fails.
+     - ``make port-budgets`` and ``make flat-timing`` (release-1-3)
+
 Cases of the release 1.1 review that held
 -----------------------------------------
 
@@ -558,3 +645,64 @@ fault.
        in 13.8% of bank cycles, and 7.7% of these openings read nothing. The
        write gates open on their writes alone.
      - the bound checkers' counts, bench run ``workload``
+
+Review of the spare cells and metal-only plan (release 1.3)
+-----------------------------------------------------------
+
+The plan for the spare groups and the metal-only ``yellow_drop`` change was
+reviewed by reading before the work began. Four faults were found and are
+fixed in the plan and the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A child with ``red_mark`` and ``yellow_drop`` set, CIR 100 Mb/s, PIR
+       200 Mb/s, offered 10 Gb/s: yellow (100 Mb/s) would be dropped while red
+       (9.8 Gb/s) is marked and forwarded. The locked bench sets both bits in
+       about a quarter of its children, and a model patched the same way
+       would agree.
+     - high
+     - While ``yellow_drop`` is set, red is dropped too, and ``red_mark``
+       applies only while it is 0, as the interface states.
+     - directed check of all eight combinations of bits 0 to 2 with each
+       precolor in bench run ``config``, seen to fail on the fault itself;
+       mutants of the patched RTL in sign-off of ``policer_slice_eco``
+   * - S-2
+     - An incremental reroute moves neighbouring wires and clock trunks (the
+       release 1.2 top rerouted 2,228 nets for a splice of 1,293). A loose
+       ceiling on rerouted nets would let the slice's clock trunks move while
+       the top stays balanced to the old arrival.
+     - medium
+     - The patch's nets are routed in a scratch session with every other net
+       held as special wiring, and spliced back. The ceiling is the patch's
+       46 nets plus the 12 cut tie nets, 58. The metal-only slice's Liberty
+       clock latency and port arcs are compared with the base's.
+     - sign-off of ``policer_slice_eco`` (``nets_rerouted``, ``clock_tree``,
+       ``base_layers``), ``make slice-eco-views`` and its failures, flat
+       timing of the shipping die
+   * - S-3
+     - Both tops name the block ``policer_slice``, so the ECO top would find
+       the base's sign-off run (base GDS, release 1.2 RTL) and fail
+       ``levels``, or, pointed at the base GDS, ship a die without the change.
+     - medium
+     - ``policer_top_eco`` names the metal-only level's own report for the
+       slice macro, with its GDS, netlist, Liberty and SPEF, and lists the
+       same patched slice sources as that level.
+     - sign-off of ``policer_top_eco`` (``levels``)
+   * - S-4
+     - Release 1.2 read bit 2 back and gave it no function, so a host may
+       keep a tag there. After the change such a child drops its yellow
+       frames, which shows only in the dropped counter.
+     - medium
+     - Revision 1.3 of the interface states the field change as
+       incompatible, with the rule that hosts write the bit as 0 unless they
+       mean to drop. The README says so too.
+     - interface and README text; every bench run reports the verdicts that
+       the bit turned into drops

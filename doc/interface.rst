@@ -263,7 +263,8 @@ precolor ``pc`` is metered as follows, at its metering time.
 4. Tokens are taken: green takes ``FC`` from ``CB`` and ``FP`` from ``PT``;
    yellow takes ``FP`` from ``PT``; red takes nothing.
 5. The action follows the color: green passes, yellow marks, red drops, or
-   marks if the child's flag ``red_mark`` is set.
+   marks if the child's flag ``red_mark`` is set. From revision 1.3 a child
+   with ``yellow_drop`` set drops yellow and red (see revision 1.3).
 
 Borrow rule. Let the loan be ``max(0, -CB)``. A green candidate whose ``CB`` is
 below ``FC`` may borrow if the new balance ``CB - FC`` is at least ``-LL``, and
@@ -444,10 +445,14 @@ width are ignored on a write and read as 0.
      - peak burst
    * - 15:4
      - lending limit, in committed units
-   * - 3:2
+   * - 3
      - stored, no function
+   * - 2
+     - ``yellow_drop`` (revision 1.3): yellow and red frames are dropped;
+       stored with no function up to revision 1.2
    * - 1
-     - ``red_mark``: red frames are marked, not dropped
+     - ``red_mark``: red frames are marked, not dropped, while
+       ``yellow_drop`` is 0
    * - 0
      - ``color_aware``: the precolor is used
 
@@ -809,6 +814,49 @@ Ordering
      - As stated under counter rule, also for a header in the cycle after
        the verdict, while the carry is pending.
      - ``read_clear``
+
+Revision 1.3: ``yellow_drop``
+-----------------------------
+
+Release 1.3 gives bit 2 of the child configuration word a function. A child
+with ``yellow_drop`` set has its yellow verdicts dropped instead of marked. Its
+red verdicts are dropped too, whatever ``red_mark`` says, because a child that
+drops its yellow frames must never forward its red ones. Color, tokens,
+borrow and counters are unchanged: a yellow verdict that is dropped counts as
+yellow and as dropped. The init sweep writes the bit as 0, and index errors
+keep their own action. The ``eco/`` patches give the revision's RTL, model and
+testbench.
+
+.. list-table:: Action by color and flags
+   :header-rows: 1
+
+   * - Color
+     - ``yellow_drop`` = 0, ``red_mark`` = 0
+     - ``yellow_drop`` = 0, ``red_mark`` = 1
+     - ``yellow_drop`` = 1
+   * - green
+     - pass
+     - pass
+     - pass
+   * - yellow
+     - mark
+     - mark
+     - drop
+   * - red
+     - drop
+     - mark
+     - drop
+
+The change is incompatible. Up to release 1.2 the bit was stored and read back
+with no function, so a host may have kept a tag there, and after the change
+every such child drops its yellow frames, which shows only in the dropped
+counter. Hosts must write bit 2 as 0 unless they mean to drop. Bit 3 keeps no
+function and must also be written as 0.
+
+The bit is read with the rest of the word when a descriptor is metered, so a
+configuration write takes effect as any other field does (see ordering): it
+waits behind descriptors of its child that are already in the pipeline, and
+the descriptors behind it see the new bit.
 
 Slice ports
 -----------

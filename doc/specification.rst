@@ -788,6 +788,129 @@ Sign-off counts 37,543 synthesized cells in the slice against 37,252 in
 release 1.1. The slice's layout keeps the outline of RTL freeze and the pin positions of
 release 1.1, and sizes its output buffers for a 20 fF load, the top's wires.
 
+Revision 1.3
+------------
+
+Release 1.3 puts spare cells into the slice and then makes one functional
+change, ``yellow_drop`` (see the revision section of the interface document),
+in metal alone, as a taped-out block takes its small changes. The slice's RTL
+of release 1.2 is laid out again with the spares as the base
+``policer_slice``. The change is a new level, ``policer_slice_eco``, made on
+the routed base with the same cells in the same places, so that only its
+metal differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``policer_slice``
+     - the base: release 1.2's RTL, laid out again with spare groups
+   * - ``policer_slice_eco``
+     - ``yellow_drop`` in metal on the routed base
+   * - ``policer_top``
+     - the frozen top (release 1.0 RTL and scripts) on the base's views
+   * - ``policer_top_eco``
+     - the read-and-clear on the frozen top, with the metal-only slice's
+       views and GDS: the die as it ships
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL unit
+     - Change (``eco/yellow_drop_rtl.patch``)
+   * - ``policer_meter``
+     - bit 2 of the S2 configuration word carried as ``s3_yellow_drop`` to
+       ``s6_yellow_drop`` beside ``red_mark``, and a verdict that would be
+       marked is dropped while ``s6_yellow_drop`` is set
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups are placed after the first global placement, before the scan
+stitch and the clock tree (``flow/policer_slice/spare_cells.tcl``). Eighteen
+lie along the SRAMs' pin edges, where a change most often lands, and the rest
+on a staggered grid of 28 by 18 um over the standard-cell area, with a few
+more where a cell would otherwise lie farther than 18 um from a group. The
+detailed placement then legalises them with everything else, and every
+standard cell of the routed base must lie within 20 um (Manhattan) of a
+group's centre.
+
+.. list-table:: Contents of a group
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 3
+     - a bit carried down the pipeline, with a neighbouring group's flops
+       for the four stages from S2 to S6
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 3 each
+     - a gate or two in a select or action term, with its inversions
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - an and-or term or a 2:1 multiplexer
+   * - ``XOR2x1``
+     - 2
+     - a compare or parity bit
+   * - ``BUFx2``
+     - 1
+     - a long net, or a feed that keeps a change off the base's own paths
+   * - ``TIELOx1``
+     - 1
+     - the group's tie
+
+The logic spares are RVT, which keeps their leakage low, and a group takes
+2.80 um2. Every input of a logic spare and the D pin of each spare flop are on
+the group's tie net (``spare_NN_tie_lo``), and the logic spares' outputs are
+open. The logic spares, the tie cells and the tie nets are dont_touch, so
+repair neither sizes nor buffers them. The spare flops are not, since the
+tree builder must reach them: their clock pins are on the slice's tree, their
+scan enables on ``scan_en``, and the stitch takes them into the chains by
+location like any other flop.
+
+In scan shift an unused spare flop is one more stage of its chain, and in
+capture it loads the tie's 0. A used spare flop keeps its clock net and its
+place in the chain, and only its D pin moves to the change's logic, so it
+shifts as before and captures the functional value. Spare gates play no part
+in scan while unused, and a used one is ordinary logic of the functional
+path.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change is written as a patch module at the registers and SRAM pins of the
+routed base (``eco/yellow_drop_patch.sv``): bit 2 of the configuration word is
+chosen from the four child configuration banks by ``s2_child[8:7]``, or taken
+from the request on a configuration write, carried by four flops, and joined
+to the next state of ``verdict_action``. ``eco/yellow_drop_map.tsv`` names the
+base's pin for every port of the patch. Synthesis builds the patch from the
+spares' cell types and no other, for the timing of its own port budgets
+(``eco/yellow_drop_patch.sdc``). ``scripts/spare_splice.py`` then maps each
+patch cell onto the free spare of its type nearest the pins that it joins,
+and feeds the patch from each base net through a spare buffer beside the
+net's driver, so that the patch's wires load the buffer rather than the
+base's own paths. The stage stops with its own message where a patch cell
+finds no free spare of its type.
+
+The stage (``make slice-metal``, ``flow/slice_eco.mk``) then:
+
+#. joins the pins to the nets in the routed base's database. No cell is added,
+   removed, moved or resized, which the stage checks, and every net that gains
+   or loses a pin, the used spares' tie nets among them, loses its wires;
+#. routes these nets in a scratch session read from the patched DEF, in which
+   every other net is held as special wiring with its own shapes, since the
+   router's incremental mode moves neighbouring wires and clock trunks;
+#. splices the new wires into the patched DEF and hands it to the final stage,
+   which extracts it and writes the GDS, netlist, parasitics and views.
+
+Timing is repaired only with further spares, and the base's cells, fill and
+clock tree stay as they are, which sign-off's frozen check holds. The
+metal-only slice keeps the base's abstract and, within 4 ps, its timing views
+(``make slice-eco-views``), so the top is not laid out again for it.
+
 Sizes
 -----
 

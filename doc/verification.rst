@@ -981,8 +981,54 @@ spoiled) and fails unless that part fails.
        (following their enables)
 
 The review of the gates (G-1 to G-10 of the design review) made these checks
-and ran them all (gating-review-1). On the release build only
-``gating-timing`` and ``gating-scan`` were run again (release-1-2).
+and ran them all (gating-review-1). From release 1.3 ``make gating`` is a step
+of ``make signoff`` on the base slice.
+
+``yellow_drop`` checks
+----------------------
+
+Release 1.3 gives bit 2 of the child configuration word its function (see the
+revision 1.3 section of the interface specification). The model patch
+(``eco/yellow_drop_model.patch``) follows the new action rule, and the
+testbench patch (``eco/yellow_drop_tb.patch``) adds directed checks to the
+``config`` run and a count to every run. Both apply after the read-and-clear
+patches, so the bench of ``policer_slice_eco`` and of ``policer_top_eco`` is
+the locked bench with both changes, in twelve runs.
+
+The locked bench already sets bits 3:0 of its children at random, so with the
+patched model every combination of ``color_aware``, ``red_mark`` and
+``yellow_drop`` is met at random in every run that configures children. At
+the end of ``config``, children 40 to 47 take the eight combinations of bits 0
+to 2 (bit 3 at random), each with a committed burst of two 100-byte frames, a
+peak burst of four, rates of one unit a tick and no loan. For each precolor 0
+to 3, on all eight pipes, the children are written again and each gets six
+frames, sent in turn, so that a color-blind child sees two green, two yellow
+and two red. Each verdict is checked against the model, and the green,
+yellow, red and dropped counters of each pipe, zeroed first, are read back and
+compared with counts worked out from the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Precolor
+     - Green, yellow, red, dropped per pipe
+   * - 0
+     - 16, 16, 16, 20
+   * - 1
+     - 8, 24, 16, 24
+   * - 2 and 3
+     - 8, 8, 32, 28
+
+Every run prints a line such as ``- yellow_drop: 2045 verdicts dropped by
+yellow_drop (811 yellow, 1234 red with red_mark)``, counted by the model: the
+verdicts that the bit alone turned into drops. ``rates`` and ``ages`` set every
+child's flags to 0 and count none.
+
+The checks were seen to fail twice on scratch copies of the patched RTL: with
+the bit ignored (10 of the 12 runs fail, the directed check with 416 verdict
+and 32 counter mismatches) and with ``red_mark`` kept ahead of ``yellow_drop``
+for red, the fault S-1 of the design review (10 runs fail, 192 red verdicts
+marked where the rule drops them).
 
 Open items
 ----------
