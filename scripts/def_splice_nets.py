@@ -87,6 +87,20 @@ def main():
         sys.exit(f"ERROR: {spliced} of {len(escaped)} nets were found in the patched layout")
     print(f"{spliced} routed nets spliced into {args.output}")
 
+    # layers of the spliced wiring: wire segments and vias by layer
+    wires, vias = {}, {}
+    for name in escaped:
+        text = " ".join(line.strip() for line in routed[name])
+        for segment in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+            words = segment.split()
+            via = re.search(r"\b(VIA\w+)", segment)
+            if len(re.findall(r"\([^)]*\)", segment)) >= 2 or "RECT" in segment:
+                wires[words[0]] = wires.get(words[0], 0) + 1
+            if via:
+                vias[via.group(1)] = vias.get(via.group(1), 0) + 1
+    print("wire segments: " + ", ".join(f"{layer} {count}" for layer, count in sorted(wires.items())))
+    print("vias: " + ", ".join(f"{via} {count}" for via, count in sorted(vias.items())))
+
 
 if __name__ == "__main__":
     main()
