@@ -106,6 +106,7 @@ include flow/eco.mk
 include flow/slice_eco.mk
 include tests/netsim/netsim.mk
 include tests/gating/gating.mk
+include tests/metal/metal.mk
 include tb/bench.mk
 
 # Release 1.1 is an ECO on the frozen top. The patches in eco/ are applied to
