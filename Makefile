@@ -457,7 +457,7 @@ slice-eco-views-failures:
 SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
 	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top gating \
 	slice-spares slice-spares-failures slice-eco-spares slice-eco-views slice-eco-views-failures slice-metal-failures \
-	scan-shift-slice-eco reset-sim-slice-eco
+	scan-shift-slice-eco reset-sim-slice-eco metal-review
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
 

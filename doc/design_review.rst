@@ -706,3 +706,117 @@ fixed in the plan and the build.
        mean to drop. The README says so too.
      - interface and README text; every bench run reports the verdicts that
        the bit turned into drops
+
+Review of the metal-only change (release 1.3)
+---------------------------------------------
+
+The metal-only ``yellow_drop`` change as built was the subject of an
+independent review by reading of the revision 1.3 documents, the three
+patches, the patch module with its constraints and map, the metal-only stage
+and the spare groups with their check. Each case was backed by a check of
+``tests/metal`` (``make metal-review``, each check also seen to fail on a bad
+input in ``make metal-failures``), run on the layouts of commit b205849, whose
+files are those of the release build (record metal-review-1). No case showed
+a functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case or case worked
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - M-1
+     - ``yellow_drop`` with ``red_mark`` under each precolor, color-aware and
+       color-blind: 768 verdicts of the eight flag combinations, four banks,
+       four precolors and six frames.
+     - none
+     - Holds. No red verdict of a ``yellow_drop`` child is marked or passed;
+       the top's counters give 16/16/16/20, 8/24/16/24 and 8/8/32/28 per pipe
+       (green, yellow, red, dropped).
+     - ``metal-rtl``, ``metal-gates``, bench run ``config``
+   * - M-2
+     - An index error on a child with the bit set.
+     - none
+     - An index error arises only where ``CHILDREN`` is no power of two, so
+       never at 256, 512 or 1,024. At 384 children 48 index errors beside
+       children of every combination were red with action 3, the meter alone
+       gave 128 of 128, and the synthesized patch keeps action 3 in all 256
+       cases with the bit set.
+     - ``metal-rtl``, ``metal-gates``
+   * - M-3
+     - A configuration write of the bit beside descriptors of that child.
+     - none
+     - Holds. Ten switches with 1 to 13 frames ahead of the write: every
+       verdict belongs to one word, with one switch point, on the RTL and on
+       the netlist.
+     - ``metal-rtl``, ``metal-gates``
+   * - M-4
+     - The init sweep after words of all ones.
+     - none
+     - Holds. No word of 512 has a bit set after the sweep.
+     - ``metal-rtl``, ``metal-gates``
+   * - M-5
+     - A reset 0 to 23 cycles after a configuration write.
+     - none
+     - Holds. Verdicts in the first cycles of reset belong to one word, every
+       word reads 0 after the sweep, and later verdicts follow the new words.
+     - ``metal-rtl``, ``metal-gates``, ``make reset-sim-slice-eco``
+   * - M-6
+     - Scan shift through chains that hold used spare flops.
+     - none
+     - Holds. The four used spare flops keep their chain places, all 7,493
+       links are the base's, and all four chains shift at their lengths.
+     - ``metal-layout``, ``make scan-shift-slice-eco``
+   * - M-7
+     - Hold at FF and setup at SS on links between spares and through the
+       spare buffers.
+     - none
+     - Holds. Spare flop to spare flop: hold 33.3 to 75.0 ps at FF, setup
+       544.4 ps or more at SS; into S3 58.0 and 229.3 ps. The slice keeps
+       21.8 ps of setup at SS and 9.4 ps of hold at FF.
+     - ``metal-timing``
+   * - M-8
+     - The map names the right base pins.
+     - none
+     - Holds. The metal-only netlist is proven equal to the patched RTL, and
+       a copy with two banks swapped is not.
+     - ``metal-equiv``, sign-off ``equiv`` and ``rtl``
+   * - M-9
+     - No base cell or other wire moves.
+     - none
+     - Holds. 94,869 components are identical, and the 58 nets that differ
+       are those of the stage's list.
+     - ``metal-layout``, sign-off ``frozen``
+   * - M-10
+     - The used spares' ties are cut and the unused stay tied.
+     - none
+     - Holds. 35 used spares are off their ties and each drives a load, and
+       782 unused spares are fully tied with no load.
+     - ``metal-layout``, ``make slice-eco-spares``
+   * - M-11
+     - The spare buffers that feed the patch lie beside their drivers.
+     - low
+     - Finding, left as built. Five tapped flops sit together and each group
+       has one buffer, so three taps got buffers 21 to 29 um away, and their
+       nets gained 5.7 to 6.4 fF. The base's setup slack through
+       ``s2_child[8]``, ``s2_child[7]`` and ``s2_kind[0]`` fell by 48 to 56 ps,
+       to 33.9 ps or more, which still meets.
+     - ``metal-timing``
+   * - M-12
+     - The request and kind terms of the patch.
+     - none
+     - Observation. They change ``verdict_action`` only in cycles with no
+       valid verdict, and keep the netlist equal to the RTL register by
+       register, at a cost of seven spares and two more taps.
+     - reading, ``metal-timing``
+   * - M-13
+     - The equivalence proof under the spares' names.
+     - low
+     - Finding. The team's equivalence checker gives no answer (exit 2) with
+       the used spare flops under their spare names, so ``metal-equiv``
+       proves a scratch copy with the RTL's register names. Sign-off's
+       ``equiv`` and ``rtl`` checks pass on the netlist as built.
+     - ``metal-equiv``, sign-off of ``policer_slice_eco``
