@@ -132,7 +132,10 @@ routing the top resizes the buffers of every ring hop until its wire and
 buffers fit into the 178 ps that two insides leave. The hop from slice 1 round
 the keep-out to slice 3 is the longest, at 496.3 ps of its 533 ps with the
 inside share of slice 3. The slice's layout sizes its output buffers for a
-20 fF load, the top's wires, while the budgets keep 5 fF.
+20 fF load, and from release 1.3 its sign-off times each output group into
+the largest load of wire and pins that the top puts on it: 17 fF on the ring
+and verdict outputs, 16 fF on ``desc_ready`` and ``init_done`` and 14 fF on
+``scan_out``.
 The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice
 on the ring, and leaves the index, opcode, slice and table outputs of slice 4,
 the last one, unloaded.
@@ -206,11 +209,14 @@ Hand-off views
 
 ``make views`` collects the views of both levels in
 ``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
-the constraint views in ``build/views/logs``. The top's views are those of the
-ECO (``build/policer_top_eco``), which has the read-and-clear and
-the same ports, pins, outline, clock tree and placement as the frozen top. It
-depends on the views of the slice, the frozen top and the ECO, so it first
-runs the layout flow for whatever is out of date.
+the constraint views in ``build/views/logs``. The slice's views are those of
+the metal-only level of release 1.3 (``build/policer_slice_eco``), which has
+``yellow_drop`` and the base's abstract, and timing views within 4 ps of the
+base's (``make slice-eco-views``). The top's views are those of the ECO
+(``build/policer_top_eco``), which has the read-and-clear and the same ports,
+pins, outline, clock tree and placement as the frozen top, and carries the
+metal-only slice's GDS. It depends on the views of both slices, the frozen top
+and the ECO, so it first runs the layout flow for whatever is out of date.
 
 .. list-table::
    :header-rows: 1
