@@ -65,11 +65,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/final.stamp
 # The stage's own stops, each seen on a bad input. A script in tests/eco_checks
 # loads a copy of the frozen top, spoils it and runs the stage unchanged, which
 # must fail with the message given here, after the given number of route
-# retries, and keep its failed database. Any other end fails the check.
+# retries, and keep its failed database. Any other end fails the check. On the
+# frozen top of release 1.3 the shut pin leaves router markers, so the stage
+# stops before extraction, and missing extraction rules show the stop after it.
 .PHONY: eco-check-failures
 
 ECO_STOP_WORK ?= $(LAYOUT_BUILD)/eco-checks
-ECO_STOPS := open_net no_sites router_stop shut_pin
+ECO_STOPS := open_net no_sites router_stop shut_pin no_rules
 
 # $(call eco_stop,script,message,retries)
 define eco_stop
@@ -92,7 +94,8 @@ eco-check-failures: $(ECO_SPLICE)
 	$(call eco_stop,open_net,0 router markers and 1 nets without wires are left,0)
 	$(call eco_stop,no_sites,no free sites for eco_,0)
 	$(call eco_stop,router_stop,detailed route: [ERROR DRT-1231] No access point for,2)
-	$(call eco_stop,shut_pin,the routed layout cannot be extracted,0)
+	$(call eco_stop,shut_pin,router markers and 0 nets without wires are left,0)
+	$(call eco_stop,no_rules,the routed layout cannot be extracted,0)
 	@passed=0; failed=0; for stop in $(ECO_STOPS); do \
 		if [ "$$(cat $(ECO_STOP_WORK)/$$stop.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); fi; \
