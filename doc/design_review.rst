@@ -424,6 +424,17 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        without parasitics still fails.
      - ``make port-budgets`` and ``make flat-timing`` (release-1-3)
 
+   * - DR-47
+     - In release 1.3's ``make signoff`` the ECO stage's shut-pin bad input
+       left 252 router markers on the new frozen top, so the stage stopped at
+       its route check instead of the extraction stop that the case expects,
+       and ``make eco-check-failures`` failed. The stage had stopped with its
+       own message.
+     - low
+     - The shut-pin case expects the route stop, and a new case with
+       missing extraction rules reaches the extraction stop after the route.
+     - ``make eco-check-failures`` (5 of 5, release-1-3)
+
 Cases of the release 1.1 review that held
 -----------------------------------------
 
