@@ -889,6 +889,20 @@ and the check could not prove them equivalent, since its prover cannot model
 the age arrays once their clocks are gated. The ages keep their free clock
 (see the Power section of the specification).
 
+Release 1.3 draw of the metal-only slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only slice is drawn on its patched RTL with the patched bench
+(release-1-3, and in CI). The check caught 27 of 30 over all modules and 20 of
+20 in control logic, with the three survivors of the base slice (slice 4, the
+``state == RESPOND`` mutant and slice 16 above). None of the 50 draws fell on
+the ``yellow_drop`` lines, so the new text is covered by the directed checks,
+which were seen to fail on the two faults of the ``yellow_drop`` checks, and by
+the review's checks (``make metal-review``, record metal-review-1). The base
+slice, whose RTL is locked again, caught the same 27 of 30 and 20 of 20. On
+both tops the check caught 26 of 30 and 16 of 20 with the survivors of release
+1.2 (top 17, 19, 20, 28, 90, 91, 106 and 109).
+
 Netlist simulation
 ------------------
 

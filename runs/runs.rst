@@ -218,3 +218,23 @@ extraction are estimates.
      - none
      - slice 0, both tops 490 in kit SRAMs
      - 6,128, 3,097, 3,175
+   * - metal-review-1
+     - b205849
+     - metal-only slice
+     - review checks of the metal-only change
+     - +21.8
+     - 0
+     - +9.4
+     - none
+     -
+     - 6,268
+   * - release-1-3
+     - b205849
+     - slice, metal-only slice, top, ECO, flat
+     - make signoff and release runs
+     - +22.1, +23.0, +86.2, +69.0, +23.2
+     - 0
+     - +9.3, +9.3, +10.5, +10.6, +8.6
+     - none
+     - slices 0, both tops 490 in kit SRAMs
+     - 6,268, 6,268, 3,135, 3,211
