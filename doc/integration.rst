@@ -64,8 +64,8 @@ each group at SS. It fails when a figure is over its budget, when a pin has no
 timed path, or when a netlist, parasitics or constraints file cannot be read.
 Inputs that the top ties to a constant and outputs that it leaves unloaded are
 counted apart. ``scan_en`` is held by case analysis in both modes and has no
-timed path. The figures below come from the layouts of both levels of
-release-1-2.
+timed path. The figures below come from the layouts of the metal-only slice
+and the ECO top, the die as it ships, of release-1-3.
 
 .. list-table::
    :header-rows: 1
@@ -79,59 +79,59 @@ release-1-2.
        ``desc_color``)
      - 533
      - 356
-     - 325.4
-     - 364.6
+     - 314.5
+     - 319.8
    * - ``desc_ready`` and ``verdict_*`` outputs
      - 533
      - 356
-     - 222.2
-     - 477.2
+     - 249.1
+     - 457.5
    * - Ring inputs (``ring_in_*``)
      - 533
      - 356
-     - 340.4
-     - 375.1
+     - 335.5
+     - 422.0
    * - Ring outputs (``ring_out_*``)
      - 533
      - 356
-     - 230.2
-     - 496.3
+     - 250.2
+     - 487.4
    * - Time base (``time_now``)
      - 533
      - 356
-     - 287.5
-     - 445.9
+     - 257.3
+     - 472.6
    * - Reset (``rst_n``)
      - 533
      - 356
-     - 242.9
-     - 193.2
+     - 238.4
+     - 217.1
    * - Slice number (``slice_id``)
      - 533
      - 356
-     - 211.8
+     - 235.4
      - tied to constants
    * - ``init_done``
      - 533
      - 356
-     - 204.9
-     - 472.8
+     - 231.8
+     - 486.0
    * - ``scan_in`` in ``shift``
      - 6,000
      - 4,000
-     - 196.4
-     - 5,385.6
+     - 223.2
+     - 5,399.3
    * - ``scan_out`` in ``shift``
      - 6,000
      - 4,000
-     - 177.4
-     - 5,729.8
+     - 226.2
+     - 5,505.5
 
 Every group meets its budget, and the ring outputs come closest. After global
 routing the top resizes the buffers of every ring hop until its wire and
-buffers fit into the 178 ps that two insides leave. The hop from slice 1 round
-the keep-out to slice 3 is the longest, at 496.3 ps of its 533 ps with the
-inside share of slice 3. The slice's layout sizes its output buffers for a
+buffers fit into the 178 ps that two insides leave. The ring outputs of slice
+1, whose hop runs round the keep-out, come closest, at 487.4 ps of their
+533 ps. The slice's layout sizes its output buffers for a
 20 fF load, and from release 1.3 its sign-off times each output group into
 the largest load of wire and pins that the top puts on it: 17 fF on the ring
 and verdict outputs, 16 fF on ``desc_ready`` and ``init_done`` and 14 fF on
