@@ -353,7 +353,10 @@ Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
        ``desc_ready`` and ``init_done`` 16 fF, ``scan_out`` 14 fF, from
        16.7, 16.2, 15.4 and 13.2 fF measured on release 1.2's top).
      - slice sign-off timing before and after on release 1.2's layout
-       (release-1-3), and every release 1.3 run
+       (release-1-3), and every release 1.3 run. Not closed: the release
+       1.3 top loads ``desc_ready`` with 31.4 fF and the verdict and ring
+       outputs with up to 19.8 fF, above the committed loads; the slice
+       passes sign-off timing at those loads too (release-1-3)
    * - DR-38
      - The design review said that the as-built reviews were made by a
        reviewer with no part in the change, which names a person rather than
