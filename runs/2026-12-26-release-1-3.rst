@@ -56,7 +56,12 @@ paths are those of the table below.
      - SIGNOFF FAIL on ``drc`` alone (29 passed)
      - 965 s
 
-SECOND_RUN
+Second make signoff
+-------------------
+
+After the fix of DR-47, ``make signoff SIGNOFF_FLAGS=--record`` was started on
+a clean clone of commit 4b08e05 with an empty ``build/``, once the release
+runs had ended.
 
 Slice outputs at the top's loads
 --------------------------------
