@@ -59,9 +59,24 @@ paths are those of the table below.
 Second make signoff
 -------------------
 
-After the fix of DR-47, ``make signoff SIGNOFF_FLAGS=--record`` was started on
-a clean clone of commit 4b08e05 with an empty ``build/``, once the release
-runs had ended.
+After the fix of DR-47, ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean
+clone of commit 4b08e05 with an empty ``build/``, once the release runs had
+ended. It ended with "all sign-off steps passed" after 5,355 s (89 minutes),
+with the same four verdicts, and with ``make metal-review``, which had joined
+``make signoff`` after b205849, among its steps. Release 1.3 is this commit.
+Its layouts are those of the b205849 build on which the release runs were
+made: the final DEF, netlist and SPEF of both slices, the frozen top and the
+ECO have the same sha256 sums in both builds, and only the GDS files, which
+carry their write time, differ. ``--record`` renewed ``runs/signoff.csv``,
+committed after the run.
+
+.. code-block:: text
+
+   PASS shut_pin: [ERROR FLW-0989] 252 router markers and 0 nets without wires are left after the ECO; 0 retries, exit 2, 155 s
+   PASS no_rules: [ERROR FLW-0989] the routed layout cannot be extracted; 0 retries, exit 2, 6 s
+   eco-check-failures: 5 passed, 0 failed
+   metal equiv build/metal/inputs/eco/6_final.v against the patched RTL: exit 0 in 6 s
+   all sign-off steps passed
 
 Slice outputs at the top's loads
 --------------------------------
@@ -271,6 +286,7 @@ Not run here
 ------------
 
 The review checks of the metal-only change (``make metal-review``) joined
-``make signoff`` after commit b205849. They were run on this release's
-layouts in metal-review-1, whose copies of the base and metal-only netlists,
-DEFs and SPEFs have the same sha256 sums as this build's.
+``make signoff`` after commit b205849, so the first make signoff did not run
+them. The second did, and metal-review-1 ran them on the same layout files
+(the same sha256 sums). CI ran alone on a clean clone of 75ecfd9 with an empty
+``HOME`` and passed in 977 s. No CI was run on the release commit itself.
