@@ -288,5 +288,6 @@ Not run here
 The review checks of the metal-only change (``make metal-review``) joined
 ``make signoff`` after commit b205849, so the first make signoff did not run
 them. The second did, and metal-review-1 ran them on the same layout files
-(the same sha256 sums). CI ran alone on a clean clone of 75ecfd9 with an empty
-``HOME`` and passed in 977 s. No CI was run on the release commit itself.
+(the same sha256 sums). CI (``.ci/run`` with an empty ``HOME``) ran alone on
+clean clones of 75ecfd9 and of 1b1d32a, after the release record, and passed
+in 977 s and 945 s.
