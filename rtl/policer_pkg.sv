@@ -34,6 +34,7 @@ package policer_pkg;
   // configuration packets
   localparam logic [1:0] OPCODE_READ = 2'd0;
   localparam logic [1:0] OPCODE_WRITE = 2'd1;
+  localparam logic [1:0] OPCODE_READ_CLEAR = 2'd2;
   localparam logic [3:0] TARGET_TOP = 4'd8;
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_UNCLAIMED = 2'd1;

@@ -141,6 +141,7 @@ module policer_top
   logic                              write_counter;
   logic [5:0]                        counter_index;
   logic [47:0]                       write_value;
+  logic                              clear_counter;
   logic [15:0]                       tick_cycles;
   logic [15:0]                       time_now;
   logic [47:0]                       counter_value;
@@ -598,6 +599,7 @@ module policer_top
     .write_counter     (write_counter),
     .counter_index     (counter_index),
     .write_value       (write_value),
+    .clear_counter     (clear_counter),
     .tick_cycles       (tick_cycles),
     .tick_count        (time_now),
     .counter_value     (counter_value)
@@ -627,6 +629,7 @@ module policer_top
     .write_enable   (write_counter),
     .write_index    (counter_index),
     .write_value    (write_value),
+    .clear_enable   (clear_counter),
     .read_index     (counter_index),
     .read_value     (counter_value)
   );

@@ -32,6 +32,7 @@ module policer_top_config
   output logic             write_counter,
   output logic [5:0]       counter_index,
   output logic [47:0]      write_value,
+  output logic             clear_counter,
   input  logic [15:0]      tick_cycles,
   input  logic [15:0]      tick_count,
   input  logic [47:0]      counter_value
@@ -66,6 +67,7 @@ module policer_top_config
   logic [1:0]  word_count;
   logic [1:0]  packet_opcode;
   logic        length_fits;
+  logic        read_clear_header;
 
   logic [31:0] header;
   logic [31:0] data_high;
@@ -83,6 +85,7 @@ module policer_top_config
   logic        top_access;
   logic        top_write;
   logic        top_read;
+  logic        read_opcode;
 
   logic        header_start;
   logic [1:0]  status;
@@ -148,8 +151,12 @@ module policer_top_config
 
   // packet collection
   assign packet_opcode = (word_count == 2'd0) ? word_data[31:30] : header[31:30];
+  assign read_clear_header = word_data[31:30] == OPCODE_READ_CLEAR
+                          && word_data[29:26] == TARGET_TOP
+                          && word_data[25:22] == TABLE_COUNTERS;
   assign length_fits = (packet_opcode == OPCODE_READ && word_count == 2'd0)
-                    || (packet_opcode == OPCODE_WRITE && word_count == 2'd2);
+                    || (packet_opcode == OPCODE_WRITE && word_count == 2'd2)
+                    || (read_clear_header && word_count == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -196,8 +203,9 @@ module policer_top_config
   assign time_access = table_number == TABLE_TIME_BASE && index[15:1] == 15'd0;
   assign counter_access = table_number == TABLE_COUNTERS && index[15:6] == 10'd0;
   assign top_access = state == STATE_EXECUTE && !malformed && to_top;
+  assign read_opcode = opcode == OPCODE_READ || opcode == OPCODE_READ_CLEAR;
   assign top_write = top_access && opcode == OPCODE_WRITE;
-  assign top_read = top_access && opcode == OPCODE_READ && (time_access || counter_access);
+  assign top_read = top_access && read_opcode && (time_access || counter_access);
 
   // a top write takes effect in the cycle its response header is first valid
   assign write_tick_cycles = top_write && time_access && !index[0];
@@ -271,7 +279,7 @@ module policer_top_config
     end
   end
 
-  assign response_words = (status == STATUS_DONE && opcode == OPCODE_READ) ? 2'd2 : 2'd0;
+  assign response_words = (status == STATUS_DONE && read_opcode) ? 2'd2 : 2'd0;
   assign response_header = {opcode, target, table_number, status, 4'd0, index};
 
   // a top read returns the register as it is in the header's first cycle,
@@ -283,6 +291,9 @@ module policer_top_config
       top_read_first <= top_read;
     end
   end
+
+  // a read-and-clear clears the counter in the cycle in which it is read
+  assign clear_counter = top_read_first && opcode == OPCODE_READ_CLEAR;
 
   assign top_value = time_access ? {48'd0, index[0] ? tick_count : tick_cycles} : {16'd0, counter_value};
 

@@ -12,6 +12,7 @@ module policer_top_counters
   input  logic                                write_enable,
   input  logic [5:0]                          write_index,
   input  logic [47:0]                         write_value,
+  input  logic                                clear_enable,
   input  logic [5:0]                          read_index,
   output logic [47:0]                         read_value
 );
@@ -24,6 +25,7 @@ module policer_top_counters
   logic [8*PIPES-1:0]                counter_carry;
   logic [8*PIPES-1:0][23:0]          counter_high;
   logic [23:0]                       read_high;
+  logic                              read_wide;
 
   // verdicts are taken in the same cycle as the output station takes them,
   // so a counter holds every verdict of the cycles before its own
@@ -71,10 +73,15 @@ module policer_top_counters
         assign increment = 24'(count_error[pipe]);
       end
 
-      // a write replaces the count of the cycles before it
+      // a write replaces the count of the cycles before it, and a clear keeps
+      // the verdicts of its own cycle
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           low <= 24'd0;
+          carry <= 1'b0;
+          high <= '0;
+        end else if (clear_enable && read_index == 6'(INDEX)) begin
+          low <= increment;
           carry <= 1'b0;
           high <= '0;
         end else if (write_enable && write_index == 6'(INDEX)) begin
@@ -93,7 +100,10 @@ module policer_top_counters
     end
   end
 
-  assign read_high = counter_high[read_index] + 24'(counter_carry[read_index]);
+  // The high part of a 40-bit counter is 16 bits wide, so a carry pending at
+  // its wrap must not show in bit 40 of a read.
+  assign read_wide = read_index[2:0] >= 3'd3 && read_index[2:0] <= 3'd5;
+  assign read_high = (counter_high[read_index] + 24'(counter_carry[read_index])) & (read_wide ? 24'hFF_FFFF : 24'h00_FFFF);
   assign read_value = {read_high, counter_low[read_index]};
 
 endmodule

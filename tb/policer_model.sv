@@ -66,6 +66,8 @@ package policer_model;
     longint seen_balance, seen_peak, seen_pool;
     longint seen_committed_cost, seen_peak_cost, seen_debit;
     int seen_parent;
+    // a yellow or red verdict dropped only because of yellow_drop
+    bit seen_yellow_dropped, seen_red_dropped;
 
     function new();
       reset();
@@ -163,6 +165,8 @@ package policer_model;
       int committed_exponent, pool_exponent;
       bit aware;
 
+      seen_yellow_dropped = 1'b0;
+      seen_red_dropped = 1'b0;
       if (child >= children) begin
         color = RED;
         action = INDEX_ERROR;
@@ -228,11 +232,14 @@ package policer_model;
         tokens -= peak_cost;
       end
 
+      // yellow_drop drops yellow, and red whatever red_mark says
       case (color)
         GREEN: action = PASS;
-        YELLOW: action = MARK;
-        default: action = word[1] ? MARK : DROP;
+        YELLOW: action = word[2] ? DROP : MARK;
+        default: action = word[1] && !word[2] ? MARK : DROP;
       endcase
+      seen_yellow_dropped = color == YELLOW && word[2];
+      seen_red_dropped = color == RED && word[1] && word[2];
 
       balance[child] = committed;
       peak[child] = tokens;
@@ -336,35 +343,70 @@ package policer_model;
 
   class pipe_counters;
     bit [47:0] value [8];
+    // verdicts since the last write or reset, and what the read-and-clears returned of them
+    bit [47:0] total [8];
+    bit [47:0] drained [8];
+    int clears [8];
 
     function new();
       clear();
     endfunction
 
     function void clear();
-      foreach (value[k]) value[k] = '0;
+      foreach (value[k]) begin
+        value[k] = '0;
+        total[k] = '0;
+        drained[k] = '0;
+        clears[k] = 0;
+      end
     endfunction
 
     static function bit [47:0] mask(int k);
       return (k >= 3 && k <= 5) ? 48'hFFFF_FFFF_FFFF : 48'h00FF_FFFF_FFFF;
     endfunction
 
+    // what one verdict adds to counter k
+    static function longint increment(int k, bit [1:0] color, bit [1:0] action, int length);
+      int shade = color == GREEN ? 0 : (color == YELLOW ? 1 : 2);
+      case (k)
+        0, 1, 2: return shade == k ? 1 : 0;
+        3, 4, 5: return shade == k - 3 ? longint'(length) : 0;
+        6: return (action == DROP || action == INDEX_ERROR) ? 1 : 0;
+        default: return action == INDEX_ERROR ? 1 : 0;
+      endcase
+    endfunction
+
     function void add(int k, longint amount);
       value[k] = (value[k] + 48'(amount)) & mask(k);
+      total[k] = (total[k] + 48'(amount)) & mask(k);
     endfunction
 
     function void count(bit [1:0] color, bit [1:0] action, int length);
-      case (color)
-        GREEN: begin add(0, 1); add(3, length); end
-        YELLOW: begin add(1, 1); add(4, length); end
-        default: begin add(2, 1); add(5, length); end
-      endcase
-      if (action == DROP || action == INDEX_ERROR) add(6, 1);
-      if (action == INDEX_ERROR) add(7, 1);
+      for (int k = 0; k < 8; k++) add(k, increment(k, color, action, length));
     endfunction
 
     function void write(int k, bit [63:0] data);
       value[k] = data[47:0] & mask(k);
+      total[k] = value[k];
+      drained[k] = '0;
+      clears[k] = 0;
+    endfunction
+
+    // the value of the header cycle is returned, and the verdict of that cycle starts the new count
+    function bit [47:0] read_clear(int k);
+      bit [47:0] returned = value[k];
+      value[k] = '0;
+      return returned;
+    endfunction
+
+    function void drain(int k, bit [47:0] seen);
+      drained[k] = (drained[k] + (seen & mask(k))) & mask(k);
+      clears[k]++;
+    endfunction
+
+    // the returned values and a value seen now add up to the total counted up to now
+    function bit balanced(int k, bit [47:0] seen, bit [47:0] total_then);
+      return ((drained[k] + (seen & mask(k))) & mask(k)) == total_then;
     endfunction
   endclass
 
