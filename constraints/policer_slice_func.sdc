@@ -1,4 +1,4 @@
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -7,10 +7,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# the largest load of wire and pins that the frozen top puts on each group
-set_load 17 [get_ports {ring_out_* verdict_*}]
-set_load 16 [get_ports {desc_ready init_done}]
-set_load 14 [get_ports {scan_out*}]
+# The load budget of each output group, wire and pins, which the top's layout
+# must not exceed on any slice output (doc/integration.rst)
+set_load 20 [get_ports {ring_out_* verdict_* desc_ready init_done}]
+set_load 16 [get_ports {scan_out*}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -23,10 +23,19 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregf
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# ports, 60% of the period outside the slice
+# Port budgets. The ring's hop from one slice to the next is split 360 ps
+# inside for the inputs, whose claim compare at the pin enables the request
+# register, and 520 ps outside for the outputs, which cross the channel to the
+# next slice. Every other port has 40% of the period inside (480 ps outside).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 533 [all_inputs -no_clocks]
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+set other_inputs [get_ports {rst_n slice_id* desc_valid desc_child* desc_length* desc_color* time_now* scan_en scan_in*}]
+set other_outputs [get_ports {desc_ready init_done verdict_* scan_out*}]
+set_input_delay {*}$outside -max 440 $ring_inputs
+set_input_delay {*}$outside -max 480 $other_inputs
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 533 [all_outputs]
+set_output_delay {*}$outside -max 520 $ring_outputs
+set_output_delay {*}$outside -max 480 $other_outputs
 set_output_delay {*}$outside -min 0 [all_outputs]

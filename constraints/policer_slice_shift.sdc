@@ -7,10 +7,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 # environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# the largest load of wire and pins that the frozen top puts on each group
-set_load 17 [get_ports {ring_out_* verdict_*}]
-set_load 16 [get_ports {desc_ready init_done}]
-set_load 14 [get_ports {scan_out*}]
+# The load budget of each output group, wire and pins, which the top's layout
+# must not exceed on any slice output (doc/integration.rst)
+set_load 20 [get_ports {ring_out_* verdict_* desc_ready init_done}]
+set_load 16 [get_ports {scan_out*}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -24,23 +24,23 @@ set outside [at_mean_arrival clk]
 
 # descriptor pipes
 set descriptors [get_ports {desc*_valid desc*_child* desc*_length* desc*_color*}]
-set_input_delay {*}$outside -max 400 $descriptors
+set_input_delay {*}$outside -max 360 $descriptors
 set_input_delay {*}$outside -min 0 $descriptors
 set verdicts [get_ports {desc*_ready verdict*}]
-set_output_delay {*}$outside -max 445 $verdicts
+set_output_delay {*}$outside -max 400 $verdicts
 set_output_delay {*}$outside -min 0 $verdicts
 
 # configuration stream
 set requests [get_ports {cfg_in_valid cfg_in_data* cfg_in_last cfg_out_ready}]
-set_input_delay {*}$outside -max 355 $requests
+set_input_delay {*}$outside -max 320 $requests
 set_input_delay {*}$outside -min 0 $requests
 set responses [get_ports {cfg_in_ready cfg_out_valid cfg_out_data* cfg_out_last}]
-set_output_delay {*}$outside -max 355 $responses
+set_output_delay {*}$outside -max 320 $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # rst_n enters beside clk and the configuration pins and goes straight into the
-# first register of the reset tree, so it gets their 355 ps
-set_input_delay {*}$outside -max 355 [get_ports rst_n]
+# first register of the reset tree, so it gets their 320 ps
+set_input_delay {*}$outside -max 320 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chains, half the shift period outside the die

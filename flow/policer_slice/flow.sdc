@@ -6,10 +6,11 @@ source $::env(LAYOUT_ROOT)/constraints/policer_slice_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan_en is static in functional operation and changes only between shift
-# cycles of 10 ns, so its own paths have no setup check at 889 ps. Hold stays.
+# cycles of 10 ns, so its own paths have no setup check at 800 ps. Hold stays.
 set_false_path -setup -from [get_ports scan_en]
 
 # The outputs drive the top's wires to its stations, counters and the next
-# slice, up to 17 fF at the top, so the layout sizes their buffers for 20 fF.
-# Sign-off times them at the largest load measured on each group.
-set_load 20 [all_outputs]
+# slice, which the top holds within the load budgets of 20 fF (16 fF on
+# scan_out). The layout sizes their buffers for 24 fF, and sign-off times them
+# at the budgets.
+set_load 24 [all_outputs]
