@@ -309,7 +309,7 @@ PICTURE_MAX_KB ?= 150
 PYTHON ?= python3
 SLICE_PICTURE_RESOLUTION ?= 0.1
 TOP_PICTURE_RESOLUTION ?= 0.2
-TOP_SOURCES = $(LAYOUT_ROOT)/signoff/policer_top.sources.toml
+TOP_SOURCES = $(LAYOUT_ROOT)/signoff/policer_top_fast.sources.toml
 
 .PHONY: pictures pictures-commit
 

@@ -1,4 +1,4 @@
-include = "signoff/policer_slice.limits.toml"
+include = "signoff/policer_slice_fast.limits.toml"
 # reading the whole RTL for the rtl check takes about 7 minutes
 patience = 4
 design = "designs/policer_slice.json"
@@ -42,14 +42,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# every port has 60% of the period outside the slice, in both modes
+# Every port has 60% of the period outside the slice, but for the ring: its
+# inputs have 360 ps inside and its outputs 520 ps outside, since the request
+# register loads on a compare of ring_in_slice at the pin and the outputs cross
+# a channel to the next slice.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["*"]
@@ -59,24 +72,14 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# The outputs are timed into the largest load that the frozen top puts on
-# each port group, wire and load pins, as measured on the top's extracted
-# layout (runs/2026-12-26-release-1-3.rst). The layout sizes them for 20 fF.
+# outputs at the load budgets that the top must hold, wire and load pins
 [[timing.port]]
-name = ["ring_out*"]
-load_ff = 17.0
-
-[[timing.port]]
-name = ["verdict*"]
-load_ff = 17.0
-
-[[timing.port]]
-name = ["desc_ready", "init_done"]
-load_ff = 16.0
+name = ["ring_out*", "verdict*", "desc_ready", "init_done"]
+load_ff = 20.0
 
 [[timing.port]]
 name = ["scan_out*"]
-load_ff = 14.0
+load_ff = 16.0
 
 # the slice at the bench's workload, with its SRAM clocks gated (release 1.2)
 [[goal]]

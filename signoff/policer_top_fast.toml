@@ -1,4 +1,4 @@
-include = ["signoff/policer_top.limits.toml", "signoff/policer_top.sources.toml"]
+include = ["signoff/policer_top_fast.limits.toml", "signoff/policer_top_fast.sources.toml"]
 # reading the whole RTL for the rtl check takes about 7 minutes
 patience = 4
 design = "designs/policer_top.json"
@@ -37,9 +37,10 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
-# the hardened slice, with the views of its own layout
+# the hardened slice, with the views of its own layout and its own sign-off run
 [[macro]]
 name = "policer_slice"
+report = "build/signoff/policer_slice_fast/report.json"
 lef = "$slice/policer_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/policer_slice_slow.lib", typical = "$slice/policer_slice_typical.lib", fast = "$slice/policer_slice_fast.lib" }
@@ -73,31 +74,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = ["desc*"]
 modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["verdict*"]
 modes = ["shift"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
 
 # rst_n goes straight into the first register of the reset tree, beside the configuration pins
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.320]
 
 # scan ports share the north edge with the configuration stream in functional operation
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
 
 # and have half of the shift period outside the die in scan shift
 [[timing.port]]

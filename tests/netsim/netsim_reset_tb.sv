@@ -8,7 +8,7 @@ module netsim_reset_tb;
   localparam int READY_LATEST = 160;
   localparam int AFTER_READY = 64;
 
-  real period_ns = 0.889;
+  real period_ns = 0.8;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [CHAINS-1:0] scan_out;
