@@ -58,9 +58,11 @@ module policer_slice_ring
 
   assign take = ring_in_valid && !ring_in_kind && ring_in_slice == {1'b0, slice_id_pin} && state == IDLE;
 
-  // request register
+  // The request register follows the ring while idle and holds from the cycle
+  // that takes a request, so its hundred enables wait on the state alone and
+  // not on the compare of ring_in_slice at the pin. Nothing reads it in IDLE.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (state == IDLE) begin
       request_opcode <= ring_in_opcode;
       request_slice <= ring_in_slice;
       request_table <= ring_in_table;
