@@ -1,18 +1,23 @@
 Specification
 =============
 
-The policer meters the eight ingress pipes of a 4.8 Tb/s cloud access switch.
-Each pipe feeds one slice, a hardened partition placed eight times around the
-top logic. A slice accepts one descriptor per cycle and returns a color and an
-action for it, in descriptor order. The die is built in ASAP7 at 1.125 GHz (889
-ps) and holds about 198,000 cells and 96 SRAM macros.
+The policer meters the eight ingress pipes of a 5.6 Tb/s cloud access switch,
+700 Gb/s each. Each pipe feeds one slice, a hardened partition placed eight
+times around the top logic. A slice accepts one descriptor per cycle and
+returns a color and an action for it, in descriptor order. The die is built in
+ASAP7 at 1.25 GHz (800 ps) and holds about 198,000 cells and 96 SRAM macros.
+
+This is the 1.25 GHz grade of release 1.4, a new base on all layers with the
+function, pins and cycle behaviour of the release 1.3 die. Release 1.3 (commit
+4b08e05) stays the 1.125 GHz product and is built at that commit (see
+Revision 1.4).
 
 Each child of a slice is a two-rate three-color meter with a committed and a
 peak bucket. A child that runs short of committed tokens borrows from its
 parent's pool, up to its lending limit. What is seen at the ports, the packet
-formats, the tables and the metering arithmetic are given in the interface
-document (``doc/interface.rst``). This document describes how the design meets
-it: the slice pipeline, the top, the floorplan, the clock, power and test.
+formats, the tables and the metering arithmetic are given in the Interface
+document. This document describes how the design meets it: the slice
+pipeline, the top, the floorplan, the clock, power and test.
 
 Levels and names
 ----------------
@@ -22,37 +27,42 @@ Levels and names
 
    * - Item
      - Name
-   * - Top level, module and sign-off name
-     - ``policer_top``
-   * - Partition, module and sign-off name
-     - ``policer_slice``, instances ``u_slice0`` to ``u_slice7``
+   * - Top level
+     - module ``policer_top``, signed off as ``policer_top_fast``
+   * - Partition
+     - module ``policer_slice``, signed off as ``policer_slice_fast``,
+       instances ``u_slice0`` to ``u_slice7``
    * - Clock
      - ``clk``, one domain, port and SDC clock
    * - Reset
      - ``rst_n``, active low, synchronous, timed as an input
    * - Modes
-     - ``func`` at 889 ps, ``shift`` (scan shift) at 10 ns
+     - ``func`` at 800 ps, ``shift`` (scan shift) at 10 ns
    * - Sizing parameter
      - ``CHILDREN`` in ``policer_pkg``, 512
 
 Rates, units and time
 ---------------------
 
-The base unit of credit is 1/256 of a byte and a tick is 480 cycles (426.7 ns)
-after reset. The two were chosen together so that an 8-bit mantissa and a 4-bit
-exponent reach every rate from 10 Mb/s to 600 Gb/s within 1%:
+The base unit of credit is 1/256 of a byte, and a tick is ``tick_cycles``
+cycles, 480 after reset (384 ns). An 8-bit mantissa and a 4-bit exponent set
+each rate:
 
 * With the mantissa normalized to 128 to 255, the step between settings is at
-  most 1/128, so any rate is set within 0.4%.
-* The slowest setting (mantissa 128, exponent 0) is 0.5 bytes a tick, or 9.4
-  Mb/s. The fastest (255, exponent 15) is 32,640 bytes a tick, or 612 Gb/s.
-  Both bounds hold only for a tick from 450 to 489 cycles, and 480 lies inside.
+  most 1/128, so any rate is set within 0.4%. Below 128 the step is 1/m, which
+  stays within 1% down to a mantissa of 100.
+* The fastest setting (255, exponent 15) is 32,640 bytes a tick, or 680 Gb/s at
+  the reset tick, which is short of a 700 Gb/s pipe. Software therefore sets
+  ``tick_cycles`` from 391 to 466, which reaches every rate from 10 Mb/s to 700
+  Gb/s within 1%. The reset value stays 480 because the locked testbench reads
+  it. Revision 1.4 of the Interface document gives the arithmetic.
 * A bucket counts in units of its own rate's least step, so the refill
   (elapsed ticks times mantissa) is an exact integer and nothing is lost at a
   write-back.
-* At 255 units a tick, 10 ms is 23,438 ticks or 5.98 M units, within the 23
-  magnitude bits of the committed balance (8.39 M). A burst field reaches 8.36 M
-  units, so every bucket holds at least 10 ms at its rate.
+* A bucket gains at most 255 of its units a tick, so at the shortest tick of
+  the range a burst of 10 ms is at most 8.15 M units. That is within the 23
+  magnitude bits of the committed balance (8.39 M) and the largest burst field
+  (8.36 M units), so every bucket holds at least 10 ms at its rate.
 
 A frame of ``L`` bytes is ``256 L`` base units. For a bucket whose exponent is
 8 or less the conversion to its unit is exact. For larger exponents the unit is
@@ -65,8 +75,8 @@ reproducible by the reference model.
 The refill uses the elapsed time since the entry's last write. The timestamp in
 the state word holds 16 bits of the tick counter, and a 3-bit age in flops
 counts the counter's boundaries (bit 15 falling) since that write, so the
-elapsed time is exact up to 6 boundaries (393,216 ticks, 168 ms). Age 7 is
-reached only after the init sweep and means full buckets.
+elapsed time is exact up to 6 boundaries (393,216 ticks, 151 ms at the reset
+tick). Age 7 is reached only after the init sweep and means full buckets.
 
 Borrowing
 ---------
@@ -116,9 +126,9 @@ Slice pipeline
      - verdict
      - verdict on the slice pins
 
-The port-to-port latency is 10 cycles without contention: the top's input
-station, S0 to S7 and the top's output station. The specification's bound is
-11 cycles, and the eleventh is kept for a stage that timing may still need.
+The port-to-port latency is exactly 10 cycles without contention: the top's
+input station, S0 to S7 and the top's output station. The locked testbench
+holds it at 10, so the specification's bound of 11 cycles is not used.
 
 Issue slot
 ~~~~~~~~~~
@@ -154,7 +164,7 @@ slot while they are held: a forced refresh, and a ring request that has waited
 8 cycles. While either waits, no descriptor issues, so that a stream of
 descriptors that alternately touches its child and its parent cannot postpone
 it. The pipeline model found that starvation without the reservation (see
-``doc/models.rst``).
+the Protocol models document).
 
 Dependency tracker
 ~~~~~~~~~~~~~~~~~~
@@ -182,8 +192,10 @@ descriptor beyond the 11-cycle bound.
 
 With children drawn uniformly over 512 and four children to a parent, the
 parent of a new descriptor matches one of the five in flight with a
-probability of about 4%, which gives roughly 0.88 descriptors a cycle (990 M/s)
-against the 893 M/s minimum-frame rate of a 600 Gb/s pipe.
+probability of about 4%. Release 1.3's bench ran such traffic at 998.3 M/s at
+1.125 GHz (release-1-3), about 0.89 descriptors a cycle, which is about 1,109
+M/s at 800 ps against the 1,041.7 M/s minimum-frame rate of a 700 Gb/s pipe
+(700e9 / (84 x 8)).
 
 Refresh engine
 ~~~~~~~~~~~~~~
@@ -331,8 +343,8 @@ that returns unclaimed is answered with status 1.
 The time base is a divider and a 16-bit tick counter, which reaches every slice
 from its register. The counters keep, for each pipe, frames (40 bits) and bytes
 (48 bits) of each color, dropped frames and index errors. A 40-bit frame
-counter lasts 977 s at 1.125 G frames a second, and a 48-bit byte counter 62
-minutes at 75 GB/s.
+counter lasts 879 s at 1.25 G frames a second, and a 48-bit byte counter 53
+minutes at 87.5 GB/s (700 Gb/s).
 
 ``rst_n`` is registered in the top and fanned out through a registered tree.
 The ready stations take the reset from its first stage, at least two cycles
@@ -427,6 +439,16 @@ channel and the margins give 369.9 um. The die is 555.6 by 369.9 um (1.50 to
 keep-out takes the south c1 slot, 97.5 by 178.8 um, from the south edge to the
 central channel.
 
+The figures above come from release 1.0's first synthesis. Its RTL freeze fixed
+the slice at 97.255 by 168.425 um and the die at 554.7 by 369.4 um
+(rtl-freeze), and releases 1.1 to 1.3 kept that outline. The 1.25 GHz grade
+keeps the floorplan: the slices in two rows of five slots, the keep-out in the
+south c1 slot, the top region at north c2, channels of at most 12 um, a die of
+about 1.5 to 1 and the same pin edges. Its outline is fixed at the RTL freeze
+of the grade's netlist, from 52% starting utilization as above, and from then
+on it is a goal on ``die_area_um2`` at both levels. The grade's RTL freeze
+record in ``runs/`` gives the slice and die dimensions.
+
 Layers
 ~~~~~~
 
@@ -453,7 +475,8 @@ west half, so the branches to slices 1 and 3 beside it run long, and the others
 are matched to them. The script reports every tap's arrival at SS and FF, and
 the taps lie within 20 ps of each other. Each slice builds its own tree from
 its tap, and the top's own registers hang on trees from H-tree nodes that are
-balanced to the slices' mean register arrival.
+balanced to the slices' mean register arrival. The budgets below hold
+unchanged at 800 ps.
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +507,10 @@ The taps lie at 199.0 to 205.3 ps at SS and 131.6 to 135.9 ps at FF, within
 A path between two slices on the two halves of the tree shares only the pin,
 root and trunk of the clock, 71 ps at SS. With the 5% derates the rest of its
 launch and capture clock paths, about 360 ps at SS and 210 ps at FF, cost
-about 33 ps of setup at SS and 21 ps of hold at FF. The ring hop from slice 3
-to slice 5 keeps 186.2 ps of setup slack at SS and 118.0 ps of hold slack at
-FF in flat timing, and the descriptor inputs of slice 1 beside the keep-out
-keep 458.1 ps and 44.1 ps (release-1).
+about 33 ps of setup at SS and 21 ps of hold at FF. In flat timing at 889 ps the
+ring hop from slice 3 to slice 5 kept 186.2 ps of setup slack at SS and 118.0
+ps of hold slack at FF, and the descriptor inputs of slice 1 beside the
+keep-out kept 458.1 ps and 44.1 ps (release-1).
 
 Timing budgets
 --------------
@@ -500,40 +523,85 @@ and late, on cells and nets. The macros have a typical view only and carry a
 .. list-table::
    :header-rows: 1
 
-   * - Port group
+   * - Die port group
      - Input delay (ps)
      - Output delay (ps)
-   * - Descriptors, ``desc<p>_ready``, verdicts
+     - Share of the period
+   * - Descriptors
+     - 360
+     -
+     - 45%
+   * - ``desc<p>_ready``, verdicts
+     -
      - 400
-     - 445
+     - 50%
    * - Configuration stream
-     - 355
-     - 355
+     - 320
+     - 320
+     - 40%
+   * - ``rst_n``, scan ports in ``func``
+     - 320
+     - 320
+     - 40%
 
-The delays count from the mean clock arrival at the port registers. At the
-slice, the outside of every port gets 60% of the period (533 ps). Every slice
-input but ``clk``, ``scan_en`` and ``scan_in`` is registered next to its pin,
-and every output comes from a register, so a port path inside the slice is a
-register and a buffer (356 ps). A slice-to-slice hop then keeps 178 ps of wire
-and buffers after both insides.
+The delays count from the mean clock arrival at the port registers, and each
+group keeps the share of the period that it had in release 1.3.
+
+Every slice input but ``clk``, ``scan_en`` and ``scan_in`` is registered next
+to its pin, and every output comes from a register, so most port paths inside
+the slice are a register and a buffer. Those ports keep 40% of the period
+inside. A ring input is more than that, because the request register loads on
+a compare of ``ring_in_slice`` at the pin, and a 40% split would fail both ends
+of a ring hop that fits in 800 ps (F-1 of the design review). The ring ports
+therefore take a split of their own, which the integration notes derive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port group
+     - Inside (ps)
+     - Outside (ps)
+   * - Ring inputs
+     - 360
+     - 440
+   * - Ring outputs
+     - 280
+     - 520
+   * - Every other port in ``func``
+     - 320
+     - 480
+   * - Every port in ``shift``
+     - 4,000
+     - 6,000
+
+A hop from one slice to the next keeps 160 ps of wire and buffers after the
+ring output's 280 ps and the ring input's 360 ps. The slice's outputs are
+timed into the load budgets of the integration notes.
 
 Power
 -----
 
 The static IR-drop limit of 3% is shared as 1% inside a slice and 2% in the
 top, since their drops add. For the analysis each ``fakeregfile_128x64`` counts
-3 mW, each ``fakeram7_128x64`` 2 mW, each ``fakeregfile_64x64`` 1.5 mW and each
-``fakeram7_64x28`` 1 mW, 25 mW a slice (4 x 3 + 4 x 2 + 2 x 1.5 + 2 x 1).
+3.34 mW, each ``fakeram7_128x64`` 2.23 mW, each ``fakeregfile_64x64`` 1.67 mW
+and each ``fakeram7_64x28`` 1.12 mW, 27.86 mW a slice. These are release 1.3's
+figures (3, 2, 1.5 and 1 mW, 25 mW a slice) raised by the 11% of the faster
+clock and rounded up.
+
+Power grows with the clock. Release 1.3 drew 45.8 mW a slice and 375.9 mW a
+die at the workload (release-1-3), so the grade is expected to draw about 51
+mW a slice and 420 mW a die, against limits of 60 and 500 mW. Both are
+estimates scaled from release 1.3 until the grade's layout is signed off.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off computes power at TT from the activity of the testbench's workload
-run on the routed netlist. Its macro power is the 25 mW analysis figure, the
+run on the routed netlist. Its macro power is the analysis figure, the
 leakage in the kit's views, and the clock-pin energy of those views, 1.345 pJ
 on each edge whether or not the macro is enabled. An SRAM clock pin that runs
-every cycle therefore draws 3.03 mW at 889 ps, and the 18 pins of a slice
-drew 54.5 mW in release 1.1.
+every cycle therefore draws 3.36 mW at 800 ps (3.03 mW at 889 ps), and the 18
+pins of a slice drew 54.5 mW in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +691,8 @@ crosses, and M6 and M7 carry no supply.
 
 The grid is sized for the current of a slice strap. A slice of release 1.1
 drew about 91 mW, 130 mA on each rail, so each of its 27 straps a rail carries
-about 4.8 mA. The gated slice of release 1.2 draws half of that, and the grid
-keeps the size derived here. A
+about 4.8 mA. The gated slice of release 1.2 draws half of that, the grade
+is expected to draw about 51 mW, and the grid keeps the size derived here. A
 strap of 0.408 um has 1.135 ohm/um at the kit's 0.463 ohm a square, and a
 stack with 40 cuts in each of V5, V6 and V7 has 0.705 ohm. With an M8 strap of
 the rail every 2.732 um, the worst point of a strap lies 1.37 um from two
@@ -692,8 +760,9 @@ Revision 1.1
 Release 1.1 adds the read-and-clear of the verdict counters (see the
 revision section of the interface document) as an ECO on the routed top of
 release 1.0. The slices, their views and the top's RTL, scripts and database of
-release 1.0 stay as they are, and ``make`` still rebuilds them. The patches in
-``eco/`` change a copy of the RTL and the testbench under ``build/eco/src``.
+release 1.0 stayed as they were, and up to release 1.3 ``make`` rebuilt them
+and applied the revision's patches to a copy of the RTL and the testbench
+under ``build/eco/src``. Release 1.4 folds the change into the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -818,7 +887,7 @@ metal differs.
    :header-rows: 1
 
    * - RTL unit
-     - Change (``eco/yellow_drop_rtl.patch``)
+     - Change
    * - ``policer_meter``
      - bit 2 of the S2 configuration word carried as ``s3_yellow_drop`` to
        ``s6_yellow_drop`` beside ``red_mark``, and a verdict that would be
@@ -895,6 +964,12 @@ net's driver, so that the patch's wires load the buffer rather than the
 base's own paths. The stage stops with its own message where a patch cell
 finds no free spare of its type.
 
+From release 1.4 the stage takes a spare only within the distance limit of the
+metal-only stage from the pins that it joins, and a spare buffer only within
+that limit of its driver. Where no free spare of the type lies within the
+limit, the stage stops with its own message rather than take a farther one
+(R-3 of the design review). The value of the limit is still to be set.
+
 The stage (``make slice-metal``, ``flow/slice_eco.mk``) then:
 
 #. joins the pins to the nets in the routed base's database. No cell is added,
@@ -910,6 +985,112 @@ Timing is repaired only with further spares, and the base's cells, fill and
 clock tree stay as they are, which sign-off's frozen check holds. The
 metal-only slice keeps the base's abstract and, within 4 ps, its timing views
 (``make slice-eco-views``), so the top is not laid out again for it.
+
+Revision 1.4
+------------
+
+Release 1.4 is a faster grade of the same policer, for a switch of eight
+700 Gb/s pipes (5.6 Tb/s). It is a new base on all layers at 1.25 GHz
+(800 ps), with the function, pins and cycle behaviour of the release 1.3 die,
+and its port-to-port latency stays exactly 10 cycles. Release 1.3 (commit
+4b08e05) stays the 1.125 GHz product and is built at that commit.
+
+The RTL has the read-and-clear of revision 1.1 and ``yellow_drop`` of revision
+1.3 folded in, and the testbench is the locked one with both. The 1.125 GHz
+levels (``policer_slice``, ``policer_slice_eco``, ``policer_top`` and
+``policer_top_eco``) leave main, and so do the ECO stages made for them, the
+read-and-clear's gate patch on the frozen top and the ``yellow_drop``
+metal-only patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``policer_slice_fast``
+     - module ``policer_slice`` at 800 ps, with release 1.3's spare groups
+   * - ``policer_top_fast``
+     - module ``policer_top`` at 800 ps on the views of
+       ``policer_slice_fast``, with spare groups in its own region and in the
+       central channel
+
+The clock's uncertainty, derates, corners and tree targets are those of
+release 1.3, and ``shift`` stays at 10 ns. The port budgets are given under
+Timing budgets and the outline under Die outline.
+
+Spares of the top
+~~~~~~~~~~~~~~~~~
+
+The top's region and the central channel carry spare groups of the slice's mix,
+placed so that every standard cell of the top lies within 20 um of a group
+(``make top-spares``, with its bad inputs in ``make top-spares-failures``). The
+spare check, the metal-only stage and the view comparison stay as tools of the
+new base, each with its bad-input cases.
+
+No metal-only change is made or claimed on this base. In release 1.3 a patch
+of 35 spares took up to 56 ps from base paths near it (M-11 of the design
+review), and at 800 ps the base keeps far less slack. A later change must
+therefore show its own timing.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - Descriptor rate, no conflicts
+     - 1,249 M/s, against 1,250 M/s at one descriptor a cycle
+   * - Descriptor rate, random children
+     - 1,042 M/s, the minimum-frame rate of a 700 Gb/s pipe
+   * - Descriptor to verdict
+     - exactly 10 cycles, as the locked testbench holds it
+   * - Power at the workload
+     - 60 mW a slice, 500 mW a die
+   * - Cells
+     - 46,000 in the slice, 28,000 in the top's own logic
+   * - Area
+     - ``die_area_um2`` of both levels, from the grade's RTL freeze
+
+The cell ceilings are twice the estimates under Sizes (F-5 of the design
+review).
+
+Verification
+~~~~~~~~~~~~
+
+Besides the locked testbench, which runs on the new RTL as on every release,
+the grade is held to release 1.3's behaviour and to its own rate range by the
+checks below. The lockstep simulation, the equivalence proofs and the rates
+testbench run in CI and in ``make signoff``, and the lockstep simulation and
+the rates testbench must also fail on their bad inputs. Coverage and mutants
+are sign-off's own checks on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Targets
+     - Passes when
+   * - Lockstep simulation
+     - ``make lockstep``, ``make lockstep-failures``
+     - release 1.3's RTL with the read-and-clear and ``yellow_drop`` patches,
+       run beside the new RTL on the same stimulus, agrees with it at the
+       ports in every cycle
+   * - Equivalence of mapped units
+     - ``make lockstep-equiv``
+     - every unit whose registers map between the two RTLs is proved equal
+   * - Rates testbench
+     - ``make rates``, ``make rates-failures``
+     - ticks of 391 and 466 cycles meter rates from 10 Mb/s to 700 Gb/s
+       within 1%, mantissas below 128 at exponent 0 included, and a 10 ms
+       burst at 700 Gb/s fits the balance
+   * - Coverage of the new RTL
+     - sign-off
+     - 90% of lines and of branches
+   * - Mutants of the new RTL
+     - sign-off
+     - 85% caught over all modules and 70% in control logic
 
 Sizes
 -----
