@@ -9,7 +9,8 @@ the verdict counters through in-band packets on the configuration stream.
 Everything in this document is seen at the ports of ``policer_top``, except
 the section on the slice ports, which integration and the slice's own
 constraints use. One clock, ``clk``, times every port. A cycle is one period of
-``clk`` (889 ps in the ``func`` mode).
+``clk``, 800 ps in the ``func`` mode of the 1.25 GHz grade (release 1.4) and
+889 ps in release 1.3.
 
 Sizing
 ------
@@ -180,12 +181,13 @@ held after it has waited 8 cycles stops it for up to 12 cycles more (see the
 ordering section). The descriptors behind a delayed one wait in order.
 
 A forced refresh also delays descriptors. A refresh sweep is forced once it has
-seen two boundaries of the tick counter. Boundaries are 28 ms apart at the
-reset tick, so this needs about 28 ms of load without idle slots, or software
-that shortens the tick or writes the tick counter. While a sweep is forced, a
-refresh takes the slot ahead of the descriptor at the head of the queue in at
-most every other cycle, and a refresh that is held by a conflict stops
-descriptors until it issues, for at most five cycles.
+seen two boundaries of the tick counter. Boundaries are 65,536 ticks apart
+(25.2 ms at the reset tick, 20.5 ms at a tick of 391 cycles), so this needs
+about 20 to 25 ms of load without idle slots, or software that shortens the
+tick or writes the tick counter. While a sweep is forced, a refresh takes the
+slot ahead of the descriptor at the head of the queue in at most every other
+cycle, and a refresh that is held by a conflict stops descriptors until it
+issues, for at most five cycles.
 
 The descriptor is metered at the time base value of cycle ``v-7``, where ``v``
 is the cycle in which its verdict is valid at the pins (see the time base
@@ -199,7 +201,7 @@ Units and time
 --------------
 
 The base unit of credit is 1/256 of a byte. The time base counts ticks, and a
-tick is ``tick_cycles`` cycles (480 after reset, 426.7 ns at 889 ps).
+tick is ``tick_cycles`` cycles (480 after reset, 384 ns at 800 ps).
 
 A rate or size field of 12 bits holds a mantissa ``m`` (bits 11:4) and an
 exponent ``e`` (bits 3:0).
@@ -211,10 +213,10 @@ exponent ``e`` (bits 3:0).
   a parent pool in the unit of the parent's rate.
 * A burst or lending limit field gives ``m * 2^e`` units of its bucket.
 
-With ``m`` from 128 to 255 every rate from 9.4 Mb/s to 612 Gb/s is set within
-0.4%. At 255 units a tick, a burst of 10 ms at the rate is 5.98 M units, which
-the 23-bit magnitude of the committed balance holds (the largest field value is
-8,355,840 units).
+At the reset tick, ``m`` from 128 to 255 sets every rate from 10.4 Mb/s to
+680 Gb/s within 0.4%. Revision 1.4 gives the ticks that reach 10 Mb/s to
+700 Gb/s and shows that a burst of 10 ms at any rate fits the 23-bit
+magnitude of the committed balance.
 
 The refill of a bucket is the elapsed time in ticks times ``m``, added exactly,
 and the bucket is then clamped at its burst. A frame of ``L`` bytes costs
@@ -728,8 +730,8 @@ Revision 1.1: read-and-clear of the counters
 Release 1.1 adds one request, which reads a verdict counter and clears it in
 the same cycle, so that software can poll the counters without losing the
 verdicts that a read followed by a write of zero would lose. Everything else
-in this document holds for both releases. The ``eco/`` patches give the
-revision's RTL and testbench.
+in this document holds for both releases. From release 1.4 the RTL and the
+testbench carry the revision.
 
 Encoding
 ~~~~~~~~
@@ -824,8 +826,8 @@ red verdicts are dropped too, whatever ``red_mark`` says, because a child that
 drops its yellow frames must never forward its red ones. Color, tokens,
 borrow and counters are unchanged: a yellow verdict that is dropped counts as
 yellow and as dropped. The init sweep writes the bit as 0, and index errors
-keep their own action. The ``eco/`` patches give the revision's RTL, model and
-testbench.
+keep their own action. From release 1.4 the RTL, the model and the testbench
+carry the revision.
 
 .. list-table:: Action by color and flags
    :header-rows: 1
@@ -857,6 +859,63 @@ The bit is read with the rest of the word when a descriptor is metered, so a
 configuration write takes effect as any other field does (see ordering): it
 waits behind descriptors of its child that are already in the pipeline, and
 the descriptors behind it see the new bit.
+
+Revision 1.4: the 1.25 GHz grade
+---------------------------------
+
+Release 1.4 runs the policer at 1.25 GHz, so a cycle is 800 ps, while release
+1.3 stays at 889 ps. The ports, packets, tables and encodings are those of
+release 1.3 with revisions 1.1 and 1.3, and so is every time counted in
+cycles. A verdict appears exactly 10 cycles after its descriptor without
+contention. What changes is the length of a cycle, and with it that of a tick.
+
+The reset value of ``tick_cycles`` stays 480, which is 384 ns. At that tick
+the largest rate field (``m`` = 255, ``e`` = 15, or 32,640 bytes a tick) gives
+680 Gb/s, short of a 700 Gb/s pipe. Software that meters such a pipe sets
+``tick_cycles`` from 391 to 466, which reaches every rate from 10 Mb/s to
+700 Gb/s within 1%. The bounds follow from the rate of a field, ``m * 2^(e-8)``
+bytes a tick, with a tick of ``tick_cycles`` x 0.8 ns:
+
+* At 466 cycles (372.8 ns) the largest field gives 32,640 bytes in 372.8 ns,
+  about 700 Gb/s. A longer tick does not reach 700 Gb/s.
+* At 391 cycles (312.8 ns) a 10 Mb/s child needs about 0.391 bytes a tick,
+  ``m`` near 100 at ``e`` = 0. Below 128 the step between mantissas is 1/m,
+  and 100 is the smallest mantissa whose step is at most 1%, so a shorter
+  tick cannot set 10 Mb/s within 1%.
+* At any tick from 391 to 466 the slowest rates take mantissas from 100 to
+  127 at exponent 0, and every other rate a normalized mantissa, set within
+  0.4%.
+
+.. list-table:: Settings at three ticks
+   :header-rows: 1
+
+   * - ``tick_cycles``
+     - Tick (ns)
+     - Largest field (Gb/s)
+     - 10 Mb/s
+     - 700 Gb/s
+   * - 480 (reset)
+     - 384.0
+     - 680.0
+     - ``m`` = 123, ``e`` = 0
+     - not reached
+   * - 466
+     - 372.8
+     - 700.4
+     - ``m`` = 119, ``e`` = 0
+     - ``m`` = 255, ``e`` = 15
+   * - 391
+     - 312.8
+     - 834.8
+     - ``m`` = 100, ``e`` = 0
+     - ``m`` = 214, ``e`` = 15
+
+A bucket gains at most 255 of its units a tick. At 391 cycles a burst of
+10 ms is 31,969 ticks, or at most 8.15 M units, which the 23-bit magnitude of
+the committed balance (8,388,608 units) and the largest burst field
+(8,355,840 units) both hold. A burst of 10 ms at 700 Gb/s therefore fits at
+every tick of the range. The project's rates testbench (``make rates``)
+checks these settings.
 
 Slice ports
 -----------
