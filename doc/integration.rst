@@ -2,16 +2,22 @@ Integration notes
 =================
 
 The policer is delivered as one die-level block, ``policer_top``, that contains
-eight copies of the hardened slice ``policer_slice``. These notes give what the
-chip needs from its surroundings and what each slice needs from the top.
+eight copies of the hardened slice ``policer_slice``. In the 1.25 GHz grade of
+release 1.4 both run at 800 ps and are signed off as ``policer_top_fast`` and
+``policer_slice_fast``. These notes give what the chip needs from its
+surroundings and what each slice needs from the top. Release 1.3, the
+1.125 GHz product, is built at commit 4b08e05.
 
 Die and pins
 ------------
 
-The die is 554.7 by 369.4 um. Pipes 0 to 3 enter on the west edge and pipes 4 to 7
-on the east edge. ``clk``, ``rst_n``, the configuration stream and the scan
-ports are on the north edge near its middle. Every port has a driver of
-``BUFx2_ASAP7_75t_R`` strength and a 5 fF load in the constraints.
+The grade keeps the floorplan and pin edges of release 1.3, whose die was
+554.7 by 369.4 um. Its outline is fixed at the RTL freeze of the grade's
+netlist, and the RTL freeze record in ``runs/`` gives the dimensions. Pipes 0
+to 3 enter on the west edge and pipes 4 to 7 on the east edge. ``clk``,
+``rst_n``, the configuration stream and the scan ports are on the north edge
+near its middle. Every port has a driver of ``BUFx2_ASAP7_75t_R`` strength and
+a 5 fF load in the constraints.
 
 The keep-out for the die's process and thermal monitor is the south slot
 beside the west corner, about one slice in size and centred near 0.3 of the die
@@ -23,10 +29,11 @@ Clock and reset
 
 ``clk`` enters mid-north and is distributed by the project's H-tree on M6 and
 M7 to one tap per slice. The tap report (``make top-taps``) gives each tap's
-arrival at SS and FF. On the routed top the taps lie at 195.4 to 202.4 ps at SS
-and 129.5 to 134.1 ps at FF. Flat timing across both levels reads an insertion
-delay of at most 448.3 ps at SS and a skew of 42.6 ps at SS and 41.6 ps at FF
-(limits 600 and 100 ps, release-1-2).
+arrival at SS and FF. The clock's limits, given under Clock, supply and
+outline, hold unchanged at 800 ps. On the routed top of release 1.2 the taps
+lay at 195.4 to 202.4 ps at SS and 129.5 to 134.1 ps at FF, and flat timing
+read an insertion delay of at most 448.3 ps at SS and a skew of 42.6 ps at SS
+and 41.6 ps at FF (release-1-2).
 
 ``rst_n`` is synchronous and must be low for at least 16 cycles. The policer
 takes configuration and descriptors again once ``cfg_in_ready`` and
@@ -37,12 +44,73 @@ Per-slice budgets
 -----------------
 
 Every slice input except ``clk``, ``scan_en`` and ``scan_in`` is registered
-next to its pin, and every output comes from a register, so a port path inside
-the slice is a register and a buffer. The slice constraints therefore give the
-outside of each port 60% of the period and leave the rest inside. At 889 ps
-that is 533 ps outside and 356 ps inside, and in ``shift`` it is 6 ns outside
-and 4 ns inside of the 10 ns period. A hop from one slice to another keeps 178
-ps for wire and buffers after both insides.
+next to its pin, and every output comes from a register, so most port paths
+inside the slice are a register and a buffer. The slice constraints give those
+ports 40% of the period inside and the rest outside, 320 and 480 ps at 800 ps.
+In ``shift`` every port has 6 ns outside and 4 ns inside of the 10 ns period.
+
+The ring ports take a split of their own. A ring input is not only a register
+and a buffer, because the request register loads on a compare of
+``ring_in_slice`` at the pin. On the base slice of release 1.3 that path
+(``ring_in_slice[3]`` to ``u_ring.request_data[34]``) used 333.9 ps of its 356
+ps inside, with a setup slack of 22.1 ps, and the ring outputs of slice 1,
+whose hop runs round the keep-out, reached 487.6 ps outside on the frozen top
+(release-1-3). At 800 ps a 40% split would fail both ends of that hop, against
+320 ps inside and 480 ps outside, although the hop as a whole fits in the
+period. Ring inputs therefore get 360 ps inside and 440 ps outside, and ring
+outputs 520 ps outside, which leaves 280 ps inside for a path that used 250.2
+ps on release 1.3's metal-only slice. A hop from one slice to the next then
+keeps 160 ps for the top's wire and buffers between the two insides, and after
+global routing the top resizes the buffers of every ring hop until they fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Outside budget (ps)
+     - Inside budget (ps)
+     - Load budget (fF)
+   * - Descriptor inputs (``desc_valid``, ``desc_child``, ``desc_length``,
+       ``desc_color``)
+     - 480
+     - 320
+     -
+   * - ``desc_ready`` and ``verdict_*`` outputs
+     - 480
+     - 320
+     - 20
+   * - Ring inputs (``ring_in_*``)
+     - 440
+     - 360
+     -
+   * - Ring outputs (``ring_out_*``)
+     - 520
+     - 280
+     - 20
+   * - Time base (``time_now``)
+     - 480
+     - 320
+     -
+   * - Reset (``rst_n``)
+     - 480
+     - 320
+     -
+   * - Slice number (``slice_id``)
+     - 480
+     - 320
+     -
+   * - ``init_done``
+     - 480
+     - 320
+     - 20
+   * - ``scan_in`` in ``shift``
+     - 6,000
+     - 4,000
+     -
+   * - ``scan_out`` in ``shift``
+     - 6,000
+     - 4,000
+     - 16
 
 Both sides count from the mean late clock arrival at the registers of the slice
 concerned, since setup takes the late arrival of the reference register in the
@@ -64,98 +132,61 @@ each group at SS. It fails when a figure is over its budget, when a pin has no
 timed path, or when a netlist, parasitics or constraints file cannot be read.
 Inputs that the top ties to a constant and outputs that it leaves unloaded are
 counted apart. ``scan_en`` is held by case analysis in both modes and has no
-timed path. The figures below come from the layouts of the metal-only slice
-and the ECO top, the die as it ships, of release-1-3.
+timed path. The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2,
+the first slice on the ring, and leaves the index, opcode, slice and table
+outputs of slice 4, the last one, unloaded.
 
-.. list-table::
-   :header-rows: 1
+No layout of the grade exists yet, so no figure is reached against these
+budgets. Release 1.3's die, at 889 ps, reached 486.0 ps outside on
+``init_done``, 472.6 ps on ``time_now`` and 457.5 ps on ``desc_ready`` and the
+verdicts (release-1-3). These lie near or above the grade's 480 ps, so the
+grade's top must shorten those routes.
 
-   * - Port group
-     - Outside budget (ps)
-     - Inside budget (ps)
-     - Slice inside, SS (ps)
-     - Top outside, SS (ps)
-   * - Descriptor inputs (``desc_valid``, ``desc_child``, ``desc_length``,
-       ``desc_color``)
-     - 533
-     - 356
-     - 314.5
-     - 319.8
-   * - ``desc_ready`` and ``verdict_*`` outputs
-     - 533
-     - 356
-     - 249.1
-     - 457.5
-   * - Ring inputs (``ring_in_*``)
-     - 533
-     - 356
-     - 335.5
-     - 422.0
-   * - Ring outputs (``ring_out_*``)
-     - 533
-     - 356
-     - 250.2
-     - 487.4
-   * - Time base (``time_now``)
-     - 533
-     - 356
-     - 257.3
-     - 472.6
-   * - Reset (``rst_n``)
-     - 533
-     - 356
-     - 238.4
-     - 217.1
-   * - Slice number (``slice_id``)
-     - 533
-     - 356
-     - 235.4
-     - tied to constants
-   * - ``init_done``
-     - 533
-     - 356
-     - 231.8
-     - 486.0
-   * - ``scan_in`` in ``shift``
-     - 6,000
-     - 4,000
-     - 223.2
-     - 5,399.3
-   * - ``scan_out`` in ``shift``
-     - 6,000
-     - 4,000
-     - 226.2
-     - 5,505.5
+Output loads
+~~~~~~~~~~~~
 
-Every group meets its budget, and the ring outputs come closest. After global
-routing the top resizes the buffers of every ring hop until its wire and
-buffers fit into the 178 ps that two insides leave. The ring outputs of slice
-1, whose hop runs round the keep-out, come closest, at 487.4 ps of their
-533 ps. The slice's layout sizes its output buffers for a
-20 fF load, and from release 1.3 its sign-off times each output group into
-the largest load of wire and pins that the top puts on it: 17 fF on the ring
-and verdict outputs, 16 fF on ``desc_ready`` and ``init_done`` and 14 fF on
-``scan_out``.
-The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2, the first slice
-on the ring, and leaves the index, opcode, slice and table outputs of slice 4,
-the last one, unloaded.
+Each slice output has a load budget of wire and pins: 20 fF on ``ring_out_*``,
+``verdict_*``, ``desc_ready`` and ``init_done``, and 16 fF on ``scan_out``.
+The top's layout must not exceed the budget on any slice output, and the slice
+is signed off at the budgets. The slice's layout sizes its output buffers for
+24 fF, a fifth above the budget.
+
+The budgets replace loads measured on one build of the top, because each build
+moves them. Release 1.3's slice was signed off at the largest loads of release
+1.2's top, 16.7, 16.2, 15.4 and 13.2 fF (ring, verdict, ``init_done`` and
+``scan_out`` outputs), rounded up. Release 1.3's top, built again on that
+slice's views, put 31.4 fF on ``desc_ready`` of slice 2, a 30.9 fF wire to a
+gate that the top's repair had placed far off, 19.8 fF on ``verdict_valid``
+and 18.1 fF on ``ring_out_data[56]`` (release-1-3). The budgets lie above
+every load of both tops but the 31.4 fF on ``desc_ready``, which is fixed at
+its cause in the top rather than taken into the budget (R-1 of the design
+review).
+
+The top's flow holds each slice output under its budget, and ``make
+top-slice-loads`` reads the top's extracted layout and fails on any slice
+output over its budget, with its bad inputs in ``make
+top-slice-loads-failures``.
+
+Clock, supply and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion limit of 600 ps is split as in the clock budget of the
 specification, with about 300 ps for the H-tree and 250 ps for the slice tree.
 The top guarantees that the taps lie within 20 ps of each other, which leaves
 the slice 80 ps of the 100 ps skew limit. The top balances its own registers to
 the mean of the slices. Of the 3% IR-drop limit, 1% is left to the slice
-because the drops of both levels add. The slice figures below are from the
-slice's sign-off run and the tap report of the top in release-1-2. Figures
-marked as estimates rest on the Liberty views of
-the SRAMs, which are typical only.
+because the drops of both levels add. The grade keeps every budget below.
+The last column gives the figures of release 1.2's slice sign-off run and of
+its top's tap report (release-1-2) at 889 ps, since the grade has no layout
+yet. Figures marked as estimates rest on the Liberty views of the SRAMs, which
+are typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
-     - Reached
+     - Release 1.2
    * - Tap arrival at SS, from the top
      - within 20 ps
      - 195.4 to 202.4 ps
@@ -178,7 +209,8 @@ the SRAMs, which are typical only.
      - 60.0 mW
      - 45.6 mW, of which 36.3 mW in the SRAMs, estimate
    * - Outline
-     - 16,381 um2, fixed at RTL freeze
+     - fixed at RTL freeze (for the grade, the RTL freeze record in
+       ``runs/``)
      - 16,380 um2, 97.255 by 168.425 um, core 96.174 by 167.13 um
    * - Pins
      - one short edge
@@ -196,11 +228,14 @@ at a 3.6 um pitch, which are their supply pins. The top carries power on M8
 (0.8 um, each rail every 2.732 um) and M9 (2.0 um, each rail every 6.0 um) and
 reaches every crossing of a slice strap with an M8 strap of its rail by a stack
 of 40 cuts a level. The static IR-drop limit of 3% is shared as 1% inside a
-slice and 2% in the top. For analysis the macros count 3, 2, 1.5 and 1 mW
-(child state, child configuration, parent state, parent configuration), 25 mW
-a slice. The top is fed from a regular array of 14 um bumps, 24 um apart in x
-and 22.54 um in y with VDD and VSS alternating, 173 VDD and 172 VSS
-(``signoff/policer_top.sources.toml``, written by ``make power-sources``). The
+slice and 2% in the top. For analysis the macros count 3.34, 2.23, 1.67 and
+1.12 mW (child state, child configuration, parent state, parent
+configuration), 27.86 mW a slice. These are release 1.3's 3, 2, 1.5 and 1 mW
+raised by the 11% of the faster clock. The grade is expected to draw about
+51 mW a slice and 420 mW a die at the workload, against 60 and 500 mW, an
+estimate scaled from release 1.3 (release-1-3). The top is fed from a regular
+array of 14 um bumps, 24 um apart in x and 22.54 um in y with VDD and VSS
+alternating, 173 VDD and 172 VSS (written by ``make power-sources``). The
 Power section of the specification derives the array. A package with another
 bump map needs its own analysis.
 
@@ -209,14 +244,13 @@ Hand-off views
 
 ``make views`` collects the views of both levels in
 ``build/views/policer_slice`` and ``build/views/policer_top``, with the logs of
-the constraint views in ``build/views/logs``. The slice's views are those of
-the metal-only level of release 1.3 (``build/policer_slice_eco``), which has
-``yellow_drop`` and the base's abstract, and timing views within 4 ps of the
-base's (``make slice-eco-views``). The top's views are those of the ECO
-(``build/policer_top_eco``), which has the read-and-clear and the same ports,
-pins, outline, clock tree and placement as the frozen top, and carries the
-metal-only slice's GDS. It depends on the views of both slices, the frozen top
-and the ECO, so it first runs the layout flow for whatever is out of date.
+the constraint views in ``build/views/logs``. In the grade the slice's views
+are those of ``policer_slice_fast`` and the top's those of
+``policer_top_fast``, which carries the slice's GDS. Both have the
+read-and-clear and ``yellow_drop`` in their RTL, and the grade has no
+metal-only level. ``make views`` depends on the views of both levels, so it
+first runs the layout flow for whatever is out of date. Release 1.3's
+hand-off, the metal-only slice and the ECO top, is built at its own commit.
 
 .. list-table::
    :header-rows: 1
