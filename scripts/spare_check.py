@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Check the spare cell groups of a routed slice from its DEF and the LEFs.
+"""Check the spare cell groups of a routed slice or top from its DEF and the LEFs.
 
-Spares are named spare_NN_<kind>_<k> (logic and flops) and spare_NN_tie, whose
-output is the group's tie net spare_NN_tie_lo. A logic spare is used when its
-output is on a net, and a spare flop when its D pin has left the tie net.
+Spares are named <prefix>NN_<kind>_<k> (logic and flops) and <prefix>NN_tie,
+whose output is the group's tie net <prefix>NN_tie_lo. The prefix is spare_ in
+the slice and top_spare_ in the top, whose DEF holds the slices as blocks. A
+logic spare is used when its output is on a net, and a spare flop when its D
+pin has left the tie net.
 """
 
 import argparse
@@ -14,9 +16,12 @@ from collections import defaultdict
 KINDS = ("flop", "nand2", "nor2", "inv", "aoi22", "oai22", "xor2", "buf")
 FAMILIES = {"flop": "SDFH", "nand2": "NAND2", "nor2": "NOR2", "inv": "INV", "aoi22": "AOI22", "oai22": "OAI22",
             "xor2": "XOR2", "buf": "BUF", "tie": "TIELO"}
-SPARE = re.compile(r"^spare_(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
-MIN_GROUPS, MAX_GROUPS = 36, 48
-MIN_SHARE, MAX_SHARE = 1.5, 2.5
+MASTERS = {"flop": "SDFHx1_ASAP7_75t_R", "nand2": "NAND2x1_ASAP7_75t_R", "nor2": "NOR2x1_ASAP7_75t_R",
+           "inv": "INVx1_ASAP7_75t_R", "aoi22": "AOI22x1_ASAP7_75t_R", "oai22": "OAI22x1_ASAP7_75t_R",
+           "xor2": "XOR2x1_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R", "tie": "TIELOx1_ASAP7_75t_R"}
+PREFIX = "spare_"
+GROUPS = (36, 48)
+SHARE = (1.5, 2.5)
 REACH_UM = 20.0
 
 # the standard-cell area leaves out macros, fill, decaps and taps
@@ -146,8 +151,11 @@ def centre(component, masters, units):
     return x / units + width / 2, y / units + height / 2
 
 
-def check(def_path, lef_paths):
+def check(def_path, lef_paths, prefix=PREFIX, group_limits=GROUPS, share_limits=SHARE, dont_touch=False):
     failures = []
+    spare = re.compile(rf"^{re.escape(prefix)}(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
+    min_groups, max_groups = group_limits
+    min_share, max_share = share_limits
     masters = read_lefs(lef_paths)
     units, components, ports, nets = read_def(def_path)
 
@@ -179,9 +187,9 @@ def check(def_path, lef_paths):
     # groups of spares
     groups = defaultdict(dict)
     for name, (master, *_) in components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith(prefix):
             continue
-        match = SPARE.match(name)
+        match = spare.match(name)
         if not match or (match.group(3) and match.group(3) not in KINDS):
             raise ParseError(f"spare not understood: {name}")
         index, tie, kind, _ = match.groups()
@@ -191,7 +199,7 @@ def check(def_path, lef_paths):
         groups[index][name] = kind
 
     def is_spare_tie(owner):
-        match = SPARE.match(owner)
+        match = spare.match(owner)
         return bool(match and match.group(2))
 
     def real_driver(net):
@@ -204,12 +212,21 @@ def check(def_path, lef_paths):
     used_inputs = 0
     for index in sorted(groups, key=int):
         members = groups[index]
-        tie_name = f"spare_{index}_tie"
-        tie_net = f"spare_{index}_tie_lo"
+        tie_name = f"{prefix}{index}_tie"
+        tie_net = f"{prefix}{index}_tie_lo"
         if tie_name not in members:
             failures.append(f"FAIL tie: group {index} has no {tie_name}")
         elif pin_net.get((tie_name, "L")) != tie_net:
             failures.append(f"FAIL tie: {tie_name}/L is on {pin_net.get((tie_name, 'L'), 'no net')}, not {tie_net}")
+        if dont_touch:
+            # a DEF keeps no dont_touch mark, but a marked cell keeps its master
+            # and a marked tie net takes no buffer and no pin of another cell
+            for name, kind in sorted(members.items()):
+                if kind != "flop" and components[name][0] != MASTERS[kind]:
+                    failures.append(f"FAIL dont_touch: {name} is a {components[name][0]}, not {MASTERS[kind]}")
+            for owner, pin in nets.get(tie_net, []):
+                if owner not in members:
+                    failures.append(f"FAIL dont_touch: {tie_net} reaches {owner} {pin}, outside group {index}")
         used_here = 0
         tied_here = 0
         for name, kind in sorted(members.items()):
@@ -261,7 +278,7 @@ def check(def_path, lef_paths):
             continue
         width, height = master["size"]
         cell_area += width * height
-        if name.startswith("spare_"):
+        if name.startswith(prefix):
             spare_area += width * height
         if not group_rows:
             continue
@@ -303,11 +320,11 @@ def check(def_path, lef_paths):
     print(f"inputs of free spares {free_inputs}, {tied_inputs} of them on their group's tie net; "
           f"inputs of used spares {used_inputs}")
 
-    if not MIN_GROUPS <= len(groups) <= MAX_GROUPS:
-        failures.append(f"FAIL groups: {len(groups)} groups, wanted {MIN_GROUPS} to {MAX_GROUPS}")
-    if not MIN_SHARE <= share <= MAX_SHARE:
+    if not min_groups <= len(groups) <= max_groups:
+        failures.append(f"FAIL groups: {len(groups)} groups, wanted {min_groups} to {max_groups}")
+    if not min_share <= share <= max_share:
         failures.append(f"FAIL share: spares take {share:.2f}% of the standard-cell area, "
-                        f"wanted {MIN_SHARE} to {MAX_SHARE}%")
+                        f"wanted {min_share} to {max_share}%")
     if group_rows and farthest[0] > REACH_UM:
         failures.append(f"FAIL reach: {farthest[1]} lies {farthest[0]:.1f} um from the nearest group centre "
                         f"(at most {REACH_UM:.0f})")
@@ -315,13 +332,32 @@ def check(def_path, lef_paths):
     return failures, len(groups), share, farthest[0]
 
 
+def limits(text):
+    low, separator, high = text.partition(":")
+    if not separator:
+        raise argparse.ArgumentTypeError(f"not MIN:MAX: {text}")
+    number = float if "." in text else int
+    try:
+        return number(low), number(high)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"not MIN:MAX: {text}") from None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell sizes, repeated")
+    parser.add_argument("--prefix", default=PREFIX, help=f"name prefix of the groups (default {PREFIX})")
+    parser.add_argument("--groups", type=limits, default=GROUPS, metavar="MIN:MAX",
+                        help=f"number of groups wanted (default {GROUPS[0]}:{GROUPS[1]})")
+    parser.add_argument("--share", type=limits, default=SHARE, metavar="MIN:MAX",
+                        help=f"spare share of the standard-cell area in percent (default {SHARE[0]}:{SHARE[1]})")
+    parser.add_argument("--dont-touch", action="store_true",
+                        help="also hold the logic spares and tie cells to their masters and each tie net to its group")
     args = parser.parse_args()
     try:
-        failures, groups, share, reach = check(args.def_file, args.lef)
+        failures, groups, share, reach = check(args.def_file, args.lef, args.prefix, args.groups, args.share,
+                                               args.dont_touch)
     except (OSError, ParseError, ValueError) as error:
         print(f"FAIL parse: {error}")
         return 1
