@@ -15,9 +15,11 @@ reading of the RTL, the locked testbench and the routed slice, whose cases
 were run as the checks of ``make gating`` and ``make gating-failures``
 (G-1 to G-10, record gating-review-1). The building of release 1.2 met DR-30
 to DR-36. Release 1.3's plan was reviewed by reading (S-1 to S-4), and its
-building and the metal-only change as built are covered in the sections at the
-end. Each finding below has its failing case, its severity, the fix now in the
-specification, and the test or run that covers it.
+building and the metal-only change as built are covered in later sections.
+The plan of the 1.25 GHz grade (release 1.4) was reviewed by reading (F-1 to
+F-5), and three findings on release 1.3 carry into it (R-1 to R-3), in the
+last two sections. Each finding below has its failing case, its severity, the
+fix now in the specification, and the test or run that covers it.
 Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
 
 .. list-table::
@@ -834,3 +836,124 @@ a functional fault.
        proves a scratch copy with the RTL's register names. Sign-off's
        ``equiv`` and ``rtl`` checks pass on the netlist as built.
      - ``metal-equiv``, sign-off of ``policer_slice_eco``
+
+Review of the 1.25 GHz plan (release 1.4)
+-----------------------------------------
+
+The plan of the 1.25 GHz grade was reviewed by reading before its layout
+existed. It held up in the die's port budgets as fractions of the period, the
+throughput and latency figures, the tick range and the 10 ms burst, the power
+and macro figures, the IR shares, the clock-tree figures, the derates and hold
+uncertainty, scan shift and reset counted in cycles, the bench's half period
+of exactly 0.4 ns, and the SRAMs' access of 240 ps with the derate of their
+typical-only view and minimum period of 157 ps. Five faults were found and are
+fixed in the plan. None of the checks in the last column has yet run on the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - With 40% of the period inside every slice port, both ends of the ring
+       hop fail. Release 1.3's ring input used 333.9 ps inside against the
+       320 ps that 40% of 800 ps gives, and slice 1's ring outputs reached
+       487.6 ps outside against 480 ps (release-1-3), although the hop fits
+       in 800 ps.
+     - high
+     - The ring ports take their own split, 360 ps inside for the inputs and
+       520 ps outside for the outputs. Every other group keeps 40% inside.
+     - the slice port-budget check at 800 ps (``make port-budgets``) on both
+       fast levels, and flat timing of every hop (``make flat-timing``)
+   * - F-2
+     - The locked bench does not test the grade's rate range. Every
+       ``rates`` run uses the tick of 480 cycles, so at 800 ps its 600 Gb/s
+       child runs at 666.7 Gb/s and its 10 Mb/s child at 11.07 Mb/s. No run
+       sets a tick from 391 to 466, a mantissa below 128 or a 10 ms burst,
+       and the bench already has the twelve runs that sign-off allows.
+     - medium
+     - A project testbench meters the grade's range: ticks of 391 and 466
+       cycles, rates from 10 Mb/s to 700 Gb/s within 1%, mantissas below
+       128 at exponent 0 and a 10 ms burst at 700 Gb/s.
+     - ``make rates`` and ``make rates-failures``, in ``make signoff`` and
+       CI, with the bad input seen to fail once
+   * - F-3
+     - The plan claimed a metal-only change on the new base without
+       support. In release 1.3 the patch cut the base's setup slack near
+       ``s2_child[8:7]`` and ``s2_kind[0]`` by 48 to 56 ps (M-11). At
+       800 ps those paths start near zero slack, and a metal-only change
+       allows no resizing to win the time back.
+     - medium
+     - No metal-only change is made or claimed on the grade. The spare
+       check, the metal-only stage and the view comparison stay as tools
+       with their bad-input cases, and the README lists the item as open. A
+       later change must show its own timing.
+     - ``make slice-metal-failures``; the README's open items
+   * - F-4
+     - Nothing showed that the RTL retimed for 800 ps behaves as the
+       1.125 GHz die does. The locked bench catches 27 of 30 slice mutants
+       and 26 of 30 top mutants, so a fault of the kind that the survivors
+       stand for would pass it.
+     - medium
+     - Release 1.3's RTL with both patches is simulated in lockstep beside
+       the new RTL, and the units whose registers map between the two are
+       proved equal.
+     - ``make lockstep``, ``make lockstep-failures`` and
+       ``make lockstep-equiv``, in CI and ``make signoff``
+   * - F-5
+     - The planned sizes in the limits were too kind. Sign-off allows 1.5
+       times the cell ceiling, so at twice the corrected plan a slice of
+       111,900 cells would pass.
+     - low
+     - The ceilings go back to twice the requirements' estimates, 46,000
+       cells in the slice and 28,000 in the top's own logic.
+     - sign-off's size check on both fast levels
+
+Findings on release 1.3
+-----------------------
+
+Three findings on release 1.3 as built are taken up by the grade. As above,
+the checks in the last column have not yet run on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The slice's committed output loads came from release 1.2's top,
+       while release 1.3's top loads ``desc_ready`` of slice 2 with 31.4 fF
+       (release-1-3). A slice signed off at the loads of one build of the
+       top does not hold on the next.
+     - medium
+     - Each output group has a load budget, the slice is signed off at it,
+       and the top's flow holds each output under it. ``desc_ready`` is
+       fixed at its cause, a gate that the top's repair placed far off.
+     - ``make top-slice-loads`` on the top's extracted layout and
+       ``make top-slice-loads-failures``; sign-off of
+       ``policer_slice_fast`` at the budgets
+   * - R-2
+     - The slice's clock tree is 25 ps longer in release 1.3 than in release
+       1.2 (mean register insertion 243.8 against 218.6 ps at SS,
+       release-1-3), and the cause was not looked into.
+     - low
+     - The cause is found in the tree builder's reports before the tree of
+       ``policer_slice_fast`` is built, and the record states it.
+     - record slice-tree-1
+   * - R-3
+     - Three spare buffers of the release 1.3 patch lay 21 to 29 um from
+       their drivers and cost the base up to 56 ps of setup (M-11).
+     - medium
+     - The metal-only stage picks spares against the distance limit of the
+       metal-only stage (specification, Metal-only change) and stops where
+       none fits.
+     - a bad-input case in ``make slice-metal-failures``
