@@ -1,6 +1,5 @@
 set side $::env(BUDGET_SIDE)
 set mode $::env(BUDGET_MODE)
-set outside_pct [expr {[info exists ::env(BUDGET_OUTSIDE_PCT)] ? $::env(BUDGET_OUTSIDE_PCT) : 60}]
 set failures 0
 
 proc fail {message} {
@@ -12,20 +11,22 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-# slice port groups of each mode, with the direction of their pins
+# Slice port groups of each mode, with the direction of their pins and the
+# share of the period outside the slice. The ring's hop takes 360 ps inside
+# for the inputs and 520 ps outside for the outputs at 800 ps.
 set groups(func) {
-  descriptor_in input {desc_valid desc_child* desc_length* desc_color*}
-  ready_verdict_out output {desc_ready verdict_*}
-  ring_in input {ring_in_*}
-  ring_out output {ring_out_*}
-  time_base input {time_now*}
-  reset input {rst_n}
-  slice_id input {slice_id*}
-  init_done output {init_done}
+  descriptor_in input {desc_valid desc_child* desc_length* desc_color*} 60
+  ready_verdict_out output {desc_ready verdict_*} 60
+  ring_in input {ring_in_*} 55
+  ring_out output {ring_out_*} 65
+  time_base input {time_now*} 60
+  reset input {rst_n} 60
+  slice_id input {slice_id*} 60
+  init_done output {init_done} 60
 }
 set groups(shift) {
-  scan_in input {scan_in*}
-  scan_out output {scan_out*}
+  scan_in input {scan_in*} 60
+  scan_out output {scan_out*} 60
 }
 if {![info exists groups($mode)]} {
   fail "mode: no port groups for mode $mode"
@@ -116,8 +117,6 @@ if {[llength $clocks] != 1} {
   finish
 }
 set period [get_property $clocks period]
-set outside_budget [expr {round($period * $outside_pct / 100.0)}]
-set inside_budget [expr {$period - $outside_budget}]
 
 # worst late arrival and earliest late required time over both edges, or
 # nothing where no constrained path reaches the pin
@@ -231,7 +230,9 @@ proc leaves_that {test pins} {
 # An input charges the setup, uncertainty and clock offset of its first
 # register to the inside, and an output those of the capturing register to the
 # outside, so that each path across the pin counts them once.
-foreach {group direction patterns} $groups($mode) {
+foreach {group direction patterns outside_pct} $groups($mode) {
+  set outside_budget [expr {round($period * $outside_pct / 100.0)}]
+  set inside_budget [expr {$period - $outside_budget}]
   set worst ""
   set worst_pin ""
   set total 0
