@@ -917,8 +917,9 @@ grade.
 Findings on release 1.3
 -----------------------
 
-Three findings on release 1.3 as built are taken up by the grade. As above,
-the checks in the last column have not yet run on the grade.
+Three findings on release 1.3 as built are taken up by the grade. The checks
+in the last column have not yet run on the grade, and the record named for
+R-2 reads release 1.3's tree.
 
 .. list-table::
    :header-rows: 1
@@ -947,8 +948,11 @@ the checks in the last column have not yet run on the grade.
        release-1-3), and the cause was not looked into.
      - low
      - The cause is found in the tree builder's reports before the tree of
-       ``policer_slice_fast`` is built, and the record states it.
-     - record slice-tree-1
+       ``policer_slice_fast`` is built, and the record states it. On the 1.3
+       netlist global placement put the parent map's 3,584 gated registers
+       126 um from the ``clk`` pin, and the trunk to its four gates took one
+       more stage. A placement region for the parent map is proposed.
+     - record slice-tree-1, on release 1.3's tree
    * - R-3
      - Three spare buffers of the release 1.3 patch lay 21 to 29 um from
        their drivers and cost the base up to 56 ps of setup (M-11).
