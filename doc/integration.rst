@@ -300,15 +300,15 @@ hand-off, the metal-only slice and the ECO top, is built at its own commit.
        the top with the slice's slow view), after reading the committed
        constraints of the mode (``scripts/write_sdc_view.tcl``).
 
-The committed constraints take their port delays from a helper of the sign-off
-tools, which an integrator does not have. The SDC views are written by the
-timer after it has read them on the routed level, so each port delay stands as
-a number against the reference register that the helper chose near the mean
-clock arrival, and the clock is propagated. ``make views`` fails when a view
-contains a ``source`` line, lacks ``create_clock`` for ``clk`` with the mode's
-period, or lacks a ``-min`` or ``-max`` delay on a data port. The reference
-register is a pin of the netlist that the view was written from, so the SDC
-views go with that netlist and are written again after each layout.
+The committed constraints take their port delays from a procedure of the
+sign-off tools, which an integrator does not have. The SDC views are written by
+the timer after it has read them on the routed level, so each port delay stands
+as a number against the reference register that the procedure chose near the
+mean clock arrival, and the clock is propagated. ``make views`` fails when a
+view contains a ``source`` line, lacks ``create_clock`` for ``clk`` with the
+mode's period, or lacks a ``-min`` or ``-max`` delay on a data port. The
+reference register is a pin of the netlist that the view was written from, so
+the SDC views go with that netlist and are written again after each layout.
 
 Figures of the current build, and whether each level is signed off, are in the
 README and in ``runs/``.
