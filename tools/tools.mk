@@ -52,6 +52,11 @@ endef
 # four-state simulation from X with zero-delay cells: $(call simulate,top,file list,log)
 simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) > $(3) 2>&1
 
+# a testbench in Verilator, compiled on the given jobs and run on one thread:
+# $(call verilate_bench,top,build folder,jobs,files)
+verilate_bench = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-j $(3) --top-module $(1) --Mdir $(2)/obj -o $(abspath $(2))/V$(1) $(4)
+
 # gates of a functional ECO, built for area from the SS cells: $(call synthesize_gates,top,netlist,sources)
 synthesize_gates = $(GATESYN) --top $(1) $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) \
 	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') -o $(2) $(3)
