@@ -19,6 +19,12 @@ METAL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MEMORY_LEFS)
 METAL_THREADS ?= 4
 
+# In release 1.3 every output pin had a spare of each type within 18 um, and a
+# spare buffer cost a base path about 2 ps for each um from its tap. The limit
+# keeps the nearest group in reach and stops a patch that would go on to the
+# next one.
+METAL_SPARE_LIMIT_UM ?= 20
+
 SLICE_ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(SLICE_ECO_RESULTS)/5_route.odb -o $(SLICE_ECO_RESULTS)/5_route.sdc \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_slice/config.mk \
@@ -45,7 +51,8 @@ $(SLICE_ECO_STAGE)/patch.v: $(SLICE_ECO_STAGE)/types.txt $(SLICE_ECO_PATCH_SOURC
 
 $(SLICE_ECO_STAGE)/splice.tcl: $(SLICE_ECO_STAGE)/patch.v $(SLICE_ECO_MAP) $(SLICE_RESULTS)/6_final.def $(SLICE_ECO_SCRIPTS)
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $< $(SLICE_ECO_MAP) --def $(SLICE_RESULTS)/6_final.def \
-		$(addprefix --lef ,$(METAL_LEFS)) --buffer-inputs --table $(@D)/spares_used.tsv -o $@.new | tee $(@D)/splice.log
+		$(addprefix --lef ,$(METAL_LEFS)) --buffer-inputs --limit-um $(METAL_SPARE_LIMIT_UM) \
+		--table $(@D)/spares_used.tsv -o $@.new | tee $(@D)/splice.log
 	mv $@.new $@
 
 # edits, routing of the changed nets and the splice of their wires; a failed
@@ -97,7 +104,8 @@ $(SLICE_ECO_RESULTS)/policer_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds
 
 # The stage must stop with its own message where a patch cell finds no free
 # spare of its type. The bad input is a copy of the base layout that keeps one
-# spare of each logic type and no more.
+# spare of each logic type and no more, mapped with the limit beyond the die
+# so that only the count can stop it.
 SLICE_ECO_STOP := $(LAYOUT_BUILD)/slice_eco/no_spare
 
 slice-metal-failures: $(SLICE_ECO_STAGE)/patch.v
@@ -105,7 +113,7 @@ slice-metal-failures: $(SLICE_ECO_STAGE)/patch.v
 	@awk '/^ *- spare_[0-9]+_[a-z0-9]+_[0-9]+ / { split($$2, part, "_"); \
 		if (part[3] != "flop" && (part[2] != "00" || part[4] != "0")) next } { print }' $(SLICE_RESULTS)/6_final.def > $(SLICE_ECO_STOP)/base.def
 	@$(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $(SLICE_ECO_STAGE)/patch.v $(SLICE_ECO_MAP) \
-		--def $(SLICE_ECO_STOP)/base.def $(addprefix --lef ,$(METAL_LEFS)) --table $(SLICE_ECO_STOP)/used.tsv \
+		--def $(SLICE_ECO_STOP)/base.def $(addprefix --lef ,$(METAL_LEFS)) --limit-um 1000 --table $(SLICE_ECO_STOP)/used.tsv \
 		-o $(SLICE_ECO_STOP)/splice.tcl > $(SLICE_ECO_STOP)/splice.log 2>&1; status=$$?; \
 	message=$$(grep -m 1 'no free spare of type' $(SLICE_ECO_STOP)/splice.log); \
 	if [ $$status -ne 0 ] && [ -n "$$message" ] && [ ! -f $(SLICE_ECO_STOP)/splice.tcl ]; then result=PASS; else result=FAIL; fi; \

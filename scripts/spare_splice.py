@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 """Map a gate-level patch onto the free spare cells of a routed block.
 
-Each patch cell takes the free spare of its type that lies nearest to the pins
-that it connects, those of the base named by the map and those of patch cells
-already placed. Logic cells must be of a spare's own type; a patch flop takes
-a spare scan flop, whose clock, scan input and scan enable stay as they are.
-The result is a Tcl file of connection edits for the metal-only stage and a
-table of the cells used.
+Logic cells must be of a spare's own type, and a patch flop takes a spare scan
+flop, whose clock, scan input and scan enable stay as they are. The result is
+a Tcl file of connection edits for the metal-only stage and a table of the
+cells used.
 """
 
 import argparse
@@ -19,7 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_splice import PatchError, read_lefs, read_map, read_patch, tcl  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
-FLOP_PINS = {"D": "D", "QN": "QN"}
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?")
 
 
 def def_name(name):
@@ -27,13 +25,17 @@ def def_name(name):
 
 
 def read_def(path):
-    """Components with master and place, and the net of every pin of a spare."""
+    """Database units, components with master and place, and the net of every pin."""
+    units = 1000
     components = {}
     pin_nets = {}
     section = None
     entry = []
     for line in open(path):
         stripped = line.strip()
+        if stripped.startswith("UNITS DISTANCE MICRONS"):
+            units = int(stripped.split()[3])
+            continue
         if stripped.startswith("COMPONENTS "):
             section = "components"
             continue
@@ -62,7 +64,42 @@ def read_def(path):
                 entry = []
     if not components:
         raise PatchError(f"{path} has no components")
-    return components, pin_nets
+    return units, components, pin_nets
+
+
+def read_geometry(paths, units):
+    """Size of every macro, and the centre of each pin's shapes, from the macro's origin."""
+    sizes = {}
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        box = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro, pin = words[1], None
+            elif macro and words[0] == "SIZE" and len(words) >= 4:
+                sizes[macro] = (float(words[1]) * units, float(words[3]) * units)
+            elif macro and words[0] == "PIN" and len(words) > 1:
+                pin, box = words[1], None
+            elif pin and words[0] in ("RECT", "POLYGON"):
+                values = [float(value) * units for value in NUMBER.findall(line.split(";")[0])]
+                if words[1] == "MASK":
+                    values = values[1:]
+                xs, ys = values[0::2], values[1::2]
+                if box:
+                    xs, ys = xs + [box[0], box[2]], ys + [box[1], box[3]]
+                box = (min(xs), min(ys), max(xs), max(ys))
+            elif words[0] == "END" and len(words) > 1:
+                if pin and words[1] == pin:
+                    if box:
+                        pins[(macro, pin)] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return sizes, pins
 
 
 def main():
@@ -71,35 +108,48 @@ def main():
     parser.add_argument("map")
     parser.add_argument("--def", dest="def_file", required=True, help="routed base layout")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--limit-um", type=float, required=True,
+                        help="farthest a spare may lie from a base pin that its cell joins")
     parser.add_argument("--prefix", default="metal_")
     parser.add_argument("--buffer-inputs", action="store_true",
-                        help="feed the patch from each base net through a spare buffer at its driver")
-    parser.add_argument("--table", required=True, help="patch cell, spare, type and distance")
+                        help="feed the patch from each base net through a spare buffer at its tap")
+    parser.add_argument("--table", required=True, help="patch cell, spare, type and distances")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    if args.limit_um <= 0:
+        raise PatchError(f"the distance limit must be positive, not {args.limit_um:g} um")
 
     ports, wires, cells, aliases = read_patch(args.patch)
     port_bits = {bit: direction for direction, names in ports.values() for bit in names}
     mapping = read_map(args.map, port_bits)
     masters = read_lefs(args.lef)
-    sizes = {}
-    for lef in args.lef:
-        macro = None
-        for line in open(lef):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]) * 1000, float(words[3]) * 1000)
-    components, pin_nets = read_def(args.def_file)
+    units, components, pin_nets = read_def(args.def_file)
+    sizes, pin_offsets = read_geometry(args.lef, units)
+    limit = args.limit_um * units
 
     def centre(inst):
         master, x, y, _ = components[inst]
         width, height = sizes.get(master, (0, 0))
         return x + width / 2, y + height / 2
 
+    def pin_point(inst, pin):
+        master, x, y, orient = components[inst]
+        if (master, pin) not in pin_offsets or master not in sizes:
+            raise PatchError(f"{inst}/{pin}: the LEF files give no shape for pin {pin} of {master}")
+        width, height = sizes[master]
+        px, py = pin_offsets[(master, pin)]
+        placed = {"N": (px, py), "S": (width - px, height - py),
+                  "FN": (width - px, py), "FS": (px, height - py)}
+        if orient not in placed:
+            raise PatchError(f"{inst}: orientation {orient} is not handled")
+        return x + placed[orient][0], y + placed[orient][1]
+
+    def distance(one, other):
+        return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
     # free spares by type
     free = defaultdict(list)
+    spare_types = set()
     groups = set()
     for inst, (master, _, _, _) in components.items():
         match = SPARE.match(inst)
@@ -109,9 +159,11 @@ def main():
         groups.add(group)
         tie = f"spare_{group}_tie_lo"
         if kind == "flop":
+            spare_types.add("flop")
             if pin_nets.get((inst, "D")) == tie:
                 free["flop"].append(inst)
-        elif kind != "tie":
+        else:
+            spare_types.add(master)
             output = [pin for pin, (direction, _) in masters.get(master, {}).items() if direction == "OUTPUT"]
             if output and (inst, output[0]) not in pin_nets:
                 free[master].append(inst)
@@ -152,19 +204,19 @@ def main():
             extra = set(pins) - {"D", "QN", "CLK"}
             if extra:
                 raise PatchError(f"{name}: flop pins {sorted(extra)} have no spare counterpart")
-        elif master in free or any(master == components[spare][0] for spares in free.values() for spare in spares):
+        elif master in spare_types:
             kinds[name] = master
         else:
             raise PatchError(f"{name}: no spare cell has the type {master}")
         cell_nets[name] = {pin: root(net) for pin, net in pins.items() if net is not None}
 
-    # Each base net feeds the patch through a spare buffer next to its driver,
+    # Each base net feeds the patch through a spare buffer next to its tap,
     # so that the patch's wires load the buffer and not a path of the base.
     buffers = sorted({components[inst][0] for inst in components
                       if SPARE.match(inst) and SPARE.match(inst).group(2) == "buf"})
     clock_nets = {root(net) for master, name, pins in cells if kinds[name] == "flop"
                   for pin, net in pins.items() if pin == "CLK"}
-    isolated = {}
+    isolated = set()
     if args.buffer_inputs:
         if not buffers:
             raise PatchError("the base has no spare buffers")
@@ -184,55 +236,87 @@ def main():
             cells.append((buffers[0], name, {"A": net, "Y": buffered}))
             kinds[name] = buffers[0]
             cell_nets[name] = {"A": net, "Y": buffered}
-            isolated[name] = in_ports[net][0]
+            isolated.add(name)
 
     net_cells = defaultdict(list)
     for name, pins in cell_nets.items():
         for pin, net in pins.items():
             net_cells[net].append(name)
 
-    # A base net that feeds the patch keeps its own timing best with the patch
-    # cell close to its driver, so a driver weighs as much as four loads.
+    # The limit holds between a spare and every base pin that its cell joins:
+    # the tap that the map names for each base net that the cell loads, and
+    # each base pin that it drives. Wires between patch cells are the patch's
+    # own timing and have no limit.
+    base_points = {}
+    for name, pins in cell_nets.items():
+        points = set()
+        for net in pins.values():
+            if net in clock_nets:
+                continue
+            if net in in_ports:
+                points.add(pin_point(*in_ports[net]))
+            points.update(pin_point(inst, pin) for inst, pin in out_pins.get(net, []))
+        base_points[name] = sorted(points)
+
+    def reach(name, spare):
+        return max((distance(centre(spare), point) for point in base_points[name]), default=0)
+
+    def within(name):
+        return [spare for spare in free[kinds[name]] if reach(name, spare) <= limit]
+
+    # A tap weighs as much as four loads, so that a cell fed from a base net
+    # lands near the net's tap.
     def anchors(net):
         points = []
         if net in in_ports:
-            points.extend([centre(in_ports[net][0])] * 4)
-        for inst, _ in out_pins.get(net, []):
-            points.append(centre(inst))
+            points.extend([pin_point(*in_ports[net])] * 4)
+        for inst, pin in out_pins.get(net, []):
+            points.append(pin_point(inst, pin))
         return points
 
-    # greedy placement onto spares, the best-anchored cell first
-    clock_ports = {root(net) for master, name, pins in cells if kinds[name] == "flop"
-                   for pin, net in pins.items() if pin == "CLK"}
+    # greedy placement onto spares: the buffers first, the one with the fewest
+    # spares in reach leading, then the best-anchored cell
     used = {}
     remaining = [name for _, name, _ in cells]
-    table = []
     while remaining:
         def known(name):
             points = []
-            for pin, net in cell_nets[name].items():
-                if net in clock_ports:
+            for net in cell_nets[name].values():
+                if net in clock_nets:
                     continue
                 points.extend(anchors(net))
                 points.extend(centre(used[other]) for other in net_cells[net] if other in used and other != name)
             return points
 
-        remaining.sort(key=lambda name: (name not in isolated, -len(known(name)), name))
+        remaining.sort(key=lambda name: (name not in isolated, len(within(name)) if name in isolated else 0,
+                                         -len(known(name)), name))
         name = remaining.pop(0)
-        points = [centre(isolated[name])] if name in isolated else known(name)
         kind = kinds[name]
         if not free[kind]:
             raise PatchError(f"no free spare of type {kind} for patch cell {name}")
+        allowed = within(name)
+        if not allowed:
+            nearest = min(free[kind], key=lambda spare: (reach(name, spare), spare))
+            raise PatchError(f"no free spare of type {kind} within {args.limit_um:g} um of the base pins "
+                             f"of patch cell {name}: the nearest free one, {nearest}, "
+                             f"is {reach(name, nearest) / units:.1f} um away")
+        points = known(name)
         if points:
-            x = sum(point[0] for point in points) / len(points)
-            y = sum(point[1] for point in points) / len(points)
+            target = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         else:
-            x, y = centre(free[kind][0])
-        spare = min(free[kind], key=lambda inst: (abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y), inst))
+            target = centre(allowed[0])
+        spare = min(allowed, key=lambda inst: (distance(centre(inst), target), inst))
         free[kind].remove(spare)
         used[name] = spare
-        distance = abs(centre(spare)[0] - x) + abs(centre(spare)[1] - y)
-        table.append((name, spare, components[spare][0], distance / 1000))
+
+    table = []
+    for _, name, _ in cells:
+        spare = used[name]
+        others = [used[other] for net in cell_nets[name].values() if net not in clock_nets
+                  for other in net_cells[net] if other != name]
+        base = reach(name, spare) / units if base_points[name] else None
+        patch = max(distance(centre(spare), centre(other)) for other in others) / units if others else None
+        table.append((name, spare, components[spare][0], base, patch))
 
     # nets of the change: the base's net where a port or a spare flop's
     # output already gives one, a new net otherwise
@@ -247,7 +331,7 @@ def main():
             net_names[net] = ("base", used[name], "QN")
     taken = set()
     for net in sorted(set(net_cells) | set(out_pins)):
-        if net in net_names or net in clock_ports:
+        if net in net_names or net in clock_nets:
             continue
         new = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net)
         if new in taken:
@@ -273,31 +357,33 @@ def main():
         for pin, net in sorted(pins.items()):
             if net is None:
                 continue
-            net = root(net)
-            if kinds[name] == "flop":
-                if pin == "CLK":
-                    continue
-                if pin == "QN":
-                    continue
-            lines.append(f"metal_connect {tcl(spare)} {tcl(pin)} {net_expr(net)}")
+            if kinds[name] == "flop" and pin in ("CLK", "QN"):
+                continue
+            lines.append(f"metal_connect {tcl(spare)} {tcl(pin)} {net_expr(root(net))}")
     for net, pins in sorted(out_pins.items()):
         for inst, pin in pins:
             lines.append(f"metal_connect {tcl(inst)} {tcl(pin)} {net_expr(net)}")
 
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
+
+    def figure(value):
+        return "-" if value is None else f"{value:.1f}"
     with open(args.table, "w") as out:
-        out.write("patch_cell\tspare\tmaster\tdistance_um\n")
-        for name, spare, master, distance in table:
-            out.write(f"{name}\t{spare}\t{master}\t{distance:.1f}\n")
+        out.write("patch_cell\tspare\tmaster\tbase_um\tpatch_um\n")
+        for name, spare, master, base, patch in table:
+            out.write(f"{name}\t{spare}\t{master}\t{figure(base)}\t{figure(patch)}\n")
     counts = defaultdict(int)
-    for _, spare, master, _ in table:
+    for _, _, master, _, _ in table:
         counts[master] += 1
     left = {kind: len(spares) for kind, spares in free.items()}
+    farthest_base = max((row[3] for row in table if row[3] is not None), default=None)
+    farthest_patch = max((row[4] for row in table if row[4] is not None), default=None)
     print(f"{len(table)} patch cells on spares: "
           + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
     print("spares left: " + ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())))
-    print(f"farthest spare from its pins: {max(row[3] for row in table):.1f} um")
+    print(f"farthest spare from a base pin of its cell: {figure(farthest_base)} um, limit {args.limit_um:g} um")
+    print(f"farthest spare from a patch cell that it joins: {figure(farthest_patch)} um")
 
 
 if __name__ == "__main__":
