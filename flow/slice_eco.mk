@@ -1,23 +1,12 @@
-# Release 1.3's metal-only change of the slice. The patch is synthesized onto
-# the spares' cell types alone and mapped onto the free spares of the routed
-# base. The edits join pins to nets and nothing else, the changed nets are
-# routed in a scratch session that holds every other net as special wiring,
-# and their wires are spliced into the base's layout. The final stage then
-# extracts it and writes the GDS and views of policer_slice_eco.
+# the patch, which has no default
+METAL_PATCH_SOURCE ?=
+METAL_PATCH_SDC ?=
+METAL_PATCH_MAP ?=
 
-SLICE_ECO_WORK ?= $(LAYOUT_BUILD)/policer_slice_eco
-SLICE_ECO_RESULTS := $(SLICE_ECO_WORK)/results/asap7/policer_slice/base
-SLICE_ECO_VIEWS = $(addprefix $(SLICE_ECO_RESULTS)/,policer_slice.lef policer_slice_slow.lib policer_slice_fast.lib)
-SLICE_ECO_STAGE := $(LAYOUT_BUILD)/slice_eco/stage
-SLICE_ECO_PATCH_SOURCE := $(LAYOUT_ROOT)/eco/yellow_drop_patch.sv
-SLICE_ECO_PATCH_SDC := $(LAYOUT_ROOT)/eco/yellow_drop_patch.sdc
-SLICE_ECO_MAP := $(LAYOUT_ROOT)/eco/yellow_drop_map.tsv
-SLICE_ECO_SCRIPTS := $(addprefix $(LAYOUT_ROOT)/,flow/policer_slice/metal_only.tcl flow/policer_slice/metal_route.tcl \
-	flow/policer_slice/metal_load.tcl scripts/spare_splice.py scripts/eco_splice.py scripts/def_splice_nets.py)
-PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
-METAL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MEMORY_LEFS)
-METAL_THREADS ?= 4
+METAL_BASE_DEF ?= $(SLICE_RESULTS)/6_final.def
+METAL_BASE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+METAL_WORK ?= $(LAYOUT_BUILD)/metal_only
+METAL_THREADS ?= 2
 
 # In release 1.3 every output pin had a spare of each type within 18 um, and a
 # spare buffer cost a base path about 2 ps for each um from its tap. The limit
@@ -25,96 +14,115 @@ METAL_THREADS ?= 4
 # next one.
 METAL_SPARE_LIMIT_UM ?= 20
 
-SLICE_ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	-o $(SLICE_ECO_RESULTS)/5_route.odb -o $(SLICE_ECO_RESULTS)/5_route.sdc \
-	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_slice/config.mk \
-	WORK_HOME=$(SLICE_ECO_WORK) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
-	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
-	LAYOUT_ROOT=$(LAYOUT_ROOT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+METAL_STAGE = $(METAL_WORK)/stage
+METAL_RESULTS = $(METAL_WORK)/results/asap7/policer_slice/base
+METAL_CASES = $(METAL_WORK)/cases
+METAL_TESTS := $(LAYOUT_ROOT)/tests/metal_only
+METAL_SCRIPTS := $(addprefix $(LAYOUT_ROOT)/,flow/policer_slice/metal_only.tcl flow/policer_slice/metal_route.tcl \
+	flow/policer_slice/metal_load.tcl scripts/spare_splice.py scripts/eco_splice.py scripts/def_splice_nets.py)
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+METAL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MEMORY_LEFS)
 
-.PHONY: slice-metal slice-metal-final slice-metal-abstract slice-metal-failures
+.PHONY: slice-metal slice-metal-failures METAL_FORCE
+
+# the settings, rewritten only when they change, so that a new patch, base or limit reruns the stage
+$(METAL_STAGE)/settings.txt: METAL_FORCE
+	@mkdir -p $(@D)
+	@echo '$(METAL_PATCH_SOURCE) $(METAL_PATCH_SDC) $(METAL_PATCH_MAP) $(METAL_BASE_DEF) $(METAL_BASE_ODB)' \
+		'$(METAL_SPARE_LIMIT_UM) $(METAL_THREADS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+metal_given = @for given in 'METAL_PATCH_SOURCE $(METAL_PATCH_SOURCE)' 'METAL_PATCH_SDC $(METAL_PATCH_SDC)' \
+		'METAL_PATCH_MAP $(METAL_PATCH_MAP)'; do set -- $$given; \
+	[ -n "$$2" ] && [ -f "$$2" ] || { echo "$$1 must name a file: the metal-only stage has no default patch"; exit 1; }; done
 
 # the spares' types, a patch flop standing for the spare scan flop of the same flavour
-$(SLICE_ECO_STAGE)/types.txt: $(SLICE_RESULTS)/6_final.def
+$(METAL_STAGE)/types.txt $(METAL_CASES)/types.txt: $(METAL_BASE_DEF) $(METAL_STAGE)/settings.txt
 	mkdir -p $(@D)
 	sed -n 's/^ *- spare_[0-9]*_[a-z0-9]*_[0-9]* \([A-Za-z0-9_]*\) .*/\1/p' $< | sort -u > $@.new
 	grep -q . $@.new || { echo "no spare cells in $<"; exit 1; }
 	sed -n 's/^SDFHx1_ASAP7_75t_\(.*\)/DFFHQNx1_ASAP7_75t_\1/p' $@.new >> $@.new
 	mv $@.new $@
 
-$(SLICE_ECO_STAGE)/patch.v: $(SLICE_ECO_STAGE)/types.txt $(SLICE_ECO_PATCH_SOURCE) $(SLICE_ECO_PATCH_SDC) \
-		$(LAYOUT_ROOT)/tools/tools.mk
-	$(call synthesize_spares,policer_slice_yellow_drop_patch,$@,$(SLICE_ECO_PATCH_SOURCE),$<,$(SLICE_ECO_PATCH_SDC)) \
-		> $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/patch.log
+# $(call metal_synthesize,source,sdc): the patch's one module on the spares' types
+metal_synthesize = @$(call synthesize_spares,$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(1)),$@,$(1),$<,$(2)) \
+	> $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }; \
+	echo "$(notdir $(1)): $$(grep -c '^ *[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' $@) cells on the spares' types"
 
-$(SLICE_ECO_STAGE)/splice.tcl: $(SLICE_ECO_STAGE)/patch.v $(SLICE_ECO_MAP) $(SLICE_RESULTS)/6_final.def $(SLICE_ECO_SCRIPTS)
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $< $(SLICE_ECO_MAP) --def $(SLICE_RESULTS)/6_final.def \
-		$(addprefix --lef ,$(METAL_LEFS)) --buffer-inputs --limit-um $(METAL_SPARE_LIMIT_UM) \
-		--table $(@D)/spares_used.tsv -o $@.new | tee $(@D)/splice.log
+$(METAL_STAGE)/patch.v $(METAL_CASES)/patch.v: SYNTH_THREADS = $(METAL_THREADS)
+
+$(METAL_STAGE)/patch.v: $(METAL_STAGE)/types.txt $(METAL_STAGE)/settings.txt $(METAL_PATCH_SOURCE) $(METAL_PATCH_SDC) \
+		$(LAYOUT_ROOT)/tools/tools.mk
+	$(metal_given)
+	rm -f $(METAL_RESULTS)/6_1_fill.odb
+	$(call metal_synthesize,$(METAL_PATCH_SOURCE),$(METAL_PATCH_SDC))
+
+# $(call metal_splice,patch,map,base DEF,limit,table,edits)
+metal_splice = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $(1) $(2) --def $(3) $(addprefix --lef ,$(METAL_LEFS)) \
+	--buffer-inputs --limit-um $(4) --table $(5) -o $(6)
+
+$(METAL_STAGE)/splice.tcl: $(METAL_STAGE)/patch.v $(METAL_STAGE)/settings.txt $(METAL_PATCH_MAP) $(METAL_BASE_DEF) \
+		$(METAL_SCRIPTS)
+	$(metal_given)
+	rm -f $@.new $(METAL_RESULTS)/6_1_fill.odb
+	$(call metal_splice,$<,$(METAL_PATCH_MAP),$(METAL_BASE_DEF),$(METAL_SPARE_LIMIT_UM),$(@D)/spares_used.tsv,$@.new) \
+		> $(@D)/splice.log 2>&1; status=$$?; cat $(@D)/splice.log; exit $$status
 	mv $@.new $@
 
 # edits, routing of the changed nets and the splice of their wires; a failed
-# step leaves no database for the final stage
-slice-metal: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+# step of the stage leaves no database
+slice-metal: $(METAL_RESULTS)/6_1_fill.odb
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_STAGE)/splice.tcl $(SLICE_RESULTS)/6_final.odb
-	rm -f $@ $(SLICE_ECO_STAGE)/patched.def $(SLICE_ECO_STAGE)/routed.def $(SLICE_ECO_STAGE)/spliced.def
-	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_WORK)/logs/asap7/policer_slice/base
-	METAL_BASE_ODB=$(SLICE_RESULTS)/6_final.odb METAL_SPLICE=$< METAL_NETS=$(SLICE_ECO_STAGE)/nets.txt \
-	METAL_DEF_OUT=$(SLICE_ECO_STAGE)/patched.def \
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_STAGE)/splice.tcl $(METAL_BASE_ODB)
+	rm -f $@ $(METAL_STAGE)/patched.def $(METAL_STAGE)/routed.def $(METAL_STAGE)/spliced.def
+	mkdir -p $(METAL_RESULTS)
+	METAL_BASE_ODB=$(METAL_BASE_ODB) METAL_SPLICE=$< METAL_NETS=$(METAL_STAGE)/nets.txt \
+	METAL_DEF_OUT=$(METAL_STAGE)/patched.def \
 		$(PNR_EXE) -exit -no_init -threads $(METAL_THREADS) $(LAYOUT_ROOT)/flow/policer_slice/metal_only.tcl \
-		> $(SLICE_ECO_STAGE)/edits.log 2>&1 || { tail -n 5 $(SLICE_ECO_STAGE)/edits.log; exit 1; }
-	@grep 'FLW-0954' $(SLICE_ECO_STAGE)/edits.log
-	METAL_LEFS='$(METAL_LEFS)' METAL_DEF_IN=$(SLICE_ECO_STAGE)/patched.def METAL_NETS=$(SLICE_ECO_STAGE)/nets.txt \
-	METAL_DEF_OUT=$(SLICE_ECO_STAGE)/routed.def METAL_DRC_REPORT=$(SLICE_ECO_STAGE)/route_drc.rpt \
+		> $(METAL_STAGE)/edits.log 2>&1 || { tail -n 5 $(METAL_STAGE)/edits.log; exit 1; }
+	@grep 'FLW-0954' $(METAL_STAGE)/edits.log
+	METAL_LEFS='$(METAL_LEFS)' METAL_DEF_IN=$(METAL_STAGE)/patched.def METAL_NETS=$(METAL_STAGE)/nets.txt \
+	METAL_DEF_OUT=$(METAL_STAGE)/routed.def METAL_DRC_REPORT=$(METAL_STAGE)/route_drc.rpt \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 \
 		$(PNR_EXE) -exit -no_init -threads $(METAL_THREADS) $(LAYOUT_ROOT)/flow/policer_slice/metal_route.tcl \
-		> $(SLICE_ECO_STAGE)/route.log 2>&1 || { tail -n 5 $(SLICE_ECO_STAGE)/route.log; exit 1; }
-	@grep 'FLW-0962' $(SLICE_ECO_STAGE)/route.log
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/def_splice_nets.py $(SLICE_ECO_STAGE)/patched.def $(SLICE_ECO_STAGE)/routed.def \
-		--nets $(SLICE_ECO_STAGE)/nets.txt -o $(SLICE_ECO_STAGE)/spliced.def
-	METAL_LEFS='$(METAL_LEFS)' METAL_DEF_IN=$(SLICE_ECO_STAGE)/spliced.def METAL_ODB_OUT=$@.new \
+		> $(METAL_STAGE)/route.log 2>&1 || { tail -n 5 $(METAL_STAGE)/route.log; exit 1; }
+	@grep 'FLW-0962' $(METAL_STAGE)/route.log
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/def_splice_nets.py $(METAL_STAGE)/patched.def $(METAL_STAGE)/routed.def \
+		--nets $(METAL_STAGE)/nets.txt -o $(METAL_STAGE)/spliced.def
+	METAL_LEFS='$(METAL_LEFS)' METAL_DEF_IN=$(METAL_STAGE)/spliced.def METAL_ODB_OUT=$@.new \
 		$(PNR_EXE) -exit -no_init -threads $(METAL_THREADS) $(LAYOUT_ROOT)/flow/policer_slice/metal_load.tcl \
-		> $(SLICE_ECO_STAGE)/load.log 2>&1 || { tail -n 5 $(SLICE_ECO_STAGE)/load.log; exit 1; }
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
-	cp $(SLICE_RESULTS)/scan_chains.tsv $(SLICE_ECO_RESULTS)/scan_chains.tsv
+		> $(METAL_STAGE)/load.log 2>&1 || { tail -n 5 $(METAL_STAGE)/load.log; exit 1; }
+	cp $(METAL_BASE_ODB:.odb=.sdc) $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(dir $(METAL_BASE_ODB))scan_chains.tsv $(METAL_RESULTS)/scan_chains.tsv
 	mv $@.new $@
 
-# the final stage, run anew whenever the spliced database changes
-slice-metal-final: $(SLICE_ECO_RESULTS)/6_final.gds
+# The test patch of tests/metal_only is mapped onto copies of the base: the
+# base as it is, where every cell must land within the limit, a copy with one
+# spare of each logic type, mapped with the limit beyond the die so that only
+# the count can stop it, and a copy without the spares within the limit of the
+# map's cells.
+METAL_UNLIMITED_UM := 1000
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
-	rm -f $(SLICE_ECO_WORK)/logs/asap7/policer_slice/base/6_report.log $(SLICE_ECO_RESULTS)/6_final.* \
-		$(SLICE_ECO_RESULTS)/6_1_merged.gds
-	$(SLICE_ECO_FLOW) finish
+$(METAL_CASES)/patch.v: $(METAL_CASES)/types.txt $(METAL_TESTS)/test_patch.sv $(METAL_TESTS)/test_patch.sdc \
+		$(LAYOUT_ROOT)/tools/tools.mk
+	$(call metal_synthesize,$(METAL_TESTS)/test_patch.sv,$(METAL_TESTS)/test_patch.sdc)
 
-# timing views and abstract, one session a corner, as for the base
-slice-metal-abstract: $(SLICE_ECO_RESULTS)/policer_slice.lef
+# $(call metal_case,case,base DEF,limit,stop message; none where the patch must map)
+metal_case = $(PYTHON) $(METAL_TESTS)/cases.py run $(1) --log $(METAL_CASES)/$(1)/splice.log \
+	--table $(METAL_CASES)/$(1)/used.tsv --output $(METAL_CASES)/$(1)/splice.tcl --limit-um $(3) \
+	$(if $(4),--stop '$(4)') -- $(call metal_splice,$(METAL_CASES)/patch.v,$(METAL_TESTS)/test_map.tsv,$(2),$(3),\
+	$(METAL_CASES)/$(1)/used.tsv,$(METAL_CASES)/$(1)/splice.tcl) || failed=$$((failed + 1))
 
-$(SLICE_ECO_RESULTS)/policer_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds
-	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_views.odb
-	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(SLICE_ECO_RESULTS)/6_final.sdc > $(SLICE_ECO_RESULTS)/6_views.sdc
-	$(SLICE_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(SLICE_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
-	$(SLICE_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
-
-# The stage must stop with its own message where a patch cell finds no free
-# spare of its type. The bad input is a copy of the base layout that keeps one
-# spare of each logic type and no more, mapped with the limit beyond the die
-# so that only the count can stop it.
-SLICE_ECO_STOP := $(LAYOUT_BUILD)/slice_eco/no_spare
-
-slice-metal-failures: $(SLICE_ECO_STAGE)/patch.v
-	@rm -rf $(SLICE_ECO_STOP) && mkdir -p $(SLICE_ECO_STOP)
-	@awk '/^ *- spare_[0-9]+_[a-z0-9]+_[0-9]+ / { split($$2, part, "_"); \
-		if (part[3] != "flop" && (part[2] != "00" || part[4] != "0")) next } { print }' $(SLICE_RESULTS)/6_final.def > $(SLICE_ECO_STOP)/base.def
-	@$(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $(SLICE_ECO_STAGE)/patch.v $(SLICE_ECO_MAP) \
-		--def $(SLICE_ECO_STOP)/base.def $(addprefix --lef ,$(METAL_LEFS)) --limit-um 1000 --table $(SLICE_ECO_STOP)/used.tsv \
-		-o $(SLICE_ECO_STOP)/splice.tcl > $(SLICE_ECO_STOP)/splice.log 2>&1; status=$$?; \
-	message=$$(grep -m 1 'no free spare of type' $(SLICE_ECO_STOP)/splice.log); \
-	if [ $$status -ne 0 ] && [ -n "$$message" ] && [ ! -f $(SLICE_ECO_STOP)/splice.tcl ]; then result=PASS; else result=FAIL; fi; \
-	echo "$$result no_spare: exit $$status, $${message:-no stop of the stage}"; [ $$result = PASS ]
+slice-metal-failures: $(METAL_CASES)/patch.v $(METAL_BASE_DEF) $(METAL_SCRIPTS) $(METAL_TESTS)/cases.py \
+		$(METAL_TESTS)/test_map.tsv
+	@rm -rf $(addprefix $(METAL_CASES)/,within_limit no_spare far_spare)
+	@mkdir -p $(addprefix $(METAL_CASES)/,within_limit no_spare far_spare)
+	@$(PYTHON) $(METAL_TESTS)/cases.py copy $(METAL_BASE_DEF) --one-each -o $(METAL_CASES)/no_spare/base.def
+	@$(PYTHON) $(METAL_TESTS)/cases.py copy $(METAL_BASE_DEF) --clear-around $(METAL_TESTS)/test_map.tsv \
+		--radius-um $(METAL_SPARE_LIMIT_UM) $(addprefix --lef ,$(METAL_LEFS)) -o $(METAL_CASES)/far_spare/base.def
+	@failed=0; \
+	$(call metal_case,within_limit,$(METAL_BASE_DEF),$(METAL_SPARE_LIMIT_UM)); \
+	$(call metal_case,no_spare,$(METAL_CASES)/no_spare/base.def,$(METAL_UNLIMITED_UM),no free spare of type [^ ]+ for patch cell); \
+	$(call metal_case,far_spare,$(METAL_CASES)/far_spare/base.def,$(METAL_SPARE_LIMIT_UM),no free spare of type [^ ]+ within $(METAL_SPARE_LIMIT_UM) um of the base pins); \
+	echo "slice-metal-failures: $$((3 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
