@@ -55,7 +55,7 @@
       "+test=config",
       "+test=borrow",
       "+test=timebase",
-      "+test=counters",
+      "+test=read_clear",
       "+test=backpressure",
       "+test=packets",
       "+test=reset",

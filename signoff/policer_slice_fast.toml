@@ -47,12 +47,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # register loads on a compare of ring_in_slice at the pin and the outputs cross
 # a channel to the next slice.
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "slice_id*", "desc_*", "time_now*", "scan_*", "verdict*", "init_done"]
 modes = ["func"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
 
 [[timing.port]]
 name = ["ring_in*"]
@@ -63,6 +61,12 @@ input_ns = [0.0, 0.440]
 name = ["ring_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
