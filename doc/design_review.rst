@@ -957,7 +957,10 @@ R-2 reads release 1.3's tree.
      - Three spare buffers of the release 1.3 patch lay 21 to 29 um from
        their drivers and cost the base up to 56 ps of setup (M-11).
      - medium
-     - The metal-only stage picks spares against the distance limit of the
-       metal-only stage (specification, Metal-only change) and stops where
-       none fits.
-     - a bad-input case in ``make slice-metal-failures``
+     - The metal-only stage takes a spare only within 20 um of every base
+       pin that its cell joins (specification, Metal-only change) and stops
+       where none fits. On the release 1.3 base the ``yellow_drop`` patch is
+       now refused at the ``s2_child[8]`` tap, whose nearest free buffer lies
+       24.7 um away.
+     - the ``far_spare`` case of ``make slice-metal-failures``, with
+       ``within_limit`` and ``no_spare``

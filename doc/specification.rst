@@ -950,25 +950,38 @@ path.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-The change is written as a patch module at the registers and SRAM pins of the
-routed base (``eco/yellow_drop_patch.sv``): bit 2 of the configuration word is
+In release 1.3 the change was written as a patch module at the registers and
+SRAM pins of the routed base (``eco/yellow_drop_patch.sv`` at commit 4b08e05): bit 2 of the configuration word is
 chosen from the four child configuration banks by ``s2_child[8:7]``, or taken
 from the request on a configuration write, carried by four flops, and joined
-to the next state of ``verdict_action``. ``eco/yellow_drop_map.tsv`` names the
-base's pin for every port of the patch. Synthesis builds the patch from the
-spares' cell types and no other, for the timing of its own port budgets
-(``eco/yellow_drop_patch.sdc``). ``scripts/spare_splice.py`` then maps each
+to the next state of ``verdict_action``, and ``eco/yellow_drop_map.tsv`` named
+the base's pin for every port of the patch. From release 1.4 the stage takes
+the patch, its constraints and its map from ``METAL_PATCH_SOURCE``,
+``METAL_PATCH_SDC`` and ``METAL_PATCH_MAP``, and has no patch of its own.
+Synthesis builds the patch from the spares' cell types and no other, for the
+timing of its own port budgets. ``scripts/spare_splice.py`` then maps each
 patch cell onto the free spare of its type nearest the pins that it joins,
 and feeds the patch from each base net through a spare buffer beside the
 net's driver, so that the patch's wires load the buffer rather than the
 base's own paths. The stage stops with its own message where a patch cell
 finds no free spare of its type.
 
-From release 1.4 the stage takes a spare only within the distance limit of the
-metal-only stage from the pins that it joins, and a spare buffer only within
-that limit of its driver. Where no free spare of the type lies within the
-limit, the stage stops with its own message rather than take a farther one
-(R-3 of the design review). The value of the limit is still to be set.
+From release 1.4 a spare is taken only within 20 um (``METAL_SPARE_LIMIT_UM``,
+Manhattan) of every base pin that its patch cell joins: the tap that the map
+names for each base net that the cell loads, and each base pin that it drives.
+Distances run from the spare's centre to the centre of the pin's shape. Wires
+between patch cells belong to the patch's own timing and have no limit. Where
+no free spare of the type lies within the limit, the stage stops with its own
+message and writes no edits (R-3 of the design review). Every standard cell
+lies within 20 um of a group's centre, and on the release 1.3 base every
+output pin had a spare of each type within 17.9 um, so a single tap always
+finds a spare in its nearest group. In release 1.3 three spare buffers 21 to
+29 um from their taps cost the base 48 to 56 ps of setup, about 2 ps for each
+um, so a tap at the limit can cost a base path about 40 ps, 5% of the 800 ps
+period. A change must therefore show its own timing. ``make
+slice-metal-failures`` maps a test patch (``tests/metal_only/``) onto the base
+within the limit, and sees the stage stop on a copy with one spare of each type
+and on a copy with no spare in reach.
 
 The stage (``make slice-metal``, ``flow/slice_eco.mk``) then:
 
@@ -978,13 +991,17 @@ The stage (``make slice-metal``, ``flow/slice_eco.mk``) then:
 #. routes these nets in a scratch session read from the patched DEF, in which
    every other net is held as special wiring with its own shapes, since the
    router's incremental mode moves neighbouring wires and clock trunks;
-#. splices the new wires into the patched DEF and hands it to the final stage,
-   which extracts it and writes the GDS, netlist, parasitics and views.
+#. splices the new wires into the patched DEF and writes the database for a
+   final stage of the change's own, which extracts it and writes the GDS,
+   netlist, parasitics and views.
 
 Timing is repaired only with further spares, and the base's cells, fill and
-clock tree stay as they are, which sign-off's frozen check holds. The
-metal-only slice keeps the base's abstract and, within 4 ps, its timing views
-(``make slice-eco-views``), so the top is not laid out again for it.
+clock tree stay as they are, which sign-off's frozen check holds. In release
+1.3 the metal-only slice kept the base's abstract and, within 4 ps, its timing
+views, so the top was not laid out again for it. ``make compare-slice-views``
+compares a changed slice's views with the base's in the same way, and ``make
+slice-views-failures`` sees it fail on a moved pin, a raised arc and a missing
+view.
 
 Revision 1.4
 ------------
