@@ -3,6 +3,15 @@
 # must equal the set_load lines of its constraints, which the check compares.
 SLICE_LOAD_BUDGETS ?= 20:ring_out_*,verdict_*,desc_ready,init_done 16:scan_out*
 
+# The top's flow buffers a slice output net at the pin where its estimate
+# comes within the margin (fF) of the budget. On release 1.3's top the
+# extracted load of a slice output came out up to 3.1 fF above its estimate on
+# global routes and up to 8.4 fF above its estimate from placement, so the
+# margin is sized for the pass after global routing.
+SLICE_LOAD_MARGIN ?= 4
+SLICE_LOAD_BUFFER ?= BUFx4f_ASAP7_75t_SL
+export SLICE_LOAD_BUDGETS SLICE_LOAD_MARGIN SLICE_LOAD_BUFFER
+
 .PHONY: top-slice-loads top-slice-loads-failures
 
 # the extracted top, the slice view that it was built on and the SS cells
