@@ -146,8 +146,12 @@ module rates_tb;
   response_t partial;
   bit in_response = 1'b0;
 
+  // Words and verdicts of the first cycles of reset belong to nothing that
+  // was sent, and are ignored as software discards them.
   always @(posedge clk) begin
-    if (cfg_out_valid && cfg_out_ready) begin
+    if (!rst_n) in_response = 1'b0;
+
+    if (rst_n && cfg_out_valid && cfg_out_ready) begin
       if (!in_response) begin
         partial.header = cfg_out_data;
         partial.data = '0;
@@ -164,7 +168,7 @@ module rates_tb;
     end
 
     for (int p = 0; p < PIPES; p++) begin
-      if (verdict_valid[p]) begin
+      if (rst_n && verdict_valid[p]) begin
         if (in_flight[p].size() == 0) begin
           stray_verdicts++;
         end else begin
