@@ -1,0 +1,2 @@
+source $::env(SPARE_CELLS_TCL)
+source $::env(SCAN_STITCH_TCL)
