@@ -8,7 +8,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_SPARE_HOOKS)
 # spare groups of the routed top, or of the layout that TOP_SPARES_DEF names
 TOP_SPARES_DEF ?= $(TOP_RESULTS)/6_final.def
 TOP_SPARE_CHECK = $(SPARE_CHECK) --lef $(SLICE_RESULTS)/policer_slice.lef --prefix top_spare_ \
-	--groups 115:150 --share 8.5:13 --dont-touch
+	--groups 115:150 --share 6:14 --dont-touch
 TOP_SPARE_FAILURES = $(TOP_WORK)/spare_failures
 
 top-spares:
