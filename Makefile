@@ -102,9 +102,13 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 # the Murphi models and the layout
 -include model/model.mk
 include flow/flow.mk
+include flow/policer_top/loads.mk
+include flow/policer_top/spares.mk
 include flow/slice_eco.mk
 include tests/netsim/netsim.mk
 include tests/gating/gating.mk
+include tests/lockstep/lockstep.mk
+include tests/rates/rates.mk
 include tb/bench.mk
 
 # continuous integration: the sign-off groups of both levels that need no
@@ -328,7 +332,8 @@ slice-views-failures:
 # every level from the sources to GDS, then sign-off and the project's own checks
 SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
 	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top gating \
-	slice-spares slice-spares-failures slice-views-failures slice-metal-failures
+	slice-spares slice-spares-failures slice-views-failures slice-metal-failures top-spares top-spares-failures \
+	top-slice-loads top-slice-loads-failures lockstep lockstep-failures lockstep-equiv rates rates-failures
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
 

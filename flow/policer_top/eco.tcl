@@ -30,16 +30,11 @@ proc worst {kind} {
   return $slacks
 }
 
-time_layout
-lassign [worst max] setup_slow setup_fast
-lassign [worst min] hold_slow hold_fast
-utl::info FLW 971 "routed: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 976 "routed: $electrical slew and capacitance violations"
-
-if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_margin && $electrical == 0} {
-  utl::info FLW 972 "no repair needed"
-} else {
+# A round repairs what the extracted layout shows and routes the touched nets
+# again. Hold buffers that a round inserts can cost setup on the same path
+# once extracted, so up to three rounds are made.
+proc repair_round {} {
+  global block hold_margin
   report_checks -path_delay min -scene fast -format end -endpoint_count 20
   remove_fillers
 
@@ -57,6 +52,7 @@ if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_m
   # repaired too, on estimated wires.
   estimate_parasitics -placement
   repair_design
+  source [file join $::env(LAYOUT_ROOT) flow policer_top slice_loads.tcl]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
@@ -99,12 +95,29 @@ if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_m
   filler_placement $::env(FILL_CELLS)
   global_connect
 
+}
+
+time_layout
+lassign [worst max] setup_slow setup_fast
+lassign [worst min] hold_slow hold_fast
+utl::info FLW 971 "routed: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 976 "routed: $electrical slew and capacitance violations"
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {min($setup_slow, $setup_fast) >= 0 && min($hold_slow, $hold_fast) >= $hold_margin && $electrical == 0} {
+    break
+  }
+  repair_round
   time_layout
   lassign [worst max] setup_slow setup_fast
   lassign [worst min] hold_slow hold_fast
-  utl::info FLW 974 "after repair: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
+  utl::info FLW 974 "after repair round $round: setup $setup_slow ps at SS, hold $hold_slow ps at SS and $hold_fast ps at FF"
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  utl::info FLW 977 "after repair: $electrical slew and capacitance violations"
+  utl::info FLW 977 "after repair round $round: $electrical slew and capacitance violations"
+}
+if {$round == 1} {
+  utl::info FLW 972 "no repair needed"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -87,4 +87,5 @@ source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] slice_loads.tcl]
 detailed_placement

@@ -16,6 +16,7 @@ if {$slew + $capacitance + $fanout > 0} {
 }
 
 repair_timing_helper
+source [file join [file dirname [info script]] slice_loads.tcl]
 source [file join [file dirname [info script]] ring_hops.tcl]
 fit_ring_hops {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} 6 10
 global_route -start_incremental
