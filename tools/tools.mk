@@ -3,6 +3,8 @@ EQCHECK ?= eqcheck
 PNR_EXE ?= laypnr
 SIM ?= poppy
 VERILATOR ?= verilator
+# the simulator's own build of a Verilator bench, which takes Verilator's options
+SIM_VERILATOR ?= $(SIM) verilate
 
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
