@@ -512,6 +512,8 @@ module rates_tb;
     send[BURST_PIPE] = 1'b1;
     wait_until(burst_window.start_cycle + 8);
     burst_end = first_sent[BURST_PIPE] + burst_cycles;
+
+    // metered in cycle v-7 of a verdict that comes 10 cycles after the pins
     first_metered = first_sent[BURST_PIPE] + 3;
 
     // Balance reads at quarters of the window, against the full burst plus the
