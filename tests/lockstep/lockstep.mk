@@ -3,13 +3,16 @@
 LOCKSTEP_BUILD ?= build/lockstep
 $(if $(strip $(LOCKSTEP_BUILD)),,$(error LOCKSTEP_BUILD is empty))
 LOCKSTEP_THREADS ?= 4
-LOCKSTEP_SEEDS ?= 1 2 3 4
-LOCKSTEP_CYCLES ?= 150000
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_CYCLES ?= 500000
 LOCKSTEP_TIMEOUT_S ?= 600
 LOCKSTEP_PLUSARGS ?=
 LOCKSTEP_RTL ?= rtl
-LOCKSTEP_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	-j $(LOCKSTEP_THREADS)
+
+# the simulator's own build by default; LOCKSTEP_VERILATOR=verilator builds in Verilator
+LOCKSTEP_VERILATOR ?= $(SIM_VERILATOR)
+lockstep%: VERILATOR = $(LOCKSTEP_VERILATOR)
+$(LOCKSTEP_BUILD)/%: VERILATOR = $(LOCKSTEP_VERILATOR)
 
 # the reference is committed, package first
 lockstep_reference = $(filter %_pkg.sv,$(wildcard tests/lockstep/reference/*.sv)) \
@@ -23,8 +26,7 @@ define lockstep_build
 	@test -n '$(lockstep_reference)' || { echo "FAIL no reference in tests/lockstep/reference"; exit 1; }
 	@for file in $(call lockstep_files,$(2)); do test -s $$file || { echo "FAIL missing $$file"; exit 1; }; done
 	@start=$$(date +%s); \
-	$(VERILATOR) $(LOCKSTEP_VERILATOR_FLAGS) --top-module lockstep_tb --Mdir $(1)/obj -o $(abspath $(1))/Vlockstep_tb \
-		$(call lockstep_files,$(2)) > $(1)/build.log 2>&1 \
+	$(call verilate_bench,lockstep_tb,$(1),$(LOCKSTEP_THREADS),$(call lockstep_files,$(2))) > $(1)/build.log 2>&1 \
 		|| { tail -n 20 $(1)/build.log; echo "FAIL build of the lockstep bench on $(2)"; exit 1; }; \
 	echo "built the lockstep bench on $(2) in $$(( $$(date +%s) - start )) s"
 endef

@@ -1,10 +1,10 @@
 `timescale 1ns / 1ps
 
 `define LOCKSTEP_PIPE(side, p) \
-  .desc``p``_valid(desc_valid[p]), \
-  .desc``p``_child(desc_child[p]), \
-  .desc``p``_length(desc_length[p]), \
-  .desc``p``_color(desc_color[p]), \
+  .desc``p``_valid(pin_desc_valid[p]), \
+  .desc``p``_child(pin_desc_child[p]), \
+  .desc``p``_length(pin_desc_length[p]), \
+  .desc``p``_color(pin_desc_color[p]), \
   .desc``p``_ready(side``_desc_ready[p]), \
   .verdict``p``_valid(side``_verdict_valid[p]), \
   .verdict``p``_color(side``_verdict_color[p]), \
@@ -12,7 +12,7 @@
 
 `define LOCKSTEP_PORTS(side) \
   .clk(clk), \
-  .rst_n(rst_n), \
+  .rst_n(pin_rst_n), \
   `LOCKSTEP_PIPE(side, 0), \
   `LOCKSTEP_PIPE(side, 1), \
   `LOCKSTEP_PIPE(side, 2), \
@@ -21,16 +21,16 @@
   `LOCKSTEP_PIPE(side, 5), \
   `LOCKSTEP_PIPE(side, 6), \
   `LOCKSTEP_PIPE(side, 7), \
-  .cfg_in_valid(cfg_in_valid), \
-  .cfg_in_data(cfg_in_data), \
-  .cfg_in_last(cfg_in_last), \
+  .cfg_in_valid(pin_cfg_in_valid), \
+  .cfg_in_data(pin_cfg_in_data), \
+  .cfg_in_last(pin_cfg_in_last), \
   .cfg_in_ready(side``_cfg_in_ready), \
   .cfg_out_valid(side``_cfg_out_valid), \
   .cfg_out_data(side``_cfg_out_data), \
   .cfg_out_last(side``_cfg_out_last), \
-  .cfg_out_ready(cfg_out_ready), \
-  .scan_en(scan_en), \
-  .scan_in(scan_in), \
+  .cfg_out_ready(pin_cfg_out_ready), \
+  .scan_en(pin_scan_en), \
+  .scan_in(pin_scan_in), \
   .scan_out(side``_scan_out)
 
 module lockstep_tb;
@@ -53,6 +53,19 @@ module lockstep_tb;
   logic                       cfg_out_ready = 1'b0;
   logic                       scan_en = 1'b0;
   logic [35:0]                scan_in = '0;
+
+  // the same, moved to the pins by nonblocking assignment
+  logic                       pin_rst_n = 1'b0;
+  logic [PIPES-1:0]           pin_desc_valid = '0;
+  logic [PIPES-1:0][CHILD_BITS-1:0] pin_desc_child = '0;
+  logic [PIPES-1:0][13:0]     pin_desc_length = '0;
+  logic [PIPES-1:0][1:0]      pin_desc_color = '0;
+  logic                       pin_cfg_in_valid = 1'b0;
+  logic [31:0]                pin_cfg_in_data = '0;
+  logic                       pin_cfg_in_last = 1'b0;
+  logic                       pin_cfg_out_ready = 1'b0;
+  logic                       pin_scan_en = 1'b0;
+  logic [35:0]                pin_scan_in = '0;
 
   // outputs of the new RTL and of the reference
   logic [PIPES-1:0]           rtl_desc_ready;
@@ -117,14 +130,14 @@ module lockstep_tb;
 
   function automatic logic [CHILD_BITS-1:0] some_child(int unsigned slice);
     if (chance(85)) begin
-      return hot_child[slice][pick(HOT)];
+      return hot_child[3'(slice)][4'(pick(HOT))];
     end
     return CHILD_BITS'(pick(CHILDREN));
   endfunction
 
   function automatic logic [6:0] some_parent(int unsigned slice);
     if (chance(80)) begin
-      return hot_child[slice][pick(HOT)][6:0];
+      return hot_child[3'(slice)][4'(pick(HOT))][6:0];
     end
     return 7'(pick(128));
   endfunction
@@ -282,13 +295,15 @@ module lockstep_tb;
   int unsigned since_release = 0;
 
   task automatic schedule_reset();
+    int unsigned choice;
     reset_hold = between(16, 40);
     if (chance(10)) begin
       reset_wait = between(20, 300);
       reset_kind = RESET_ANY;
     end else begin
-      reset_wait = between(32'(cycles / 8), 32'(cycles / 4));
-      case (pick(3))
+      reset_wait = between(5000, 30000);
+      choice = pick(3);
+      case (choice)
         0: reset_kind = RESET_ANY;
         1: reset_kind = RESET_IN_PACKET;
         default: reset_kind = RESET_AFTER_READ_CLEAR;
@@ -353,10 +368,12 @@ module lockstep_tb;
   int unsigned load_left = 0;
 
   task automatic drive_descriptors();
+    int unsigned choice;
     if (load_left == 0) begin
       load_left = between(500, 4000);
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        case (pick(5))
+        choice = pick(5);
+        case (choice)
           0: pipe_load[pipe] = 5;
           1: pipe_load[pipe] = 30;
           2: pipe_load[pipe] = 60;
@@ -371,7 +388,8 @@ module lockstep_tb;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       desc_valid[pipe] = rst_n && ready_seen[pipe] && chance(pipe_load[pipe]);
       desc_child[pipe] = some_child(pipe);
-      case (pick(20))
+      choice = pick(20);
+      case (choice)
         0: desc_length[pipe] = 14'd0;
         1, 2, 3: desc_length[pipe] = 14'(between(2048, 16383));
         4, 5, 6, 7, 8, 9, 10, 11: desc_length[pipe] = 14'(between(256, 2047));
@@ -379,7 +397,8 @@ module lockstep_tb;
       endcase
       desc_color[pipe] = chance(50) ? 2'd0 : 2'(pick(4));
     end
-    scan_in = {4'(pick(16)), 32'(random64())};
+    scan_in[35:32] = 4'(pick(16));
+    scan_in[31:0] = 32'(random64());
   endtask
 
   // configuration packets, as the interface describes them
@@ -396,13 +415,13 @@ module lockstep_tb;
 
   localparam int SETUP_STEPS = 1 + PIPES * HOT + PIPES * HOT / 2;
 
-  function automatic logic [31:0] header(logic [1:0] opcode, logic [3:0] target, logic [3:0] table_number,
-                                         logic [15:0] index);
-    return {opcode, target, table_number, 6'(pick(64)), index};
-  endfunction
-
-  task automatic packet(logic [31:0] first, int unsigned words, logic [63:0] data);
-    packet_words[0] = first;
+  // Every random value is drawn in a statement of its own, never in an
+  // argument list or a concatenation, whose order of evaluation is free.
+  task automatic packet(logic [1:0] opcode, logic [3:0] target, logic [3:0] table_number, logic [15:0] index,
+                        int unsigned words, logic [63:0] data);
+    logic [5:0] ignored;
+    ignored = 6'(pick(64));
+    packet_words[0] = {opcode, target, table_number, ignored, index};
     packet_words[1] = data[63:32];
     packet_words[2] = data[31:0];
     for (int word = 3; word < 8; word++) begin
@@ -412,32 +431,59 @@ module lockstep_tb;
   endtask
 
   function automatic logic [11:0] field(int unsigned low_exponent, int unsigned high_exponent);
-    return {8'(between(128, 255)), 4'(between(low_exponent, high_exponent))};
+    logic [7:0] mantissa;
+    logic [3:0] exponent;
+    mantissa = 8'(between(128, 255));
+    exponent = 4'(between(low_exponent, high_exponent));
+    return {mantissa, exponent};
   endfunction
 
   function automatic logic [63:0] child_config();
-    logic [3:0] committed_exponent;
-    logic [3:0] peak_exponent;
+    logic [7:0]  committed_rate;
+    logic [3:0]  committed_exponent;
+    logic [7:0]  peak_rate;
+    logic [3:0]  peak_exponent;
+    logic [11:0] committed_burst;
+    logic [11:0] peak_burst;
+    logic [11:0] lending_limit;
+    logic [3:0]  flags;
     if (chance(8)) begin
       return random64();
     end
+    committed_rate = 8'(between(128, 255));
     committed_exponent = 4'(between(6, 10));
+    peak_rate = 8'(between(128, 255));
     peak_exponent = committed_exponent + 4'(pick(3));
-    return {8'(between(128, 255)), committed_exponent,
-            8'(between(128, 255)), peak_exponent,
-            field(2, 9), field(3, 10), field(0, 8),
-            chance(15), chance(25), chance(30), chance(40)};
+    committed_burst = field(2, 9);
+    peak_burst = field(3, 10);
+    lending_limit = field(0, 8);
+    flags[3] = chance(15);
+    flags[2] = chance(25);
+    flags[1] = chance(30);
+    flags[0] = chance(40);
+    return {committed_rate, committed_exponent, peak_rate, peak_exponent, committed_burst, peak_burst,
+            lending_limit, flags};
   endfunction
 
   function automatic logic [63:0] parent_config();
+    logic [35:0] unused_bits;
+    logic [11:0] rate;
+    logic [11:0] burst;
+    logic [3:0]  stored;
     if (chance(8)) begin
       return random64();
     end
-    return {32'(random64()), 4'(pick(16)), field(6, 11), field(4, 10), 4'(pick(16))};
+    unused_bits = 36'(random64());
+    rate = field(6, 11);
+    burst = field(4, 10);
+    stored = 4'(pick(16));
+    return {unused_bits, rate, burst, stored};
   endfunction
 
   function automatic logic [15:0] tick_cycles_value();
-    case (pick(10))
+    int unsigned choice;
+    choice = pick(10);
+    case (choice)
       0: return 16'd0;
       1: return 16'd480;
       2: return 16'(between(17, 600));
@@ -456,70 +502,130 @@ module lockstep_tb;
   task automatic setup_packet();
     int unsigned step;
     int unsigned slice;
+    logic [63:0] data;
     step = setup_step++;
+    slice = (step - 1) % PIPES;
     if (step == 0) begin
-      packet(header(WRITE, TOP, 4'd0, 16'd0), 3, 64'(tick_cycles_value()));
+      data = 64'(tick_cycles_value());
+      packet(WRITE, TOP, 4'd0, 16'd0, 3, data);
     end else if (step <= PIPES * HOT) begin
-      slice = (step - 1) % PIPES;
-      packet(header(WRITE, 4'(slice), 4'd0, 16'(hot_child[slice][(step - 1) / PIPES])), 3, child_config());
+      data = child_config();
+      packet(WRITE, 4'(slice), 4'd0, 16'(hot_child[3'(slice)][4'((step - 1) / PIPES)]), 3, data);
     end else begin
-      slice = (step - 1) % PIPES;
-      packet(header(WRITE, 4'(slice), 4'd2, 16'(hot_child[slice][2 * ((step - 1 - PIPES * HOT) / PIPES)][6:0])), 3,
-             parent_config());
+      data = parent_config();
+      packet(WRITE, 4'(slice), 4'd2, 16'(hot_child[3'(slice)][4'(2 * ((step - 1 - PIPES * HOT) / PIPES))][6:0]), 3, data);
     end
   endtask
 
   task automatic random_packet();
-    logic [3:0] slice;
+    int unsigned choice;
+    logic [3:0]  slice;
+    logic [15:0] child;
+    logic [15:0] parent;
+    logic [15:0] counter;
+    logic [15:0] any_child;
+    logic [63:0] data;
+    logic [63:0] child_word;
+    logic [63:0] parent_word;
+    logic [63:0] tick_word;
+    logic [1:0]  access;
+    logic [1:0]  read_or_clear;
+    int unsigned access_words;
+    bit          flip;
+    bit          other_flip;
+    logic [3:0]  any_target;
+    logic [3:0]  any_table;
+    logic [3:0]  low_table;
+    logic [3:0]  nobody;
+    logic [3:0]  bad_table;
+    logic [3:0]  unknown_table;
+    logic [15:0] any_index;
+    logic [15:0] bad_top_index;
+    logic [15:0] bad_counter;
+    logic [15:0] bad_child;
+    logic [15:0] bad_parent;
+    int unsigned short_words;
+    int unsigned long_words;
+    int unsigned few_words;
+    int unsigned malformed_words;
+    logic [15:0] near_wrap;
+
+    choice = pick(100);
     slice = 4'(pick(PIPES));
-    case (pick(100)) inside
-      [0:17]: packet(header(WRITE, slice, 4'd0, 16'(some_child(slice))), 3, child_config());
-      [18:23]: packet(header(READ, slice, 4'd0, 16'(some_child(slice))), 1, random64());
-      [24:30]: packet(header(READ, slice, 4'd1, 16'(some_child(slice))), 1, random64());
-      [31:35]: packet(header(WRITE, slice, 4'd2, 16'(some_parent(slice))), 3, parent_config());
-      [36:38]: packet(header(READ, slice, 4'd2, 16'(some_parent(slice))), 1, random64());
-      [39:42]: packet(header(READ, slice, 4'd3, 16'(some_parent(slice))), 1, random64());
-      [43:45]: packet(header(WRITE, slice, 4'd4, 16'(some_child(slice))), 3,
-                      {57'(random64()), some_parent(slice)});
-      [46:48]: packet(header(READ, slice, 4'd4, 16'(some_child(slice))), 1, random64());
-      [49:56]: packet(header(READ, TOP, 4'd1, 16'(pick(64))), 1, random64());
-      [57:64]: packet(header(READ_CLEAR, TOP, 4'd1, 16'(pick(64))), 1, random64());
-      [65:66]: packet(header(WRITE, TOP, 4'd1, 16'(pick(64))), 3, random64());
-      [67:68]: packet(header(READ, TOP, 4'd0, 16'(pick(2))), 1, random64());
-      69: packet(header(WRITE, TOP, 4'd0, 16'd0), 3, 64'(tick_cycles_value()));
+    child = 16'(some_child(slice));
+    parent = 16'(some_parent(slice));
+    counter = 16'(pick(64));
+    any_child = 16'(pick(CHILDREN));
+    data = random64();
+    child_word = child_config();
+    parent_word = parent_config();
+    tick_word = 64'(tick_cycles_value());
+    flip = chance(50);
+    access = flip ? READ : WRITE;
+    access_words = flip ? 1 : 3;
+    flip = chance(50);
+    read_or_clear = flip ? READ : READ_CLEAR;
+    flip = chance(50);
+    other_flip = chance(50);
+    any_target = 4'(pick(16));
+    any_table = 4'(pick(16));
+    low_table = 4'(pick(5));
+    nobody = 4'(between(9, 15));
+    bad_table = 4'(between(2, 15));
+    unknown_table = 4'(between(5, 15));
+    any_index = 16'(random64());
+    bad_top_index = 16'(between(2, 65535));
+    bad_counter = 16'(between(64, 65535));
+    bad_child = 16'(between(CHILDREN, 65535));
+    bad_parent = 16'(between(128, 65535));
+    short_words = between(1, 2);
+    long_words = between(4, 6);
+    few_words = between(2, 4);
+    malformed_words = between(1, 5);
+    near_wrap = 16'(16'hFFFF - pick(200));
+
+    case (choice) inside
+      [0:17]: packet(WRITE, slice, 4'd0, child, 3, child_word);
+      [18:23]: packet(READ, slice, 4'd0, child, 1, data);
+      [24:30]: packet(READ, slice, 4'd1, child, 1, data);
+      [31:35]: packet(WRITE, slice, 4'd2, parent, 3, parent_word);
+      [36:38]: packet(READ, slice, 4'd2, parent, 1, data);
+      [39:42]: packet(READ, slice, 4'd3, parent, 1, data);
+      [43:45]: packet(WRITE, slice, 4'd4, child, 3, {data[63:7], parent[6:0]});
+      [46:48]: packet(READ, slice, 4'd4, child, 1, data);
+      [49:56]: packet(READ, TOP, 4'd1, counter, 1, data);
+      [57:64]: packet(READ_CLEAR, TOP, 4'd1, counter, 1, data);
+      [65:66]: packet(WRITE, TOP, 4'd1, counter, 3, data);
+      [67:68]: packet(READ, TOP, 4'd0, {15'd0, flip}, 1, data);
+      69: packet(WRITE, TOP, 4'd0, 16'd0, 3, tick_word);
       70: begin
         // a write of the tick counter near its wrap makes a boundary soon after;
         // they are kept 3,000 cycles apart, inside the interface's bound
         if (tick_count_wait == 0) begin
           tick_count_wait = 3000;
-          packet(header(WRITE, TOP, 4'd0, 16'd1), 3,
-                 64'(chance(50) ? 16'(16'hFFFF - pick(200)) : 16'(random64())));
+          packet(WRITE, TOP, 4'd0, 16'd1, 3, 64'(flip ? near_wrap : data[15:0]));
         end else begin
-          packet(header(READ, TOP, 4'd0, 16'd1), 1, random64());
+          packet(READ, TOP, 4'd0, 16'd1, 1, data);
         end
       end
       // status 2: bad table or index, or a write to a read-only table
-      71: packet(header(chance(50) ? READ : WRITE, TOP, 4'd0, 16'(between(2, 65535))), chance(50) ? 1 : 3, random64());
-      72: packet(header(chance(50) ? READ : WRITE, TOP, 4'(between(2, 15)), 16'(pick(64))), chance(50) ? 1 : 3, random64());
-      73: packet(header(chance(50) ? READ : READ_CLEAR, TOP, 4'd1, 16'(between(64, 65535))), 1, random64());
-      74: packet(header(chance(50) ? READ : WRITE, slice, 4'(chance(50) ? 0 : 4), 16'(between(CHILDREN, 65535))),
-                 chance(50) ? 1 : 3, random64());
-      75: packet(header(chance(50) ? READ : WRITE, slice, 4'(chance(50) ? 2 : 3), 16'(between(128, 65535))),
-                 chance(50) ? 1 : 3, random64());
-      76: packet(header(WRITE, slice, 4'(chance(50) ? 1 : 3), 16'(some_child(slice))), 3, random64());
-      77: packet(header(chance(50) ? READ : WRITE, slice, 4'(between(5, 15)), 16'(pick(CHILDREN))), chance(50) ? 1 : 3, random64());
+      71: packet(access, TOP, 4'd0, bad_top_index, access_words, data);
+      72: packet(access, TOP, bad_table, counter, access_words, data);
+      73: packet(read_or_clear, TOP, 4'd1, bad_counter, 1, data);
+      74: packet(access, slice, flip ? 4'd0 : 4'd4, bad_child, access_words, data);
+      75: packet(access, slice, flip ? 4'd2 : 4'd3, bad_parent, access_words, data);
+      76: packet(WRITE, slice, flip ? 4'd1 : 4'd3, child, 3, data);
+      77: packet(access, slice, unknown_table, any_child, access_words, data);
       // status 1: nobody claims targets 9 to 15
-      78, 79: packet(header(chance(50) ? READ : WRITE, 4'(between(9, 15)), 4'(pick(16)), 16'(pick(CHILDREN))),
-                     chance(50) ? 1 : 3, random64());
+      78, 79: packet(access, nobody, any_table, any_child, access_words, data);
       // status 3: malformed
-      80, 81: packet(header(2'd3, 4'(pick(16)), 4'(pick(16)), 16'(random64())), between(1, 5), random64());
-      82: packet(header(READ_CLEAR, 4'(chance(50) ? pick(8) : between(9, 15)), 4'(pick(16)), 16'(pick(64))), 1, random64());
-      83: packet(header(READ_CLEAR, TOP, 4'(chance(50) ? 0 : between(2, 15)), 16'(pick(64))), 1, random64());
-      84: packet(header(READ_CLEAR, TOP, 4'd1, 16'(pick(64))), between(2, 4), random64());
-      85, 86: packet(header(WRITE, chance(50) ? slice : TOP, 4'(pick(5)), 16'(pick(CHILDREN))),
-                     chance(50) ? between(1, 2) : between(4, 6), random64());
-      87: packet(header(READ, chance(50) ? slice : TOP, 4'(pick(5)), 16'(pick(CHILDREN))), between(2, 4), random64());
-      default: packet(header(READ, TOP, 4'd1, 16'(pick(64))), 1, random64());
+      80, 81: packet(2'd3, any_target, any_table, any_index, malformed_words, data);
+      82: packet(READ_CLEAR, flip ? slice : nobody, any_table, counter, 1, data);
+      83: packet(READ_CLEAR, TOP, flip ? 4'd0 : bad_table, counter, 1, data);
+      84: packet(READ_CLEAR, TOP, 4'd1, counter, few_words, data);
+      85, 86: packet(WRITE, flip ? slice : TOP, low_table, any_child, other_flip ? short_words : long_words, data);
+      87: packet(READ, flip ? slice : TOP, low_table, any_child, few_words, data);
+      default: packet(READ, TOP, 4'd1, counter, 1, data);
     endcase
   endtask
 
@@ -560,7 +666,7 @@ module lockstep_tb;
       packet_position = 0;
     end
     cfg_in_valid = 1'b1;
-    cfg_in_data = packet_words[packet_position];
+    cfg_in_data = packet_words[3'(packet_position)];
     cfg_in_last = packet_position == packet_length - 1;
   endtask
 
@@ -569,9 +675,11 @@ module lockstep_tb;
   int unsigned out_ready_left = 0;
 
   task automatic drive_response_ready();
+    int unsigned choice;
     if (out_ready_left == 0) begin
       out_ready_left = between(200, 3000);
-      case (pick(4))
+      choice = pick(4);
+      case (choice)
         0: out_ready_percent = 100;
         1: out_ready_percent = 70;
         2: out_ready_percent = 30;
@@ -587,6 +695,17 @@ module lockstep_tb;
     drive_descriptors();
     drive_config();
     drive_response_ready();
+    pin_rst_n <= rst_n;
+    pin_desc_valid <= desc_valid;
+    pin_desc_child <= desc_child;
+    pin_desc_length <= desc_length;
+    pin_desc_color <= desc_color;
+    pin_cfg_in_valid <= cfg_in_valid;
+    pin_cfg_in_data <= cfg_in_data;
+    pin_cfg_in_last <= cfg_in_last;
+    pin_cfg_out_ready <= cfg_out_ready;
+    pin_scan_en <= scan_en;
+    pin_scan_in <= scan_in;
   end
 
   // summary and the floor that shows the stimulus reached the design
