@@ -51,6 +51,30 @@ define prove
 		status=$$?; tail -n 3 run.log; exit $$status
 endef
 
+# equivalence of a unit below a level, whose ports can lack the scan enable
+# and the clock: $(call prove_unit,top,netlist,hints,folder,sources)
+# Units have no scan chains, so no port is taken off. The job holds scan_en at
+# 0 only where the unit has it, and a unit without clk gets no clock.
+define prove_unit
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/netlist.v
+	$(GATESYN) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) \
+		--findings $(4)/in/reference.findings -o $(4)/in/reference.v $(5) > $(4)/reference.log 2>&1 \
+		|| { tail -n 20 $(4)/reference.log; exit 1; }
+	$(if $(wildcard $(3)),cp -r $(3) $(4)/in/hints)
+	ports=$$(sed -n '/^module $(1)\b/,/;/p' $(4)/in/netlist.v); \
+	test -n "$$ports" || { echo "no module $(1) in $(2)"; exit 1; }; \
+	sed -e 's|@TOP@|$(1)|' \
+		-e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))|" \
+		-e "s|@HINTS@|$(if $(wildcard $(3)),'in/hints')|" \
+		-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+		$$(echo "$$ports" | grep -qw scan_en || echo '-e /^constants:/d') \
+		$$(echo "$$ports" | grep -qw clk || echo '-e /^clock:/d') \
+		tools/equiv.yaml.in > $(4)/job.yaml
+	cd -P $(4) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -n 3 run.log; exit $$status
+endef
+
 # four-state simulation from X with zero-delay cells: $(call simulate,top,file list,log)
 simulate = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) --top $(1) -f $(2) > $(3) 2>&1
 
