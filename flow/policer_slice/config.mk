@@ -22,11 +22,12 @@ export ADDITIONAL_LIBS = $(foreach m,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The outline was fixed at RTL freeze from 52% starting utilization of the
-# synthesized cells and macros (aspect 1.74, margin 0.54 um). It is given as
-# it stands, so that a larger netlist keeps the slice that the top is built on.
-export DIE_AREA = 0 0 97.255 168.425
-export CORE_AREA = 0.54 0.54 96.714 167.67
+# The outline was fixed at the release 1.4 RTL freeze from 52% starting
+# utilization of the synthesized cells and macros (aspect 1.74, margin 0.54 um).
+# It is given as it stands, so that a larger netlist keeps the slice that the
+# top is built on.
+export DIE_AREA = 0 0 97.586 169.000
+export CORE_AREA = 0.54 0.54 97.038 168.210
 export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl
