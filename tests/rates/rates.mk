@@ -4,9 +4,16 @@ RATES_BUILD ?= build/rates
 RATES_THREADS ?= 4
 RATES_TIMEOUT ?= 300
 
+# the simulator's own build by default; RATES_VERILATOR=verilator builds in Verilator
+RATES_VERILATOR ?= $(SIM_VERILATOR)
+$(RATES_BUILD)/%: VERILATOR = $(RATES_VERILATOR)
+
 rates_files = tb/clock_gate_model.sv $(wildcard models/*.sv) $(call rtl_of,policer_top) tests/rates/rates_tb.sv
 
-$(RATES_BUILD)/Vrates_tb: $(rates_files) tools/tools.mk tests/rates/rates.mk
+$(RATES_BUILD)/bench.stamp: FORCE
+	$(call stamp,$(rates_files) tools/tools.mk tests/rates/rates.mk,$(RATES_VERILATOR))
+
+$(RATES_BUILD)/Vrates_tb: $(RATES_BUILD)/bench.stamp
 	@rm -rf $(RATES_BUILD)/obj && mkdir -p $(RATES_BUILD)
 	@$(call verilate_bench,rates_tb,$(RATES_BUILD),$(RATES_THREADS),$(rates_files)) > $(RATES_BUILD)/build.log 2>&1 \
 		|| { tail -n 20 $(RATES_BUILD)/build.log; echo "FAIL build: $(RATES_BUILD)/build.log"; echo "RATES FAIL"; exit 1; }
@@ -16,22 +23,23 @@ rates: $(RATES_BUILD)/Vrates_tb
 	timeout $(RATES_TIMEOUT) $< > $(RATES_BUILD)/rates.log 2>&1; status=$$?; \
 	$(PYTHON) tests/rates/rates_judge.py $(RATES_BUILD)/rates.log $$status --seconds $$(( $$(date +%s) - start ))
 
-# Each bad case is a plusarg, the seconds it may run and the check that must
-# fail. The wrong tick is 5% off, the expectation at 480 is that of the reset
-# tick, the burst mantissa is 10% short, the run cut at 300,000 cycles leaves
-# the second tick's lines missing, and a 3-second limit kills the simulator.
+# Each bad case is its plusargs joined by commas, the seconds it may run and
+# the check that must fail. The wrong tick is 5% off, the expectation at 480 is
+# that of the reset tick, the burst mantissa is 10% short, the run cut at
+# 300,000 cycles leaves the second tick's lines missing, and a window of 40 M
+# cycles is killed by its 3-second limit.
 RATES_BAD_CASES := +tick_error=20:$(RATES_TIMEOUT):rate-391-slow \
 	+expect_tick=480:$(RATES_TIMEOUT):setting-391-slow \
 	+burst_error=-21:$(RATES_TIMEOUT):burst-391 \
 	+max_cycles=300000:$(RATES_TIMEOUT):rate-466-fast \
-	+window_ticks=1000:3:simulator
+	+window_ticks=100000,+max_cycles=100000000:3:simulator
 
 rates-failures: $(RATES_BUILD)/Vrates_tb
 	@mkdir -p $(RATES_BUILD)/failures; start=$$(date +%s); failed=0; \
 	for case in $(RATES_BAD_CASES); do \
 		plusarg=$${case%%:*}; rest=$${case#*:}; seconds=$${rest%%:*}; check=$${rest#*:}; \
 		log=$(RATES_BUILD)/failures/$$check.log; \
-		timeout $$seconds $< $$plusarg > $$log 2>&1; status=$$?; \
+		timeout $$seconds $< $$(echo $$plusarg | tr , ' ') > $$log 2>&1; status=$$?; \
 		$(PYTHON) tests/rates/rates_judge.py $$log $$status > $$log.judged; judged=$$?; \
 		if [ $$judged -ne 0 ] && grep -q "^FAIL $$check: " $$log.judged \
 			&& { [ $$check = simulator ] || ! grep -q '^FAIL simulator: ' $$log.judged; }; then \
