@@ -90,7 +90,7 @@ endef
 
 $(foreach planted,$(LOCKSTEP_PLANTED),$(eval $(call lockstep_planted,$(planted))))
 
-.PHONY: lockstep-failures-short lockstep-failures-time $(foreach planted,$(LOCKSTEP_PLANTED),lockstep-failures-$(planted))
+.PHONY: lockstep-failures-short lockstep-failures-time lockstep-failures-equiv $(foreach planted,$(LOCKSTEP_PLANTED),lockstep-failures-$(planted))
 
 lockstep-failures-short: $(LOCKSTEP_BUILD)/rtl/Vlockstep_tb
 	@folder=$(LOCKSTEP_BUILD)/rtl; \
@@ -106,7 +106,18 @@ lockstep-failures-time: $(LOCKSTEP_BUILD)/rtl/Vlockstep_tb
 	if grep -q '^FAIL .*timed out' $$folder/time.txt; then echo "PASS a run cut at 2 s fails"; \
 	else echo "FAIL a run cut at 2 s does not fail"; cat $$folder/time.txt; exit 1; fi
 
-lockstep-failures: $(foreach planted,$(LOCKSTEP_PLANTED),lockstep-failures-$(planted)) lockstep-failures-short lockstep-failures-time
+# the meter with its planted difference must fail its proof
+lockstep-failures-equiv: $(LOCKSTEP_BUILD)/failures/meter/rtl/$(LOCKSTEP_PLANTED_meter)
+	@$(MAKE) --no-print-directory lockstep-equiv LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)/failures/meter \
+		LOCKSTEP_RTL=$(LOCKSTEP_BUILD)/failures/meter/rtl LOCKSTEP_EQUIV_UNITS=policer_meter \
+		> $(LOCKSTEP_BUILD)/failures/meter/equiv.log 2>&1; \
+	status=$$?; result=$$(grep -h '^[A-Z]* policer_meter ' $(LOCKSTEP_BUILD)/failures/meter/equiv/policer_meter/result.txt 2>/dev/null); \
+	if [ $$status -ne 0 ] && echo "$$result" | grep -q '^FAIL .*NOT-EQUIVALENT'; then \
+		echo "PASS planted meter difference fails its proof: $${result#FAIL }"; \
+	else echo "FAIL planted meter difference is not found by its proof: $${result:-no result}"; exit 1; fi
+
+lockstep-failures: $(foreach planted,$(LOCKSTEP_PLANTED),lockstep-failures-$(planted)) lockstep-failures-short lockstep-failures-time \
+	lockstep-failures-equiv
 	@echo "LOCKSTEP FAILURES PASS"
 
 # The committed reference against one written again from the release commit.
@@ -117,3 +128,60 @@ lockstep-reference-check:
 	@diff -r tests/lockstep/reference $(LOCKSTEP_BUILD)/reference \
 		&& echo "PASS the committed reference is the one written from the release commit" \
 		|| { echo "FAIL the committed reference differs from the release commit's"; exit 1; }
+
+# Each unit synthesized from LOCKSTEP_RTL and proven equal to the reference
+# unit under the RTL's own names. The SRAMs are boxes of their Liberty views
+# on both sides and are compared at their pins. The clock gates are the kit's
+# cell, instantiated by name in both. The two whole tops are left to the
+# lockstep bench.
+LOCKSTEP_EQUIV = $(LOCKSTEP_BUILD)/equiv
+LOCKSTEP_EQUIV_BUDGET_S ?= 900
+LOCKSTEP_EQUIV_UNITS ?= policer_clock_gate policer_ram_child_config policer_ram_child_state policer_ram_parent_config \
+	policer_ram_parent_state policer_slice_init policer_slice_ring policer_slice_parent_map policer_slice_queue \
+	policer_slice_refresh policer_slice_ages policer_slice_issue policer_slice_tracker policer_slice_memory \
+	policer_meter policer_top_reset policer_top_station policer_top_ring policer_top_config policer_top_time \
+	policer_top_counters policer_top_scan
+lockstep_equiv_reference = $(patsubst tests/lockstep/reference/ref_%,$(LOCKSTEP_EQUIV)/reference/%,$(lockstep_reference))
+
+.PHONY: lockstep-equiv lockstep-equiv-unit lockstep-equiv-synth
+
+$(LOCKSTEP_EQUIV)/reference/stamp: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@test -n '$(lockstep_reference)' || { echo "FAIL no reference in tests/lockstep/reference"; exit 1; }
+	@for file in $(lockstep_reference); do \
+		name=$$(basename $$file); \
+		tail -n +2 $$file | sed 's/\bref_policer_/policer_/g' > $(@D)/$${name#ref_}; \
+	done
+	@! grep -l '\bref_' $(@D)/*.sv || { echo "FAIL a ref_ name is left in the reference"; exit 1; }
+	@touch $@
+
+# timing plays no part in the proof
+$(LOCKSTEP_EQUIV)/clock.sdc:
+	@mkdir -p $(@D)
+	@echo 'create_clock -name clk -period 0.8 [get_ports clk]' > $@
+
+lockstep-equiv-synth:
+	@mkdir -p $(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)
+	$(call synthesize,$(LOCKSTEP_UNIT),$(LOCKSTEP_EQUIV)/clock.sdc,$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth.v,\
+		$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth,$(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(call rtl_of,policer_top)))
+
+lockstep-equiv-unit: lockstep-equiv-synth
+	$(call prove_unit,$(LOCKSTEP_UNIT),$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth.v,$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth/stages,\
+		$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/prove,$(lockstep_equiv_reference))
+
+# one unit after another, each on LOCKSTEP_THREADS threads
+$(LOCKSTEP_EQUIV)/%/result.txt: $(LOCKSTEP_EQUIV)/reference/stamp $(LOCKSTEP_EQUIV)/clock.sdc FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lockstep-equiv-unit LOCKSTEP_UNIT=$* LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) \
+		LOCKSTEP_RTL=$(LOCKSTEP_RTL) SYNTH_THREADS=$(LOCKSTEP_THREADS) EQUIV_THREADS=$(LOCKSTEP_THREADS) \
+		EQUIV_BUDGET_S=$(LOCKSTEP_EQUIV_BUDGET_S) > $(@D)/unit.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -h -o 'Verdict: .*' $(@D)/prove/run.log 2>/dev/null | tail -n 1 | cut -c 1-90); \
+	if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(@D)/prove/run.log; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $* in $$seconds s: $${verdict:-no verdict, exit $$status}" | tee $@
+
+lockstep-equiv: $(foreach unit,$(LOCKSTEP_EQUIV_UNITS),$(LOCKSTEP_EQUIV)/$(unit)/result.txt)
+	@passed=$$(cat $^ | grep -c '^PASS '); failed=$$(( $(words $(LOCKSTEP_EQUIV_UNITS)) - passed )); \
+	echo "lockstep equiv: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
