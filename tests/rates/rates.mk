@@ -4,7 +4,7 @@ RATES_BUILD ?= build/rates
 RATES_THREADS ?= 4
 RATES_TIMEOUT ?= 300
 
-# the simulator's own build by default; RATES_VERILATOR='$(VERILATOR)' builds with the one that sign-off uses
+# the simulator's own build by default; RATES_VERILATOR=verilator builds in Verilator
 RATES_VERILATOR ?= $(SIM_VERILATOR)
 $(RATES_BUILD)/%: VERILATOR = $(RATES_VERILATOR)
 
