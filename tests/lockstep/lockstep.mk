@@ -58,16 +58,20 @@ lockstep: $(LOCKSTEP_BUILD)/rtl/Vlockstep_tb
 
 # Planted differences in copies of rtl/, each of which the bench must fail
 # and name the port where the first difference shows. The borrow of the meter
-# flips for 1 length in 256, and a read-and-clear loses the verdict of its
-# own cycle. A short run must also fail, on the floor of the stimulus, and a
-# run cut by the time limit must fail too.
-LOCKSTEP_PLANTED := meter counters
+# flips for 1 length in 256, a read-and-clear loses the verdict of its own
+# cycle, and a read in the carry cycle after a 40-bit counter wraps returns
+# 2 to the 40th, as release 1.0 did. A short run must also fail, on the floor
+# of the stimulus, and a run cut by the time limit must fail too.
+LOCKSTEP_PLANTED := meter counters wrap
 LOCKSTEP_PLANTED_meter := policer_meter.sv
 LOCKSTEP_PLANTED_meter_FROM := assign s6_borrow = s6_borrow_candidate && s6_pool_ok;
 LOCKSTEP_PLANTED_meter_TO := assign s6_borrow = s6_borrow_candidate \&\& (s6_pool_ok ^ (s6_length[7:0] == 8'\''d77));
 LOCKSTEP_PLANTED_counters := policer_top_counters.sv
 LOCKSTEP_PLANTED_counters_FROM := low <= increment;
 LOCKSTEP_PLANTED_counters_TO := low <= 24'\''d0;
+LOCKSTEP_PLANTED_wrap := policer_top_counters.sv
+LOCKSTEP_PLANTED_wrap_FROM := 24'\''h00_FFFF);
+LOCKSTEP_PLANTED_wrap_TO := 24'\''h01_FFFF);
 LOCKSTEP_FAILURE_SEED = $(firstword $(LOCKSTEP_SEEDS))
 
 define lockstep_planted

@@ -412,6 +412,8 @@ module lockstep_tb;
   int unsigned packet_gap = 0;
   int unsigned setup_step = 0;
   int unsigned tick_count_wait = 0;
+  logic [15:0] watched_counter = '0;
+  int unsigned watch_reads = 0;
 
   localparam int SETUP_STEPS = 1 + PIPES * HOT + PIPES * HOT / 2;
 
@@ -493,6 +495,7 @@ module lockstep_tb;
 
   task automatic begin_setup();
     setup_step = 0;
+    watch_reads = 0;
     packet_active = 1'b0;
     packet_gap = 0;
     tick_count_wait = 0;
@@ -549,6 +552,7 @@ module lockstep_tb;
     int unsigned few_words;
     int unsigned malformed_words;
     logic [15:0] near_wrap;
+    logic [63:0] near_top;
 
     choice = pick(100);
     slice = 4'(pick(PIPES));
@@ -574,15 +578,18 @@ module lockstep_tb;
     bad_table = 4'(between(2, 15));
     unknown_table = 4'(between(5, 15));
     any_index = 16'(random64());
-    bad_top_index = 16'(between(2, 65535));
-    bad_counter = 16'(between(64, 65535));
-    bad_child = 16'(between(CHILDREN, 65535));
-    bad_parent = 16'(between(128, 65535));
+    // half the bad indices are the first one out of range
+    bad_top_index = chance(50) ? 16'd2 : 16'(between(3, 65535));
+    bad_counter = chance(50) ? 16'd64 : 16'(between(65, 65535));
+    bad_child = chance(50) ? 16'(CHILDREN) : 16'(between(CHILDREN + 1, 65535));
+    bad_parent = chance(50) ? 16'd128 : 16'(between(129, 65535));
     short_words = between(1, 2);
     long_words = between(4, 6);
     few_words = between(2, 4);
     malformed_words = between(1, 5);
     near_wrap = 16'(16'hFFFF - pick(200));
+    // a counter written just below its wrap, so that reads meet the wrap and its carry
+    near_top = 64'hFFFF_FFFF_FFFF_FFFF - 64'(pick(64));
 
     case (choice) inside
       [0:17]: packet(WRITE, slice, 4'd0, child, 3, child_word);
@@ -595,7 +602,13 @@ module lockstep_tb;
       [46:48]: packet(READ, slice, 4'd4, child, 1, data);
       [49:56]: packet(READ, TOP, 4'd1, counter, 1, data);
       [57:64]: packet(READ_CLEAR, TOP, 4'd1, counter, 1, data);
-      [65:66]: packet(WRITE, TOP, 4'd1, counter, 3, data);
+      [65:66]: begin
+        packet(WRITE, TOP, 4'd1, counter, 3, flip ? near_top : data);
+        if (flip) begin
+          watched_counter = counter;
+          watch_reads = 40;
+        end
+      end
       [67:68]: packet(READ, TOP, 4'd0, {15'd0, flip}, 1, data);
       69: packet(WRITE, TOP, 4'd0, 16'd0, 3, tick_word);
       70: begin
@@ -659,6 +672,10 @@ module lockstep_tb;
     if (!packet_active) begin
       if (setup_step < SETUP_STEPS) begin
         setup_packet();
+      end else if (watch_reads > 0) begin
+        // reads back to back while the counter passes its wrap and carry
+        watch_reads--;
+        packet(READ, TOP, 4'd1, watched_counter, 1, 64'd0);
       end else begin
         random_packet();
       end
