@@ -181,8 +181,8 @@ if {$design eq "policer_top"} {
   report utilization [expr {$placed < 70.0}] [format "%.1f%% of the core after placement" $placed]
 } else {
   set outline [list [setting DIE_AREA] [setting CORE_AREA]]
-  report outline_setting [expr {$outline eq {{0 0 97.255 168.425} {0.54 0.54 96.714 167.67}}}] \
-    "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of RTL freeze"
+  report outline_setting [expr {$outline eq {{0 0 97.586 169.000} {0.54 0.54 97.038 168.210}}}] \
+    "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of the release 1.4 RTL freeze"
   report utilization [expr {abs($before_scan - 52.0) <= 4.0}] \
     [format "%.1f%% before scan (wanted 48 to 56), %.1f%% placed" $before_scan $placed]
 }
