@@ -137,11 +137,13 @@ lockstep-reference-check:
 # unit under the RTL's own names. The SRAMs are boxes of their Liberty views
 # on both sides and are compared at their pins. The clock gates are the kit's
 # cell, instantiated by name in both. The two whole tops are left to the
-# lockstep bench.
+# lockstep bench, and so is the slice's ring: its request register follows
+# the ring while idle since the 1.25 GHz grade, so its outputs differ from
+# release 1.3's in idle cycles, in which the slice reads nothing from them.
 LOCKSTEP_EQUIV = $(LOCKSTEP_BUILD)/equiv
 LOCKSTEP_EQUIV_BUDGET_S ?= 900
 LOCKSTEP_EQUIV_UNITS ?= policer_clock_gate policer_ram_child_config policer_ram_child_state policer_ram_parent_config \
-	policer_ram_parent_state policer_slice_init policer_slice_ring policer_slice_parent_map policer_slice_queue \
+	policer_ram_parent_state policer_slice_init policer_slice_parent_map policer_slice_queue \
 	policer_slice_refresh policer_slice_ages policer_slice_issue policer_slice_tracker policer_slice_memory \
 	policer_meter policer_top_reset policer_top_station policer_top_ring policer_top_config policer_top_time \
 	policer_top_counters policer_top_scan
