@@ -114,19 +114,25 @@ include tb/bench.mk
 # continuous integration: the sign-off groups of both levels that need no
 # layout, with the mutants of the new RTL, then the slice through placement
 # with its checks, the top placed on the slice's views for the floorplan check,
-# equivalence of the placed slice and the early runs
-.PHONY: ci ci-signoff-slice ci-signoff-top ci-build ci-layout ci-equiv ci-early
+# equivalence of the placed slice and the early runs, and beside them the
+# lockstep simulation and the rates testbench
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-build ci-layout ci-equiv ci-early ci-tests
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
 CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 
 # The parts share no files and run side by side. Each sign-off run writes its
 # own log, which is printed when it ends.
 ci:
 	signoff lock
 	@mkdir -p build/ci
-	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build
+	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build ci-tests
+
+# the lockstep simulation against release 1.3, its unit proofs and the rates
+# testbench, each with its bad inputs
+ci-tests:
+	$(MAKE) lockstep lockstep-failures lockstep-equiv rates rates-failures
 
 # $(call ci_signoff,configuration,out,groups)
 ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
