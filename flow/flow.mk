@@ -233,7 +233,8 @@ layout-check: slice-check top-check
 
 # The clock and global route stages start from the top's placement as it
 # stands and never rebuild the slice. A change of their own hooks reruns them.
-TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl)
+TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl \
+	slice_loads.tcl loads.mk)
 TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl ring_hops.tcl)
 newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
 
@@ -254,7 +255,7 @@ top-route: top-grt
 TOP_ECO = $(LAYOUT_ROOT)/flow/policer_top/eco.tcl
 
 top-eco: top-route
-	$(if $(call newer_than,$(TOP_RESULTS)/5_route.odb $(TOP_ECO),$(TOP_RESULTS)/6_1_fill.odb),\
+	$(if $(call newer_than,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) $(LAYOUT_ROOT)/flow/policer_top/slice_loads.tcl,$(TOP_RESULTS)/6_1_fill.odb),\
 		$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco \
 			|| { mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_4_eco_failed.odb; exit 1; })
 
