@@ -238,3 +238,33 @@ extraction are estimates.
      - none
      - slices 0, both tops 490 in kit SRAMs
      - 6,268, 6,268, 3,135, 3,211
+   * - grade-trial-1
+     - 99a6831
+     - slice, top
+     - synthesis and placement at 800 ps
+     - +32.6, +13.9 (estimates)
+     - 0
+     -
+     -
+     -
+     - 8,301, 2,479 (synthesis, with the slice's macros)
+   * - slice-tree-1
+     - 4b08e05
+     - release 1.3 slice, release 1.2 netlist
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-pass-1
+     - 99a6831
+     - slice, top, flat
+     - GDS on release 1.3's outline, slice sign-off
+     - +14.7, +14.3, +9.1
+     - 0
+     - +7.1, +10.5, +7.3
+     - none
+     - slice 0
+     - 6,278, 3,521
