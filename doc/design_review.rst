@@ -847,8 +847,14 @@ and macro figures, the IR shares, the clock-tree figures, the derates and hold
 uncertainty, scan shift and reset counted in cycles, the bench's half period
 of exactly 0.4 ns, and the SRAMs' access of 240 ps with the derate of their
 typical-only view and minimum period of 157 ps. Five faults were found and are
-fixed in the plan. None of the checks in the last column has yet run on the
-grade.
+fixed in the plan. Every check in the last column ran on the grade's RTL
+freeze pass (rtl-freeze-1-4) and passed: the slice port budgets at 800 ps
+(the closest the ring outputs at 492.2 of 520 ps outside and the ring inputs
+at 335.6 of 360 ps inside) and flat timing (+9.9 ps) for F-1, the rates
+testbench within 0.1% for F-2, the metal-only stage's three cases for F-3,
+eight lockstep seeds and 21 unit proofs for F-4, and sign-off's size check
+(slice 37,744 cells against 69,000) for F-5. Each of the project's checks
+was also seen to fail on its bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -918,8 +924,12 @@ Findings on release 1.3
 -----------------------
 
 Three findings on release 1.3 as built are taken up by the grade. The checks
-in the last column have not yet run on the grade, and the record named for
-R-2 reads release 1.3's tree.
+in the last column ran on the grade's RTL freeze pass (rtl-freeze-1-4) and
+passed. The record named for R-2 reads release 1.3's tree. On the grade the
+parent map sat in the upper half of the core and the tree still came out 7 to
+8 levels deep on the frozen outline (6 to 8 on the old one), so the parent
+map's place is not the only cause of the depth, and no placement region was
+added.
 
 .. list-table::
    :header-rows: 1
@@ -936,12 +946,21 @@ R-2 reads release 1.3's tree.
        (release-1-3). A slice signed off at the loads of one build of the
        top does not hold on the next.
      - medium
-     - Each output group has a load budget, the slice is signed off at it,
-       and the top's flow holds each output under it. ``desc_ready`` is
-       fixed at its cause, a gate that the top's repair placed far off.
-     - ``make top-slice-loads`` on the top's extracted layout and
-       ``make top-slice-loads-failures``; sign-off of
-       ``policer_slice_fast`` at the budgets
+     - Each output group has a load budget (20 fF, 16 fF on ``scan_out``),
+       the slice is signed off at it, and the top's flow holds each output
+       under it. The 31.4 fF came from global placement, not from a repair:
+       once the die pins were placed, it pulled station 2's ``desc_ready``
+       register and the gate before it next to ``desc2_ready`` on the west
+       edge, 129 um from the slice pin, and slices 4 and 5 did the same on
+       the east edge (24.3 and 21.1 fF). The top's flow now puts a buffer
+       beside the slice pin of every output whose estimated load comes
+       within 4 fF of its budget, after the repairs of the tree, the global
+       route and the routed top (92 outputs at the RTL freeze).
+     - ``make top-slice-loads`` on the top's extracted layout (largest
+       16.5 fF at the RTL freeze, rtl-freeze-1-4; release 1.3's top fails on
+       the three ``desc_ready`` nets) and ``make
+       top-slice-loads-failures``; sign-off of ``policer_slice_fast`` at the
+       budgets
    * - R-2
      - The slice's clock tree is 25 ps longer in release 1.3 than in release
        1.2 (mean register insertion 243.8 against 218.6 ps at SS,

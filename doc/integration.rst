@@ -12,8 +12,9 @@ Die and pins
 ------------
 
 The grade keeps the floorplan and pin edges of release 1.3, whose die was
-554.7 by 369.4 um. Its outline is fixed at the RTL freeze of the grade's
-netlist, and the RTL freeze record in ``runs/`` gives the dimensions. Pipes 0
+554.7 by 369.4 um. Its outline was fixed at the RTL freeze of the grade's
+netlist: the die is 555.984 by 370.440 um and each slice 97.586 by 169.000 um
+(rtl-freeze-1-4). Pipes 0
 to 3 enter on the west edge and pipes 4 to 7 on the east edge. ``clk``,
 ``rst_n``, the configuration stream and the scan ports are on the north edge
 near its middle. Every port has a driver of ``BUFx2_ASAP7_75t_R`` strength and
@@ -176,42 +177,41 @@ The top guarantees that the taps lie within 20 ps of each other, which leaves
 the slice 80 ps of the 100 ps skew limit. The top balances its own registers to
 the mean of the slices. Of the 3% IR-drop limit, 1% is left to the slice
 because the drops of both levels add. The grade keeps every budget below.
-The last column gives the figures of release 1.2's slice sign-off run and of
-its top's tap report (release-1-2) at 889 ps, since the grade has no layout
-yet. Figures marked as estimates rest on the Liberty views of the SRAMs, which
-are typical only.
+The last column gives the figures of the RTL freeze pass (rtl-freeze-1-4):
+the slice's sign-off run, ``make slice-clocks`` and the top's tap report.
+Figures marked as estimates rest on the Liberty views of the SRAMs, which are
+typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
-     - Release 1.2
+     - Release 1.4 at RTL freeze
    * - Tap arrival at SS, from the top
      - within 20 ps
-     - 195.4 to 202.4 ps
+     - 196.8 to 203.7 ps
    * - Tap arrival at FF, from the top
      - within 20 ps
-     - 129.5 to 134.1 ps
+     - 130.2 to 135.0 ps
    * - Slice insertion, ``clk`` pin to the mean register, SS
      - 250 ps
-     - 196.7 ps
+     - 210.6 ps in the timing view, 233.0 ps by ``make slice-clocks``
    * - Slice skew over its registers
      - 80 ps
-     - 19.5 ps
+     - 14.3 ps
    * - SRAM clock pins against the mean register arrival, SS to FF
      - 25 ps
-     - 0.9 ps before to 11.9 ps after, slew at most 34.3 ps at SS
+     - 1.9 to 11.5 ps after, slew at most 27.3 ps at SS
    * - Static IR drop
      - 1%
-     - 0.18% on VDD (1.26 mV) and 0.14% on VSS (1.01 mV), estimate
+     - 0.20% on VDD (1.39 mV) and 0.18% on VSS (1.29 mV), estimate
    * - Power at the workload, TT
      - 60.0 mW
-     - 45.6 mW, of which 36.3 mW in the SRAMs, estimate
+     - 51.13 mW, estimate
    * - Outline
-     - fixed at RTL freeze (for the grade, the RTL freeze record in
-       ``runs/``)
-     - 16,380 um2, 97.255 by 168.425 um, core 96.174 by 167.13 um
+     - fixed at RTL freeze
+     - 16,492.0 um2, 97.586 by 169.000 um, core 96.498 by 167.67 um
    * - Pins
      - one short edge
      - all 263 signal pins on M5 along the north edge, in the frame of the
@@ -231,9 +231,9 @@ of 40 cuts a level. The static IR-drop limit of 3% is shared as 1% inside a
 slice and 2% in the top. For analysis the macros count 3.34, 2.23, 1.67 and
 1.12 mW (child state, child configuration, parent state, parent
 configuration), 27.86 mW a slice. These are release 1.3's 3, 2, 1.5 and 1 mW
-raised by the 11% of the faster clock. The grade is expected to draw about
-51 mW a slice and 420 mW a die at the workload, against 60 and 500 mW, an
-estimate scaled from release 1.3 (release-1-3). The top is fed from a regular
+raised by the 11% of the faster clock. At the RTL freeze the grade drew
+51.13 mW a slice and 421.0 mW a die at the workload, against 60 and 500 mW
+(rtl-freeze-1-4, an estimate, since the SRAMs' views are typical only). The top is fed from a regular
 array of 14 um bumps, 24 um apart in x and 22.54 um in y with VDD and VSS
 alternating, 173 VDD and 172 VSS (written by ``make power-sources``). The
 Power section of the specification derives the array. A package with another

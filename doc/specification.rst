@@ -444,10 +444,14 @@ the slice at 97.255 by 168.425 um and the die at 554.7 by 369.4 um
 (rtl-freeze), and releases 1.1 to 1.3 kept that outline. The 1.25 GHz grade
 keeps the floorplan: the slices in two rows of five slots, the keep-out in the
 south c1 slot, the top region at north c2, channels of at most 12 um, a die of
-about 1.5 to 1 and the same pin edges. Its outline is fixed at the RTL freeze
-of the grade's netlist, from 52% starting utilization as above, and from then
-on it is a goal on ``die_area_um2`` at both levels. The grade's RTL freeze
-record in ``runs/`` gives the slice and die dimensions.
+about 1.5 to 1 and the same pin edges. Its outline was fixed at the RTL
+freeze of the grade's netlist (commit 9115926), from 52% starting utilization
+as above: the frozen netlist's 8,426.9 um2 of cells and macros give a core of
+16,179.8 um2 and a slice of 97.586 by 169.000 um (16,492.0 um2), and the die
+is 555.984 by 370.440 um (205,958.7 um2, 1.501 to 1), with the keep-out 97.6
+by 179.3 um (rtl-freeze-1-4). The slice's pins keep release 1.1's order and
+places, scaled onto the new width on the M5 tracks. From then on the outline
+is a goal on ``die_area_um2`` at both levels.
 
 Layers
 ~~~~~~
@@ -589,9 +593,9 @@ figures (3, 2, 1.5 and 1 mW, 25 mW a slice) raised by the 11% of the faster
 clock and rounded up.
 
 Power grows with the clock. Release 1.3 drew 45.8 mW a slice and 375.9 mW a
-die at the workload (release-1-3), so the grade is expected to draw about 51
-mW a slice and 420 mW a die, against limits of 60 and 500 mW. Both are
-estimates scaled from release 1.3 until the grade's layout is signed off.
+die at the workload (release-1-3), so the grade was expected to draw about 51
+mW a slice and 420 mW a die, against limits of 60 and 500 mW. At the RTL
+freeze it drew 51.13 mW a slice and 421.0 mW a die (rtl-freeze-1-4).
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1028,8 +1032,7 @@ metal-only patch.
      - module ``policer_slice`` at 800 ps, with release 1.3's spare groups
    * - ``policer_top_fast``
      - module ``policer_top`` at 800 ps on the views of
-       ``policer_slice_fast``, with spare groups in its own region and in the
-       central channel
+       ``policer_slice_fast``, with spare groups over its own cells
 
 The clock's uncertainty, derates, corners and tree targets are those of
 release 1.3, and ``shift`` stays at 10 ns. The port budgets are given under
@@ -1038,11 +1041,23 @@ Timing budgets and the outline under Die outline.
 Spares of the top
 ~~~~~~~~~~~~~~~~~
 
-The top's region and the central channel carry spare groups of the slice's mix,
-placed so that every standard cell of the top lies within 20 um of a group
-(``make top-spares``, with its bad inputs in ``make top-spares-failures``). The
-spare check, the metal-only stage and the view comparison stay as tools of the
-new base, each with its bad-input cases.
+The top carries spare groups of the slice's mix, named ``top_spare_NN_*``,
+so that every standard cell of the top lies within 20 um of a group
+(``make top-spares``, with its bad inputs in ``make top-spares-failures``).
+The region and the central channel hold most of the top's cells, but the
+repair and the ring's hop buffers also place cells in the vertical channels,
+in the margins and in the open slot beside the region, so groups are set out
+wherever a signal net's box, widened by 12 um, covers rows: along the central
+channel (23), on a grid over the region (7), along the other channels and
+margins, on a lattice over the open slot, and a few more for the farthest
+cells. Groups inside the region join its placement group. The south half
+carries none, since no net reaches it. At the RTL freeze the routed top has
+136 groups, 10.35% of its standard-cell area, with the farthest cell 17.3 um
+from a group centre (rtl-freeze-1-4), against 1.9% in the slice, whose cells
+are packed far closer. The check allows the top 115 to 150 groups and 6 to
+14% of its area. The spare flops are clocked from the top's trees and stitched
+into its chains. The spare check, the metal-only stage and the view
+comparison stay as tools of the new base, each with its bad-input cases.
 
 No metal-only change is made or claimed on this base. In release 1.3 a patch
 of 35 spares took up to 56 ps from base paths near it (M-11 of the design

@@ -1044,6 +1044,104 @@ and 32 counter mismatches) and with ``red_mark`` kept ahead of ``yellow_drop``
 for red, the fault S-1 of the design review (10 runs fail, 192 red verdicts
 marked where the rule drops them).
 
+Release 1.4: the 1.25 GHz grade
+-------------------------------
+
+The grade's RTL keeps every cycle of the release 1.3 die with both of its
+patches, and the locked testbench, which holds the latency at 10 cycles, runs
+on it unchanged. Because that bench misses about one single-bit change in ten,
+three checks of the project's own stand beside it, all in ``make signoff`` and
+in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail on
+   * - ``lockstep``
+     - release 1.3's RTL with both patches (``tests/lockstep/reference``,
+       written from commit 4b08e05 by ``make_reference.py`` with every module
+       renamed ``ref_``) beside ``rtl/`` in one testbench, on the same random
+       descriptors on all eight pipes, configuration packets from the
+       interface specification, back-pressure on ``cfg_out_ready`` and resets
+       at random times, also inside a packet. Every output of both tops is
+       compared in every cycle after reset. Eight seeds of 500,000 cycles, with
+       a floor of at least 100 verdicts of every color and action, 10
+       responses of every status and 3 resets.
+     - ``lockstep-failures``: the meter's borrow flipped for one length in
+       256, a read-and-clear that loses the verdict of its own cycle and
+       release 1.0's read at a counter wrap, each named at its first differing
+       port, a run too short for the floor and a run cut by its time limit
+   * - ``lockstep-equiv``
+     - each unit synthesized from ``rtl/`` and proved equal to the reference
+       unit, the SRAMs compared at their pins: 21 of the 22 units below the
+       tops. The slice's ring is left to the lockstep bench, since its request
+       register follows the ring while idle (commit 99a6831), which changes
+       the unit's outputs in idle cycles that the slice never reads.
+     - the planted meter difference, which fails its proof
+   * - ``rates``
+     - ``tests/rates/rates_tb.sv``, written from the interface specification
+       at the ports of ``policer_top`` with a period of exactly 0.8 ns: 10 Mb/s
+       children on mantissas below 128 and 700 Gb/s children at ticks of 391
+       and 466 cycles, each drained first and measured over 1,000 ticks
+       between two reads of its green-bytes counter, and a 10 ms burst at 700
+       Gb/s at tick 391 and the largest burst field at tick 466 from a full
+       bucket. Green bytes must lie within 1% of the configured rate times the
+       window, and every counter difference must equal the bench's own tally.
+     - ``rates-failures``: a tick 5% long, the expected rate computed at the
+       reset tick, a burst mantissa 10% short, a cut run and a killed
+       simulator
+
+The rates came out within 0.1% at both ticks (rtl-freeze-1-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tick
+     - Child
+     - Setting
+     - Configured
+     - Measured
+   * - 391
+     - 10 Mb/s
+     - m 100, e 0
+     - 9.9904 Mb/s
+     - 9.9999 Mb/s (+0.095%)
+   * - 391
+     - 700 Gb/s
+     - m 214, e 15
+     - 700.563 Gb/s
+     - 700.928 Gb/s (+0.052%)
+   * - 466
+     - 10 Mb/s
+     - m 119, e 0
+     - 9.9752 Mb/s
+     - 9.9785 Mb/s (+0.033%)
+   * - 466
+     - 700 Gb/s
+     - m 255, e 15
+     - 700.429 Gb/s
+     - 700.618 Gb/s (+0.027%)
+
+The 10 ms burst at tick 391 (6,848,512 units, m 209 at e 15) gave 901,998,831
+green bytes against 902,001,360, and the largest field at tick 466 (8,355,840
+units) 1,100,511,642 against 1,100,521,899. At tick 466, 700 Gb/s already
+takes the largest rate setting, so a child committed at 700 Gb/s can have no
+higher peak rate there.
+
+The mutant check draws anew on the grade's RTL. On the slice it caught 27 of
+30 over all modules and 20 of 20 in control logic, and on the top 26 of 30 and
+16 of 20, with the survivors of release 1.3 on both (slice 4, the ``state ==
+RESPOND`` mutant and slice 16, top 17, 19, 20, 28, 90, 91, 106 and 109), for
+the reasons given above. Coverage is 99.1% of lines and 98.4% of branches on
+the slice and 99.4% and 99.0% on the top (rtl-freeze-1-4).
+
+Not covered: each rate is checked on one child, with pipes 2 and 4 to 7 idle,
+and neither borrowing nor color-aware children are exercised in the rates
+bench; action 3 (index error) cannot occur at 512 children, so the lockstep
+bench does not reach it, and it runs at 512 children only.
+
 Open items
 ----------
 
