@@ -148,6 +148,11 @@ Project checks
    * - ``top-spares``, ``slice-spares``
      - top 136 groups, 10.35% of its standard-cell area, farthest cell
        17.3 um; slice 43 groups, 1.91%, farthest cell 17.7 um
+   * - ``top-ir-trial``, ``top-strap-drop-both``
+     - with the bumps moved by half a pitch 0.79% on VDD and 0.76% on VSS
+       (2%); each strap's load anywhere between its stacks or spread along it
+       1.13% at the worse offset, and 2.38% with a strap's whole current past
+       its last stack, which no part of the slice draws
    * - ``slice-clocks``
      - SRAM clock pins +1.9 to +11.5 ps from the register mean at SS, slew
        at most 38.7 ps at a clock pin
