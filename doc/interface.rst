@@ -921,8 +921,12 @@ Slice ports
 -----------
 
 The slices are ``u_slice0`` to ``u_slice7`` of module ``policer_slice``. Every
-input but ``clk``, ``scan_en`` and ``scan_in`` is registered next to its pin,
-and every output comes straight from a register. ``desc_ready`` rises one cycle
+input but ``clk``, ``scan_en``, ``scan_in`` and the ring inputs is registered
+next to its pin, and every output comes straight from a register. A ring input
+reaches its registers through logic: ``ring_in_slice`` is compared with the
+slice's number to claim a request, and ``ring_in_valid`` selects what the ring
+register of the next hop loads, which is why the ring inputs get 360 ps inside
+the slice (F-1 of the design review). ``desc_ready`` rises one cycle
 after ``init_done``, and the top relies on that gap to raise ``cfg_in_ready``
 and the descriptor ready outputs in the same cycle.
 
