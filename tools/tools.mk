@@ -6,6 +6,13 @@ VERILATOR ?= verilator
 # the simulator's own build of a Verilator bench, which takes Verilator's options
 SIM_VERILATOR ?= $(SIM) verilate
 
+# lines of the tools' logs that the project's make rules read: the synthesis
+# summary, and the equivalence checker's verdict
+SYNTH_SUMMARY_PATTERN := FLOW-040|FLOW-042
+EQUIV_VERDICT_PATTERN := Verdict: .*
+EQUIV_PASS_LINE := Verdict: EQUIVALENT (exit 0)
+EQUIV_FAIL_PATTERN := NOT-EQUIVALENT
+
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 EQUIV_THREADS ?= 8
