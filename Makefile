@@ -41,7 +41,7 @@ build/%/synth.stamp: FORCE
 build/%/synth.v: build/%/synth.stamp
 	$(call synthesize,$*,constraints/$*_func.sdc,$@,build/$*/synth,$(call rtl_of,$*)) \
 		> build/$*/synth.log 2>&1 || { tail -n 20 build/$*/synth.log; exit 1; }
-	@grep -h -E 'FLOW-040|FLOW-042' build/$*/synth.log
+	@grep -h -E '$(SYNTH_SUMMARY_PATTERN)' build/$*/synth.log
 	@grep -E '^(cells|registers|area)' build/$*/synth/results.txt
 
 # cell counts over the accepted range of children per slice

@@ -116,7 +116,7 @@ lockstep-failures-equiv: $(LOCKSTEP_BUILD)/failures/meter/rtl/$(LOCKSTEP_PLANTED
 		LOCKSTEP_RTL=$(LOCKSTEP_BUILD)/failures/meter/rtl LOCKSTEP_EQUIV_UNITS=policer_meter \
 		> $(LOCKSTEP_BUILD)/failures/meter/equiv.log 2>&1; \
 	status=$$?; result=$$(grep -h '^[A-Z]* policer_meter ' $(LOCKSTEP_BUILD)/failures/meter/equiv/policer_meter/result.txt 2>/dev/null); \
-	if [ $$status -ne 0 ] && echo "$$result" | grep -q '^FAIL .*NOT-EQUIVALENT'; then \
+	if [ $$status -ne 0 ] && echo "$$result" | grep -q '^FAIL .*$(EQUIV_FAIL_PATTERN)'; then \
 		echo "PASS planted meter difference fails its proof: $${result#FAIL }"; \
 	else echo "FAIL planted meter difference is not found by its proof: $${result:-no result}"; exit 1; fi
 
@@ -183,8 +183,8 @@ $(LOCKSTEP_EQUIV)/%/result.txt: $(LOCKSTEP_EQUIV)/reference/stamp $(LOCKSTEP_EQU
 		LOCKSTEP_RTL=$(LOCKSTEP_RTL) SYNTH_THREADS=$(LOCKSTEP_THREADS) EQUIV_THREADS=$(LOCKSTEP_THREADS) \
 		EQUIV_BUDGET_S=$(LOCKSTEP_EQUIV_BUDGET_S) > $(@D)/unit.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
-	verdict=$$(grep -h -o 'Verdict: .*' $(@D)/prove/run.log 2>/dev/null | tail -n 1 | cut -c 1-90); \
-	if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(@D)/prove/run.log; then result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -h -o '$(EQUIV_VERDICT_PATTERN)' $(@D)/prove/run.log 2>/dev/null | tail -n 1 | cut -c 1-90); \
+	if [ $$status -eq 0 ] && grep -q -F '$(EQUIV_PASS_LINE)' $(@D)/prove/run.log; then result=PASS; else result=FAIL; fi; \
 	echo "$$result $* in $$seconds s: $${verdict:-no verdict, exit $$status}" | tee $@
 
 lockstep-equiv: $(foreach unit,$(LOCKSTEP_EQUIV_UNITS),$(LOCKSTEP_EQUIV)/$(unit)/result.txt)
