@@ -69,8 +69,16 @@ Both levels were run whole, one after the other, with ``--record``
    PASS drc_markers: 772 markers of M4.W.3, M4.S.2 inside the slices' SRAMs, 0 elsewhere
 
 The top fails on DRC alone, and every marker lies inside a kit SRAM nested in a
-slice, as in release 1.3, whose rows this run renewed (``signoff/pending``,
-``make top-drc-markers`` standing in). The failing items by class:
+slice, as in release 1.3. The ``tool:`` row for the top was renewed from this
+run (``signoff/pending``, ``make top-drc-markers`` standing in), after which
+the top's run ends SIGNOFF OPEN on DRC alone.
+
+``make signoff`` on a clean clone of commit 36d5410 then rebuilt both levels
+from the committed files in 3,490 s. Their final DEF, netlist and SPEF are
+identical (sha256) to those of the runs above, both sign-off runs gave the same
+figures (``SIGNOFF PASS policer_slice_fast: 29 passed``, ``SIGNOFF OPEN
+policer_top_fast (not signed off): 29 passed; open: drc``), and every project
+check passed (``all sign-off steps passed``). The failing items by class:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +90,7 @@ slice, as in release 1.3, whose rows this run renewed (``signoff/pending``,
      - SIGNOFF PASS
      - none
    * - ``policer_top_fast``
-     - SIGNOFF FAIL
+     - SIGNOFF FAIL, OPEN once the row is pending
      - DRC, 772 markers of two M4 rules, all inside the slices' SRAMs
        (``tool:`` row pending)
 

@@ -268,3 +268,14 @@ extraction are estimates.
      - none
      - slice 0
      - 6,278, 3,521
+   * - rtl-freeze-1-4
+     - 9115926, 36d5410
+     - slice, top, flat
+     - GDS on the frozen outline, both sign-off runs, make signoff on a
+       clean clone
+     - +12.1, +37.2, +9.9
+     - 0
+     - +7.9, +10.4, +8.0
+     - none
+     - slice 0, top 772 in kit SRAMs
+     - 6,293, 3,677
