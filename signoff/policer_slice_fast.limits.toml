@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# outline fixed at the 1.25 GHz RTL freeze: 97.586 by 169.000 um from 52%
+# starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 16493.0

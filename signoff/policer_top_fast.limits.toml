@@ -64,3 +64,8 @@ min = 1042.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline fixed at the 1.25 GHz RTL freeze: 555.984 by 370.440 um, 1.50 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 205960.0
