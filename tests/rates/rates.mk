@@ -27,23 +27,31 @@ rates: $(RATES_BUILD)/Vrates_tb
 # the check that must fail. The wrong tick is 5% off, the expectation at 480 is
 # that of the reset tick, the burst mantissa is 10% short, the run cut at
 # 300,000 cycles leaves the second tick's lines missing, and a window of 40 M
-# cycles is killed by its 3-second limit.
-RATES_BAD_CASES := +tick_error=20:$(RATES_TIMEOUT):rate-391-slow \
+# cycles is killed by its 3-second limit. The fast child of slice 5 is written
+# 11 mantissa steps (about 5%) short against the same expectation, and a fourth
+# field names the only child whose rate lines may fail.
+RATES_BAD_CASES := +tick_error=20:$(RATES_TIMEOUT):rate-391-pipe0-slow \
 	+expect_tick=480:$(RATES_TIMEOUT):setting-391-slow \
 	+burst_error=-21:$(RATES_TIMEOUT):burst-391 \
-	+max_cycles=300000:$(RATES_TIMEOUT):rate-466-fast \
-	+window_ticks=100000,+max_cycles=100000000:3:simulator
+	+max_cycles=300000:$(RATES_TIMEOUT):rate-466-pipe7-fast \
+	+window_ticks=100000,+max_cycles=100000000:3:simulator \
+	+error_pipe=5,+fast_error=-11:$(RATES_TIMEOUT):rate-391-pipe5-fast:pipe5-fast
 
 rates-failures: $(RATES_BUILD)/Vrates_tb
 	@mkdir -p $(RATES_BUILD)/failures; start=$$(date +%s); failed=0; \
 	for case in $(RATES_BAD_CASES); do \
-		plusarg=$${case%%:*}; rest=$${case#*:}; seconds=$${rest%%:*}; check=$${rest#*:}; \
+		plusarg=$${case%%:*}; rest=$${case#*:}; seconds=$${rest%%:*}; rest=$${rest#*:}; \
+		check=$${rest%%:*}; only=$${rest#$$check}; only=$${only#:}; \
 		log=$(RATES_BUILD)/failures/$$check.log; \
 		timeout $$seconds $< $$(echo $$plusarg | tr , ' ') > $$log 2>&1; status=$$?; \
 		$(PYTHON) tests/rates/rates_judge.py $$log $$status > $$log.judged; judged=$$?; \
+		others=$$(grep '^FAIL ' $$log.judged | grep -c -v -E "^FAIL rate-[0-9]+-$$only: "); \
 		if [ $$judged -ne 0 ] && grep -q "^FAIL $$check: " $$log.judged \
-			&& { [ $$check = simulator ] || ! grep -q '^FAIL simulator: ' $$log.judged; }; then \
-			echo "PASS $$plusarg: $$(grep -m 1 "^FAIL $$check: " $$log.judged)"; \
+			&& { [ $$check = simulator ] || ! grep -q '^FAIL simulator: ' $$log.judged; } \
+			&& { [ -z "$$only" ] || [ $$others -eq 0 ]; }; then \
+			echo "PASS $$plusarg: $$(grep -m 1 "^FAIL $$check: " $$log.judged)$${only:+ (no other line failed)}"; \
+		elif [ -n "$$only" ] && [ $$others -ne 0 ]; then \
+			echo "FAIL $$plusarg: $$others failed lines besides the rates of $$only, see $$log.judged"; failed=$$((failed + 1)); \
 		else \
 			echo "FAIL $$plusarg: $$check did not fail, see $$log.judged"; failed=$$((failed + 1)); \
 		fi; \

@@ -3,22 +3,17 @@ import re
 import sys
 
 TICKS = (391, 466)
-CHECKS = [
-    name
-    for tick in TICKS
-    for name in (
-        f"setting-{tick}-slow",
-        f"setting-{tick}-fast",
-        f"rate-{tick}-slow",
-        f"tally-{tick}-slow",
-        f"rate-{tick}-fast",
-        f"tally-{tick}-fast",
-        f"burst-{tick}",
-        f"tally-{tick}-burst",
-        f"balance-{tick}",
-        f"timebase-{tick}",
-    )
-] + ["config", "verdicts"]
+PIPES = 8
+
+
+def tick_checks(tick):
+    names = [f"setting-{tick}-slow", f"setting-{tick}-fast"]
+    for pipe in range(PIPES):
+        names += [f"rate-{tick}-pipe{pipe}-slow", f"rate-{tick}-pipe{pipe}-fast", f"tally-{tick}-pipe{pipe}"]
+    return names + [f"burst-{tick}", f"tally-{tick}-burst", f"balance-{tick}", f"timebase-{tick}"]
+
+
+CHECKS = [name for tick in TICKS for name in tick_checks(tick)] + ["config", "verdicts"]
 
 RESULT = re.compile(r"^(PASS|FAIL) ([a-z0-9-]+): \S")
 

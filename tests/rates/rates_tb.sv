@@ -105,17 +105,29 @@ module rates_tb;
     else $display("RATES FAIL");
   endfunction
 
-  // traffic, one child a pipe, sent whenever ready allows
+  // Every pipe sends a slow and a fast child, and pipe 3 also the burst
+  // child, in turn and whenever ready allows. Each tally is kept by role.
+  localparam int ROLES = 3;
+  localparam int SLOW = 0;
+  localparam int FAST = 1;
+  localparam int BURST = 2;
+
+  typedef struct packed {
+    logic [1:0] role;
+    logic [13:0] length;
+  } sent_t;
+
   longint cycle = 0;
-  bit [PIPES-1:0] send = '0;
-  int send_child [PIPES];
-  int send_length [PIPES];
-  longint first_sent [PIPES];
-  int unsigned in_flight [PIPES][$];
+  logic [ROLES-1:0] send [PIPES];
+  int send_child [PIPES][ROLES];
+  int send_length [PIPES][ROLES];
+  int last_role [PIPES];
+  longint first_sent [PIPES][ROLES];
+  sent_t in_flight [PIPES][$];
 
   // verdicts, tallied as the counters count them
-  longint green_bytes [PIPES];
-  longint verdict_bytes [PIPES];
+  longint green_bytes [PIPES][ROLES];
+  longint verdict_bytes [PIPES][ROLES];
   int wrong_actions = 0;
   int stray_verdicts = 0;
 
@@ -124,11 +136,15 @@ module rates_tb;
       desc_child[p] = '0;
       desc_length[p] = '0;
       desc_color[p] = '0;
-      send_child[p] = 0;
-      send_length[p] = 0;
-      first_sent[p] = -1;
-      green_bytes[p] = 0;
-      verdict_bytes[p] = 0;
+      send[p] = '0;
+      last_role[p] = ROLES - 1;
+      for (int r = 0; r < ROLES; r++) begin
+        send_child[p][r] = 0;
+        send_length[p][r] = 0;
+        first_sent[p][r] = -1;
+        green_bytes[p][r] = 0;
+        verdict_bytes[p][r] = 0;
+      end
     end
   end
 
@@ -138,8 +154,8 @@ module rates_tb;
     logic [63:0] data;
     int words;
     longint header_cycle;
-    longint green_before [PIPES];
-    longint bytes_before [PIPES];
+    longint green_before [PIPES][ROLES];
+    longint bytes_before [PIPES][ROLES];
   } response_t;
 
   response_t responses [$];
@@ -172,20 +188,24 @@ module rates_tb;
         if (in_flight[p].size() == 0) begin
           stray_verdicts++;
         end else begin
-          int unsigned length;
-          length = in_flight[p].pop_front();
-          verdict_bytes[p] += length;
-          if (verdict_color[p] == 2'd0) green_bytes[p] += length;
+          sent_t sent;
+          sent = in_flight[p].pop_front();
+          verdict_bytes[p][sent.role] += longint'(sent.length);
+          if (verdict_color[p] == 2'd0) green_bytes[p][sent.role] += longint'(sent.length);
           if (verdict_action[p] != verdict_color[p] || verdict_color[p] == 2'd3) wrong_actions++;
         end
       end
 
-      if (send[p] && desc_ready[p] && rst_n) begin
+      if (send[p] != '0 && desc_ready[p] && rst_n) begin
+        int role;
+        role = last_role[p];
+        do role = (role + 1) % ROLES; while (!send[p][role]);
+        last_role[p] = role;
         desc_valid[p] <= 1'b1;
-        desc_child[p] <= CHILD_BITS'(send_child[p]);
-        desc_length[p] <= 14'(send_length[p]);
-        in_flight[p].push_back(send_length[p]);
-        if (first_sent[p] < 0) first_sent[p] = cycle + 1;
+        desc_child[p] <= CHILD_BITS'(send_child[p][role]);
+        desc_length[p] <= 14'(send_length[p][role]);
+        in_flight[p].push_back('{role: 2'(role), length: 14'(send_length[p][role])});
+        if (first_sent[p][role] < 0) first_sent[p][role] = cycle + 1;
       end else begin
         desc_valid[p] <= 1'b0;
       end
@@ -337,10 +357,10 @@ module rates_tb;
     longint end_cycle;
     longint counter_start;
     longint counter_end;
-    longint green_start;
-    longint green_end;
-    longint offered_start;
-    longint offered_end;
+    longint green_start [ROLES];
+    longint green_end [ROLES];
+    longint offered_start [ROLES];
+    longint offered_end [ROLES];
   } window_t;
 
   task automatic open_window(input int pipe, output window_t window);
@@ -361,14 +381,14 @@ module rates_tb;
     window.offered_end = answer.bytes_before[pipe];
   endtask
 
-  task automatic read_balance(input int pipe, input int child, output longint balance, output longint peak,
+  task automatic read_balance(input int pipe, input int role, output longint balance, output longint peak,
                               output longint header_cycle, output longint green_before);
     response_t answer;
-    read_word(pipe, SLICE_CHILD_STATE, child, answer);
+    read_word(pipe, SLICE_CHILD_STATE, send_child[pipe][role], answer);
     balance = longint'($signed(answer.data[63:40]));
     peak = longint'(answer.data[39:16]);
     header_cycle = answer.header_cycle;
-    green_before = answer.green_before[pipe];
+    green_before = answer.green_before[pipe][role];
   endtask
 
   task automatic wait_until(input longint target_cycle);
@@ -378,7 +398,7 @@ module rates_tb;
   task automatic drain_pipes();
     int waited = 0;
     int left;
-    send = '0;
+    for (int p = 0; p < PIPES; p++) send[p] = '0;
     do begin
       @(negedge clk);
       waited++;
@@ -391,26 +411,31 @@ module rates_tb;
     end
   endtask
 
-  task automatic check_rate(input string name, input int pipe, input int child, input field_t rate,
-                            input int expected_tick, input window_t window);
-    longint green = window.counter_end - window.counter_start;
+  // green bytes of one child at its pipe's verdicts, against the expected field
+  task automatic check_rate(input string name, input int pipe, input int role, input field_t rate,
+                            input field_t written, input int expected_tick, input window_t window);
+    longint green = window.green_end[role] - window.green_start[role];
     longint cycles = window.end_cycle - window.start_cycle;
     real seconds = real'(cycles) * PERIOD_NS * 1.0e-9;
     real configured = bytes_per_second(rate, expected_tick);
     real expected = configured * seconds;
-    real offered = real'(window.offered_end - window.offered_start) / seconds;
+    real offered = real'(window.offered_end[role] - window.offered_start[role]) / seconds;
     real error = real'(green) / expected - 1.0;
+    string setting = $sformatf("m %0d e %0d", rate.mantissa, rate.exponent);
+    if (written != rate) setting = {setting, $sformatf(" (written m %0d e %0d)", written.mantissa, written.exponent)};
     report(magnitude(error) <= 0.01 && offered > 1.1 * configured, name,
-           $sformatf("child %0d pipe %0d m %0d e %0d, configured %s, measured %s, error %s, offered %s (%0d green bytes in %0d cycles, %0.1f expected)",
-                     child, pipe, rate.mantissa, rate.exponent, speed(configured), speed(real'(green) / seconds),
+           $sformatf("child %0d pipe %0d %s, configured %s, measured %s, error %s, offered %s (%0d green bytes in %0d cycles, %0.1f expected)",
+                     send_child[pipe][role], pipe, setting, speed(configured), speed(real'(green) / seconds),
                      percent(error), speed(offered), green, cycles, expected));
   endtask
 
-  // the counter against the verdicts seen at the pins in the same cycles
-  task automatic check_tally(input string name, input window_t window);
+  // the counter against the verdicts of all children of the pipe in the same cycles
+  task automatic check_tally(input string name, input int pipe, input window_t window);
     longint counter = window.counter_end - window.counter_start;
-    longint tally = window.green_end - window.green_start;
-    report(counter == tally, name, $sformatf("counter %0d green bytes, verdicts at the pins %0d", counter, tally));
+    longint tally = 0;
+    for (int r = 0; r < ROLES; r++) tally += window.green_end[r] - window.green_start[r];
+    report(counter == tally, name, $sformatf("pipe %0d counter %0d green bytes, verdicts at the pins %0d",
+                                             pipe, counter, tally));
   endtask
 
   // settings that verification varies
@@ -418,31 +443,43 @@ module rates_tb;
   int expect_tick = 0;
   int burst_error = 0;
   int window_ticks = 1000;
+  int fast_error = 0;
+  int error_pipe = 5;
 
-  // One child at 10 Mb/s and one at 700 Gb/s are each drained of a small burst
-  // first and then measured between two counter reads. A third child starts
-  // full and is sent at line rate, every descriptor that ready allows: at the
-  // first tick with 10 ms at 700 Gb/s, at the second with the largest burst
-  // field. A configuration write fills the buckets, so the 12.5 M cycles of a
-  // 10 ms fill are not simulated, and the whole run is about 870,000 cycles.
-  localparam int SLOW_PIPE = 0;
-  localparam int FAST_PIPE = 1;
+  // After reset child c has parent c mod 128, and every descriptor writes its
+  // parent, so the children of one slice get parents of their own (5 or 69
+  // for the slow children, 2 mod 16 for the fast ones, 127 for the burst
+  // child). Each then issues once in six cycles beside the others.
   localparam int BURST_PIPE = 3;
-  localparam int SLOW_CHILD = 5;
-  localparam int FAST_CHILD = 130;
   localparam int BURST_CHILD = 511;
 
+  function automatic int slow_child(input int pipe);
+    return 5 + 64 * pipe;
+  endfunction
+
+  function automatic int fast_child(input int pipe);
+    return 82 + 48 * pipe;
+  endfunction
+
+  // On every pipe a child at 10 Mb/s and one at 700 Gb/s are drained of a
+  // small burst first and then measured between two counter reads. A third
+  // child on pipe 3 starts full and is sent beside them: at the first tick
+  // with 10 ms at 700 Gb/s, at the second with the largest burst field. A
+  // configuration write fills the buckets, so the 12.5 M cycles of a 10 ms
+  // fill are not simulated, and the whole run is about 870,000 cycles.
   task automatic run_tick(input int tick, input bit largest_burst);
     int expected_tick = expect_tick > 0 ? expect_tick : tick;
     real tick_seconds = real'(tick) * PERIOD_NS * 1.0e-9;
     string suffix = $sformatf("%0d", tick);
     field_t slow_rate, fast_rate, burst, burst_written;
+    field_t fast_written [PIPES];
     longint written_at, unused;
     longint time_first, time_last, ticks_first, ticks_last, ticks_expected;
     response_t answer;
-    window_t slow_window, fast_window, burst_window;
+    window_t windows [PIPES];
+    window_t burst_window;
     longint balance, peak, balance_cycle, balance_green;
-    longint steady_end, burst_end, drain_cycles, burst_cycles, burst_units, first_metered;
+    longint steady_end, burst_end, drain_cycles, burst_cycles, burst_units, first_burst, first_metered;
     real burst_bytes, fast_per_cycle, predicted, worst = 0.0;
     bit balance_ok;
     string balance_text;
@@ -474,33 +511,35 @@ module rates_tb;
     burst_written.mantissa += burst_error;
 
     // children
-    write_word(SLOW_PIPE, SLICE_CHILD_CONFIG, SLOW_CHILD, child_word(slow_rate, SMALL_BURST), unused);
-    write_word(FAST_PIPE, SLICE_CHILD_CONFIG, FAST_CHILD, child_word(fast_rate, SMALL_BURST), unused);
+    for (int p = 0; p < PIPES; p++) begin
+      fast_written[p] = fast_rate;
+      if (p == error_pipe) fast_written[p].mantissa += fast_error;
+      write_word(p, SLICE_CHILD_CONFIG, slow_child(p), child_word(slow_rate, SMALL_BURST), unused);
+      write_word(p, SLICE_CHILD_CONFIG, fast_child(p), child_word(fast_written[p], SMALL_BURST), unused);
+      send_child[p][SLOW] = slow_child(p);
+      send_length[p][SLOW] = SLOW_LENGTH;
+      send_child[p][FAST] = fast_child(p);
+      send_length[p][FAST] = FAST_LENGTH;
+      send[p][SLOW] = 1'b1;
+      send[p][FAST] = 1'b1;
+    end
     write_word(BURST_PIPE, SLICE_CHILD_CONFIG, BURST_CHILD, child_word(fast_rate, burst_written), unused);
+    send_child[BURST_PIPE][BURST] = BURST_CHILD;
+    send_length[BURST_PIPE][BURST] = BURST_LENGTH;
+    first_sent[BURST_PIPE][BURST] = -1;
 
-    send_child[SLOW_PIPE] = SLOW_CHILD;
-    send_length[SLOW_PIPE] = SLOW_LENGTH;
-    send_child[FAST_PIPE] = FAST_CHILD;
-    send_length[FAST_PIPE] = FAST_LENGTH;
-    send_child[BURST_PIPE] = BURST_CHILD;
-    send_length[BURST_PIPE] = BURST_LENGTH;
-    first_sent[BURST_PIPE] = -1;
-    send[SLOW_PIPE] = 1'b1;
-    send[FAST_PIPE] = 1'b1;
-
-    // The small bursts drain within a few frames. The idle burst slice sweeps
-    // its children four times meanwhile, so its state word holds the full
-    // bucket refilled and clamped at the burst.
+    // The small bursts drain within a few frames, and the refresh sweeps the
+    // burst slice's children in its idle slots meanwhile, so the burst child's
+    // state word holds the full bucket refilled and clamped at the burst.
     repeat (2048) @(negedge clk);
 
-    read_balance(BURST_PIPE, BURST_CHILD, balance, peak, balance_cycle, balance_green);
+    read_balance(BURST_PIPE, BURST, balance, peak, balance_cycle, balance_green);
     balance_ok = balance == burst_units && peak == units(LARGEST_BURST);
     balance_text = $sformatf("full %0d units (burst %0d), peak %0d (burst %0d)", balance, burst_units,
                              peak, units(LARGEST_BURST));
 
-    open_window(SLOW_PIPE, slow_window);
-    open_window(FAST_PIPE, fast_window);
-    steady_end = slow_window.start_cycle + longint'(window_ticks) * tick;
+    for (int p = 0; p < PIPES; p++) open_window(p, windows[p]);
+    steady_end = windows[0].start_cycle + longint'(window_ticks) * tick;
 
     // The full bucket drains at the offered bytes less the rate, and the
     // window runs 10% past that. The peak bucket is at least as large and as
@@ -509,28 +548,29 @@ module rates_tb;
     drain_cycles = longint'(burst_bytes / (real'(BURST_LENGTH) / CHILD_SPACING - fast_per_cycle));
     burst_cycles = drain_cycles + drain_cycles / 10;
     open_window(BURST_PIPE, burst_window);
-    send[BURST_PIPE] = 1'b1;
+    send[BURST_PIPE][BURST] = 1'b1;
     wait_until(burst_window.start_cycle + 8);
-    burst_end = first_sent[BURST_PIPE] + burst_cycles;
+    first_burst = first_sent[BURST_PIPE][BURST];
+    burst_end = first_burst + burst_cycles;
 
     // metered in cycle v-7 of a verdict that comes 10 cycles after the pins
-    first_metered = first_sent[BURST_PIPE] + 3;
+    first_metered = first_burst + 3;
 
     // Balance reads at quarters of the window, against the full burst plus the
     // refill since the first descriptor less the mean cost of the green bytes
     // seen before the header. Frames metered but not yet at the pins and one
     // tick of refill are well inside 0.1% of the burst.
     for (int quarter = 1; quarter <= 3; quarter++) begin
-      wait_until(first_sent[BURST_PIPE] + burst_cycles * quarter / 4);
-      read_balance(BURST_PIPE, BURST_CHILD, balance, peak, balance_cycle, balance_green);
+      wait_until(first_burst + burst_cycles * quarter / 4);
+      read_balance(BURST_PIPE, BURST, balance, peak, balance_cycle, balance_green);
       predicted = real'(burst_units)
                   + real'(fast_rate.mantissa) * real'((balance_cycle - written_at) / expected_tick
                                                       - (first_metered - written_at) / expected_tick)
-                  - real'(balance_green - burst_window.green_start) * 256.0 / 2.0 ** fast_rate.exponent;
+                  - real'(balance_green - burst_window.green_start[BURST]) * 256.0 / 2.0 ** fast_rate.exponent;
       if (predicted < 0.0) predicted = 0.0;
       if (magnitude(real'(balance) - predicted) > worst) worst = magnitude(real'(balance) - predicted);
       balance_ok &= balance >= 0 && balance <= burst_units;
-      balance_text = {balance_text, $sformatf(", %0d at cycle %0d", balance, balance_cycle - first_sent[BURST_PIPE])};
+      balance_text = {balance_text, $sformatf(", %0d at cycle %0d", balance, balance_cycle - first_burst)};
     end
     balance_ok &= worst <= real'(burst_units) / 1000.0;
 
@@ -538,14 +578,13 @@ module rates_tb;
     // window only closes later than planned, which its own header cycles measure.
     wait_until(burst_end);
     close_window(BURST_PIPE, burst_window);
-    read_balance(BURST_PIPE, BURST_CHILD, balance, peak, balance_cycle, balance_green);
-    send[BURST_PIPE] = 1'b0;
+    read_balance(BURST_PIPE, BURST, balance, peak, balance_cycle, balance_green);
+    send[BURST_PIPE][BURST] = 1'b0;
     balance_ok &= balance >= 0 && balance <= fast_rate.mantissa + 2 * (BURST_LENGTH * 256 >> fast_rate.exponent);
     balance_text = {balance_text, $sformatf(", %0d at the end", balance)};
 
     wait_until(steady_end);
-    close_window(SLOW_PIPE, slow_window);
-    close_window(FAST_PIPE, fast_window);
+    for (int p = 0; p < PIPES; p++) close_window(p, windows[p]);
 
     drain_pipes();
     read_word(TOP_TARGET, TOP_TIME, 1, answer);
@@ -553,14 +592,16 @@ module rates_tb;
     time_last = answer.header_cycle;
 
     // results
-    check_rate({"rate-", suffix, "-slow"}, SLOW_PIPE, SLOW_CHILD, slow_rate, expected_tick, slow_window);
-    check_tally({"tally-", suffix, "-slow"}, slow_window);
-    check_rate({"rate-", suffix, "-fast"}, FAST_PIPE, FAST_CHILD, fast_rate, expected_tick, fast_window);
-    check_tally({"tally-", suffix, "-fast"}, fast_window);
+    for (int p = 0; p < PIPES; p++) begin
+      string pipe_suffix = $sformatf("%s-pipe%0d", suffix, p);
+      check_rate({"rate-", pipe_suffix, "-slow"}, p, SLOW, slow_rate, slow_rate, expected_tick, windows[p]);
+      check_rate({"rate-", pipe_suffix, "-fast"}, p, FAST, fast_rate, fast_written[p], expected_tick, windows[p]);
+      check_tally({"tally-", pipe_suffix}, p, windows[p]);
+    end
 
     begin
-      longint green = burst_window.counter_end - burst_window.counter_start;
-      longint cycles = burst_window.end_cycle - first_sent[BURST_PIPE];
+      longint green = burst_window.green_end[BURST] - burst_window.green_start[BURST];
+      longint cycles = burst_window.end_cycle - first_burst;
       real expected = burst_bytes + bytes_per_tick(fast_rate) / real'(expected_tick) * real'(cycles);
       real error = real'(green) / expected - 1.0;
       report(magnitude(error) <= 0.01, {"burst-", suffix},
@@ -569,7 +610,7 @@ module rates_tb;
                        burst_bytes / bytes_per_second(fast_rate, expected_tick) * 1.0e3,
                        speed(bytes_per_second(fast_rate, expected_tick)), green, cycles, expected, percent(error)));
     end
-    check_tally({"tally-", suffix, "-burst"}, burst_window);
+    check_tally({"tally-", suffix, "-burst"}, BURST_PIPE, burst_window);
     report(balance_ok, {"balance-", suffix}, $sformatf("%s, worst %0.0f units from the prediction", balance_text, worst));
 
     ticks_expected = ((time_last - written_at) / expected_tick - (time_first - written_at) / expected_tick) % 65536;
@@ -584,8 +625,10 @@ module rates_tb;
     if (!$value$plusargs("burst_error=%d", burst_error)) burst_error = 0;
     if (!$value$plusargs("window_ticks=%d", window_ticks)) window_ticks = 1000;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 2_000_000;
-    $display("period %0.3f ns, tick error %0d, expected tick %0d, burst mantissa error %0d, window %0d ticks",
-             PERIOD_NS, tick_error, expect_tick, burst_error, window_ticks);
+    if (!$value$plusargs("fast_error=%d", fast_error)) fast_error = 0;
+    if (!$value$plusargs("error_pipe=%d", error_pipe)) error_pipe = 5;
+    $display("period %0.3f ns, tick error %0d, expected tick %0d, burst mantissa error %0d, window %0d ticks, fast mantissa error %0d on pipe %0d",
+             PERIOD_NS, tick_error, expect_tick, burst_error, window_ticks, fast_error, error_pipe);
 
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
