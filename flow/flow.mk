@@ -42,56 +42,60 @@ SLICE_MEMORY_LEFS = $(foreach memory,fakeregfile_128x64 fakeram7_128x64 fakeregf
 
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views
 .PHONY: slice-clocks slice-mix slice-spares slice-spares-failures slice-check slice-picture
-.PHONY: top-floorplan top-place top-check top-picture layout-check LAYOUT_FORCE
+.PHONY: top-floorplan top-place top-check top-picture layout-check
 .PHONY: top-cts top-grt top-route top-eco top-final top-views top-taps top-tree-picture
 
-# the flow itself decides what is out of date, and leaves its files alone when nothing is
-LAYOUT_FORCE:
+# Each stage keeps a key of what it was built from: the key of the stage
+# before it, the content of its own inputs and its settings. A stage runs
+# only when that key changes or one of its results is missing, and then
+# through the flow's unconditional steps, whose own rules would go by dates.
+# A new key upstream changes every key after it, so the later stages follow.
+STAGE_TOOL = $(PYTHON) $(LAYOUT_ROOT)/scripts/layout_stage.py
+PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
+LAYOUT_SETTINGS = router $(PNR_VERSION) cores $(LAYOUT_CORES) dont_use $(LAYOUT_DONT_USE)
 
-# make is told that the copies are up to date, so a new netlist or SDC removes
-# the first stage to restart the flow
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
-	mkdir -p $(@D)
-	cp $(SLICE_NETLIST) $@
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
-	rm -f $(SLICE_RESULTS)/1_synth.odb
+# $(call stage_args,level,keys,stage,stages before,inputs,results,settings)
+stage_args = $(2) $(1) $(3) --root $(LAYOUT_ROOT) --folder build=$(LAYOUT_BUILD) --folder flow=$(FLOW_HOME) \
+	$(addprefix --after ,$(4)) --input $(5) --product $(6) --setting '$(7)'
 
-slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) floorplan
+# $(call layout_stage,level,keys,stage,stages before,inputs,results,settings,commands)
+define layout_stage
+	@$(STAGE_TOOL) check $(call stage_args,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); status=$$?; \
+	if [ $$status -eq 3 ]; then { $(8); } && $(STAGE_TOOL) done $(call stage_args,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); \
+	else exit $$status; fi
+endef
 
-slice-place: $(SLICE_RESULTS)/3_place.odb
+SLICE_KEYS = $(SLICE_WORK)/keys
+SLICE_HOOK = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,$(1))
 
-# a change to the floorplan hooks or settings restarts the slice from its floorplan
-SLICE_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk floorplan.tcl pins.tcl pin_positions.tcl pdn.tcl \
-	post_global_place.tcl spare_cells.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
+# floorplan, from the netlist and SDC given to the flow as its synthesis results
+SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(call SLICE_HOOK,config.mk floorplan.tcl pdn.tcl wire_rc.tcl \
+	pins.tcl pin_positions.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl write_floorplan_def.tcl)
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS) LAYOUT_FORCE
-	$(if $(filter $(SLICE_FLOORPLAN_HOOKS),$?),rm -f $(SLICE_RESULTS)/2_1_floorplan.odb)
-	$(SLICE_FLOW) place
+$(SLICE_KEYS)/floorplan.key: FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),floorplan,,$(SLICE_FLOORPLAN_INPUTS),\
+		$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc,$(LAYOUT_SETTINGS),\
+		mkdir -p $(SLICE_RESULTS) && cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v \
+		&& cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc && $(SLICE_FLOW) do-1_synth do-floorplan)
 
-# the flow does not see its settings and hooks, so a change to them removes
-# the clock tree stage and the stages after it are rebuilt from there
-SLICE_CTS_INPUTS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,config.mk wire_rc.tcl pre_cts.tcl memory_clock_gates.tcl) \
-	$(LAYOUT_ROOT)/flow/pre_cts.tcl $(LAYOUT_ROOT)/flow/post_cts.tcl
+$(SLICE_KEYS)/place.key: $(SLICE_KEYS)/floorplan.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),place,floorplan,\
+		$(call SLICE_HOOK,post_global_place.tcl spare_cells.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl write_place_def.tcl),\
+		$(addprefix $(SLICE_RESULTS)/,3_place.odb 3_place.sdc 3_place.def),,$(SLICE_FLOW) do-place)
 
-slice-cts: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_KEYS)/cts.key: $(SLICE_KEYS)/place.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),cts,place,\
+		$(call SLICE_HOOK,pre_cts.tcl memory_clock_gates.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,pre_cts.tcl post_cts.tcl),\
+		$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc,,$(SLICE_FLOW) do-cts)
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_INPUTS) LAYOUT_FORCE
-	$(if $(filter $(SLICE_CTS_INPUTS),$?),rm -f $(SLICE_RESULTS)/4_1_cts.odb)
-	$(SLICE_FLOW) cts
+$(SLICE_KEYS)/grt.key: $(SLICE_KEYS)/cts.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),grt,cts,,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc,,\
+		$(SLICE_FLOW) do-grt)
 
-slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
-
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb LAYOUT_FORCE
-	$(SLICE_FLOW) grt
-
-slice-route: $(SLICE_RESULTS)/5_route.odb
-
-SLICE_ROUTE_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,pre_detail_route.tcl post_detail_route.tcl)
-
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_ROUTE_HOOKS) LAYOUT_FORCE
-	$(if $(filter $(SLICE_ROUTE_HOOKS),$?),rm -f $(SLICE_RESULTS)/5_2_route.odb)
-	$(SLICE_FLOW) route
+$(SLICE_KEYS)/route.key: $(SLICE_KEYS)/grt.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),route,grt,$(call SLICE_HOOK,pre_detail_route.tcl post_detail_route.tcl),\
+		$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc,,\
+		$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Markers that the detailed route leaves are checked again as sign-off checks
 # them, and their nets are routed once more. The stage writes the database of
@@ -99,29 +103,49 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_ROUTE_HOOKS) 
 # database kept as 5_4_eco_failed.odb where markers are left.
 SLICE_ECO = $(LAYOUT_ROOT)/flow/policer_slice/eco.tcl
 
-slice-eco: $(SLICE_RESULTS)/6_1_fill.odb
+$(SLICE_KEYS)/eco.key: $(SLICE_KEYS)/route.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),eco,route,$(SLICE_ECO),$(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill.sdc,,\
+		rm -f $(SLICE_RESULTS)/5_4_eco_failed.odb $(SLICE_RESULTS)/6_1_fill.odb \
+		&& $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ECO) RUN_LOG_NAME_STEM=5_4_eco)
 
-$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_ECO)
-	rm -f $(SLICE_RESULTS)/5_4_eco_failed.odb
-	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ECO) RUN_LOG_NAME_STEM=5_4_eco
+# extraction, the final database and netlist, and the GDS merged with the
+# kit's cells; the fill step is left out, since the stage before wrote its
+# database
+FINAL_STEPS = do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
+SLICE_FINAL = $(addprefix $(SLICE_RESULTS)/6_final.,odb def v spef sdc gds)
 
-slice-final: $(SLICE_RESULTS)/6_final.gds
-
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_1_fill.odb LAYOUT_FORCE
-	$(SLICE_FLOW) finish
+$(SLICE_KEYS)/final.key: $(SLICE_KEYS)/eco.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),final,eco,,$(SLICE_FINAL),,\
+		$(SLICE_FLOW) $(FINAL_STEPS) && cp $(SLICE_RESULTS)/6_1_merged.gds $(SLICE_RESULTS)/6_final.gds)
 
 # timing views and abstract of the routed slice, one session a corner, from the
 # extracted parasitics and a copy of the final SDC without set_driving_cell,
 # which would otherwise add the driver's delay to every arc
-slice-views: $(SLICE_RESULTS)/policer_slice.lef
+SLICE_VIEWS = $(SLICE_RESULTS)/policer_slice.lef $(addprefix $(SLICE_RESULTS)/policer_slice_,slow.lib typical.lib fast.lib)
 
-$(SLICE_RESULTS)/policer_slice.lef: $(SLICE_RESULTS)/6_final.gds
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+$(SLICE_KEYS)/views.key: $(SLICE_KEYS)/final.key FORCE
+	$(call layout_stage,slice,$(SLICE_KEYS),views,final,,$(SLICE_VIEWS),abstract slow typical fast,\
+		cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb \
+		&& cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef \
+		&& grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc \
+		&& $(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow \
+		&& $(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
+		&& $(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+
+slice-floorplan: $(SLICE_KEYS)/floorplan.key
+slice-place: $(SLICE_KEYS)/place.key
+slice-cts: $(SLICE_KEYS)/cts.key
+slice-grt: $(SLICE_KEYS)/grt.key
+slice-route: $(SLICE_KEYS)/route.key
+slice-eco: $(SLICE_KEYS)/eco.key
+slice-final: $(SLICE_KEYS)/final.key
+slice-views: $(SLICE_KEYS)/views.key
+
+# results that other rules read, with the date of the stage that wrote them
+$(SLICE_FINAL): $(SLICE_KEYS)/final.key
+	@test -f $@ || { echo "FAIL no $@"; exit 1; }
+$(SLICE_VIEWS): $(SLICE_KEYS)/views.key
+	@test -f $@ || { echo "FAIL no $@"; exit 1; }
 
 # clock tree of the routed slice at each corner, with the sign-off slew limit at
 # every pin of the tree and each gated macro clock pin held to the mean register
@@ -196,29 +220,6 @@ slice-picture:
 	PICTURE_RESOLUTION=0.2 PICTURE_LEFS="$(SLICE_MEMORY_LEFS)" FLOW_HOME=$(FLOW_HOME) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
-	mkdir -p $(@D)
-	cp $(TOP_NETLIST) $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-
-# The top reads the slice views as they stand and never rebuilds the slice.
-# Newer views restart the top from its netlist, since the slice master is kept
-# in the database, and a changed floorplan hook restarts it from the floorplan.
-SLICE_VIEWS = $(SLICE_RESULTS)/policer_slice.lef $(SLICE_RESULTS)/policer_slice_slow.lib $(SLICE_RESULTS)/policer_slice_fast.lib
-TOP_FLOORPLAN_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk floorplan.tcl pins.tcl pdn.tcl) \
-	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl scan_stitch.tcl)
-
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
-	$(if $(call newer_than,$(SLICE_VIEWS),$(TOP_RESULTS)/2_floorplan.odb),rm -f $(TOP_RESULTS)/1_synth.odb)
-	$(TOP_FLOW) floorplan
-
-top-place: $(TOP_RESULTS)/3_place.odb
-
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_HOOKS) LAYOUT_FORCE
-	$(if $(call newer_than,$(SLICE_VIEWS),$@),rm -f $(TOP_RESULTS)/1_synth.odb)
-	$(if $(filter $(TOP_FLOORPLAN_HOOKS),$?),rm -f $(TOP_RESULTS)/2_1_floorplan.odb)
-	$(TOP_FLOW) place
-
 top-check:
 	CHECK_DESIGN=policer_top CHECK_RESULTS=$(TOP_RESULTS) \
 	CHECK_CONFIG=$(LAYOUT_ROOT)/flow/policer_top/config.mk \
@@ -231,49 +232,84 @@ top-picture:
 
 layout-check: slice-check top-check
 
-# The clock and global route stages start from the top's placement as it
-# stands and never rebuild the slice. A change of their own hooks reruns them.
-TOP_CTS_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,config.mk htree.tcl post_cts.tcl clock_arrival.tcl \
-	slice_loads.tcl loads.mk)
-TOP_GRT_HOOKS = $(TOP_CTS_HOOKS) $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,global_route.tcl post_global_route.tcl ring_hops.tcl)
-newer_than = $(if $(wildcard $(2)),$(shell find $(1) -newer $(2)),missing)
+# The top reads the slice views as they stand and never rebuilds the slice.
+# Their content is an input of the top's first stage, since the slice master
+# is kept in the database, and the slice GDS one of its final stage.
+TOP_KEYS = $(TOP_WORK)/keys
+TOP_HOOK = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,$(1))
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) $(call TOP_HOOK,config.mk floorplan.tcl pins.tcl pdn.tcl) \
+	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl write_floorplan_def.tcl)
 
-top-cts: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) $(if $(call newer_than,$(TOP_CTS_HOOKS),$(TOP_RESULTS)/4_cts.odb),do-cts,cts)
+$(TOP_KEYS)/floorplan.key: FORCE
+	$(call layout_stage,top,$(TOP_KEYS),floorplan,,$(TOP_FLOORPLAN_INPUTS),\
+		$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc,$(LAYOUT_SETTINGS),\
+		mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
+		&& cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_FLOW) do-1_synth do-floorplan)
 
-top-grt: top-cts
-	$(TOP_FLOW) $(if $(call newer_than,$(TOP_GRT_HOOKS) $(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/5_1_grt.odb),do-grt,grt)
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),place,floorplan,\
+		$(call TOP_HOOK,post_global_place.tcl spare_cells.tcl) $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl write_place_def.tcl),\
+		$(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc 3_place.def),,$(TOP_FLOW) do-place)
 
-# detailed route with fill cells, then the final stage: extraction, the
-# hand-off views and the GDS merged with the slice's
-top-route: top-grt
-	$(TOP_FLOW) route
+# the H-tree, the trees under its taps and the repair after them; the load
+# budgets of the slice outputs also hold in global routing and the repair
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),cts,place,$(call TOP_HOOK,htree.tcl post_cts.tcl clock_arrival.tcl slice_loads.tcl),\
+		$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,\
+		loads $(SLICE_LOAD_BUDGETS) margin $(SLICE_LOAD_MARGIN) buffer $(SLICE_LOAD_BUFFER),$(TOP_FLOW) do-cts)
+
+$(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),grt,cts,$(call TOP_HOOK,global_route.tcl post_global_route.tcl ring_hops.tcl),\
+		$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc,,$(TOP_FLOW) do-grt)
+
+# detailed route with fill cells
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),route,grt,,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,,\
+		$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The timing repair of the routed top is a stage of its own, which writes the
-# database of the final stage. It runs again after a new route or a change of
-# its script, and a failed repair keeps its database under another name.
+# database of the final stage. A failed repair keeps its database under
+# another name.
 TOP_ECO = $(LAYOUT_ROOT)/flow/policer_top/eco.tcl
 
-top-eco: top-route
-	$(if $(call newer_than,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) $(LAYOUT_ROOT)/flow/policer_top/slice_loads.tcl,$(TOP_RESULTS)/6_1_fill.odb),\
-		$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco \
-			|| { mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_4_eco_failed.odb; exit 1; })
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),eco,route,$(TOP_ECO),$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc,,\
+		rm -f $(TOP_RESULTS)/5_4_eco_failed.odb $(TOP_RESULTS)/6_1_fill.odb \
+		&& { $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco \
+			|| { mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_4_eco_failed.odb; exit 1; }; })
 
-top-final: top-eco
-	$(TOP_FLOW) finish
+# extraction, the final database and netlist, and the GDS merged with the slice's
+TOP_FINAL = $(addprefix $(TOP_RESULTS)/6_final.,odb def v spef sdc gds)
 
-# timing views and abstract of the routed top for the chip, made as the
-# slice's are
-top-views: top-final
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/policer_top.lef
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),final,eco,$(call TOP_HOOK,final_report.tcl) $(SLICE_RESULTS)/6_final.gds,$(TOP_FINAL),,\
+		$(TOP_FLOW) $(FINAL_STEPS) && cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds)
 
-$(TOP_RESULTS)/policer_top.lef: $(TOP_RESULTS)/6_final.gds
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+# timing views and abstract of the routed top for the chip, made as the slice's are
+TOP_VIEWS = $(TOP_RESULTS)/policer_top.lef $(addprefix $(TOP_RESULTS)/policer_top_,slow.lib typical.lib fast.lib)
+
+$(TOP_KEYS)/views.key: $(TOP_KEYS)/final.key FORCE
+	$(call layout_stage,top,$(TOP_KEYS),views,final,,$(TOP_VIEWS),abstract slow typical fast,\
+		cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb \
+		&& cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_views.spef \
+		&& grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc \
+		&& $(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow \
+		&& $(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
+		&& $(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+
+top-floorplan: $(TOP_KEYS)/floorplan.key
+top-place: $(TOP_KEYS)/place.key
+top-cts: $(TOP_KEYS)/cts.key
+top-grt: $(TOP_KEYS)/grt.key
+top-route: $(TOP_KEYS)/route.key
+top-eco: $(TOP_KEYS)/eco.key
+top-final: $(TOP_KEYS)/final.key
+top-views: $(TOP_KEYS)/views.key
+
+$(TOP_FINAL): $(TOP_KEYS)/final.key
+	@test -f $@ || { echo "FAIL no $@"; exit 1; }
+$(TOP_VIEWS): $(TOP_KEYS)/views.key
+	@test -f $@ || { echo "FAIL no $@"; exit 1; }
 
 # tap arrivals at SS and FF after the tree, after global routing and on the
 # extracted final layout

@@ -26,22 +26,28 @@ METAL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: slice-metal slice-metal-failures METAL_FORCE
 
-# the settings, rewritten only when they change, so that a new patch, base or limit reruns the stage
-$(METAL_STAGE)/settings.txt: METAL_FORCE
-	@mkdir -p $(@D)
-	@echo '$(METAL_PATCH_SOURCE) $(METAL_PATCH_SDC) $(METAL_PATCH_MAP) $(METAL_BASE_DEF) $(METAL_BASE_ODB)' \
-		'$(METAL_SPARE_LIMIT_UM) $(METAL_THREADS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 metal_given = @for given in 'METAL_PATCH_SOURCE $(METAL_PATCH_SOURCE)' 'METAL_PATCH_SDC $(METAL_PATCH_SDC)' \
 		'METAL_PATCH_MAP $(METAL_PATCH_MAP)'; do set -- $$given; \
 	[ -n "$$2" ] && [ -f "$$2" ] || { echo "$$1 must name a file: the metal-only stage has no default patch"; exit 1; }; done
 
+# The stage's inputs and settings by content, in a stamp that is rewritten
+# only when one of them changes, so that a new patch, base or limit reruns
+# the stage and a file that is only touched does not. The cases of the test
+# patch have a stamp of their own.
+$(METAL_STAGE)/inputs.stamp: $(METAL_BASE_DEF) METAL_FORCE
+	$(metal_given)
+	$(call stamp,$(METAL_PATCH_SOURCE) $(METAL_PATCH_SDC) $(METAL_PATCH_MAP) $(METAL_BASE_DEF) $(METAL_BASE_ODB) \
+		$(METAL_BASE_ODB:.odb=.sdc) $(METAL_SCRIPTS) $(LAYOUT_ROOT)/tools/tools.mk,$(METAL_SPARE_LIMIT_UM) $(METAL_THREADS))
+
+$(METAL_CASES)/inputs.stamp: $(METAL_BASE_DEF) METAL_FORCE
+	$(call stamp,$(METAL_BASE_DEF) $(METAL_SCRIPTS) $(addprefix $(METAL_TESTS)/,test_patch.sv test_patch.sdc test_map.tsv cases.py) \
+		$(LAYOUT_ROOT)/tools/tools.mk,$(METAL_SPARE_LIMIT_UM) $(METAL_THREADS))
+
 # the spares' types, a patch flop standing for the spare scan flop of the same flavour
-$(METAL_STAGE)/types.txt $(METAL_CASES)/types.txt: $(METAL_BASE_DEF) $(METAL_STAGE)/settings.txt
+$(METAL_STAGE)/types.txt $(METAL_CASES)/types.txt: %/types.txt: %/inputs.stamp
 	mkdir -p $(@D)
-	sed -n 's/^ *- spare_[0-9]*_[a-z0-9]*_[0-9]* \([A-Za-z0-9_]*\) .*/\1/p' $< | sort -u > $@.new
-	grep -q . $@.new || { echo "no spare cells in $<"; exit 1; }
+	sed -n 's/^ *- spare_[0-9]*_[a-z0-9]*_[0-9]* \([A-Za-z0-9_]*\) .*/\1/p' $(METAL_BASE_DEF) | sort -u > $@.new
+	grep -q . $@.new || { echo "no spare cells in $(METAL_BASE_DEF)"; exit 1; }
 	sed -n 's/^SDFHx1_ASAP7_75t_\(.*\)/DFFHQNx1_ASAP7_75t_\1/p' $@.new >> $@.new
 	mv $@.new $@
 
@@ -52,8 +58,7 @@ metal_synthesize = @$(call synthesize_spares,$$(sed -n 's/^module \([A-Za-z0-9_]
 
 $(METAL_STAGE)/patch.v $(METAL_CASES)/patch.v: SYNTH_THREADS = $(METAL_THREADS)
 
-$(METAL_STAGE)/patch.v: $(METAL_STAGE)/types.txt $(METAL_STAGE)/settings.txt $(METAL_PATCH_SOURCE) $(METAL_PATCH_SDC) \
-		$(LAYOUT_ROOT)/tools/tools.mk
+$(METAL_STAGE)/patch.v: $(METAL_STAGE)/types.txt $(METAL_STAGE)/inputs.stamp
 	$(metal_given)
 	rm -f $(METAL_RESULTS)/6_1_fill.odb
 	$(call metal_synthesize,$(METAL_PATCH_SOURCE),$(METAL_PATCH_SDC))
@@ -62,8 +67,7 @@ $(METAL_STAGE)/patch.v: $(METAL_STAGE)/types.txt $(METAL_STAGE)/settings.txt $(M
 metal_splice = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_splice.py $(1) $(2) --def $(3) $(addprefix --lef ,$(METAL_LEFS)) \
 	--buffer-inputs --limit-um $(4) --table $(5) -o $(6)
 
-$(METAL_STAGE)/splice.tcl: $(METAL_STAGE)/patch.v $(METAL_STAGE)/settings.txt $(METAL_PATCH_MAP) $(METAL_BASE_DEF) \
-		$(METAL_SCRIPTS)
+$(METAL_STAGE)/splice.tcl: $(METAL_STAGE)/patch.v $(METAL_STAGE)/inputs.stamp
 	$(metal_given)
 	rm -f $@.new $(METAL_RESULTS)/6_1_fill.odb
 	$(call metal_splice,$<,$(METAL_PATCH_MAP),$(METAL_BASE_DEF),$(METAL_SPARE_LIMIT_UM),$(@D)/spares_used.tsv,$@.new) \
@@ -74,7 +78,7 @@ $(METAL_STAGE)/splice.tcl: $(METAL_STAGE)/patch.v $(METAL_STAGE)/settings.txt $(
 # step of the stage leaves no database
 slice-metal: $(METAL_RESULTS)/6_1_fill.odb
 
-$(METAL_RESULTS)/6_1_fill.odb: $(METAL_STAGE)/splice.tcl $(METAL_BASE_ODB)
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_STAGE)/splice.tcl $(METAL_STAGE)/inputs.stamp
 	rm -f $@ $(METAL_STAGE)/patched.def $(METAL_STAGE)/routed.def $(METAL_STAGE)/spliced.def
 	mkdir -p $(METAL_RESULTS)
 	METAL_BASE_ODB=$(METAL_BASE_ODB) METAL_SPLICE=$< METAL_NETS=$(METAL_STAGE)/nets.txt \
@@ -104,8 +108,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_STAGE)/splice.tcl $(METAL_BASE_ODB)
 # map's cells.
 METAL_UNLIMITED_UM := 1000
 
-$(METAL_CASES)/patch.v: $(METAL_CASES)/types.txt $(METAL_TESTS)/test_patch.sv $(METAL_TESTS)/test_patch.sdc \
-		$(LAYOUT_ROOT)/tools/tools.mk
+$(METAL_CASES)/patch.v: $(METAL_CASES)/types.txt $(METAL_CASES)/inputs.stamp
 	$(call metal_synthesize,$(METAL_TESTS)/test_patch.sv,$(METAL_TESTS)/test_patch.sdc)
 
 # $(call metal_case,case,base DEF,limit,stop message; none where the patch must map)
@@ -114,8 +117,7 @@ metal_case = $(PYTHON) $(METAL_TESTS)/cases.py run $(1) --log $(METAL_CASES)/$(1
 	$(if $(4),--stop '$(4)') -- $(call metal_splice,$(METAL_CASES)/patch.v,$(METAL_TESTS)/test_map.tsv,$(2),$(3),\
 	$(METAL_CASES)/$(1)/used.tsv,$(METAL_CASES)/$(1)/splice.tcl) || failed=$$((failed + 1))
 
-slice-metal-failures: $(METAL_CASES)/patch.v $(METAL_BASE_DEF) $(METAL_SCRIPTS) $(METAL_TESTS)/cases.py \
-		$(METAL_TESTS)/test_map.tsv
+slice-metal-failures: $(METAL_CASES)/patch.v
 	@rm -rf $(addprefix $(METAL_CASES)/,within_limit no_spare far_spare)
 	@mkdir -p $(addprefix $(METAL_CASES)/,within_limit no_spare far_spare)
 	@$(PYTHON) $(METAL_TESTS)/cases.py copy $(METAL_BASE_DEF) --one-each -o $(METAL_CASES)/no_spare/base.def

@@ -1,10 +1,5 @@
 .PHONY: top-spares top-spares-failures
 
-# a change to the spare groups or their hook restarts the top from its floorplan
-TOP_SPARE_HOOKS = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,post_global_place.tcl spare_cells.tcl)
-TOP_FLOORPLAN_HOOKS += $(TOP_SPARE_HOOKS)
-$(TOP_RESULTS)/3_place.odb: $(TOP_SPARE_HOOKS)
-
 # spare groups of the routed top, or of the layout that TOP_SPARES_DEF names
 TOP_SPARES_DEF ?= $(TOP_RESULTS)/6_final.def
 TOP_SPARE_CHECK = $(SPARE_CHECK) --lef $(SLICE_RESULTS)/policer_slice.lef --prefix top_spare_ \
