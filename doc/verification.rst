@@ -1082,18 +1082,30 @@ in CI.
      - the planted meter difference, which fails its proof
    * - ``rates``
      - ``tests/rates/rates_tb.sv``, written from the interface specification
-       at the ports of ``policer_top`` with a period of exactly 0.8 ns: 10 Mb/s
-       children on mantissas below 128 and 700 Gb/s children at ticks of 391
-       and 466 cycles, each drained first and measured over 1,000 ticks
-       between two reads of its green-bytes counter, and a 10 ms burst at 700
-       Gb/s at tick 391 and the largest burst field at tick 466 from a full
-       bucket. Green bytes must lie within 1% of the configured rate times the
-       window, and every counter difference must equal the bench's own tally.
+       at the ports of ``policer_top`` with a period of exactly 0.8 ns. All
+       eight pipes are loaded in one run at ticks of 391 and 466 cycles, each
+       slice with a 10 Mb/s child on a mantissa below 128 and a 700 Gb/s
+       child, sent in turn on its pipe, each drained first and measured over
+       1,000 ticks between two reads of the pipe's green-bytes counter. Pipe 3
+       also carries a child from a full bucket: a 10 ms burst at 700 Gb/s at
+       tick 391 and the largest burst field at tick 466. The green bytes of
+       every child, taken from its verdicts at the pins, must lie within 1% of
+       the configured rate times the window, every difference of a pipe's
+       counter must equal the green bytes of its children, and each of the
+       62 result lines must be present.
      - ``rates-failures``: a tick 5% long, the expected rate computed at the
-       reset tick, a burst mantissa 10% short, a cut run and a killed
-       simulator
+       reset tick, a burst mantissa 10% short, a cut run, a killed simulator,
+       and the fast child of slice 5 written 11 mantissa steps (about 5%)
+       short, which must fail that child's rate line and no other line
 
-The rates came out within 0.1% at both ticks (rtl-freeze-1-4):
+The lockstep bench writes configuration words with bits that the interface
+gives no function: bit 3 of the child word, which hosts must write as 0, bits
+3:0 of the parent word and the unused bits above each table's fields. Both RTLs
+must store and ignore them alike, so these writes make the comparison stronger
+than a host's traffic would, and they stay.
+
+The rates came out within 0.2% on every pipe at both ticks (``make rates`` at
+commit e1de58a on the frozen RTL):
 
 .. list-table::
    :header-rows: 1
@@ -1102,27 +1114,31 @@ The rates came out within 0.1% at both ticks (rtl-freeze-1-4):
      - Child
      - Setting
      - Configured
-     - Measured
+     - Measured on pipes 0 to 7
    * - 391
      - 10 Mb/s
      - m 100, e 0
      - 9.9904 Mb/s
-     - 9.9999 Mb/s (+0.095%)
+     - 9.9743 Mb/s (-0.161%) on every pipe
    * - 391
      - 700 Gb/s
      - m 214, e 15
      - 700.563 Gb/s
-     - 700.928 Gb/s (+0.052%)
+     - 700.660 to 700.890 Gb/s (+0.014% to +0.047%)
    * - 466
      - 10 Mb/s
      - m 119, e 0
      - 9.9752 Mb/s
-     - 9.9785 Mb/s (+0.033%)
+     - 9.9785 Mb/s (+0.033%) on every pipe
    * - 466
      - 700 Gb/s
      - m 255, e 15
      - 700.429 Gb/s
-     - 700.618 Gb/s (+0.027%)
+     - 700.296 to 700.875 Gb/s (-0.019% to +0.064%)
+
+At tick 391 the slow child's window holds about 390 green bytes, and one
+1-byte frame is 0.26% of it. With a single loaded child, before all pipes were
+loaded, the same child gave +0.095% (rtl-freeze-1-4).
 
 The 10 ms burst at tick 391 (6,848,512 units, m 209 at e 15) gave 901,998,831
 green bytes against 902,001,360, and the largest field at tick 466 (8,355,840
@@ -1137,10 +1153,16 @@ RESPOND`` mutant and slice 16, top 17, 19, 20, 28, 90, 91, 106 and 109), for
 the reasons given above. Coverage is 99.1% of lines and 98.4% of branches on
 the slice and 99.4% and 99.0% on the top (rtl-freeze-1-4).
 
-Not covered: each rate is checked on one child, with pipes 2 and 4 to 7 idle,
-and neither borrowing nor color-aware children are exercised in the rates
-bench; action 3 (index error) cannot occur at 512 children, so the lockstep
-bench does not reach it, and it runs at 512 children only.
+Not covered: every slice carries the same two rates with the same frame
+lengths, the burst is run on pipe 3 only, and neither borrowing nor
+color-aware children are exercised in the rates bench. The single-slice bad
+case is a wrong configuration written by the bench, not a fault planted in one
+slice of the RTL. The lockstep bench runs at 512 children only.
+
+An index error needs a child index of ``CHILDREN`` or more. The descriptor's
+child field is 9 bits wide and 512 is a power of two, so every index that can
+be sent names a child, and action 3 cannot occur at this size. It is not a gap
+of any bench.
 
 Open items
 ----------
