@@ -17,8 +17,9 @@ were run as the checks of ``make gating`` and ``make gating-failures``
 to DR-36. Release 1.3's plan was reviewed by reading (S-1 to S-4), and its
 building and the metal-only change as built are covered in later sections.
 The plan of the 1.25 GHz grade (release 1.4) was reviewed by reading (F-1 to
-F-5), and three findings on release 1.3 carry into it (R-1 to R-3), in the
-last two sections. Each finding below has its failing case, its severity, the
+F-5), and three findings on release 1.3 carry into it (R-1 to R-3). Four
+findings on its first pass (R-4 to R-7) were taken up before the release, in
+the last section. Each finding below has its failing case, its severity, the
 fix now in the specification, and the test or run that covers it.
 Run names are those of the testbench (``tb/runs.txt``) and of ``runs/``.
 
@@ -983,3 +984,65 @@ added.
        24.7 um away.
      - the ``far_spare`` case of ``make slice-metal-failures``, with
        ``within_limit`` and ``no_spare``
+
+Findings on the first pass of release 1.4
+-----------------------------------------
+
+Four findings on the grade's RTL freeze were taken up before release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-4
+     - The top's layout stages reran on file dates. A checkout laid anew
+       rebuilt the top for nothing, and a hook restored with an old date was
+       not rebuilt.
+     - medium
+     - Every layout stage of both levels keeps a key of the key before it,
+       the sha256 of its inputs and its settings, and runs only when the key
+       changes or a result is missing (flow notes, Targets). The metal-only
+       stage goes by a content stamp.
+     - record stage-keys-1: every input touched kept all 16 stages, one
+       changed byte dated 2020 reran its stage and the four after it, the
+       restored file gave the freeze DEF again, and a missing netlist failed
+   * - R-5
+     - The rates bench checked one child per rate, with pipes 2 and 4 to 7
+       idle, while the time base and the refill path serve all slices at
+       once.
+     - medium
+     - All eight pipes are loaded in one run, each slice with a 10 Mb/s and a
+       700 Gb/s child checked within 1% at ticks 391 and 466, beside the
+       burst child on pipe 3.
+     - ``make rates`` (62 lines, within 0.2% on every pipe) and the bad case
+       of ``make rates-failures`` that writes slice 5's fast mantissa 5%
+       short and must fail that child's lines alone
+   * - R-6
+     - R-2 stayed open. The fast slice's tree is 7 to 8 levels deep (mean
+       register insertion 233.0 ps at SS), and the parent map's place is not
+       the cause.
+     - low
+     - Cause found: each level costs 25 to 35 ps of cell delay, the trunk
+       branches 1 to 3 ways in its first four levels, and leaves carry at
+       most 32 sinks, so about 300 leaves take seven levels. The parent map's
+       gates reach the same depth through subtrees of their own, against
+       which the rest is balanced. One attempt with BUFx24 leaves was routed
+       and dropped: +3.2 ps of setup and 7.7 ps less insertion, against 1.09
+       mW more power and 2.0 ps less hold at FF.
+     - record slice-tree-2; the freeze layout stands
+   * - R-7
+     - The lockstep bench writes bits that the interface reserves (child bit
+       3, parent bits 3:0), and the verification document counted the
+       unreachable index error as a gap.
+     - low
+     - Both RTLs must agree on the reserved bits, so the writes stay as a
+       stronger test. An index error cannot occur at 512 children, since
+       every 9-bit child index names a child. The verification document says
+       both.
+     - verification document, release 1.4 section
+

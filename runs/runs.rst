@@ -279,3 +279,24 @@ extraction are estimates.
      - none
      - slice 0, top 772 in kit SRAMs
      - 6,293, 3,677
+   * - stage-keys-1
+     - 7268b60
+     - slice, top
+     - GDS and views of the freeze netlists, reruns on touched and changed
+       inputs
+     - as rtl-freeze-1-4 (layouts byte for byte equal)
+     -
+     -
+     -
+     -
+     -
+   * - slice-tree-2
+     - 3725288
+     - slice
+     - clock tree trial routed to GDS, timing and power groups of sign-off
+     - +15.3 (trial; freeze +12.1)
+     - 0
+     - +5.9 (trial; freeze +7.9)
+     -
+     - not run
+     -
