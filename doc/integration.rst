@@ -31,10 +31,10 @@ Clock and reset
 ``clk`` enters mid-north and is distributed by the project's H-tree on M6 and
 M7 to one tap per slice. The tap report (``make top-taps``) gives each tap's
 arrival at SS and FF. The clock's limits, given under Clock, supply and
-outline, hold unchanged at 800 ps. On the routed top of release 1.2 the taps
-lay at 195.4 to 202.4 ps at SS and 129.5 to 134.1 ps at FF, and flat timing
-read an insertion delay of at most 448.3 ps at SS and a skew of 42.6 ps at SS
-and 41.6 ps at FF (release-1-2).
+outline, hold unchanged at 800 ps. On the routed top of the grade the taps
+lie at 196.8 to 203.7 ps at SS and 130.2 to 135.0 ps at FF, and flat timing
+reads an insertion delay of at most 459.7 ps at SS and 287.6 ps at FF and a
+skew of 48.8 ps at SS and 41.4 ps at FF (rtl-freeze-1-4).
 
 ``rst_n`` is synchronous and must be low for at least 16 cycles. The policer
 takes configuration and descriptors again once ``cfg_in_ready`` and
@@ -137,11 +137,47 @@ timed path. The top ties ``ring_in_kind`` and ``ring_in_error`` of slice 2,
 the first slice on the ring, and leaves the index, opcode, slice and table
 outputs of slice 4, the last one, unloaded.
 
-No layout of the grade exists yet, so no figure is reached against these
-budgets. Release 1.3's die, at 889 ps, reached 486.0 ps outside on
-``init_done``, 472.6 ps on ``time_now`` and 457.5 ps on ``desc_ready`` and the
-verdicts (release-1-3). These lie near or above the grade's 480 ps, so the
-grade's top must shorten those routes.
+On the routed grade every group meets its budget at SS (``make
+port-budgets``, rtl-freeze-1-4). The closest are ``init_done`` at 478.3 of 480
+ps outside, the ring outputs at 492.2 of 520 ps outside and the descriptor
+inputs at 310.3 of 320 ps inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Inside reached (ps)
+     - Outside reached (ps)
+   * - Descriptor inputs
+     - 310.3 of 320
+     - 306.2 of 480
+   * - ``desc_ready`` and ``verdict_*``
+     - 222.8 of 320
+     - 404.4 of 480
+   * - Ring inputs
+     - 335.6 of 360
+     - 321.9 of 440
+   * - Ring outputs
+     - 205.5 of 280
+     - 492.2 of 520
+   * - Time base
+     - 266.3 of 320
+     - 405.8 of 480
+   * - Reset
+     - 240.2 of 320
+     - 244.0 of 480
+   * - Slice number
+     - 238.7 of 320
+     - tied to constants
+   * - ``init_done``
+     - 200.3 of 320
+     - 478.3 of 480
+   * - ``scan_in`` in ``shift``
+     - 240.3 of 4,000
+     - 5,408.4 of 6,000
+   * - ``scan_out`` in ``shift``
+     - 191.5 of 4,000
+     - 5,711.0 of 6,000
 
 Output loads
 ~~~~~~~~~~~~
@@ -166,7 +202,8 @@ review).
 The top's flow holds each slice output under its budget, and ``make
 top-slice-loads`` reads the top's extracted layout and fails on any slice
 output over its budget, with its bad inputs in ``make
-top-slice-loads-failures``.
+top-slice-loads-failures``. On the routed grade the largest loads are 16.5 fF
+on the 20 fF outputs and 11.1 fF on ``scan_out`` (rtl-freeze-1-4).
 
 Clock, supply and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,6 +346,29 @@ view contains a ``source`` line, lacks ``create_clock`` for ``clk`` with the
 mode's period, or lacks a ``-min`` or ``-max`` delay on a data port. The
 reference register is a pin of the netlist that the view was written from, so
 the SDC views go with that netlist and are written again after each layout.
+
+What the chip must hold
+-----------------------
+
+* The die's port budgets at 800 ps: descriptor inputs arrive at most 360 ps
+  after the clock edge at the pin, ``desc<p>_ready`` and the verdicts are
+  captured with 400 ps left, and the configuration stream has 320 ps either
+  way. Every port expects a ``BUFx2_ASAP7_75t_R`` driver and a load of 5 fF.
+* ``clk`` at the pin mid-north, with the chip's own tree balanced to the
+  die's insertion (459.7 ps at most at SS) and the uncertainty of the
+  constraints. The die's own budget of 600 ps insertion and 100 ps skew holds
+  inside it.
+* ``rst_n`` low for at least 16 cycles, synchronous to ``clk``.
+* The keep-out slot free of the chip's cells and signal wires on M1 to M7.
+* Supply on M9 from bumps no farther apart than the array that the IR
+  analysis used (24 by 22.54 um, 14 um pads), or a new analysis of the
+  chip's own map.
+* ``scan_en`` low in function. Shift runs at 10 ns.
+
+Inside the die the top holds what each slice needs: taps within 20 ps, every
+slice port within its outside budget and every slice output under its load
+budget. A top built anew must show these again (``make port-budgets``, ``make
+top-taps``, ``make top-slice-loads``).
 
 Figures of the current build, and whether each level is signed off, are in the
 README and in ``runs/``.

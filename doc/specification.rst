@@ -1115,8 +1115,8 @@ are sign-off's own checks on the new RTL.
    * - Rates testbench
      - ``make rates``, ``make rates-failures``
      - ticks of 391 and 466 cycles meter rates from 10 Mb/s to 700 Gb/s
-       within 1%, mantissas below 128 at exponent 0 included, and a 10 ms
-       burst at 700 Gb/s fits the balance
+       within 1% on every slice at once, mantissas below 128 at exponent 0
+       included, and a 10 ms burst at 700 Gb/s fits the balance
    * - Coverage of the new RTL
      - sign-off
      - 90% of lines and of branches
