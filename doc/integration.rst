@@ -6,7 +6,9 @@ eight copies of the hardened slice ``policer_slice``. In the 1.25 GHz grade of
 release 1.4 both run at 800 ps and are signed off as ``policer_top_fast`` and
 ``policer_slice_fast``. These notes give what the chip needs from its
 surroundings and what each slice needs from the top. Release 1.3, the
-1.125 GHz product, is built at commit 4b08e05.
+1.125 GHz product, is built at commit 4b08e05. The figures of the grade come
+from its RTL freeze pass (rtl-freeze-1-4), whose layouts release 1.4's build
+(release-1-4, commit 7e1b2cf) rebuilt byte for byte.
 
 Die and pins
 ------------

@@ -300,3 +300,13 @@ extraction are estimates.
      -
      - not run
      -
+   * - release-1-4
+     - 7e1b2cf
+     - slice, top, flat
+     - make signoff on a clean clone, the slice's release run
+     - +12.1, +37.2, +9.9
+     - 0
+     - +7.9, +10.4, +8.0
+     - none
+     - slice 0, top 772 in kit SRAMs
+     - 6,293, 3,677
