@@ -55,6 +55,12 @@ clock tree were kept. The restored hook gave the freeze pass's DEF again. A
 second ``make slice-metal-failures`` on the same folder kept the test patch's
 synthesis and passed its three cases in 5.8 s, against 44.7 s for the first.
 
+The keys name their files relative to the checkout and the build folder, so
+they hold for a checkout laid anew elsewhere. The release build's folder
+(release-1-4), written from a clone in another place, was linked as
+``build`` of the working checkout afterwards, and ``make slice-views
+top-views`` kept all 16 stages in 1.3 s.
+
 Not covered
 -----------
 
