@@ -137,6 +137,29 @@ rates testbench on all eight pipes with its failures.
 this build (``make pictures-commit``, 19 s) and came out byte for byte equal
 to the committed files.
 
+Release 1.3 rebuilt
+-------------------
+
+``make signoff`` (without ``--record``) ran on a clean clone of 4b08e05,
+release 1.3, in 5,625 s, with no locked files beside the clone. Every project
+check passed, and so did every sign-off check but ``record``:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail cell_area_um2: 6268.4, recorded as 6127.7 (within 123)
+   SIGNOFF FAIL policer_slice (not signed off): 27 passed; failed: record; not applicable: lock, ...
+   SIGNOFF FAIL policer_slice_eco (not signed off): 28 passed; failed: record; ...
+   SIGNOFF FAIL policer_top (not signed off): 26 passed; failed: levels, record; open: drc; ...
+   SIGNOFF FAIL policer_top_eco (not signed off): 27 passed; failed: levels, record; open: drc; ...
+   FAIL: policer_slice policer_slice_eco policer_top policer_top_eco
+
+The rebuilt slice has the 6,268.4 um2 of release 1.3's own release build,
+which commit 1b1d32a recorded. The file at 4b08e05 still holds the figures of
+the build before it, and has no row for the metal-only levels, so ``levels``
+fails at the tops only because the slice's run failed. The README now names
+1b1d32a, or ``--record`` at 4b08e05, for a build of release 1.3.
+
 Not run
 -------
 
