@@ -157,8 +157,10 @@ check passed, and so did every sign-off check but ``record``:
 The rebuilt slice has the 6,268.4 um2 of release 1.3's own release build,
 which commit 1b1d32a recorded. The file at 4b08e05 still holds the figures of
 the build before it, and has no row for the metal-only levels, so ``levels``
-fails at the tops only because the slice's run failed. The README now names
-1b1d32a, or ``--record`` at 4b08e05, for a build of release 1.3.
+fails at the tops only because the slice's run failed. Release 1.3's own
+release build ran with ``--record`` (release-1-3), and the README now gives
+that call for a build of release 1.3. A plain ``make signoff`` at 1b1d32a,
+which holds the recorded file, was not run.
 
 Not run
 -------
