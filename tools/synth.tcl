@@ -40,6 +40,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# macros that a design listing defines, such as the number of children
+foreach define [split [string trim $::env(SYNTH_DEFINES)]] {
+    if {$define ne ""} {
+        read_rtl -define $define
+    }
+}
+
 # the top is built around the slices, which are hardened apart
 if {$top eq "policer_top"} {
     read_rtl -top $top -blackbox policer_slice $sources

@@ -28,9 +28,9 @@ CELL_LIBS = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_*.lib*)))
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
-# synthesis: $(call synthesize,top,sdc,netlist,report folder,sources)
+# synthesis: $(call synthesize,top,sdc,netlist,report folder,sources,macros defined)
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_DEFINES='$(6)' \
 	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 # the slices stay boxes in the top's netlist, so they do in its reference too
