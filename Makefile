@@ -15,6 +15,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
 
 # RTL of a level, from its design file; the SRAM models are for simulation only
 rtl_of = $(filter rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+# the module and the macros that the design file of a level names
+top_of = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
+defines_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' designs/$(1).json)
 
 # A stage's stamp holds the sha256 of its inputs and of its settings, and is
 # rewritten only when they change, so the stage reruns on content, not dates.
@@ -29,17 +32,18 @@ endef
 FORCE:
 
 # synthesis
-.PHONY: synth synth-slice synth-top
+.PHONY: synth synth-slice synth-top synth-1024
 
 synth: synth-slice synth-top
 synth-slice: build/policer_slice/synth.v
 synth-top: build/policer_top/synth.v
+synth-1024: build/policer_slice_1024/synth.v build/policer_top_1024/synth.v
 
 build/%/synth.stamp: FORCE
-	$(call stamp,$(call rtl_of,$*) constraints/$*_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+	$(call stamp,$(call rtl_of,$*) constraints/$*_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $(call defines_of,$*))
 
 build/%/synth.v: build/%/synth.stamp
-	$(call synthesize,$*,constraints/$*_func.sdc,$@,build/$*/synth,$(call rtl_of,$*)) \
+	$(call synthesize,$(call top_of,$*),constraints/$*_func.sdc,$@,build/$*/synth,$(call rtl_of,$*),$(call defines_of,$*)) \
 		> build/$*/synth.log 2>&1 || { tail -n 20 build/$*/synth.log; exit 1; }
 	@grep -h -E '$(SYNTH_SUMMARY_PATTERN)' build/$*/synth.log
 	@grep -E '^(cells|registers|area)' build/$*/synth/results.txt
@@ -61,12 +65,9 @@ sizes: $(size_builds)
 build/sizes/%/synth.stamp: FORCE
 	$(call stamp,rtl/*.sv constraints/$(notdir $*)_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $*)
 
-# The copy of the RTL differs from the source in CHILDREN alone.
+# the RTL built with another number of children, by its macro alone
 build/sizes/%/synth.v: build/sizes/%/synth.stamp
-	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp rtl/*.sv $(@D)/rtl/
-	sed -i -e 's/\(localparam int CHILDREN = \)[0-9]*;/\1$(firstword $(subst /, ,$*));/' $(@D)/rtl/policer_pkg.sv
-	grep -q 'localparam int CHILDREN = $(firstword $(subst /, ,$*));' $(@D)/rtl/policer_pkg.sv
-	$(call synthesize,$(notdir $*),constraints/$(notdir $*)_func.sdc,$@,$(@D)/synth,$(patsubst rtl/%,$(@D)/rtl/%,$(call rtl_of,$(notdir $*)))) \
+	$(call synthesize,$(notdir $*),constraints/$(notdir $*)_func.sdc,$@,$(@D)/synth,$(call rtl_of,$(notdir $*)),POLICER_CHILDREN=$(firstword $(subst /, ,$*))) \
 		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # equivalence of a netlist with the RTL, the slice's synthesized netlist by default
@@ -174,10 +175,12 @@ ci-early: ci-layout
 
 # The top's checks take the top's layout, sign-off run and output folder, which
 # other values can name.
-FLAT_TOP ?= build/policer_top/results/asap7/policer_top/base
-TOP_SIGNOFF ?= build/signoff/policer_top_fast
-CHECKS_OUT ?= build
-FLAT_SLICE := build/policer_slice/results/asap7/policer_slice/base
+FLAT_TOP ?= $(TOP_RESULTS)
+TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF_NAME)
+CHECKS_OUT_fast := build
+CHECKS_OUT_1024 := build/checks-1024
+CHECKS_OUT ?= $(CHECKS_OUT_$(GRADE))
+FLAT_SLICE := $(SLICE_RESULTS)
 FLAT_LIBS_slow = $(CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
 FLAT_CHECKS_slow := setup hold
@@ -189,7 +192,7 @@ define flat_run
 	@FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_CHECKS='$(FLAT_CHECKS_$(2))' \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
-	FLAT_SDC=constraints/policer_top_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \
+	FLAT_SDC=constraints/$(TOP_LEVEL)_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \
 		$(PNR_EXE) -exit -no_init scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(1)-$(2).log 2>&1; \
 		echo $$? > $(CHECKS_OUT)/flat/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/flat/$(1)-$(2).log | sed 's/^/$(1) /'
 endef
@@ -207,15 +210,19 @@ flat-timing:
 # hand-off views of both levels
 .PHONY: views signoff
 
-VIEWS := build/views
+VIEWS_fast := build/views
+VIEWS_1024 := build/views-1024
+VIEWS := $(VIEWS_$(GRADE))
 VIEW_LIBS_policer_slice = $(CELL_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_policer_top = $(CELL_LIBS) $(SRAM_LIBS) $(FLAT_SLICE)/policer_slice_slow.lib
+VIEW_LEVEL_policer_slice = $(SLICE_LEVEL)
+VIEW_LEVEL_policer_top = $(TOP_LEVEL)
 
 # a mode's constraints written out by the timer on the routed level, with the
-# port delays resolved and nothing sourced: $(call sdc_view,level,mode,results)
+# port delays resolved and nothing sourced: $(call sdc_view,module,mode,results)
 define sdc_view
 	@VIEW_DESIGN=$(1) VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_NETLIST=$(3)/6_final.v VIEW_SPEF=$(3)/6_final.spef \
-	VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_OUT=$(VIEWS)/$(1)/$(1)_$(2).sdc \
+	VIEW_SDC=constraints/$(VIEW_LEVEL_$(1))_$(2).sdc VIEW_OUT=$(VIEWS)/$(1)/$(1)_$(2).sdc \
 		$(PNR_EXE) -exit -no_init scripts/write_sdc_view.tcl > $(VIEWS)/logs/$(1)_$(2)_sdc.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) ' $(VIEWS)/logs/$(1)_$(2)_sdc.log; exit $$status
 endef
@@ -252,10 +259,10 @@ endef
 
 port-budgets:
 	@rm -rf $(BUDGETS) && mkdir -p $(BUDGETS)
-	$(call budget_run,inside,func,constraints/policer_slice_func.sdc)
-	$(call budget_run,inside,shift,constraints/policer_slice_shift.sdc)
-	$(call budget_run,outside,func,constraints/policer_top_func.sdc)
-	$(call budget_run,outside,shift,constraints/policer_top_shift.sdc)
+	$(call budget_run,inside,func,constraints/$(SLICE_LEVEL)_func.sdc)
+	$(call budget_run,inside,shift,constraints/$(SLICE_LEVEL)_shift.sdc)
+	$(call budget_run,outside,func,constraints/$(TOP_LEVEL)_func.sdc)
+	$(call budget_run,outside,shift,constraints/$(TOP_LEVEL)_shift.sdc)
 	@failed=0; for run in $(BUDGET_RUNS); do \
 		if [ "$$(cat $(BUDGETS)/$$run.status)" != 0 ]; then echo "FAIL port budgets $$run"; failed=1; fi; \
 	done; exit $$failed
@@ -371,12 +378,12 @@ top-mix:
 # the bound with the bumps at both offsets, after the trial
 .PHONY: top-strap-drop-both
 top-strap-drop-both:
-	$(MAKE) top-strap-drop STRAP_DROP_IR="$(TOP_SIGNOFF)/ir build/signoff/policer_top_half_pitch/ir"
+	$(MAKE) top-strap-drop STRAP_DROP_IR="$(TOP_SIGNOFF)/ir $(IR_TRIAL_SIGNOFF)/ir"
 
 # the die's bump array for the top's IR analysis, written into the committed
 # signoff/policer_top_fast.sources.toml; POWER_SOURCES_ARGS=--half-pitch and
 # another POWER_SOURCES write the array moved by half a pitch for a trial
-POWER_SOURCES ?= signoff/policer_top_fast.sources.toml
+POWER_SOURCES ?= signoff/$(TOP_SIGNOFF_NAME).sources.toml
 .PHONY: power-sources
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def $(POWER_SOURCES_ARGS) -o $(POWER_SOURCES)
@@ -386,27 +393,38 @@ power-sources:
 # configuration is the committed one with the moved array in place of the
 # committed sources.
 .PHONY: top-ir-trial
-IR_TRIAL := build/ir-trial
+IR_TRIAL_fast := build/ir-trial
+IR_TRIAL_1024 := build/ir-trial-1024
+IR_TRIAL := $(IR_TRIAL_$(GRADE))
+IR_TRIAL_SIGNOFF_fast := build/signoff/policer_top_half_pitch
+IR_TRIAL_SIGNOFF_1024 := build/signoff/policer_top_1024_half_pitch
+IR_TRIAL_SIGNOFF := $(IR_TRIAL_SIGNOFF_$(GRADE))
 top-ir-trial:
 	@mkdir -p $(IR_TRIAL)
 	$(MAKE) power-sources POWER_SOURCES_ARGS=--half-pitch POWER_SOURCES=$(IR_TRIAL)/sources.toml
-	sed -e 's|"signoff/policer_top_fast.sources.toml"|"$(IR_TRIAL)/sources.toml"|' signoff/policer_top_fast.toml \
-		> $(IR_TRIAL)/policer_top_fast.toml
-	grep -q '"$(IR_TRIAL)/sources.toml"' $(IR_TRIAL)/policer_top_fast.toml
-	signoff run $(IR_TRIAL)/policer_top_fast.toml --only ir --out build/signoff/policer_top_half_pitch
+	sed -e 's|"signoff/$(TOP_SIGNOFF_NAME).sources.toml"|"$(IR_TRIAL)/sources.toml"|' signoff/$(TOP_SIGNOFF_NAME).toml \
+		> $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml
+	grep -q '"$(IR_TRIAL)/sources.toml"' $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml
+	signoff run $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml --only ir --out $(IR_TRIAL_SIGNOFF)
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:
 	$(PYTHON) scripts/check_keepout.py $(FLAT_TOP)/6_final.def
 
+# the netlist simulations of the derivative read its layouts and keep their
+# own folder
+NETSIM_GRADE_fast :=
+NETSIM_GRADE_1024 := NETSIM_ROOT=build/netsim-1024 NETSIM_RESULTS_policer_slice=$(SLICE_RESULTS) \
+	NETSIM_RESULTS_policer_top=$(TOP_RESULTS)
+
 scan-shift-slice:
-	$(MAKE) scan-shift LEVEL=policer_slice NETSIM_STAGE=6_final
+	$(MAKE) scan-shift LEVEL=policer_slice NETSIM_STAGE=6_final $(NETSIM_GRADE_$(GRADE))
 scan-shift-top:
-	$(MAKE) scan-shift LEVEL=policer_top NETSIM_STAGE=6_final
+	$(MAKE) scan-shift LEVEL=policer_top NETSIM_STAGE=6_final $(NETSIM_GRADE_$(GRADE))
 reset-sim-slice:
-	$(MAKE) reset-sim LEVEL=policer_slice NETSIM_STAGE=6_final
+	$(MAKE) reset-sim LEVEL=policer_slice NETSIM_STAGE=6_final $(NETSIM_GRADE_$(GRADE))
 reset-sim-top:
-	$(MAKE) reset-sim LEVEL=policer_top NETSIM_STAGE=6_final
+	$(MAKE) reset-sim LEVEL=policer_top NETSIM_STAGE=6_final $(NETSIM_GRADE_$(GRADE))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with the figures of the run
 SIGNOFF_FLAGS ?=

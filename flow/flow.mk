@@ -6,12 +6,33 @@ LAYOUT_CORES ?= 8
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build
 
-SLICE_NETLIST ?= $(LAYOUT_BUILD)/policer_slice/synth.v
-SLICE_SDC ?= $(LAYOUT_ROOT)/flow/policer_slice/flow.sdc
-SLICE_WORK ?= $(LAYOUT_BUILD)/policer_slice
-TOP_NETLIST ?= $(LAYOUT_BUILD)/policer_top/synth.v
-TOP_SDC ?= $(LAYOUT_ROOT)/constraints/policer_top_func.sdc
-TOP_WORK ?= $(LAYOUT_BUILD)/policer_top
+# The pair of levels that the layout targets and checks work on: the
+# 1.25 GHz grade of release 1.4 (fast) or the derivative with 1,024 children
+# at 1.125 GHz (1024). Each level's design file, constraints, hooks and build
+# folder go by its name.
+GRADE ?= fast
+ifeq ($(GRADE),fast)
+SLICE_LEVEL := policer_slice
+TOP_LEVEL := policer_top
+SLICE_SIGNOFF_NAME := policer_slice_fast
+TOP_SIGNOFF_NAME := policer_top_fast
+else ifeq ($(GRADE),1024)
+SLICE_LEVEL := policer_slice_1024
+TOP_LEVEL := policer_top_1024
+SLICE_SIGNOFF_NAME := policer_slice_1024
+TOP_SIGNOFF_NAME := policer_top_1024
+else
+$(error GRADE is fast or 1024, not $(GRADE))
+endif
+
+SLICE_FLOW_DIR := $(LAYOUT_ROOT)/flow/$(SLICE_LEVEL)
+TOP_FLOW_DIR := $(LAYOUT_ROOT)/flow/$(TOP_LEVEL)
+SLICE_NETLIST ?= $(LAYOUT_BUILD)/$(SLICE_LEVEL)/synth.v
+SLICE_SDC ?= $(SLICE_FLOW_DIR)/flow.sdc
+SLICE_WORK ?= $(LAYOUT_BUILD)/$(SLICE_LEVEL)
+TOP_NETLIST ?= $(LAYOUT_BUILD)/$(TOP_LEVEL)/synth.v
+TOP_SDC ?= $(LAYOUT_ROOT)/constraints/$(TOP_LEVEL)_func.sdc
+TOP_WORK ?= $(LAYOUT_BUILD)/$(TOP_LEVEL)
 
 # the platform config overwrites DONT_USE_CELLS, so it is given on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -23,7 +44,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/policer_top/base
 # that these are up to date, or the flow would rerun every stage on each call
 SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc \
-	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_slice/config.mk \
+	DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
 	WORK_HOME=$(SLICE_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
 	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
@@ -31,7 +52,7 @@ SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
-	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/policer_top/config.mk \
+	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
 	WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_WORK=$(SLICE_WORK) \
@@ -65,8 +86,10 @@ define layout_stage
 	else exit $$status; fi
 endef
 
+# A hook is the level's own where its folder has one, else the 1.25 GHz
+# grade's, as the level's config.mk names them.
 SLICE_KEYS = $(SLICE_WORK)/keys
-SLICE_HOOK = $(addprefix $(LAYOUT_ROOT)/flow/policer_slice/,$(1))
+SLICE_HOOK = $(foreach hook,$(1),$(firstword $(wildcard $(SLICE_FLOW_DIR)/$(hook)) $(LAYOUT_ROOT)/flow/policer_slice/$(hook)))
 
 # floorplan, from the netlist and SDC given to the flow as its synthesis results
 SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(call SLICE_HOOK,config.mk floorplan.tcl pdn.tcl wire_rc.tcl \
@@ -101,7 +124,7 @@ $(SLICE_KEYS)/route.key: $(SLICE_KEYS)/grt.key FORCE
 # them, and their nets are routed once more. The stage writes the database of
 # the final stage, unchanged where there is no marker, and fails with the
 # database kept as 5_4_eco_failed.odb where markers are left.
-SLICE_ECO = $(LAYOUT_ROOT)/flow/policer_slice/eco.tcl
+SLICE_ECO = $(call SLICE_HOOK,eco.tcl)
 
 $(SLICE_KEYS)/eco.key: $(SLICE_KEYS)/route.key FORCE
 	$(call layout_stage,slice,$(SLICE_KEYS),eco,route,$(SLICE_ECO),$(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill.sdc,,\
@@ -149,14 +172,17 @@ $(SLICE_VIEWS): $(SLICE_KEYS)/views.key
 
 # clock tree of the routed slice at each corner, with the sign-off slew limit at
 # every pin of the tree and each gated macro clock pin held to the mean register
-# arrival, and its share of SLVT cells and hold buffers
+# arrival, and its share of SLVT cells and hold buffers. Each two-port bank
+# has a read and a write clock pin.
 SLICE_MACRO_CLOCK_OFFSET ?= 25
+SLICE_MACRO_CLOCK_PINS_fast := 18
+SLICE_MACRO_CLOCK_PINS_1024 := 34
 slice-clocks: $(SLICE_RESULTS)/6_final.gds
 	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DESIGN=policer_slice CLOCK_SLEW_LIMIT=60 \
-		CLOCK_MACRO_OFFSET=$(SLICE_MACRO_CLOCK_OFFSET) CLOCK_MACRO_PINS=18 \
+		CLOCK_MACRO_OFFSET=$(SLICE_MACRO_CLOCK_OFFSET) CLOCK_MACRO_PINS=$(SLICE_MACRO_CLOCK_PINS_$(GRADE)) \
 		CLOCK_NETLIST=$(SLICE_RESULTS)/6_final.v CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef \
-		CLOCK_SDC=$(LAYOUT_ROOT)/constraints/policer_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+		CLOCK_SDC=$(LAYOUT_ROOT)/constraints/$(SLICE_LEVEL)_func.sdc FLOW_HOME=$(FLOW_HOME) \
 			$(STA_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_report.tcl > $(SLICE_WORK)/clocks_$$corner.log 2>&1; \
 		status=$$?; grep -E '^(slow|typical|fast|FAIL) ' $(SLICE_WORK)/clocks_$$corner.log | grep -v ' macro pin '; \
 		test $$status -eq 0 || exit 1; \
@@ -211,8 +237,8 @@ slice-spares-failures:
 	exit $$failed
 
 slice-check:
-	CHECK_DESIGN=policer_slice CHECK_RESULTS=$(SLICE_RESULTS) \
-	CHECK_CONFIG=$(LAYOUT_ROOT)/flow/policer_slice/config.mk \
+	CHECK_DESIGN=policer_slice CHECK_GRADE=$(GRADE) CHECK_RESULTS=$(SLICE_RESULTS) \
+	CHECK_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
 		$(PNR_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 slice-picture:
@@ -221,8 +247,8 @@ slice-picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 top-check:
-	CHECK_DESIGN=policer_top CHECK_RESULTS=$(TOP_RESULTS) \
-	CHECK_CONFIG=$(LAYOUT_ROOT)/flow/policer_top/config.mk \
+	CHECK_DESIGN=policer_top CHECK_GRADE=$(GRADE) CHECK_RESULTS=$(TOP_RESULTS) \
+	CHECK_CONFIG=$(TOP_FLOW_DIR)/config.mk \
 		$(PNR_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 top-picture:
@@ -236,7 +262,7 @@ layout-check: slice-check top-check
 # Their content is an input of the top's first stage, since the slice master
 # is kept in the database, and the slice GDS one of its final stage.
 TOP_KEYS = $(TOP_WORK)/keys
-TOP_HOOK = $(addprefix $(LAYOUT_ROOT)/flow/policer_top/,$(1))
+TOP_HOOK = $(foreach hook,$(1),$(firstword $(wildcard $(TOP_FLOW_DIR)/$(hook)) $(LAYOUT_ROOT)/flow/policer_top/$(hook)))
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) $(call TOP_HOOK,config.mk floorplan.tcl pins.tcl pdn.tcl) \
 	$(addprefix $(LAYOUT_ROOT)/flow/,scan_swap.tcl write_floorplan_def.tcl)
 
@@ -270,7 +296,7 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key FORCE
 # The timing repair of the routed top is a stage of its own, which writes the
 # database of the final stage. A failed repair keeps its database under
 # another name.
-TOP_ECO = $(LAYOUT_ROOT)/flow/policer_top/eco.tcl
+TOP_ECO = $(call TOP_HOOK,eco.tcl)
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
 	$(call layout_stage,top,$(TOP_KEYS),eco,route,$(TOP_ECO),$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc,,\
@@ -337,7 +363,9 @@ top-tree-picture:
 # Pictures of the routed levels go to build/pictures. Each view is drawn over
 # the whole die under full/, where the overlays are added, and the results are
 # downscaled and cut to a few colours.
-PICTURE_DIR = $(LAYOUT_BUILD)/pictures
+PICTURE_DIR_fast = $(LAYOUT_BUILD)/pictures
+PICTURE_DIR_1024 = $(LAYOUT_BUILD)/pictures-1024
+PICTURE_DIR = $(PICTURE_DIR_$(GRADE))
 PICTURE_SCRIPT = $(LAYOUT_ROOT)/flow/layout_picture.tcl
 PICTURE_OVERLAY = $(LAYOUT_ROOT)/scripts/picture_overlay.py
 PICTURE_DRAW = FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PICTURE_SCRIPT)
@@ -346,7 +374,7 @@ PICTURE_MAX_KB ?= 150
 PYTHON ?= python3
 SLICE_PICTURE_RESOLUTION ?= 0.1
 TOP_PICTURE_RESOLUTION ?= 0.2
-TOP_SOURCES = $(LAYOUT_ROOT)/signoff/policer_top_fast.sources.toml
+TOP_SOURCES = $(LAYOUT_ROOT)/signoff/$(TOP_SIGNOFF_NAME).sources.toml
 
 .PHONY: pictures pictures-commit
 
@@ -403,8 +431,11 @@ $(PICTURE_DIR)/top_grid.png: $(PICTURE_DIR)/full/top_bumps.png
 	convert $< -resize x500 \( $(<D)/top_zoom.png -resize x500 -background black -splice 6x0 \) \
 		+append +dither -colors 32 -strip $@
 
-# the pictures shown in the documents, refused when one grows past the limit
+# the pictures shown in the documents, refused when one grows past the limit;
+# the derivative's are named for it
+PICTURE_PREFIX_fast :=
+PICTURE_PREFIX_1024 := 1024_
 pictures-commit: $(PICTURES)
 	@large=$$(find $^ -size +$(PICTURE_MAX_KB)k); \
 	if [ -n "$$large" ]; then echo "over $(PICTURE_MAX_KB) kB: $$large"; exit 1; fi
-	cp $^ $(LAYOUT_ROOT)/runs/
+	for picture in $(notdir $^); do cp $(PICTURE_DIR)/$$picture $(LAYOUT_ROOT)/runs/$(PICTURE_PREFIX_$(GRADE))$$picture; done

@@ -1,7 +1,10 @@
 package policer_pkg;
 
-  // slice size
-  localparam int CHILDREN = 512;
+  // slice size, 512 children unless a design listing defines another
+`ifndef POLICER_CHILDREN
+`define POLICER_CHILDREN 512
+`endif
+  localparam int CHILDREN = `POLICER_CHILDREN;
   localparam int CHILD_BITS = $clog2(CHILDREN);
   localparam int CHILD_BANKS = CHILDREN / 128;
   localparam int PARENTS = 128;
