@@ -8,6 +8,7 @@
     "rtl/policer_ram_child_state.sv",
     "rtl/policer_ram_parent_config.sv",
     "rtl/policer_ram_parent_state.sv",
+    "rtl/policer_ram_parent_map.sv",
     "rtl/policer_slice.sv",
     "rtl/policer_slice_ages.sv",
     "rtl/policer_slice_init.sv",

@@ -57,7 +57,8 @@ module policer_slice
   logic                   boundary;
 
   // a parent map read takes the S0 lookup in a cycle without a descriptor,
-  // loading its index into the child pin register to keep the lookup short
+  // loading its index into the child pin register to keep the lookup short;
+  // above 512 children that cycle reads the map's second copy instead
   logic                   lookup_borrowed;
   logic                   map_read_pending;
   logic [CHILD_BITS-1:0]  request_child;
@@ -113,6 +114,7 @@ module policer_slice
   logic [63:0]            response_data;
   logic                   issue_ring;
   logic [PARENT_BITS-1:0] lookup_parent;
+  logic [PARENT_BITS-1:0] map_read_parent;
 
   policer_slice_ring u_ring (
     .clk(clk),
@@ -144,7 +146,7 @@ module policer_slice
     .read_data(response_data),
     .map_read_pending(map_read_pending),
     .map_read_done(lookup_borrowed),
-    .map_read_parent(lookup_parent)
+    .map_read_parent(map_read_parent)
   );
 
   // parent lookup in S0
@@ -157,8 +159,16 @@ module policer_slice
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .init_active(init_active),
+    .init_index(init_index),
+    .pin_valid(desc_valid),
+    .pin_child(desc_child),
     .lookup_child(desc_child_pin),
     .lookup_parent(lookup_parent),
+    .read_pending(map_read_pending),
+    .read_enable(map_read_pending && !desc_valid),
+    .read_child(request_child),
+    .read_parent(map_read_parent),
     .write_enable(map_write),
     .write_child(request_child),
     .write_parent(request_parent)
