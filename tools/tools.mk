@@ -36,7 +36,7 @@ synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 # the slices stay boxes in the top's netlist, so they do in its reference too
 reference_boxes = $(if $(filter policer_top,$(1)),--blackbox policer_slice)
 
-# equivalence of a netlist with the RTL: $(call prove,top,netlist,hints,folder,sources)
+# equivalence of a netlist with the RTL: $(call prove,top,netlist,hints,folder,sources,macros defined)
 # The checker refuses linked paths and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below. Scan outputs are taken off
 # both sides because the chains exist only in the netlist.
@@ -44,7 +44,7 @@ define prove
 	rm -rf $(4) && mkdir -p $(4)/in
 	perl -0pe 's/,\s*scan_out\b(?=[\s,)])//; s/^(\s*)output(\s.*?\bscan_out;)/$$1wire$$2/m' \
 		$(2) > $(4)/in/netlist.v
-	$(GATESYN) ref --top $(1) $(call reference_boxes,$(1)) \
+	$(GATESYN) ref --top $(1) $(call reference_boxes,$(1)) $(addprefix -D ,$(6)) \
 		$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(4)/in/reference.findings -o $(4)/in/reference.v $(5) > $(4)/reference.log 2>&1 \
 		|| { tail -n 20 $(4)/reference.log; exit 1; }
