@@ -77,10 +77,10 @@ LEVEL ?= policer_slice
 NETLIST ?= build/$(LEVEL)/synth.v
 
 build/$(LEVEL)/equiv/stamp: FORCE
-	$(call stamp,$(NETLIST) $(call rtl_of,$(LEVEL)) tools/equiv.yaml.in tools/tools.mk,$(NETLIST))
+	$(call stamp,$(NETLIST) $(call rtl_of,$(LEVEL)) tools/equiv.yaml.in tools/tools.mk,$(NETLIST) $(call defines_of,$(LEVEL)))
 
 build/$(LEVEL)/equiv/report.json: build/$(LEVEL)/equiv/stamp $(NETLIST)
-	$(call prove,$(LEVEL),$(NETLIST),build/$(LEVEL)/synth/stages,build/$(LEVEL)/equiv/run,$(call rtl_of,$(LEVEL)))
+	$(call prove,$(call top_of,$(LEVEL)),$(NETLIST),build/$(LEVEL)/synth/stages,build/$(LEVEL)/equiv/run,$(call rtl_of,$(LEVEL)),$(call defines_of,$(LEVEL)))
 	cp build/$(LEVEL)/equiv/run/report.json $@
 
 equiv: build/$(LEVEL)/equiv/report.json
