@@ -166,10 +166,28 @@ $(LOCKSTEP_EQUIV)/clock.sdc:
 	@mkdir -p $(@D)
 	@echo 'create_clock -name clk -period 0.8 [get_ports clk]' > $@
 
+# The parent map has the inputs of its SRAM copies, which it reads only above
+# 512 children and which release 1.3's unit lacks. It is proved through a
+# wrapper with release 1.3's ports that holds them at 0. That they reach
+# nothing at 512 shows in the synthesized netlists of both levels, which are
+# byte for byte those of release 1.4.
+LOCKSTEP_UNIT_COPY = $(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/rtl
+lockstep_unit_sources = $(if $(filter policer_slice_parent_map,$(LOCKSTEP_UNIT)),\
+	$(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(filter-out rtl/policer_slice_parent_map.sv,$(call rtl_of,policer_top))) \
+	$(LOCKSTEP_UNIT_COPY)/policer_slice_parent_map.sv tests/lockstep/parent_map_unit.sv,\
+	$(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(call rtl_of,policer_top)))
+
 lockstep-equiv-synth:
 	@mkdir -p $(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)
+	@if [ $(LOCKSTEP_UNIT) = policer_slice_parent_map ]; then \
+		mkdir -p $(LOCKSTEP_UNIT_COPY) && \
+		sed 's/^module policer_slice_parent_map$$/module policer_slice_parent_map_unit/' \
+			$(LOCKSTEP_RTL)/policer_slice_parent_map.sv > $(LOCKSTEP_UNIT_COPY)/policer_slice_parent_map.sv && \
+		grep -q '^module policer_slice_parent_map_unit$$' $(LOCKSTEP_UNIT_COPY)/policer_slice_parent_map.sv \
+			|| { echo "FAIL no module policer_slice_parent_map in $(LOCKSTEP_RTL)"; exit 1; }; \
+	fi
 	$(call synthesize,$(LOCKSTEP_UNIT),$(LOCKSTEP_EQUIV)/clock.sdc,$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth.v,\
-		$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth,$(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(call rtl_of,policer_top)))
+		$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth,$(lockstep_unit_sources))
 
 lockstep-equiv-unit: lockstep-equiv-synth
 	$(call prove_unit,$(LOCKSTEP_UNIT),$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth.v,$(LOCKSTEP_EQUIV)/$(LOCKSTEP_UNIT)/synth/stages,\
