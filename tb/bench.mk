@@ -13,13 +13,11 @@ bench_files := tb/clock_gate_model.sv models/*.sv $(bench_design_files) tb/polic
 
 bench-sizes: $(foreach children,$(BENCH_SIZES),build/bench-sizes/$(children)/passed)
 
-# The copy differs from rtl/ in CHILDREN alone.
+# the RTL built with another number of children, by its macro alone
 build/bench-sizes/%/Vpolicer_tb: FORCE
-	rm -rf $(@D) && mkdir -p $(@D)/rtl && cp rtl/*.sv $(@D)/rtl/
-	sed -i -e 's/\(localparam int CHILDREN = \)[0-9]*;/\1$*;/' $(@D)/rtl/policer_pkg.sv
-	grep -q 'localparam int CHILDREN = $*;' $(@D)/rtl/policer_pkg.sv
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module policer_tb --Mdir $(@D)/obj -o $(abspath $@) \
-		$(patsubst rtl/%,$(@D)/rtl/%,$(bench_files)) > $(@D)/build.log 2>&1 \
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DPOLICER_CHILDREN=$* --top-module policer_tb --Mdir $(@D)/obj -o $(abspath $@) \
+		$(bench_files) > $(@D)/build.log 2>&1 \
 		|| { tail -n 20 $(@D)/build.log; exit 1; }
 
 # a run passes when its last line is BENCH PASS

@@ -80,8 +80,8 @@ gating-slice: $(GATING_SLICE)/Vgating_slice_tb
 gating-sizes:
 	@for children in $(GATING_SIZES); do \
 		copy=$(GATING_OUT)/sizes/$$children; rm -rf $$copy && mkdir -p $$copy && cp -r $(GATING_RTL) $$copy/rtl; \
-		sed -i -e "s/\(localparam int CHILDREN = \)[0-9]*;/\1$$children;/" $$copy/rtl/policer_pkg.sv; \
-		grep -q "localparam int CHILDREN = $$children;" $$copy/rtl/policer_pkg.sv || exit 1; \
+		sed -i -e "s/^\(.define POLICER_CHILDREN \)[0-9]*$$/\1$$children/" $$copy/rtl/policer_pkg.sv; \
+		grep -q "^.define POLICER_CHILDREN $$children$$" $$copy/rtl/policer_pkg.sv || exit 1; \
 		pins=$$(( 3 * children / 128 + 6 )); \
 		$(MAKE) --no-print-directory gating-formal gating-slice GATING_OUT=$$copy GATING_RTL=$$copy/rtl GATING_PINS=$$pins \
 			> $$copy/checks.log 2>&1; status=$$?; \
