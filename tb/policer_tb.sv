@@ -1249,6 +1249,9 @@ module policer_tb;
 
     static task run_config();
       int mapped [4] = '{85, 170, 341, 426};
+      // The two map probes take 40.5 cycles a child, and nothing else in the run grows with the
+      // children, so the limit grows by that and by its margin of 9% at 512 children.
+      watchdog = 40000 + 44 * (children - 512);
       start();
       probe_map(-1);
       configure_family(PIPES);
