@@ -33,11 +33,18 @@
   .scan_in(pin_scan_in), \
   .scan_out(side``_scan_out)
 
+`ifndef LOCKSTEP_REFERENCE_TOP
+`define LOCKSTEP_REFERENCE_TOP ref_policer_top
+`endif
+`ifndef LOCKSTEP_REFERENCE_PACKAGE
+`define LOCKSTEP_REFERENCE_PACKAGE ref_policer_pkg
+`endif
+
 module lockstep_tb;
 
   localparam int PIPES = 8;
-  localparam int CHILDREN = 512;
-  localparam int CHILD_BITS = 9;
+  localparam int CHILDREN = policer_pkg::CHILDREN;
+  localparam int CHILD_BITS = $clog2(CHILDREN);
   localparam int HOT = 12;
 
   // inputs shared by both tops
@@ -89,7 +96,7 @@ module lockstep_tb;
   logic [35:0]                reference_scan_out;
 
   policer_top u_rtl (`LOCKSTEP_PORTS(rtl));
-  ref_policer_top u_reference (`LOCKSTEP_PORTS(reference));
+  `LOCKSTEP_REFERENCE_TOP u_reference (`LOCKSTEP_PORTS(reference));
 
   always #0.4 clk = ~clk;
 
@@ -99,7 +106,11 @@ module lockstep_tb;
   int unsigned min_verdicts = 100;
   int unsigned min_responses = 10;
   int unsigned min_resets = 3;
+  int unsigned min_accesses = 0;
+  int unsigned min_upper = 0;
   bit qualified = 1'b0;
+  bit follow_map = 1'b0;
+  bit quiet_resets = 1'b0;
 
   // xorshift64*, so that a seed gives the same stimulus in any simulator
   logic [63:0] random_state;
@@ -160,7 +171,12 @@ module lockstep_tb;
   int unsigned resets = 0;
   int unsigned resets_in_packet = 0;
   int unsigned resets_in_sweep = 0;
+  int unsigned resets_idle = 0;
   int unsigned mismatches = 0;
+  longint unsigned upper_descriptors = 0;
+  longint unsigned slice_done[2][5];
+  longint unsigned map_done_full_load[2];
+  longint unsigned after_map_write = 0;
 
   // sampled by the monitor at the rising edge, used by the drivers at the falling one
   bit          comparing = 1'b0;
@@ -251,6 +267,7 @@ module lockstep_tb;
     if (cfg_in_moved && cfg_in_last) begin
       requests++;
     end
+    note_accesses();
 
     if (!rst_n) begin
       response_header = 1'b1;
@@ -282,8 +299,9 @@ module lockstep_tb;
   end
 
   // reset: held 16 to 40 cycles, at random times, some in a packet, some
-  // 1 to 6 cycles after a read-and-clear, some in the init sweep
-  typedef enum int {RESET_ANY, RESET_IN_PACKET, RESET_AFTER_READ_CLEAR} reset_kind_t;
+  // 1 to 6 cycles after a read-and-clear, some in the init sweep and, with
+  // +quiet_resets, some on an idle die
+  typedef enum int {RESET_ANY, RESET_IN_PACKET, RESET_AFTER_READ_CLEAR, RESET_IDLE} reset_kind_t;
 
   int unsigned reset_hold = 20;
   int unsigned reset_wait = 0;
@@ -293,6 +311,8 @@ module lockstep_tb;
   bit          packet_active = 1'b0;
   int unsigned packet_position = 0;
   int unsigned since_release = 0;
+  bit          quieting = 1'b0;
+  int unsigned idle_cycles = 0;
 
   task automatic schedule_reset();
     int unsigned choice;
@@ -308,9 +328,13 @@ module lockstep_tb;
         1: reset_kind = RESET_IN_PACKET;
         default: reset_kind = RESET_AFTER_READ_CLEAR;
       endcase
+      if (quiet_resets && reset_kind == RESET_ANY && chance(50)) begin
+        reset_kind = RESET_IDLE;
+      end
     end
     reset_delay = between(1, 6);
     reset_armed = 1'b0;
+    idle_cycles = 0;
   endtask
 
   task automatic assert_reset();
@@ -321,6 +345,10 @@ module lockstep_tb;
     end
     if (since_release < 136 + 4) begin
       resets_in_sweep++;
+    end
+    if (quieting) begin
+      resets_idle++;
+      quieting = 1'b0;
     end
   endtask
 
@@ -347,6 +375,15 @@ module lockstep_tb;
           assert_reset();
         end
       end
+      // nothing is sent, and every verdict and response leaves before this reset
+      RESET_IDLE: begin
+        quieting = 1'b1;
+        idle_cycles = (packet_active || response_open || reference_cfg_out_valid || reference_verdict_valid != '0)
+                      ? 0 : idle_cycles + 1;
+        if (idle_cycles >= 64) begin
+          assert_reset();
+        end
+      end
       RESET_AFTER_READ_CLEAR: begin
         if (read_clear_moved) begin
           reset_armed = 1'b1;
@@ -366,6 +403,8 @@ module lockstep_tb;
   // descriptors: each pipe has a load that changes every few thousand cycles
   int unsigned pipe_load[PIPES];
   int unsigned load_left = 0;
+  int unsigned map_window[PIPES];
+  logic [PIPES-1:0][CHILD_BITS-1:0] map_written_child;
 
   task automatic drive_descriptors();
     int unsigned choice;
@@ -386,8 +425,13 @@ module lockstep_tb;
 
     // fields are random also where valid is low
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      desc_valid[pipe] = rst_n && ready_seen[pipe] && chance(pipe_load[pipe]);
+      desc_valid[pipe] = rst_n && ready_seen[pipe] && chance(pipe_load[pipe]) && !quieting;
       desc_child[pipe] = some_child(pipe);
+      if (follow_map && map_window[pipe] > 0) begin
+        if (chance(50)) begin
+          desc_child[pipe] = map_written_child[pipe];
+        end
+      end
       choice = pick(20);
       case (choice)
         0: desc_length[pipe] = 14'd0;
@@ -669,6 +713,12 @@ module lockstep_tb;
       cfg_in_last = chance(50);
       return;
     end
+    if (!packet_active && quieting) begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = 32'(random64());
+      cfg_in_last = chance(50);
+      return;
+    end
     if (!packet_active) begin
       if (setup_step < SETUP_STEPS) begin
         setup_packet();
@@ -685,6 +735,45 @@ module lockstep_tb;
     cfg_in_valid = 1'b1;
     cfg_in_data = packet_words[3'(packet_position)];
     cfg_in_last = packet_position == packet_length - 1;
+  endtask
+
+  // accesses that completed, and the descriptors of a child in the 48 cycles after its map write
+  task automatic note_accesses();
+    logic [31:0] header;
+    logic [1:0]  opcode;
+    logic [3:0]  target;
+    logic [3:0]  table_number;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (comparing && desc_valid[pipe]) begin
+        if (32'(desc_child[pipe]) >= CHILDREN / 2) begin
+          upper_descriptors++;
+        end
+        if (map_window[pipe] > 0 && desc_child[pipe] == map_written_child[pipe]) begin
+          after_map_write++;
+        end
+      end
+      if (map_window[pipe] > 0) begin
+        map_window[pipe]--;
+      end
+    end
+
+    header = packet_words[0];
+    if (comparing && cfg_in_moved && cfg_in_last && header[31:30] == WRITE && header[29:26] < TOP
+        && header[25:22] == 4'd4 && packet_length == 3 && header[15:0] < 16'(CHILDREN)) begin
+      map_written_child[header[28:26]] = CHILD_BITS'(header[15:0]);
+      map_window[header[28:26]] = 48;
+    end
+
+    opcode = reference_cfg_out_data[31:30];
+    target = reference_cfg_out_data[29:26];
+    table_number = reference_cfg_out_data[25:22];
+    if (rst_n && comparing && reference_cfg_out_valid && cfg_out_ready && response_header
+        && reference_cfg_out_data[21:20] == 2'd0 && target < TOP && opcode <= WRITE && table_number <= 4'd4) begin
+      slice_done[int'(opcode)][int'(table_number)]++;
+      if (table_number == 4'd4 && pipe_load[target[2:0]] == 100) begin
+        map_done_full_load[int'(opcode)]++;
+      end
+    end
   endtask
 
   // back-pressure on responses, in phases
@@ -704,7 +793,7 @@ module lockstep_tb;
       endcase
     end
     out_ready_left--;
-    cfg_out_ready = chance(out_ready_percent);
+    cfg_out_ready = chance(out_ready_percent) || quieting;
   endtask
 
   always @(negedge clk) begin
@@ -747,6 +836,12 @@ module lockstep_tb;
              response_status[3]);
     $display("resets %0d: %0d in a packet or response, %0d in the init sweep; ready low %0d pipe cycles, response stalls %0d",
              resets, resets_in_packet, resets_in_sweep, ready_low, response_stalls);
+    $display("slice writes done: child %0d, parent %0d, map %0d; reads done: child %0d, child state %0d, parent %0d, parent state %0d, map %0d",
+             slice_done[1][0], slice_done[1][2], slice_done[1][4], slice_done[0][0], slice_done[0][1], slice_done[0][2],
+             slice_done[0][3], slice_done[0][4]);
+    $display("map writes %0d and reads %0d at full load, %0d descriptors after a map write of their child; %0d descriptors of children %0d to %0d; %0d resets of an idle die",
+             map_done_full_load[1], map_done_full_load[0], after_map_write, upper_descriptors, CHILDREN / 2, CHILDREN - 1,
+             resets_idle);
     if (mismatches == 0) begin
       for (int color = 0; color < 3; color++) begin
         require($sformatf("verdicts of color %0d", color), verdict_colors[color], min_verdicts, short);
@@ -763,6 +858,18 @@ module lockstep_tb;
       require("resets in a packet or response", resets_in_packet, 1, short);
       require("pipe cycles with ready low", ready_low, min_verdicts, short);
       require("response stalls", response_stalls, min_responses, short);
+      for (int table_number = 0; table_number <= 4; table_number++) begin
+        require($sformatf("slice reads done of table %0d", table_number), slice_done[0][table_number], min_accesses, short);
+        if (table_number % 2 == 0) begin
+          require($sformatf("slice writes done of table %0d", table_number), slice_done[1][table_number], min_accesses,
+                  short);
+        end
+      end
+      require("map writes done at full load", map_done_full_load[1], min_accesses, short);
+      require("map reads done at full load", map_done_full_load[0], min_accesses, short);
+      require("descriptors after a map write of their child", after_map_write, min_accesses, short);
+      require("descriptors of the upper half of the children", upper_descriptors, min_upper, short);
+      require("resets of an idle die", resets_idle, quiet_resets ? 1 : 0, short);
     end
     if (mismatches == 0 && short == 0) begin
       $display("LOCKSTEP PASS");
@@ -779,14 +886,23 @@ module lockstep_tb;
     void'($value$plusargs("min_verdicts=%d", min_verdicts));
     void'($value$plusargs("min_responses=%d", min_responses));
     void'($value$plusargs("min_resets=%d", min_resets));
+    void'($value$plusargs("min_accesses=%d", min_accesses));
+    void'($value$plusargs("min_upper=%d", min_upper));
     qualified = $test$plusargs("qualified");
+    follow_map = $test$plusargs("follow_map");
+    quiet_resets = $test$plusargs("quiet_resets");
+    if (`LOCKSTEP_REFERENCE_PACKAGE::CHILDREN != CHILDREN) begin
+      $display("LOCKSTEP SIZE the reference has %0d children, the RTL %0d", `LOCKSTEP_REFERENCE_PACKAGE::CHILDREN, CHILDREN);
+      $display("LOCKSTEP FAIL");
+      $fatal(1, "lockstep failed");
+    end
     random_state = {32'h9E37_79B9, seed} ^ 64'hD1B5_4A32_D192_ED03;
     void'(random64());
 
     for (int slice = 0; slice < PIPES; slice++) begin
       for (int pair = 0; pair < HOT / 2; pair++) begin
         hot_child[slice][2 * pair] = CHILD_BITS'(pick(128));
-        hot_child[slice][2 * pair + 1] = hot_child[slice][2 * pair] + CHILD_BITS'(128 * between(1, 3));
+        hot_child[slice][2 * pair + 1] = hot_child[slice][2 * pair] + CHILD_BITS'(128 * between(1, CHILDREN / 128 - 1));
       end
     end
 

@@ -27,5 +27,5 @@ case $status in
     *) reason="exit $status" ;;
 esac
 echo "FAIL seed $seed: $reason in $seconds s${summary:+, $summary}"
-grep -E '^LOCKSTEP (MISMATCH|SHORT)' "$log" | head -n 8
+grep -E '^LOCKSTEP (MISMATCH|SHORT|SIZE)' "$log" | head -n 8
 exit 1
