@@ -37,14 +37,15 @@ RATES_BAD_CASES := +tick_error=20:$(RATES_TIMEOUT):rate-391-pipe0-slow \
 	+window_ticks=100000,+max_cycles=100000000:3:simulator \
 	+error_pipe=5,+fast_error=-11:$(RATES_TIMEOUT):rate-391-pipe5-fast:pipe5-fast
 
-rates-failures: $(RATES_BUILD)/Vrates_tb
-	@mkdir -p $(RATES_BUILD)/failures; start=$$(date +%s); failed=0; \
-	for case in $(RATES_BAD_CASES); do \
+# $(call rates_failures,bench,folder,bad cases,judge options,closing line)
+define rates_failures
+	@mkdir -p $(2); start=$$(date +%s); failed=0; \
+	for case in $(3); do \
 		plusarg=$${case%%:*}; rest=$${case#*:}; seconds=$${rest%%:*}; rest=$${rest#*:}; \
 		check=$${rest%%:*}; only=$${rest#$$check}; only=$${only#:}; \
-		log=$(RATES_BUILD)/failures/$$check.log; \
-		timeout $$seconds $< $$(echo $$plusarg | tr , ' ') > $$log 2>&1; status=$$?; \
-		$(PYTHON) tests/rates/rates_judge.py $$log $$status > $$log.judged; judged=$$?; \
+		log=$(2)/$$check.log; \
+		timeout $$seconds $(1) $$(echo $$plusarg | tr , ' ') > $$log 2>&1; status=$$?; \
+		$(PYTHON) tests/rates/rates_judge.py $$log $$status $(4) > $$log.judged; judged=$$?; \
 		others=$$(grep '^FAIL ' $$log.judged | grep -c -v -E "^FAIL rate-[0-9]+-$$only: "); \
 		if [ $$judged -ne 0 ] && grep -q "^FAIL $$check: " $$log.judged \
 			&& { [ $$check = simulator ] || ! grep -q '^FAIL simulator: ' $$log.judged; } \
@@ -57,4 +58,8 @@ rates-failures: $(RATES_BUILD)/Vrates_tb
 		fi; \
 	done; \
 	echo "bad cases $$(( $$(date +%s) - start )) s"; \
-	if [ $$failed -eq 0 ]; then echo "RATES FAILURES PASS"; else echo "RATES FAILURES FAIL"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "$(5) PASS"; else echo "$(5) FAIL"; exit 1; fi
+endef
+
+rates-failures: $(RATES_BUILD)/Vrates_tb
+	$(call rates_failures,$<,$(RATES_BUILD)/failures,$(RATES_BAD_CASES),,RATES FAILURES)

@@ -13,12 +13,14 @@ def tick_checks(tick):
     return names + [f"burst-{tick}", f"tally-{tick}-burst", f"balance-{tick}", f"timebase-{tick}"]
 
 
-CHECKS = [name for tick in TICKS for name in tick_checks(tick)] + ["config", "verdicts"]
+def all_checks(ticks):
+    return [name for tick in ticks for name in tick_checks(tick)] + ["config", "verdicts"]
+
 
 RESULT = re.compile(r"^(PASS|FAIL) ([a-z0-9-]+): \S")
 
 
-def judge(log, status):
+def judge(log, status, checks):
     try:
         lines = open(log, errors="replace").read().splitlines()
     except OSError as error:
@@ -39,7 +41,7 @@ def judge(log, status):
         results.setdefault(match.group(2), []).append(match.group(1))
 
     failures = sorted(name for name, verdicts in results.items() if "FAIL" in verdicts)
-    for name in CHECKS:
+    for name in checks:
         if name not in results:
             print(f"FAIL {name}: no line in the log")
             failures.append(name)
@@ -53,7 +55,7 @@ def judge(log, status):
         print("FAIL bench: no closing line")
         failures.append("bench")
 
-    passed = sum(1 for name in CHECKS if results.get(name) == ["PASS"])
+    passed = sum(1 for name in checks if results.get(name) == ["PASS"])
     return passed, len(failures)
 
 
@@ -62,14 +64,16 @@ def main():
     parser.add_argument("log")
     parser.add_argument("status", type=int)
     parser.add_argument("--seconds", type=int)
+    parser.add_argument("--ticks", type=int, nargs="+", default=list(TICKS), help="the ticks of the run, in order")
     args = parser.parse_args()
+    checks = all_checks(args.ticks)
 
-    passed, failed = judge(args.log, args.status)
+    passed, failed = judge(args.log, args.status, checks)
     if args.seconds is not None:
         print(f"simulation {args.seconds} s")
     print(f"{passed} passed, {failed} failed")
-    print("RATES PASS" if failed == 0 and passed == len(CHECKS) else "RATES FAIL")
-    return 0 if failed == 0 and passed == len(CHECKS) else 1
+    print("RATES PASS" if failed == 0 and passed == len(checks) else "RATES FAIL")
+    return 0 if failed == 0 and passed == len(checks) else 1
 
 
 if __name__ == "__main__":

@@ -4,7 +4,18 @@ module rates_tb;
 
   localparam int CHILD_BITS = $clog2(policer_pkg::CHILDREN);
   localparam int PIPES = 8;
+
+  // The 1.125 GHz grade runs at the reset tick alone, where 10 Mb/s takes a
+  // normalized mantissa. The 1.25 GHz grade runs at ticks of 391 and 466.
+`ifdef RATES_889PS
+  localparam real PERIOD_NS = 0.889;
+  localparam real FAST_GBPS = 600.0;
+  localparam bit SLOW_BELOW_128 = 1'b0;
+`else
   localparam real PERIOD_NS = 0.8;
+  localparam real FAST_GBPS = 700.0;
+  localparam bit SLOW_BELOW_128 = 1'b1;
+`endif
 
   localparam int SLICE_CHILD_CONFIG = 0;
   localparam int SLICE_CHILD_STATE = 1;
@@ -15,7 +26,7 @@ module rates_tb;
 
   // targets in bytes a second
   localparam real SLOW_RATE = 10.0e6 / 8.0;
-  localparam real FAST_RATE = 700.0e9 / 8.0;
+  localparam real FAST_RATE = FAST_GBPS * 1.0e9 / 8.0;
   localparam real BURST_SECONDS = 10.0e-3;
 
   // The slow child sends 1-byte frames, so a window of 1,000 ticks holds about
@@ -449,16 +460,20 @@ module rates_tb;
   // After reset child c has parent c mod 128, and every descriptor writes its
   // parent, so the children of one slice get parents of their own (5 or 69
   // for the slow children, 2 mod 16 for the fast ones, 127 for the burst
-  // child). Each then issues once in six cycles beside the others.
+  // child). Each then issues once in six cycles beside the others. Above 512
+  // children the fast child of an even pipe and the slow child of an odd one
+  // lie 512 places on, which keeps their parents, and the burst child is the
+  // last.
   localparam int BURST_PIPE = 3;
-  localparam int BURST_CHILD = 511;
+  localparam int BURST_CHILD = policer_pkg::CHILDREN - 1;
+  localparam int UPPER_HALF = policer_pkg::CHILDREN > 512 ? 512 : 0;
 
   function automatic int slow_child(input int pipe);
-    return 5 + 64 * pipe;
+    return 5 + 64 * pipe + (pipe % 2 == 1 ? UPPER_HALF : 0);
   endfunction
 
   function automatic int fast_child(input int pipe);
-    return 82 + 48 * pipe;
+    return 82 + 48 * pipe + (pipe % 2 == 0 ? UPPER_HALF : 0);
   endfunction
 
   // On every pipe a child at 10 Mb/s and one at 700 Gb/s are drained of a
@@ -466,7 +481,7 @@ module rates_tb;
   // child on pipe 3 starts full and is sent beside them: at the first tick
   // with 10 ms at 700 Gb/s, at the second with the largest burst field. A
   // configuration write fills the buckets, so the 12.5 M cycles of a 10 ms
-  // fill are not simulated, and the whole run is about 870,000 cycles.
+  // fill are not simulated, and a run at two ticks is about 870,000 cycles.
   task automatic run_tick(input int tick, input bit largest_burst);
     int expected_tick = expect_tick > 0 ? expect_tick : tick;
     real tick_seconds = real'(tick) * PERIOD_NS * 1.0e-9;
@@ -493,7 +508,7 @@ module rates_tb;
     // nearest settings at this tick, in base units (1/256 byte) a tick
     slow_rate = nearest(SLOW_RATE * tick_seconds * 256.0);
     fast_rate = nearest(FAST_RATE * tick_seconds * 256.0);
-    report(slow_rate.exponent == 0 && slow_rate.mantissa < 128
+    report(slow_rate.exponent == 0 && (slow_rate.mantissa < 128 || !SLOW_BELOW_128)
            && magnitude(bytes_per_second(slow_rate, expected_tick) / SLOW_RATE - 1.0) <= 0.01,
            {"setting-", suffix, "-slow"},
            $sformatf("m %0d e %0d gives %s for %s", slow_rate.mantissa, slow_rate.exponent,
@@ -641,8 +656,12 @@ module rates_tb;
       end
     end
 
+`ifdef RATES_889PS
+    run_tick(480, 1'b0);
+`else
     run_tick(391, 1'b0);
     run_tick(466, 1'b1);
+`endif
 
     report(config_errors == 0, "config", $sformatf("%0d requests refused or unanswered", config_errors));
     report(stray_verdicts == 0 && wrong_actions == 0, "verdicts",
