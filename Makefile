@@ -110,6 +110,8 @@ include tests/netsim/netsim.mk
 include tests/gating/gating.mk
 include tests/lockstep/lockstep.mk
 include tests/rates/rates.mk
+include tests/lockstep/lockstep_1024.mk
+include tests/rates/rates_1024.mk
 include tb/bench.mk
 
 # continuous integration: the sign-off groups of both levels that need no
@@ -130,10 +132,12 @@ ci:
 	@mkdir -p build/ci
 	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build ci-tests
 
-# the lockstep simulation against release 1.3, its unit proofs and the rates
-# testbench, each with its bad inputs
+# the lockstep simulations against release 1.3 and, at 1,024 children,
+# against release 1.4, the unit proofs and the rates testbenches of both
+# grades, each with its bad inputs
 ci-tests:
 	$(MAKE) lockstep lockstep-failures lockstep-equiv rates rates-failures
+	$(MAKE) lockstep-1024 lockstep-1024-failures rates-1024 rates-1024-failures
 
 # $(call ci_signoff,configuration,out,groups)
 ci_signoff = @mkdir -p build/ci; start=$$(date +%s); \
