@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload +children=1024 +map_children=512",
       "+test=contention +children=1024",
