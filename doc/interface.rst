@@ -16,9 +16,10 @@ Sizing
 ------
 
 The package ``policer_pkg`` sets ``CHILDREN``, the number of children in each
-slice. It is a multiple of 128 from 256 to 1,024, and this design uses 512.
-The child index width is ``C = ceil(log2(CHILDREN))``, 9 bits at 512. Each
-slice has 128 parents, whatever ``CHILDREN`` is.
+slice. It is a multiple of 128 from 256 to 1,024. This design uses 512, and
+the derivative of release 1.5 uses 1,024. The child index width is
+``C = ceil(log2(CHILDREN))``, 9 bits at 512 and 10 bits at 1,024. Each slice
+has 128 parents, whatever ``CHILDREN`` is.
 
 Ports of policer_top
 --------------------
@@ -916,6 +917,83 @@ the committed balance (8,388,608 units) and the largest burst field
 (8,355,840 units) both hold. A burst of 10 ms at 700 Gb/s therefore fits at
 every tick of the range. The project's rates testbench (``make rates``)
 checks these settings.
+
+Revision 1.5: the derivative with 1,024 children
+------------------------------------------------
+
+Release 1.5 adds a derivative for a switch whose pipes carry twice the
+tenants, with 1,024 children and 128 parents in each slice, eight 600 Gb/s
+pipes and a cycle of 889 ps. Its levels are ``policer_top_1024`` and
+``policer_slice_1024``. The ports, packets, tables, encodings and ordering
+rules are those of release 1.4, and so is every time counted in cycles. A
+verdict appears exactly 10 cycles after its descriptor without contention, and
+the ready outputs rise in cycle ``r+136`` after a reset.
+
+``CHILDREN`` is 1,024, which the design listings of both levels set through
+the package's macro ``POLICER_CHILDREN``. What differs at the ports follows
+from it and from the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Derivative
+   * - Width of ``desc<p>_child`` and of a slice's ``desc_child``
+     - 9 bits
+     - 10 bits
+   * - Index of slice tables 0, 1 and 4
+     - 0 to 511
+     - 0 to 1,023
+   * - Cycle
+     - 800 ps
+     - 889 ps
+   * - Reset tick (480 cycles)
+     - 384.0 ns
+     - 426.72 ns
+   * - Boundaries at the reset tick
+     - 25.2 ms apart
+     - 28.0 ms apart
+
+An index of 1,024 or more to these tables is answered with status 2 and
+changes nothing. Every 10-bit child index names a child, so an index error cannot
+occur, action 3 never appears and counter 7 changes only by a write, a
+read-and-clear or a reset.
+
+The parent map keeps its table access (table 4, bits 6:0, read and write). A
+map read lowers ``desc<p>_ready`` as in release 1.4, for 2 cycles on an idle
+pipe and for up to 6 cycles behind descriptors sent back to back, takes no
+issue slot, and is answered 17 to 21 cycles after the last word of its request.
+A map write corrects the parent of the child's queued descriptors as before.
+The map's two SRAM copies (see Revision 1.5 of the specification) cannot be
+seen at the ports.
+
+The rates are those of release 1.3. At the reset tick of 480 cycles
+(426.72 ns) a normalized mantissa sets every rate from 10 Mb/s to 600 Gb/s
+within 0.4%, so software keeps the reset tick. The largest field (``m`` = 255,
+``e`` = 15) gives 611.9 Gb/s. A burst of 10 ms is 23,435 ticks, at most 5.98 M
+units, which the committed balance holds. The rates testbench of the
+derivative uses these settings:
+
+.. list-table:: Settings at the reset tick, 889 ps
+   :header-rows: 1
+
+   * - Child
+     - Setting
+     - Configured
+   * - 10 Mb/s
+     - ``m`` = 137, ``e`` = 0
+     - 10.0329 Mb/s
+   * - 600 Gb/s
+     - ``m`` = 250, ``e`` = 15
+     - 599.925 Gb/s
+   * - Burst of 10 ms at 600 Gb/s
+     - ``m`` = 179, ``e`` = 15
+     - 10.012 ms
+
+The slices keep the ports listed below, with ``desc_child`` 10 bits wide. In
+the derivative the ring inputs get 380 ps inside the slice and the ring outputs
+580 ps outside (D-4 of the design review).
 
 Slice ports
 -----------

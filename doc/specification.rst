@@ -39,7 +39,7 @@ Levels and names
    * - Modes
      - ``func`` at 800 ps, ``shift`` (scan shift) at 10 ns
    * - Sizing parameter
-     - ``CHILDREN`` in ``policer_pkg``, 512
+     - ``CHILDREN`` in ``policer_pkg``, 512 (macro ``POLICER_CHILDREN``)
 
 Rates, units and time
 ---------------------
@@ -1123,6 +1123,237 @@ are sign-off's own checks on the new RTL.
    * - Mutants of the new RTL
      - sign-off
      - 85% caught over all modules and 70% in control logic
+
+Revision 1.5: the derivative with 1,024 children
+------------------------------------------------
+
+Release 1.5 adds a derivative of the policer for a switch whose pipes carry
+twice the tenants. Each slice holds 1,024 children and 128 parents, and the die
+meters eight 600 Gb/s pipes at 1.125 GHz (889 ps). Its targets are those of the
+requirements, and its port-to-port latency is 10 cycles. The levels of release
+1.4 (``policer_slice_fast`` and ``policer_top_fast``, 512 children at 800 ps)
+stay as they are and keep building.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``policer_slice_1024``
+     - module ``policer_slice`` with 1,024 children and 22 macros
+   * - ``policer_top_1024``
+     - module ``policer_top`` at 889 ps on the views of
+       ``policer_slice_1024``, in an outline of its own
+
+Both levels keep the clock ``clk``, the modes ``func`` (889 ps) and ``shift``
+(10 ns) and the port names of release 1.4. ``CHILDREN`` in ``policer_pkg`` is
+taken from the macro ``POLICER_CHILDREN``, 512 unless it is defined, and the
+design listings of both levels define it as 1024. The child index is then 10
+bits wide (``C = ceil(log2(CHILDREN))``). Every 10-bit index names a child, so
+an index error cannot occur. The refresh engine walks 1,024 children, and a
+forced sweep takes about 2,048 cycles.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Per slice
+     - Word
+   * - Child state
+     - ``fakeregfile_128x64``, two-port
+     - 8
+     - as in release 1.4
+   * - Child configuration
+     - ``fakeram7_128x64``, single port
+     - 8
+     - as in release 1.4
+   * - Parent state
+     - ``fakeregfile_64x64``, two-port
+     - 2
+     - as in release 1.4
+   * - Parent configuration
+     - ``fakeram7_64x28``, single port
+     - 2
+     - as in release 1.4
+   * - Parent map, lookup copy and second copy
+     - ``fakeregfile_128x64``, two-port
+     - 2
+     - the parents of eight children, 7 bits each
+
+A slice holds 22 macros of 6,342 um2 in all, and the die 176. Every macro clock
+pin has a gate of its own, 34 in a slice.
+
+Parent map in SRAM
+~~~~~~~~~~~~~~~~~~
+
+At 1,024 children the map in flops, with its write decode and its 1,024-way
+read, would be about half of the slice (see Sizes of the derivative). Above 512
+children ``policer_slice_parent_map`` therefore holds the map in two macros,
+each behind the wrapper ``policer_ram_parent_map`` (D-1 of the design review).
+At 512 children the map stays in flops, and the netlists of both fast levels
+are byte for byte those of release 1.4. The ages stay in flops at every size.
+
+Child ``c`` lies in word ``c[9:3]``, field ``c[2:0]``, and field ``k`` takes
+bits ``7k+6:7k``, so 56 of the 64 bits are used. A map write changes its
+child's field alone through the bit mask, so no write reads the word first.
+Both copies are written together, by a map write at issue and by the init
+sweep. The sweep writes the 128 words in its 128 cycles with a full mask and
+the reset parent of every child: field ``k`` of word ``w`` holds parent
+``{w[3:0], k}``, which is ``c mod 128``.
+
+The lookup copy (``u_parent_map.g_sram.u_lookup``) is addressed straight from
+bits 9:3 of the ``desc_child`` pins, at the edge at which the pin register
+takes the descriptor, and its read clock gate and read enable follow the
+``desc_valid`` pin. S0 selects the field of ``desc_child_pin[2:0]``, so the
+parent appears in S0 as in release 1.4. A word read at the edge that writes it
+comes out old, so S0 takes the parent by the rules below, in order. The queue
+then corrects the arriving descriptor against the map write of the current
+cycle, as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in S0
+     - Parent taken
+   * - The init sweep has not yet passed the lookup's word
+     - the reset parent, ``c mod 128``
+   * - The map write issued in the cycle before was to this child
+     - that write's parent, from a register of the last map write (valid,
+       child and parent)
+   * - Any other
+     - field ``c[2:0]`` of the word read
+
+The first case occurs only for a descriptor admitted just before a reset of
+one to four cycles, and gives the parent that the flops of release 1.4 already
+held.
+
+The second copy (``u_parent_map.g_sram.u_copy``) serves configuration reads of
+the map in the cycles of release 1.4. ``desc_ready`` falls while a read is
+served, the copy is read at ``request_child[9:3]`` in the pin cycle without a
+descriptor in which release 1.4 borrowed the lookup, and the answer comes 17 to
+21 cycles after the request, as the Interface document states. No map write
+can meet the read, because the ring serves one request at a time. Reading the
+copy at issue, as the other tables are read, would change ``desc_ready`` and
+the cycles of the answer, which the interface of release 1.4 states and the
+lockstep simulation compares. The lookup copy is never taken from an arriving
+descriptor.
+
+Each copy has a read gate and a write gate in its wrapper, with ``scan_en`` as
+the test enable. The lookup copy's read gate opens on ``desc_valid``, the
+second copy's while a map read is pending, and both write gates on a map write
+or the init sweep.
+
+Sizes of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was synthesized at 889 ps before any layout, from release 1.4's RTL
+and from the RTL with the map in SRAM (synthesis-1024).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice RTL at 1,024 children
+     - Cells
+     - Registers
+     - Area (um2, with SRAMs)
+     - Macros
+   * - Release 1.4, map in flops
+     - 65,892
+     - 12,507
+     - 14,447.5
+     - 20
+   * - Map in two SRAM copies
+     - 34,169
+     - 5,365
+     - 10,682.3
+     - 22
+
+The planned size of about 30,000 cells a slice is corrected to 34,169, and the
+die to about 290,000 cells (eight slices and the top's 17,271). The
+synthesized slice is proved equal to its RTL.
+
+A met build spends its spare time on area, so its slack says little about a
+path. The margin of each wide read was measured by demanding extra time on its
+paths until the build failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Margin at 889 ps
+   * - Lookup, macro output to the queue entries
+     - about 482 ps
+   * - Lookup address, ``desc_child`` to the macro's address
+     - 231 ps
+   * - Age read of the queue head
+     - 255 ps
+   * - Age read of the refresh pointer
+     - 357 ps
+
+Port budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die's port budgets are the requirements' at 889 ps, and the top's
+constraints are those of release 1.3. The clock's uncertainty and the derates
+are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die port group
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Descriptors
+     - 400
+     -
+   * - ``desc<p>_ready``, verdicts
+     -
+     - 445
+   * - Configuration stream
+     - 355
+     - 355
+   * - ``rst_n``, scan ports in ``func``
+     - 355
+     - 355
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port group
+     - Inside (ps)
+     - Outside (ps)
+   * - Ring inputs
+     - 380
+     - 509
+   * - Ring outputs
+     - 309
+     - 580
+   * - Every other port in ``func``
+     - 356
+     - 533
+   * - Every port in ``shift``
+     - 4,000
+     - 6,000
+
+Every slice port group but the ring keeps 40% of the period inside, and the
+outputs keep the load budgets of release 1.4 (20 fF, 16 fF on ``scan_out``).
+The ring takes a split of its own (D-4 of the design review). At 889 ps
+release 1.3's 40% split left slice 1's ring output 487.6 ps outside, on a hop
+of 218 um around the keep-out, against 533 ps. The derivative's wider slots
+lengthen that hop by about 64 um (about 35 ps), and the larger clock tree adds
+10 to 17 ps of derate, which gives 530 to 540 ps. The ring outputs therefore get
+580 ps outside. A ring input's claim compare at the pin used 333.9 ps inside
+in release 1.3 (F-1), so the ring inputs get 380 ps inside. A hop then keeps
+200 ps for the top's wire and buffers (309 + 200 + 380 = 889 ps).
+
+The descriptor inputs keep 356 ps inside. That share must also hold
+``desc_child``'s path into the lookup copy's address: a buffer, the wire and
+the macro's 50 ps address setup with its 10% derate. Synthesis left that path
+231 ps of margin.
 
 Sizes
 -----

@@ -64,7 +64,7 @@ the slice ports take its low bits. The other runs address the children 256 and
      - 0.889
      - clock period
    * - ``+map_children=N``
-     - 512
+     - ``+children``
      - children whose parent map the workload rewrites
    * - ``+children=N``
      - 512
@@ -216,9 +216,11 @@ Checks
      - From the time reset has acted, ready and valid outputs are never X or
        Z, nor are the verdict fields and response words while valid.
    * - Watchdogs
-     - Every run stops with a failure after its cycle limit (40,000 cycles,
-       120,000 for the workload). A descriptor without a verdict after 600
-       cycles and a request without a response after 3,000 cycles fail.
+     - Every run stops with a failure after its cycle limit: 40,000 cycles,
+       120,000 for the workload, 40,000 + 44 x (``children`` - 512) for the
+       config run and 200,000 + 320 x ``children`` for the ages run. A
+       descriptor without a verdict after 600 cycles and a request without a
+       response after 3,000 cycles fail.
 
 Runs
 ----
@@ -252,8 +254,8 @@ machine.
        order, verdicts and the hold bound.
      - DR-3
    * - ``test=config``
-     - 29,174
-     - 1.9 to 2.0
+     - 36,527
+     - 2.2
      - Child, parent and parent map writes to children in flight, including
        configurations that make the old and new outcome differ, and reads of
        every slice table and of the top registers. The parent map of every
@@ -1163,6 +1165,231 @@ An index error needs a child index of ``CHILDREN`` or more. The descriptor's
 child field is 9 bits wide and 512 is a power of two, so every index that can
 be sent names a child, and action 3 cannot occur at this size. It is not a gap
 of any bench.
+
+Release 1.5: the derivative with 1,024 children
+-----------------------------------------------
+
+The derivative's RTL is release 1.4's with the parent map in two SRAM copies
+above 512 children (see Revision 1.5 of the specification). The locked
+testbench runs on it at 1,024 children, a lockstep simulation holds it to
+release 1.4's RTL built at the same size, and the rates testbench checks its
+rate range at 889 ps. At 512 children the RTL synthesizes to the netlists of
+release 1.4 byte for byte.
+
+Testbench at 1,024 children
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design listings of both derivative levels start every run with
+``+children=1024``, and the workload also with ``+map_children=512``. The
+workload then rewrites the map of children 0 to 511 alone. Every parent keeps
+eight children, four of them under the reset map, and the run keeps its length
+(D-2 of the design review).
+
+The configuration run's limit is 40,000 + 44 x (``children`` - 512) cycles
+(D-3). Its two probes of the parent map take 40.5 cycles a child, 2 x (4.5 +
+2.75 + 5 x 2) + 6, and the measured slope is 40.45. Nothing else in the run
+grows with the children. The 44 cycles are those 40.5 and the 9.5% margin that
+40,000 cycles leave at 512 children. At 512 the limit stays 40,000, and all
+twelve runs are cycle for cycle as before: the logs are identical, with the
+figures 1,250.0, 1,109.4 and 10 at 800 ps. The other bounds that depend on the
+size already scale with ``children``: the refresh check's ``4 * CHILDREN``
+cycles, the forced sweep's window of ``2 * CHILDREN + 200`` cycles after a
+boundary in the latency check, and the ages run's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles at 512
+     - Time at 512 (s)
+     - Cycles at 1,024
+     - Time at 1,024 (s)
+   * - ``test=workload``
+     - 91,754
+     - 2.17
+     - 91,780
+     - 5.23
+   * - ``test=contention``
+     - 3,396
+     - 0.10
+     - 3,396
+     - 0.22
+   * - ``test=config``
+     - 36,527
+     - 2.24
+     - 57,208
+     - 15.24
+   * - ``test=borrow``
+     - 27,791
+     - 1.04
+     - 27,791
+     - 2.19
+   * - ``test=timebase``
+     - 10,066
+     - 0.31
+     - 10,743
+     - 0.76
+   * - ``test=read_clear``
+     - 22,500
+     - 0.66
+     - 22,500
+     - 1.56
+   * - ``test=backpressure``
+     - 4,883
+     - 0.14
+     - 4,883
+     - 0.33
+   * - ``test=packets``
+     - 5,991
+     - 0.16
+     - 5,991
+     - 0.38
+   * - ``test=reset``
+     - 6,964
+     - 0.21
+     - 6,964
+     - 0.47
+   * - ``test=rates``
+     - 9,096
+     - 0.25
+     - 9,096
+     - 0.62
+   * - ``test=random,seed=7``
+     - 11,281
+     - 0.94
+     - 12,667
+     - 2.66
+   * - ``test=ages``
+     - 210,147
+     - 5.30
+     - 318,642
+     - 18.58
+
+The twelve runs take 13.5 s at 512 children and 48.2 s at 1,024 in Verilator,
+where the ages and config runs grow with the children. The derivative's
+listings allow 60 s. Sign-off's bench and coverage groups pass on
+``policer_slice_1024``.
+
+The config run takes 36,527 cycles at 512 children, run at 800 ps on the
+present RTL, as the table under Runs now gives. The figure of 29,174 given
+there before predated the ``yellow_drop`` checks at the end of the run.
+
+Lockstep at 1,024 children
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail on
+   * - ``lockstep-1024``
+     - release 1.4's RTL at commit 7e1b2cf, built at 1,024 children with its
+       parent map in flops, beside the derivative's RTL in the lockstep bench
+       of release 1.4. The reference (``tests/lockstep/reference_1024``) is
+       written by ``make_reference.py --commit 7e1b2cf --no-patches --prefix
+       r14_ --children 1024``. Four seeds of 500,000 cycles, with the options
+       below.
+     - ``lockstep-1024-failures``: the meter's borrow flipped for one length
+       in 256 (first at cycle 5334, port ``verdict5_color``), queued descriptors that
+       keep their parent across a map write of their child (cycle 11004,
+       ``desc1_ready``), a lookup without the correction of the last map
+       write (cycle 6505, ``verdict2_action``), and a run of 2,000 cycles,
+       which fails the floor of the stimulus on 22 counts
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``+follow_map``
+     - for 48 cycles after the last word of a map write, half the
+       descriptors of that pipe go to the written child
+   * - ``+quiet_resets``
+     - half of the resets at random times wait until the die has been idle
+       for 64 cycles, with nothing sent and every verdict and response out,
+       and at least one such reset is required
+   * - ``+min_accesses=50``
+     - a floor of 50 on the completed reads of every slice table, the
+       completed writes of tables 0, 2 and 4, the map writes and map reads at
+       full load, and the descriptors after a map write of their child
+   * - ``+min_upper=10000``
+     - a floor of 10,000 descriptors to children 512 to 1,023
+
+The four seeds run side by side in about 20 s each, and both RTLs agree at
+every port in every cycle. A seed sends 1.31 to 1.36 M descriptors, 436,000
+to 516,000 of them to children 512 to 1,023, and 22,266 to 24,214
+configuration packets, with 26 to 32 resets, 80 to 104 map writes and 67 to
+100 map reads at full load, and about 3,000 descriptors after a map write of
+their child.
+
+The bench knows the cycle in which a map write's last word arrives, not its
+issue cycle, and catches the planted lookup fault quickly only with
+``+follow_map``. Resets of an idle die occur 3 to 5 times a seed. ``scan_en``
+stays 0.
+
+Rates at 889 ps
+~~~~~~~~~~~~~~~
+
+``make rates-1024`` runs the rates testbench on the derivative's RTL with a
+period of exactly 0.889 ns, at the reset tick of 480 cycles alone. All eight
+pipes are loaded in one run, each with a 10 Mb/s and a 600 Gb/s child, one in
+each half of the index range, and pipe 3 also carries child 1,023 from a full
+bucket of 10 ms. Each of the 32 result lines must be present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Child
+     - Setting
+     - Configured
+     - Measured
+   * - 10 Mb/s
+     - m 137, e 0
+     - 10.0329 Mb/s
+     - -0.030%
+   * - 600 Gb/s
+     - m 250, e 15
+     - 599.925 Gb/s
+     - -0.012% to +0.054%
+   * - burst, child 1,023 on pipe 3
+     - m 179, e 15
+     - 10.012 ms
+     - -0.001%
+
+``make rates-1024-failures`` runs the bad cases, and each fails its own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad case
+     - Fails
+   * - a tick 5% long
+     - ``rate-480-pipe0-slow`` (-4.701%)
+   * - the expected rate computed at a tick of 466
+     - ``setting-480-slow``
+   * - a burst mantissa 10% short
+     - ``burst-480`` (-9.787%)
+   * - a run cut at 300,000 cycles
+     - ``rate-480-pipe7-fast``
+   * - a killed simulator
+     - ``simulator``
+   * - the fast mantissa of pipe 4 written 13 steps short
+     - ``rate-480-pipe4-fast`` alone (-5.205%)
+
+Parent map unit proof
+~~~~~~~~~~~~~~~~~~~~~
+
+The parent map unit now has the inputs of its SRAM copies, which release
+1.3's unit lacks. ``make lockstep-equiv`` proves it through a wrapper with
+release 1.3's ports (``tests/lockstep/parent_map_unit.sv``) that holds those
+inputs at 0. That they reach nothing at 512 children shows in the netlists of
+both fast levels, which are byte for byte those of release 1.4.
+
+Not covered: the bench on the derivative's netlists, the slice port budgets and
+flat timing of its layout (D-4), and scan, since ``scan_en`` stays 0 in every
+bench. The checks of the gated SRAM clocks bind to the four wrappers of
+release 1.2 and do not check the gates of the map copies.
 
 Open items
 ----------
