@@ -1,6 +1,7 @@
 set design $::env(CHECK_DESIGN)
 set results $::env(CHECK_RESULTS)
 set config_file $::env(CHECK_CONFIG)
+set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : "fast"}]
 set failures 0
 
 proc report {item ok detail} {
@@ -181,8 +182,13 @@ if {$design eq "policer_top"} {
   report utilization [expr {$placed < 70.0}] [format "%.1f%% of the core after placement" $placed]
 } else {
   set outline [list [setting DIE_AREA] [setting CORE_AREA]]
-  report outline_setting [expr {$outline eq {{0 0 97.586 169.000} {0.54 0.54 97.038 168.210}}}] \
-    "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of the release 1.4 RTL freeze"
+  if {$grade eq "1024"} {
+    report outline_setting [expr {$outline eq {{0 0 111.024 191.700} {0.54 0.54 110.484 191.160}}}] \
+      "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of the 1,024-child slice"
+  } else {
+    report outline_setting [expr {$outline eq {{0 0 97.586 169.000} {0.54 0.54 97.038 168.210}}}] \
+      "DIE_AREA [lindex $outline 0], CORE_AREA [lindex $outline 1], wanted the outline of the release 1.4 RTL freeze"
+  }
   report utilization [expr {abs($before_scan - 52.0) <= 4.0}] \
     [format "%.1f%% before scan (wanted 48 to 56), %.1f%% placed" $before_scan $placed]
 }
@@ -198,6 +204,7 @@ set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set bad_placement {}
 set bad_orientation {}
+set inner_macros 0
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
@@ -216,6 +223,15 @@ foreach inst $macros {
   if {$design eq "policer_top"} {
     # slice pins face the central channel
     set wanted [expr {$centre_y > $core_middle_y ? "south" : "north"}]
+  } elseif {$grade eq "1024"} {
+    # the inner columns and the map copies stand back to back at the middle
+    set back_to_back [expr {abs([$box xMax] - $core_middle_x) < $dbu || abs([$box xMin] - $core_middle_x) < $dbu}]
+    if {$back_to_back} {
+      set wanted [expr {$centre_x < $core_middle_x ? "west" : "east"}]
+      incr inner_macros
+    } else {
+      set wanted [expr {$centre_x < $core_middle_x ? "east" : "west"}]
+    }
   } elseif {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
     # the two parent configuration banks stand back to back
     set wanted [expr {$centre_x < $core_middle_x ? "west" : "east"}]
@@ -228,8 +244,79 @@ foreach inst $macros {
 }
 report macro_placement [expr {[llength $macros] > 0 && [llength $bad_placement] == 0}] \
   "[llength $macros] blocks placed, fixed, inside the die and apart[expr {[llength $bad_placement] ? ", not: [lsort -unique $bad_placement]" : ""}]"
+set facing [expr {$design ne "policer_top" && $grade eq "1024" ?
+  "pins of the outer columns towards the middle, of the back-to-back macros away from it" : "pins towards the middle"}]
 report macro_orientation [expr {[llength $bad_orientation] == 0}] \
-  "pins towards the middle[expr {[llength $bad_orientation] ? ", not: [join $bad_orientation {; }]" : ""}]"
+  "$facing[expr {[llength $bad_orientation] ? ", not: [join $bad_orientation {; }]" : ""}]"
+
+if {$design ne "policer_top" && $grade eq "1024"} {
+  # 22 macros: state banks on the long edges, the rest back to back
+  report macro_columns [expr {[llength $macros] == 22 && $inner_macros == 12}] \
+    "[llength $macros] macros, $inner_macros back to back at the middle (wanted 22 and 12)"
+
+  # a free channel of rows in front of every pin edge
+  set blocked {}
+  set reach [expr {10.0 * $dbu}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    if {$side eq "east"} {
+      set front [list [$box xMax] [expr {[$box xMax] + $reach}]]
+    } elseif {$side eq "west"} {
+      set front [list [expr {[$box xMin] - $reach}] [$box xMin]]
+    } else {
+      lappend blocked "[$inst getName] has pins $side"
+      continue
+    }
+    lassign $front front_left front_right
+    if {$front_left < [$core xMin] || $front_right > [$core xMax]} {
+      lappend blocked "[$inst getName] faces the core edge"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && $front_left < [$other_box xMax] && [$other_box xMin] < $front_right
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend blocked "[$inst getName] faces [$other getName]"
+      }
+    }
+  }
+  report pin_channels [expr {[llength $blocked] == 0}] \
+    "10 um free in front of every macro pin edge[expr {[llength $blocked] ? ", not: [join $blocked {; }]" : ""}]"
+
+  # the lookup copy of the parent map next to the desc_child pins
+  set lookup ""
+  foreach inst $macros {
+    if {[string match {u_parent_map.*u_lookup.*} [$inst getName]]} {
+      set lookup $inst
+    }
+  }
+  set pins_x {}
+  foreach port [$block getBTerms] {
+    if {[string match {desc_child*} [$port getName]]} {
+      foreach bpin [$port getBPins] {
+        lappend pins_x [expr {([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2.0}]
+      }
+    }
+  }
+  if {$lookup eq "" || [llength $pins_x] == 0} {
+    report lookup_copy 0 "no lookup copy of the parent map or no desc_child pins"
+  } else {
+    set address_x {}
+    set address_y {}
+    foreach iterm [$lookup getITerms] {
+      if {[string match {raddr_in*} [[$iterm getMTerm] getName]]} {
+        set pin [$iterm getBBox]
+        lappend address_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        lappend address_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      }
+    }
+    set mean_pin_x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+    set distance [microns [expr {abs([tcl::mathop::+ {*}$address_x] / [llength $address_x] - $mean_pin_x)
+      + [$die yMax] - [tcl::mathop::+ {*}$address_y] / [llength $address_y]}]]
+    report lookup_copy [expr {$distance <= 40.0}] \
+      [format "read address of %s %.1f um from the desc_child pins (at most 40)" [$lookup getName] $distance]
+  }
+}
 
 # pin sides
 set wrong_pins {}
@@ -276,6 +363,43 @@ if {$design eq "policer_top"} {
   set ratio [expr {$die_width / $die_height}]
   report outline [expr {$ratio >= 1.45 && $ratio <= 1.55}] \
     [format "die %.1f x %.1f um, ratio %.2f (wanted 1.45 to 1.55)" $die_width $die_height $ratio]
+  if {$grade eq "1024"} {
+    # die from the slice abstract: five slots and four 12 um channels across,
+    # two rows and one channel up, 10 um margins, rounded up to 0.432 by 0.54 um
+    set slice_master [[lindex $macros 0] getMaster]
+    set slice_width [microns [$slice_master getWidth]]
+    set slice_height [microns [$slice_master getHeight]]
+    set wanted_width [expr {int((2 * 10 + 5 * $slice_width + 4 * 12) / 0.432 + 1) * 0.432}]
+    set wanted_height [expr {int((2 * 10 + 2 * $slice_height + 12) / 0.54 + 1) * 0.54}]
+    report die_derivation [expr {abs($die_width - $wanted_width) < 0.001 && abs($die_height - $wanted_height) < 0.001}] \
+      [format "die %.3f x %.3f um, wanted %.3f x %.3f um from the slice of %.3f x %.3f um" \
+        $die_width $die_height $wanted_width $wanted_height $slice_width $slice_height]
+    set array_box [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set array_box [list [expr {min([lindex $array_box 0], [$box xMin])}] [expr {min([lindex $array_box 1], [$box yMin])}] \
+        [expr {max([lindex $array_box 2], [$box xMax])}] [expr {max([lindex $array_box 3], [$box yMax])}]]
+    }
+    set margins [lmap value [list [expr {[lindex $array_box 0] - [$die xMin]}] [expr {[$die xMax] - [lindex $array_box 2]}] \
+      [expr {[lindex $array_box 1] - [$die yMin]}] [expr {[$die yMax] - [lindex $array_box 3]}]] {microns $value}]
+    report margins [expr {[tcl::mathfunc::min {*}$margins] >= 10.0 && [tcl::mathfunc::max {*}$margins] <= 11.0}] \
+      [format "west, east, south and north margins %.3f, %.3f, %.3f and %.3f um (wanted 10 to 11)" {*}$margins]
+
+    # the top region in the north slot of column 2, above slice 3
+    set column_two [$block findInst u_slice3]
+    set regions [$block getRegions]
+    if {$column_two eq "NULL" || [llength $regions] != 1 || [llength [[lindex $regions 0] getBoundaries]] != 1} {
+      report top_region 0 "[llength $regions] regions, wanted one box above u_slice3"
+    } else {
+      set region_box [lindex [[lindex $regions 0] getBoundaries] 0]
+      set slot [$column_two getBBox]
+      set inside [expr {[$region_box xMin] >= [$slot xMin] && [$region_box xMax] <= [$slot xMax]
+        && [$region_box yMin] >= [$slot yMax] && [$region_box yMax] <= [$die yMax]}]
+      report top_region [expr {$inside && [$region_box yMin] > $core_middle_y}] \
+        [format "region %.1f x %.1f um at (%.1f, %.1f) um, wanted in the north slot above u_slice3" \
+          [microns [$region_box dx]] [microns [$region_box dy]] [microns [$region_box xMin]] [microns [$region_box yMin]]]
+    }
+  }
   set widest 0.0
   foreach a $macros {
     set box_a [$a getBBox]
@@ -321,6 +445,21 @@ if {$design eq "policer_top"} {
     report keepout_blockage [expr {abs($centre - 0.3) < 0.02 && $on_south}] \
       [format "placement blockage %.1f x %.1f um centred at %.3f of the die width, %s" \
         [microns [$keepout dx]] [microns [$keepout dy]] $centre [expr {$on_south ? "on the south edge" : "away from the south edge"}]]
+    if {$grade eq "1024"} {
+      # one slice wide, from the die edge up to the central channel
+      set slice_box [[lindex $macros 0] getBBox]
+      set south_top [$die yMin]
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box yMax] < $core_middle_y} {
+          set south_top [expr {max($south_top, [$box yMax])}]
+        }
+      }
+      report keepout_size [expr {abs([$keepout dx] - [$slice_box dx]) <= 1 && [$keepout yMin] == [$die yMin]
+          && abs([$keepout yMax] - $south_top) <= 1}] \
+        [format "keep-out %.3f um wide from y %.3f to %.3f um, wanted %.3f um wide from the die edge to %.3f um" \
+          [microns [$keepout dx]] [microns [$keepout yMin]] [microns [$keepout yMax]] [microns [$slice_box dx]] [microns $south_top]]
+    }
     set covered {}
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
