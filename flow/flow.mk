@@ -42,10 +42,11 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/policer_top/base
 
 # the netlist and SDC enter the flow as its synthesis results, and make is told
 # that these are up to date, or the flow would rerun every stage on each call
-SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc \
+SLICE_FLOW = $(call slice_flow_in,$(SLICE_WORK))
+slice_flow_in = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	-o $(1)/results/asap7/policer_slice/base/1_2_yosys.v -o $(1)/results/asap7/policer_slice/base/1_2_yosys.sdc \
 	DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
-	WORK_HOME=$(SLICE_WORK) FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
 	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
 	LAYOUT_ROOT=$(LAYOUT_ROOT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
@@ -155,6 +156,24 @@ $(SLICE_KEYS)/views.key: $(SLICE_KEYS)/final.key FORCE
 		&& $(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
 		&& $(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
 
+# Abstract and timing views of the placed slice, one corner a session, in a
+# folder of their own, so that CI can place a top before the slice is routed.
+# They carry no clock tree, so they serve the top's floorplan and placement
+# alone. The routed slice's views are never replaced by them.
+EARLY_SLICE_WORK ?= $(LAYOUT_BUILD)/ci/$(SLICE_LEVEL)-early
+EARLY_SLICE_RESULTS = $(EARLY_SLICE_WORK)/results/asap7/policer_slice/base
+
+.PHONY: slice-early-views
+slice-early-views: $(SLICE_KEYS)/place.key
+	rm -rf $(EARLY_SLICE_WORK) && mkdir -p $(EARLY_SLICE_RESULTS)
+	cp $(SLICE_RESULTS)/3_place.odb $(EARLY_SLICE_RESULTS)/3_views.odb
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(EARLY_SLICE_RESULTS)/3_views.sdc
+	for corner in slow typical fast; do \
+		$(call slice_flow_in,$(EARLY_SLICE_WORK)) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=$$corner \
+			> $(EARLY_SLICE_WORK)/views_$$corner.log 2>&1 || { tail -n 20 $(EARLY_SLICE_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	ls $(addprefix $(EARLY_SLICE_RESULTS)/,policer_slice.lef policer_slice_slow.lib policer_slice_typical.lib policer_slice_fast.lib)
+
 slice-floorplan: $(SLICE_KEYS)/floorplan.key
 slice-place: $(SLICE_KEYS)/place.key
 slice-cts: $(SLICE_KEYS)/cts.key
@@ -196,7 +215,12 @@ slice-mix: $(SLICE_RESULTS)/6_final.gds
 # spare groups of the routed slice, or of the layout that SPARES_DEF names
 SPARES_DEF ?= $(SLICE_RESULTS)/6_final.def
 SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MEMORY_LEFS)
-SPARE_CHECK = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_check.py $(addprefix --lef ,$(SPARE_LEFS))
+# The derivative's slice has 67 groups (34 on the SRAM pin edges, 20 on the
+# grid, 13 for reach) in 3.34% of its cell area, and its bounds keep release
+# 1.4's relative margins around those figures.
+SPARE_LIMITS_fast :=
+SPARE_LIMITS_1024 := --groups 56:76 --share 2.6:4.4
+SPARE_CHECK = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_check.py $(addprefix --lef ,$(SPARE_LEFS)) $(SPARE_LIMITS_$(GRADE))
 SPARE_FAILURES = $(SLICE_WORK)/spare_failures
 
 slice-spares:
