@@ -114,23 +114,26 @@ include tests/lockstep/lockstep_1024.mk
 include tests/rates/rates_1024.mk
 include tb/bench.mk
 
-# continuous integration: the sign-off groups of both levels that need no
-# layout, with the mutants of the new RTL, then the slice through placement
-# with its checks, the top placed on the slice's views for the floorplan check,
+# continuous integration: the sign-off groups of all four levels that need no
+# layout, with the mutants of the RTL, then each grade's slice through
+# placement with its checks, its top placed for the floorplan check,
 # equivalence of the placed slice and the early runs, and beside them the
-# lockstep simulation and the rates testbench
+# lockstep simulations and the rates testbenches
 .PHONY: ci ci-signoff-slice ci-signoff-top ci-build ci-layout ci-equiv ci-early ci-tests
+.PHONY: ci-signoff-slice-1024 ci-signoff-top-1024 ci-build-1024 ci-layout-1024 ci-equiv-1024 ci-early-1024
 
 CI_SLICE := build/policer_slice/results/asap7/policer_slice/base
+CI_SLICE_1024 := build/policer_slice_1024/results/asap7/policer_slice/base
 CI_LIBS = $(CELL_LIBS) $(SRAM_LIBS)
-CI_JOBS ?= 4
+CI_JOBS ?= 7
 
 # The parts share no files and run side by side. Each sign-off run writes its
 # own log, which is printed when it ends.
 ci:
 	signoff lock
 	@mkdir -p build/ci
-	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-build ci-tests
+	$(MAKE) -j $(CI_JOBS) ci-signoff-top ci-signoff-slice ci-signoff-top-1024 ci-signoff-slice-1024 \
+		ci-build ci-build-1024 ci-tests
 
 # the lockstep simulations against release 1.3 and, at 1,024 children,
 # against release 1.4, the unit proofs and the rates testbenches of both
@@ -150,6 +153,12 @@ ci-signoff-slice:
 
 ci-signoff-top:
 	$(call ci_signoff,policer_top_fast,top,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+
+ci-signoff-slice-1024:
+	$(call ci_signoff,policer_slice_1024,slice-1024,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+
+ci-signoff-top-1024:
+	$(call ci_signoff,policer_top_1024,top-1024,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 ci-build: ci-layout ci-equiv ci-early
 
@@ -174,6 +183,37 @@ ci-early: ci-layout
 	signoff run signoff/policer_slice_fast.toml --early $(CI_SLICE)/3_place.def --out build/ci/slice-early
 	signoff run signoff/policer_top_fast.toml --early build/policer_top/synth.v --out build/ci/top-early
 
+# The derivative's top is placed on views of the placed derivative slice, in
+# folders of CI's own, since routing that slice as well would double the run.
+CI_EARLY_SLICE_WORK := $(abspath build/ci/policer_slice_1024-early)
+CI_TOP_1024_WORK := $(abspath build/ci/policer_top_1024)
+CI_TOP_1024 := $(CI_TOP_1024_WORK)/results/asap7/policer_top/base
+
+ci-build-1024: ci-layout-1024 ci-equiv-1024 ci-early-1024
+
+ci-layout-1024: synth-1024
+	@mkdir -p build/ci
+	$(MAKE) GRADE=1024 slice-place
+	CHECK_RESULTS=$(CI_SLICE_1024) CHECK_LIBS='$(CI_LIBS)' \
+		$(PNR_EXE) -exit -no_init scripts/check_placed.tcl > build/ci/check_placed_1024.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)|checks' build/ci/check_placed_1024.log; \
+		if grep -E 'STA-0366|STA-0471|STA-0391|not found' build/ci/check_placed_1024.log; then exit 1; fi; exit $$status
+	$(MAKE) GRADE=1024 slice-check
+	$(MAKE) GRADE=1024 slice-early-views EARLY_SLICE_WORK=$(CI_EARLY_SLICE_WORK)
+	$(MAKE) GRADE=1024 top-place SLICE_WORK=$(CI_EARLY_SLICE_WORK) TOP_WORK=$(CI_TOP_1024_WORK)
+	$(MAKE) GRADE=1024 top-check SLICE_WORK=$(CI_EARLY_SLICE_WORK) TOP_WORK=$(CI_TOP_1024_WORK)
+
+ci-equiv-1024: ci-layout-1024
+	NETLIST_DB=$(CI_SLICE_1024)/3_place.odb NETLIST_OUT=build/ci/slice_1024_placed.v \
+		$(PNR_EXE) -exit -no_init scripts/write_netlist.tcl > build/ci/write_netlist_1024.log 2>&1
+	$(MAKE) equiv LEVEL=policer_slice_1024 NETLIST=build/ci/slice_1024_placed.v
+
+# the top placed by CI, with the views of the placed slice that it was placed on
+ci-early-1024: ci-layout-1024
+	signoff run signoff/policer_slice_1024.toml --early $(CI_SLICE_1024)/3_place.def --out build/ci/slice-1024-early
+	signoff run signoff/policer_top_1024.toml --early $(CI_TOP_1024)/3_place.def \
+		-D slice=$(CI_EARLY_SLICE_WORK)/results/asap7/policer_slice/base --out build/ci/top-1024-early
+
 # flat timing across both levels, each slice with its own parasitics
 .PHONY: flat-timing
 
@@ -190,13 +230,16 @@ FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
 FLAT_CHECKS_slow := setup hold
 FLAT_CHECKS_fast := hold
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+# SRAMs of the die: 12 and 22 a slice
+FLAT_SRAMS_fast := 96
+FLAT_SRAMS_1024 := 176
 
 # $(call flat_run,mode,corner)
 define flat_run
 	@FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_CHECKS='$(FLAT_CHECKS_$(2))' \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
-	FLAT_SDC=constraints/$(TOP_LEVEL)_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 \
+	FLAT_SDC=constraints/$(TOP_LEVEL)_$(1).sdc FLAT_MAX_INSERTION=600 FLAT_MAX_SKEW=100 FLAT_SRAMS=$(FLAT_SRAMS_$(GRADE)) \
 		$(PNR_EXE) -exit -no_init scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(1)-$(2).log 2>&1; \
 		echo $$? > $(CHECKS_OUT)/flat/$(1)-$(2).status; grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/flat/$(1)-$(2).log | sed 's/^/$(1) /'
 endef
@@ -251,10 +294,14 @@ views: slice-views top-views
 
 BUDGETS = $(CHECKS_OUT)/budgets
 BUDGET_RUNS := inside-func inside-shift outside-func outside-shift
+# the ring's shares of the period outside the slice: 440 and 520 of 800 ps,
+# 509 and 580 of 889 ps
+BUDGET_RING_fast := BUDGET_RING_IN_PCT=55 BUDGET_RING_OUT_PCT=65
+BUDGET_RING_1024 := BUDGET_RING_IN_PCT=57.26 BUDGET_RING_OUT_PCT=65.24
 
 # $(call budget_run,side,mode,constraints)
 define budget_run
-	@BUDGET_SIDE=$(1) BUDGET_MODE=$(2) BUDGET_LIBS='$(FLAT_LIBS_slow)' BUDGET_SDC=$(3) \
+	@BUDGET_SIDE=$(1) BUDGET_MODE=$(2) BUDGET_LIBS='$(FLAT_LIBS_slow)' BUDGET_SDC=$(3) $(BUDGET_RING_$(GRADE)) \
 	BUDGET_SLICE_NETLIST=$(FLAT_SLICE)/6_final.v BUDGET_SLICE_SPEF=$(FLAT_SLICE)/6_final.spef \
 	BUDGET_TOP_NETLIST=$(FLAT_TOP)/6_final.v BUDGET_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 		$(PNR_EXE) -exit -no_init scripts/port_budgets.tcl > $(BUDGETS)/$(1)-$(2).log 2>&1; \
@@ -346,11 +393,18 @@ slice-views-failures:
 		else failed=$$((failed + 1)); fi; \
 	done; echo "slice-views-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# every level from the sources to GDS, then sign-off and the project's own checks
-SIGNOFF_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
+# every level from the sources to GDS, then sign-off and the project's own
+# checks: those of each grade's layouts, run for both grades, then those of
+# the 1.25 GHz grade's base alone (the view comparison and the metal-only
+# stage) and the lockstep and rates benches of each grade
+GRADE_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
 	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top gating \
-	slice-spares slice-spares-failures slice-views-failures slice-metal-failures top-spares top-spares-failures \
-	top-slice-loads top-slice-loads-failures lockstep lockstep-failures lockstep-equiv rates rates-failures
+	slice-spares slice-spares-failures top-spares top-spares-failures top-slice-loads top-slice-loads-failures
+SIGNOFF_CHECKS := $(GRADE_CHECKS) slice-views-failures slice-metal-failures \
+	lockstep lockstep-failures lockstep-equiv rates rates-failures
+SIGNOFF_CHECKS_1024 := $(GRADE_CHECKS) gating-failures
+SIGNOFF_BENCHES_1024 := lockstep-1024 lockstep-1024-failures rates-1024 rates-1024-failures
+SIGNOFF_LEVELS := policer_slice_fast policer_top_fast policer_slice_1024 policer_top_1024
 
 .PHONY: scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top top-keepout top-drc-markers
 
@@ -388,9 +442,13 @@ top-strap-drop-both:
 # signoff/policer_top_fast.sources.toml; POWER_SOURCES_ARGS=--half-pitch and
 # another POWER_SOURCES write the array moved by half a pitch for a trial
 POWER_SOURCES ?= signoff/$(TOP_SIGNOFF_NAME).sources.toml
+# The derivative's bump rows are a tenth of the 203.58 um between the middles
+# of its two slice rows apart, so that the slice middles lie on bump rows.
+POWER_SOURCES_PITCH_fast :=
+POWER_SOURCES_PITCH_1024 := --pitch-y 20.358
 .PHONY: power-sources
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def $(POWER_SOURCES_ARGS) -o $(POWER_SOURCES)
+	$(PYTHON) scripts/power_sources.py $(FLAT_TOP)/6_final.def $(POWER_SOURCES_PITCH_$(GRADE)) $(POWER_SOURCES_ARGS) -o $(POWER_SOURCES)
 
 # The top's IR check with the bump array moved by half a pitch in x and y, so
 # that each slice's load line lies halfway between two rows of bumps. The trial
@@ -438,18 +496,22 @@ SIGNOFF_FLAGS ?=
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 ifneq ($(DRY_RUN),)
-signoff: synth
+signoff: synth synth-1024
 	@echo "make signoff runs, in this order:"
-	@echo "  make views (both levels from the sources to GDS and the hand-off views)"
-	@echo "  signoff run signoff/policer_slice_fast.toml $(SIGNOFF_FLAGS)"
-	@echo "  signoff run signoff/policer_top_fast.toml $(SIGNOFF_FLAGS)"
+	@echo "  make views (the 1.25 GHz grade's levels from the sources to GDS and the hand-off views)"
+	@echo "  make GRADE=1024 views (the same for the derivative with 1,024 children)"
+	@for level in $(SIGNOFF_LEVELS); do echo "  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)"; done
 	@echo "  make $(SIGNOFF_CHECKS)"
+	@echo "  make GRADE=1024 $(SIGNOFF_CHECKS_1024)"
+	@echo "  make $(SIGNOFF_BENCHES_1024)"
 else
-signoff: synth
+signoff: synth synth-1024
 	$(MAKE) views
+	$(MAKE) GRADE=1024 views
 	@failed=; \
-	signoff run signoff/policer_slice_fast.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_slice_fast"; \
-	signoff run signoff/policer_top_fast.toml $(SIGNOFF_FLAGS) || failed="$$failed policer_top_fast"; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for check in $(SIGNOFF_CHECKS_1024); do $(MAKE) GRADE=1024 $$check || failed="$$failed $$check(1024)"; done; \
+	for check in $(SIGNOFF_BENCHES_1024); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "all sign-off steps passed"
 endif

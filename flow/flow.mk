@@ -220,7 +220,8 @@ SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 # 1.4's relative margins around those figures.
 SPARE_LIMITS_fast :=
 SPARE_LIMITS_1024 := --groups 56:76 --share 2.6:4.4
-SPARE_CHECK = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_check.py $(addprefix --lef ,$(SPARE_LEFS)) $(SPARE_LIMITS_$(GRADE))
+SPARE_CHECK_ANY = $(PYTHON) $(LAYOUT_ROOT)/scripts/spare_check.py $(addprefix --lef ,$(SPARE_LEFS))
+SPARE_CHECK = $(SPARE_CHECK_ANY) $(SPARE_LIMITS_$(GRADE))
 SPARE_FAILURES = $(SLICE_WORK)/spare_failures
 
 slice-spares:

@@ -36,15 +36,30 @@ set slices [get_cells -filter "ref_name == policer_slice" u_slice*]
 set_timing_derate -early -cell_delay 0.95 $slices
 set_timing_derate -late -cell_delay 1.05 $slices
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
-if {[llength $srams] != 96} {
-  puts "FAIL srams: [llength $srams] SRAM instances found, 96 expected"
+if {[llength $srams] != $::env(FLAT_SRAMS)} {
+  puts "FAIL srams: [llength $srams] SRAM instances found, $::env(FLAT_SRAMS) expected"
   incr failures
 }
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # unannotated nets would be timed as ideal wires
-# A spare cell's open output drives no net, so it has nothing to annotate.
+# A spare cell's open output drives no net, and an SRAM output bit that
+# nothing reads (bits 63:56 of a parent map word) drives a net without loads,
+# so neither has anything to annotate.
+proc open_output {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net]
+  return [expr {[llength $loads] == 0 && [llength $ports] == 0}]
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -58,8 +73,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    if {[open_output $name]} {
       incr open
     } else {
       incr missing

@@ -13,17 +13,20 @@ proc finish {} {
 
 # Slice port groups of each mode, with the direction of their pins and the
 # share of the period outside the slice. The ring's hop takes 360 ps inside
-# for the inputs and 520 ps outside for the outputs at 800 ps.
-set groups(func) {
+# for the inputs and 520 ps outside for the outputs at 800 ps, and 380 ps
+# inside and 580 ps outside at the derivative's 889 ps.
+set ring_in_share $::env(BUDGET_RING_IN_PCT)
+set ring_out_share $::env(BUDGET_RING_OUT_PCT)
+set groups(func) [subst {
   descriptor_in input {desc_valid desc_child* desc_length* desc_color*} 60
   ready_verdict_out output {desc_ready verdict_*} 60
-  ring_in input {ring_in_*} 55
-  ring_out output {ring_out_*} 65
+  ring_in input {ring_in_*} $ring_in_share
+  ring_out output {ring_out_*} $ring_out_share
   time_base input {time_now*} 60
   reset input {rst_n} 60
   slice_id input {slice_id*} 60
   init_done output {init_done} 60
-}
+}]
 set groups(shift) {
   scan_in input {scan_in*} 60
   scan_out output {scan_out*} 60
@@ -89,7 +92,23 @@ if {$side eq "outside"} {
   set_timing_derate -late -cell_delay 1.10 $srams
 }
 
-# A spare cell's open output drives no net, so it has nothing to annotate.
+# A spare cell's open output drives no net, and an SRAM output bit that
+# nothing reads (bits 63:56 of a parent map word) drives a net without loads,
+# so neither has anything to annotate.
+proc open_output {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net]
+  return [expr {[llength $loads] == 0 && [llength $ports] == 0}]
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -101,8 +120,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+    if {![open_output $name]} {
       incr missing
     }
   }

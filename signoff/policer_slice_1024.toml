@@ -1,6 +1,7 @@
 include = "signoff/policer_slice_1024.limits.toml"
-# reading the whole RTL for the rtl check takes about 7 minutes
-patience = 4
+# reading the whole RTL for the rtl check takes over 12 minutes and about
+# 40 GB at 1,024 children
+patience = 10
 design = "designs/policer_slice_1024.json"
 
 [vars]

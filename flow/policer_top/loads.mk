@@ -17,7 +17,7 @@ export SLICE_LOAD_BUDGETS SLICE_LOAD_MARGIN SLICE_LOAD_BUFFER
 # the extracted top, the slice view that it was built on and the SS cells
 SLICE_LOADS_TOP ?= $(TOP_RESULTS)
 SLICE_LOADS_LIB ?= $(SLICE_RESULTS)/policer_slice_slow.lib
-SLICE_LOADS_SDC ?= $(addprefix $(LAYOUT_ROOT)/constraints/,policer_slice_func.sdc policer_slice_shift.sdc)
+SLICE_LOADS_SDC ?= $(addprefix $(LAYOUT_ROOT)/constraints/,$(SLICE_LEVEL)_func.sdc $(SLICE_LEVEL)_shift.sdc)
 SLICE_LOADS_CELL_LIBS = $(foreach vt,R L SL,$(foreach family,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_2*)))
 SLICE_LOADS_FAILURES ?= $(TOP_WORK)/slice_loads_failures

@@ -2,8 +2,12 @@
 
 # spare groups of the routed top, or of the layout that TOP_SPARES_DEF names
 TOP_SPARES_DEF ?= $(TOP_RESULTS)/6_final.def
-TOP_SPARE_CHECK = $(SPARE_CHECK) --lef $(SLICE_RESULTS)/policer_slice.lef --prefix top_spare_ \
-	--groups 115:150 --share 6:14 --dont-touch
+# The derivative's top has 155 groups in 11.85% of its cell area, and its
+# bounds keep release 1.4's relative margins around those figures.
+TOP_SPARE_LIMITS_fast := --groups 115:150 --share 6:14
+TOP_SPARE_LIMITS_1024 := --groups 131:171 --share 6.9:16
+TOP_SPARE_CHECK = $(SPARE_CHECK_ANY) --lef $(SLICE_RESULTS)/policer_slice.lef --prefix top_spare_ \
+	$(TOP_SPARE_LIMITS_$(GRADE)) --dont-touch
 TOP_SPARE_FAILURES = $(TOP_WORK)/spare_failures
 
 top-spares:
