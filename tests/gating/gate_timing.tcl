@@ -60,10 +60,14 @@ proc source_of {pin} {
   }
 }
 
-# the gates of the SRAM clock pins, one for each pin
+# The gates of the SRAM clock pins, one for each pin. Those of the map's
+# copies lie in u_parent_map.g_sram, while the map's flop banks at 512
+# children have gates of their own that drive no macro.
 set gates {}
 foreach cell [get_cells *] {
-  if {[string match ICG* [get_property $cell ref_name]] && [string match u_memory.* [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  if {[string match ICG* [get_property $cell ref_name]]
+      && ([string match u_memory.* $name] || [string match u_parent_map.g_sram.* $name])} {
     lappend gates $cell
   }
 }

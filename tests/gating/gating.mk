@@ -1,25 +1,47 @@
 .PHONY: gating gating-formal gating-slice gating-sizes gating-bench gating-timing gating-scan gating-failures
+.PHONY: gating-1024 gating-1024-failures
 
-GATING_OUT ?= build/gating
+# The checks take the levels of GRADE: the 1.25 GHz grade's slice with 512
+# children (fast) or the derivative's with 1,024 (1024), each with its own
+# listing, macros, constraints, routed layout and output folder.
+GATING_OUT_fast := build/gating
+GATING_OUT_1024 := build/gating-1024
+GATING_RESULTS_fast := build/policer_slice/results/asap7/policer_slice/base
+GATING_RESULTS_1024 := build/policer_slice_1024/results/asap7/policer_slice/base
+GATING_PINS_fast := 18
+GATING_PINS_1024 := 34
+GATING_SIZES_fast := 256 1024
+GATING_SIZES_1024 := 256 512
+
+GATING_OUT ?= $(GATING_OUT_$(GRADE))
 GATING_RTL ?= rtl
 GATING_THREADS ?= 4
-GATING_PINS ?= 18
-GATING_SIZES ?= 256 1024
-GATING_RESULTS ?= build/policer_slice/results/asap7/policer_slice/base
+GATING_PINS ?= $(GATING_PINS_$(GRADE))
+GATING_SIZES ?= $(GATING_SIZES_$(GRADE))
+GATING_RESULTS ?= $(GATING_RESULTS_$(GRADE))
 GATING_NETLIST ?= $(GATING_RESULTS)/6_final.v
 GATING_SPEF ?= $(GATING_RESULTS)/6_final.spef
+GATING_SDC ?= constraints/$(SLICE_LEVEL)_func.sdc
 GATING_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	-j $(GATING_THREADS)
+	-j $(GATING_THREADS) $(addprefix -D,$(GATING_DEFINES))
 
-gating_design_files = $(patsubst rtl/%,$(GATING_RTL)/%,$(shell $(PYTHON) -c 'import json, sys; \
-	print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
-gating_slice_files = $(call gating_design_files,policer_slice)
-gating_top_files = $(call gating_design_files,policer_top)
+gating_listing = $(shell $(PYTHON) -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
+gating_design_files = $(patsubst rtl/%,$(GATING_RTL)/%,$(call gating_listing,$(1),["files"]))
+gating_slice_files = $(call gating_design_files,$(SLICE_LEVEL))
+gating_top_files = $(call gating_design_files,$(TOP_LEVEL))
 gating_checks = tests/gating/gating_checks.sv tests/gating/gating_bind.sv
 
+# the listing's macros, and the number of children that they or the package set
+GATING_DEFINES ?= $(call gating_listing,$(SLICE_LEVEL),.get("defines", []))
+GATING_CHILDREN = $(or $(patsubst POLICER_CHILDREN=%,%,$(filter POLICER_CHILDREN=%,$(GATING_DEFINES))),\
+	$(shell sed -n 's/^.define POLICER_CHILDREN \([0-9]*\)$$/\1/p' $(GATING_RTL)/policer_pkg.sv))
+GATING_MAP_IN_SRAM = $(shell [ "$(GATING_CHILDREN)" -gt 512 ] && echo 1)
+
 # the sign-off bench's runs, with the plusargs of a run joined by commas
-GATING_RUNS ?= $(shell $(PYTHON) -c 'import json; \
-	print(" ".join(run.replace(" ", ",") for run in json.load(open("designs/policer_slice.json"))["bench"]["plusargs"]))')
+GATING_RUNS ?= $(shell $(PYTHON) -c 'import json, sys; \
+	print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	designs/$(SLICE_LEVEL).json)
 
 # a step's closing line, and its failure when the line is missing or counts a failure
 # $(call gating_close,step,log,seconds)
@@ -31,21 +53,30 @@ endef
 
 gating: gating-formal gating-slice gating-sizes gating-bench gating-timing gating-scan
 
+gating-1024:
+	$(MAKE) --no-print-directory gating GRADE=1024
+
+gating-1024-failures:
+	$(MAKE) --no-print-directory gating-failures GRADE=1024
+
 # Every macro enable implies its gate's enable, and every write gate opens
 # exactly on its write, in every state after one edge with any inputs. The
-# meter, ages and parent map are cut to free outputs, and the macros to their
-# pins. The covers show each gate open with and without an access and closed.
+# meter and ages are cut to free outputs, the parent map too while it is held
+# in flops, and the macros to their pins. The covers show each gate open with
+# and without an access and closed.
 GATING_FORMAL = $(GATING_OUT)/formal
 gating_formal_files = $(gating_slice_files) tb/clock_gate_model.sv tests/gating/gating_macro_stubs.sv $(gating_checks) \
 	tests/gating/gating_formal.sv
+gating_formal_cut = policer_meter policer_slice_ages $(if $(GATING_MAP_IN_SRAM),,policer_slice_parent_map) ICGx1_ASAP7_75t_R
 
 gating-formal:
 	@rm -rf $(GATING_FORMAL) && mkdir -p $(GATING_FORMAL)
-	@sed -e 's|@SOURCES@|$(notdir $(gating_formal_files))|' tests/gating/gating.sby.in > $(GATING_FORMAL)/gating.sby
+	@sed -e 's|@SOURCES@|$(notdir $(gating_formal_files))|' -e 's|@DEFINES@|$(addprefix -D ,FORMAL $(GATING_DEFINES))|' \
+		-e 's|@CUT@|$(addprefix --blackboxed-module ,$(gating_formal_cut))|' tests/gating/gating.sby.in > $(GATING_FORMAL)/gating.sby
 	@printf '%s\n' $(abspath $(gating_formal_files)) >> $(GATING_FORMAL)/gating.sby
 	@start=$$(date +%s); \
-	assert_line=$$(grep -n 'if (macro_enable) assert (gate_enable);' tests/gating/gating_checks.sv | cut -d: -f1); \
-	cover_line=$$(grep -n 'cover (macro_enable);' tests/gating/gating_checks.sv | cut -d: -f1); \
+	assert_line=$$(grep -nF 'if (macro_enable) (* keep *) assert (gate_enable);' tests/gating/gating_checks.sv | cut -d: -f1); \
+	cover_line=$$(grep -nF '(* keep *) cover (macro_enable);' tests/gating/gating_checks.sv | cut -d: -f1); \
 	cd $(GATING_FORMAL) && timeout 600 sby -f gating.sby prove cover > sby.log 2>&1; \
 	passed=0; failed=0; \
 	for task in prove:assert:$$assert_line cover:cover:$$cover_line; do \
@@ -75,18 +106,17 @@ gating-slice: $(GATING_SLICE)/Vgating_slice_tb
 	grep -E '^(PASS|FAIL) |^- gating' $(GATING_SLICE)/run.log; \
 	$(call gating_close,slice,$(GATING_SLICE)/run.log,$$(( $$(date +%s) - start )))
 
-# the proof and the slice testbench on copies of the RTL that differ in
-# CHILDREN alone, with three clock pins for each child bank
+# the proof and the slice testbench at other sizes by the children macro,
+# with three clock pins for each child bank and six for the parent banks,
+# and above 512 children four for the map's copies
 gating-sizes:
 	@for children in $(GATING_SIZES); do \
-		copy=$(GATING_OUT)/sizes/$$children; rm -rf $$copy && mkdir -p $$copy && cp -r $(GATING_RTL) $$copy/rtl; \
-		sed -i -e "s/^\(.define POLICER_CHILDREN \)[0-9]*$$/\1$$children/" $$copy/rtl/policer_pkg.sv; \
-		grep -q "^.define POLICER_CHILDREN $$children$$" $$copy/rtl/policer_pkg.sv || exit 1; \
-		pins=$$(( 3 * children / 128 + 6 )); \
-		$(MAKE) --no-print-directory gating-formal gating-slice GATING_OUT=$$copy GATING_RTL=$$copy/rtl GATING_PINS=$$pins \
-			> $$copy/checks.log 2>&1; status=$$?; \
-		grep -E '^gating (formal|slice):' $$copy/checks.log | sed "s/^/children $$children: /"; \
-		if [ $$status -ne 0 ]; then grep -E '^(- gating )?FAIL' $$copy/checks.log | head -n 5; exit 1; fi; \
+		out=$(GATING_OUT)/sizes/$$children; rm -rf $$out && mkdir -p $$out; \
+		pins=$$(( 3 * children / 128 + 6 )); [ $$children -gt 512 ] && pins=$$(( pins + 4 )); \
+		$(MAKE) --no-print-directory gating-formal gating-slice GATING_OUT=$$out GATING_DEFINES=POLICER_CHILDREN=$$children \
+			GATING_PINS=$$pins > $$out/checks.log 2>&1; status=$$?; \
+		grep -E '^gating (formal|slice):' $$out/checks.log | sed "s/^/children $$children: /"; \
+		if [ $$status -ne 0 ]; then grep -E '^(- gating )?FAIL' $$out/checks.log | head -n 5; exit 1; fi; \
 	done
 
 # the locked testbench with the checkers bound into every RAM wrapper
@@ -124,7 +154,7 @@ gating-timing:
 	for corner in slow fast; do \
 		checks='$(GATING_CHECKS_slow)'; [ $$corner = fast ] && checks='$(GATING_CHECKS_fast)'; \
 		GATING_CORNER=$$corner GATING_CHECKS="$$checks" GATING_GATES=$(GATING_PINS) GATING_NETLIST=$(GATING_NETLIST) \
-		GATING_SPEF=$(GATING_SPEF) GATING_SDC=constraints/policer_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+		GATING_SPEF=$(GATING_SPEF) GATING_SDC=$(GATING_SDC) FLOW_HOME=$(FLOW_HOME) \
 			timeout 600 $(STA_EXE) -threads $(GATING_THREADS) -exit -no_init tests/gating/gate_timing.tcl \
 			> $(GATING_TIMING)/$$corner.log 2>&1; status=$$?; \
 		grep -E '^(slow|fast) +gates|^(PASS|FAIL) ' $(GATING_TIMING)/$$corner.log; \
@@ -144,7 +174,8 @@ gating-scan:
 	$(MAKE) --no-print-directory scan-shift LEVEL=policer_slice NETSIM_STAGE=6_final NETSIM_ROOT=$(GATING_OUT)/netsim \
 		NETSIM_RESULTS_policer_slice=$(GATING_RESULTS) NETSIM_THREADS=$(GATING_THREADS)
 	@test -s $(GATING_SCAN_NETLIST) || { echo "FAIL missing $(GATING_SCAN_NETLIST)"; exit 1; }
-	@printf '%s\n' $(NETSIM_CELL_MODELS) models/*.sv $(GATING_SCAN_NETLIST) \
+	@$(PYTHON) tests/gating/scan_pins.py $(GATING_CHILDREN) $(GATING_SCAN)/gating_scan_pins.svh
+	@printf '%s\n' +incdir+$(GATING_SCAN) $(NETSIM_CELL_MODELS) models/*.sv $(GATING_SCAN_NETLIST) \
 		tests/netsim/policer_slice_netsim.sv tests/gating/gating_scan_tb.sv > $(GATING_SCAN)/files.f
 	@start=$$(date +%s); \
 	$(call simulate,gating_scan_tb,$(GATING_SCAN)/files.f,$(GATING_SCAN)/sim.log); \
@@ -156,9 +187,18 @@ gating-scan:
 # read clock taken around its gate, and with the tracker's hold of a refresh in
 # the cycle after it issued taken away, which the refresh's gate relies on, and
 # copies of the routed netlist with one enable late and one test enable tied
-# low.
+# low. Where the map is in SRAM, the lookup copy's read gate is narrowed and
+# the map's write gates miss the init sweep, and the netlist's bad gates are
+# those of the map.
 GATING_FAILURES = $(GATING_OUT)/failures
-GATING_LATE_GATE := u_memory.g_child_bank[0].u_state.u_write_gate.u_gate
+GATING_LATE_GATE_fast := u_memory.g_child_bank[0].u_state.u_write_gate.u_gate
+GATING_LATE_GATE_1024 := u_parent_map.g_sram.u_lookup.u_read_gate.u_gate
+GATING_TIED_GATE_fast := u_memory.g_child_bank[0].u_state.u_write_gate.u_gate
+GATING_TIED_GATE_1024 := u_parent_map.g_sram.u_copy.u_write_gate.u_gate
+GATING_LATE_GATE := $(GATING_LATE_GATE_$(GRADE))
+GATING_TIED_GATE := $(GATING_TIED_GATE_$(GRADE))
+GATING_FAILURE_RUNS = $(filter +test=contention +test=contention$(comma)% +test=reset +test=reset$(comma)%,$(GATING_RUNS))
+GATING_FAILURE_CASES = $(if $(GATING_MAP_IN_SRAM),23,17)
 
 # $(call gating_mutant,name,file,sed expression)
 define gating_mutant
@@ -183,7 +223,7 @@ gating-failures:
 	$(call gating_mutant,refresh,policer_slice_issue.sv,s/^\( *\)| (refresh_child_bank & {CHILD_BANKS{refresh_candidate}});/\1;/)
 	$(call gating_expect_failure,refresh,gating-formal,GATING_RTL=$(GATING_FAILURES)/refresh/rtl)
 	$(call gating_expect_failure,refresh,gating-slice,GATING_RTL=$(GATING_FAILURES)/refresh/rtl)
-	$(call gating_expect_failure,refresh,gating-bench,GATING_RTL=$(GATING_FAILURES)/refresh/rtl GATING_RUNS='+test=contention +test=reset')
+	$(call gating_expect_failure,refresh,gating-bench,GATING_RTL=$(GATING_FAILURES)/refresh/rtl GATING_RUNS='$(GATING_FAILURE_RUNS)')
 	$(call gating_mutant,write,policer_ram_child_state.sv,s/\.enable(write_enable)$(comma)/.enable(write_enable \&\& !write_address[6])$(comma)/)
 	$(call gating_expect_failure,write,gating-formal,GATING_RTL=$(GATING_FAILURES)/write/rtl)
 	$(call gating_expect_failure,write,gating-slice,GATING_RTL=$(GATING_FAILURES)/write/rtl)
@@ -201,18 +241,31 @@ gating-failures:
 	$(call gating_mutant,tracker,policer_slice_tracker.sv,s/assign hold_refresh = refresh_issued || |/assign hold_refresh = |/)
 	$(call gating_expect_failure,tracker,gating-formal,GATING_RTL=$(GATING_FAILURES)/tracker/rtl)
 	$(call gating_expect_failure,tracker,gating-slice,GATING_RTL=$(GATING_FAILURES)/tracker/rtl)
+	$(if $(GATING_MAP_IN_SRAM),$(gating_map_failures))
 	@mkdir -p $(GATING_FAILURES)/late
 	@$(PYTHON) tests/gating/late_enable.py $(GATING_NETLIST) '$(GATING_LATE_GATE)' $(GATING_FAILURES)/late/6_final.v
 	$(call gating_expect_failure,late,gating-timing,GATING_NETLIST=$(GATING_FAILURES)/late/6_final.v)
 	@mkdir -p $(GATING_FAILURES)/tied
-	@perl -0pe 's/(\\\Q$(GATING_LATE_GATE)\E +\([^;]*?\.SE\()[^)]+\)/$${1}1\x27b0)/s' $(GATING_NETLIST) \
+	@perl -0pe 's/(\\\Q$(GATING_TIED_GATE)\E +\([^;]*?\.SE\()[^)]+\)/$${1}1\x27b0)/s' $(GATING_NETLIST) \
 		> $(GATING_FAILURES)/tied/6_final.v
-	@grep -A 4 -F '$(GATING_LATE_GATE) ' $(GATING_FAILURES)/tied/6_final.v | grep -q "SE(1'b0)"
+	@grep -A 4 -F '$(GATING_TIED_GATE) ' $(GATING_FAILURES)/tied/6_final.v | grep -q "SE(1'b0)"
 	$(call gating_expect_failure,tied,gating-timing,GATING_NETLIST=$(GATING_FAILURES)/tied/6_final.v)
 	@test -s $(GATING_OUT)/netsim/policer_slice/gates.v || $(MAKE) --no-print-directory gating-scan
-	@perl -0pe 's/(\\\Q$(GATING_LATE_GATE)\E +\([^;]*?\.SE\()[^)]+\)/$${1}1\x27b0)/s' \
+	@perl -0pe 's/(\\\Q$(GATING_TIED_GATE)\E +\([^;]*?\.SE\()[^)]+\)/$${1}1\x27b0)/s' \
 		$(GATING_OUT)/netsim/policer_slice/gates.v > $(GATING_FAILURES)/tied/gates.v
 	$(call gating_expect_failure,tied,gating-scan,GATING_SCAN_NETLIST=$(abspath $(GATING_FAILURES)/tied/gates.v) \
 		GATING_RESULTS=$(GATING_RESULTS))
 	@passed=$$(grep -c '^PASS' $(GATING_FAILURES)/results.txt); failed=$$(grep -c '^FAIL' $(GATING_FAILURES)/results.txt); \
-	echo "gating-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq 17 ]
+	echo "gating-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(GATING_FAILURE_CASES) ]
+
+# the bad inputs of the map's copies
+define gating_map_failures
+	$(call gating_mutant,lookup,policer_slice_parent_map.sv,s/\.read_clock_enable(pin_valid)$(comma)/.read_clock_enable(pin_valid \&\& !pin_child[3])$(comma)/)
+	$(call gating_expect_failure,lookup,gating-formal,GATING_RTL=$(GATING_FAILURES)/lookup/rtl)
+	$(call gating_expect_failure,lookup,gating-slice,GATING_RTL=$(GATING_FAILURES)/lookup/rtl)
+	$(call gating_expect_failure,lookup,gating-bench,GATING_RTL=$(GATING_FAILURES)/lookup/rtl GATING_RUNS='$(GATING_FAILURE_RUNS)')
+	$(call gating_mutant,sweep,policer_ram_parent_map.sv,s/\.enable(write_enable)$(comma)/.enable(write_enable \&\& !write_mask[63])$(comma)/)
+	$(call gating_expect_failure,sweep,gating-formal,GATING_RTL=$(GATING_FAILURES)/sweep/rtl)
+	$(call gating_expect_failure,sweep,gating-slice,GATING_RTL=$(GATING_FAILURES)/sweep/rtl)
+	$(call gating_expect_failure,sweep,gating-bench,GATING_RTL=$(GATING_FAILURES)/sweep/rtl GATING_RUNS='$(GATING_FAILURE_RUNS)')
+endef

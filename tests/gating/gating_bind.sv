@@ -69,3 +69,32 @@ bind policer_ram_parent_config gating_port_check #(.PORT(5)) u_gating_port (
   .macro_enable(u_macro.ce_in),
   .gated_clock(u_macro.clk)
 );
+
+// The lookup copy's read gate opens exactly on its reads, so the map's read
+// ports have no cover of a gate open without a read.
+bind policer_ram_parent_map gating_port_check #(.PORT(6), .MAP(1), .COVER_IDLE(0)) u_gating_read (
+  .clk(clk),
+  .scan_en(scan_en),
+  .gate_enable(u_read_gate.enable),
+  .gate_test(u_read_gate.test_enable),
+  .macro_enable(u_macro.ren_in),
+  .gated_clock(u_macro.rclk)
+);
+
+bind policer_ram_parent_map gating_port_check #(.PORT(7), .EXACT(1), .MAP(1)) u_gating_write (
+  .clk(clk),
+  .scan_en(scan_en),
+  .gate_enable(u_write_gate.enable),
+  .gate_test(u_write_gate.test_enable),
+  .macro_enable(u_macro.wen_in),
+  .gated_clock(u_macro.wclk)
+);
+
+bind policer_ram_parent_map gating_overlap_check #(.TABLE(2), .BITS(7), .MAP(1)) u_gating_overlap (
+  .clk(clk),
+  .scan_en(scan_en),
+  .read_enable(u_macro.ren_in),
+  .read_address(u_macro.raddr_in),
+  .write_enable(u_macro.wen_in),
+  .write_address(u_macro.waddr_in)
+);

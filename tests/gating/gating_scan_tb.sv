@@ -6,36 +6,16 @@
 module gating_scan_tb;
   import netsim_level::*;
 
-  localparam int PINS = 18;
   localparam int CAPTURES = 24;
   localparam int FILL = 1900;
-  localparam string PIN_NAMES[PINS] = '{
-    "g_child_bank[0].u_state/rclk",
-    "g_child_bank[0].u_state/wclk",
-    "g_child_bank[0].u_config/clk",
-    "g_child_bank[1].u_state/rclk",
-    "g_child_bank[1].u_state/wclk",
-    "g_child_bank[1].u_config/clk",
-    "g_child_bank[2].u_state/rclk",
-    "g_child_bank[2].u_state/wclk",
-    "g_child_bank[2].u_config/clk",
-    "g_child_bank[3].u_state/rclk",
-    "g_child_bank[3].u_state/wclk",
-    "g_child_bank[3].u_config/clk",
-    "g_parent_bank[0].u_state/rclk",
-    "g_parent_bank[0].u_state/wclk",
-    "g_parent_bank[0].u_config/clk",
-    "g_parent_bank[1].u_state/rclk",
-    "g_parent_bank[1].u_state/wclk",
-    "g_parent_bank[1].u_config/clk"
-  };
+
+  // the pins and their gates, written for the slice's number of children
+  `include "gating_scan_pins.svh"
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
-  logic [PINS-1:0] enable;
-  logic [PINS-1:0] pin;
   logic [PINS-1:0] rose = '0;
 
   netsim_dut dut (
@@ -49,43 +29,6 @@ module gating_scan_tb;
     .control(),
     .quiet()
   );
-
-  assign enable[0] = dut.dut.\u_memory.g_child_bank[0].u_state.u_read_gate.u_gate .ENA;
-  assign pin[0] = dut.dut.\u_memory.g_child_bank[0].u_state.u_macro .rclk;
-  assign enable[1] = dut.dut.\u_memory.g_child_bank[0].u_state.u_write_gate.u_gate .ENA;
-  assign pin[1] = dut.dut.\u_memory.g_child_bank[0].u_state.u_macro .wclk;
-  assign enable[2] = dut.dut.\u_memory.g_child_bank[0].u_config.u_gate.u_gate .ENA;
-  assign pin[2] = dut.dut.\u_memory.g_child_bank[0].u_config.u_macro .clk;
-  assign enable[3] = dut.dut.\u_memory.g_child_bank[1].u_state.u_read_gate.u_gate .ENA;
-  assign pin[3] = dut.dut.\u_memory.g_child_bank[1].u_state.u_macro .rclk;
-  assign enable[4] = dut.dut.\u_memory.g_child_bank[1].u_state.u_write_gate.u_gate .ENA;
-  assign pin[4] = dut.dut.\u_memory.g_child_bank[1].u_state.u_macro .wclk;
-  assign enable[5] = dut.dut.\u_memory.g_child_bank[1].u_config.u_gate.u_gate .ENA;
-  assign pin[5] = dut.dut.\u_memory.g_child_bank[1].u_config.u_macro .clk;
-  assign enable[6] = dut.dut.\u_memory.g_child_bank[2].u_state.u_read_gate.u_gate .ENA;
-  assign pin[6] = dut.dut.\u_memory.g_child_bank[2].u_state.u_macro .rclk;
-  assign enable[7] = dut.dut.\u_memory.g_child_bank[2].u_state.u_write_gate.u_gate .ENA;
-  assign pin[7] = dut.dut.\u_memory.g_child_bank[2].u_state.u_macro .wclk;
-  assign enable[8] = dut.dut.\u_memory.g_child_bank[2].u_config.u_gate.u_gate .ENA;
-  assign pin[8] = dut.dut.\u_memory.g_child_bank[2].u_config.u_macro .clk;
-  assign enable[9] = dut.dut.\u_memory.g_child_bank[3].u_state.u_read_gate.u_gate .ENA;
-  assign pin[9] = dut.dut.\u_memory.g_child_bank[3].u_state.u_macro .rclk;
-  assign enable[10] = dut.dut.\u_memory.g_child_bank[3].u_state.u_write_gate.u_gate .ENA;
-  assign pin[10] = dut.dut.\u_memory.g_child_bank[3].u_state.u_macro .wclk;
-  assign enable[11] = dut.dut.\u_memory.g_child_bank[3].u_config.u_gate.u_gate .ENA;
-  assign pin[11] = dut.dut.\u_memory.g_child_bank[3].u_config.u_macro .clk;
-  assign enable[12] = dut.dut.\u_memory.g_parent_bank[0].u_state.u_read_gate.u_gate .ENA;
-  assign pin[12] = dut.dut.\u_memory.g_parent_bank[0].u_state.u_macro .rclk;
-  assign enable[13] = dut.dut.\u_memory.g_parent_bank[0].u_state.u_write_gate.u_gate .ENA;
-  assign pin[13] = dut.dut.\u_memory.g_parent_bank[0].u_state.u_macro .wclk;
-  assign enable[14] = dut.dut.\u_memory.g_parent_bank[0].u_config.u_gate.u_gate .ENA;
-  assign pin[14] = dut.dut.\u_memory.g_parent_bank[0].u_config.u_macro .clk;
-  assign enable[15] = dut.dut.\u_memory.g_parent_bank[1].u_state.u_read_gate.u_gate .ENA;
-  assign pin[15] = dut.dut.\u_memory.g_parent_bank[1].u_state.u_macro .rclk;
-  assign enable[16] = dut.dut.\u_memory.g_parent_bank[1].u_state.u_write_gate.u_gate .ENA;
-  assign pin[16] = dut.dut.\u_memory.g_parent_bank[1].u_state.u_macro .wclk;
-  assign enable[17] = dut.dut.\u_memory.g_parent_bank[1].u_config.u_gate.u_gate .ENA;
-  assign pin[17] = dut.dut.\u_memory.g_parent_bank[1].u_config.u_macro .clk;
 
   for (genvar index = 0; index < PINS; index++) begin : g_pins
     always @(posedge pin[index]) rose[index] = 1'b1;
@@ -189,10 +132,10 @@ module gating_scan_tb;
     open_in_capture = 0;
     closed_in_capture = 0;
     for (int index = 0; index < PINS; index++) begin
-      open_in_capture += opened[index] >= 128;
+      open_in_capture += SWEEP_PINS[index] && opened[index] >= 128;
       closed_in_capture += closed[index] > 0;
     end
-    check("functional_follows_enable", open_in_capture == PINS && closed_in_capture == PINS,
+    check("functional_follows_enable", open_in_capture == SWEEP_COUNT && closed_in_capture == PINS,
           $sformatf("(%0d pins open for the sweep, %0d closed after it)", open_in_capture, closed_in_capture));
 
     for (int index = 0; index < PINS; index++) begin

@@ -8,6 +8,7 @@ module gating_slice_tb;
 
   localparam int TRAFFIC_CYCLES = 20000;
   localparam int RESETS = 9;
+  localparam bit MAP_IN_SRAM = gating_totals::MAP_IN_SRAM;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -159,8 +160,50 @@ module gating_slice_tb;
     end
   end
 
-  // gate enables of the gated slice, in the order of the macro clock pins
-  localparam int GATES = 3 * CHILD_BANKS + 6;
+  // The sweep writes field k of map word w with parent {w[3:0], k}, and
+  // leaves the unused top byte zero.
+  int unswept_words = 0;
+  int copy_words = 0;
+
+  function automatic logic [63:0] reset_map_word(int word);
+    logic [63:0] value;
+    value = '0;
+    for (int field = 0; field < 8; field++) value[7 * field +: 7] = {4'(word), 3'(field)};
+    return value;
+  endfunction
+
+  if (MAP_IN_SRAM) begin : g_map_tables
+    always @(fill_tables) begin
+      for (int word = 0; word < 128; word++) begin
+        logic [63:0] lookup_word;
+        logic [63:0] copy_word;
+        lookup_word = random_word();
+        copy_word = random_word();
+        gated.u_parent_map.g_sram.u_lookup.u_macro.memory[word] = lookup_word;
+        gated.u_parent_map.g_sram.u_copy.u_macro.memory[word] = copy_word;
+        open.u_parent_map.g_sram.u_lookup.u_macro.memory[word] = lookup_word;
+        open.u_parent_map.g_sram.u_copy.u_macro.memory[word] = copy_word;
+      end
+    end
+    always @(count_tables) begin
+      for (int word = 0; word < 128; word++) begin
+        if (gated.u_parent_map.g_sram.u_lookup.u_macro.memory[word] != reset_map_word(word)) unswept_words++;
+        if (gated.u_parent_map.g_sram.u_copy.u_macro.memory[word] != reset_map_word(word)) unswept_words++;
+        if (gated.u_parent_map.g_sram.u_lookup.u_macro.memory[word]
+            != open.u_parent_map.g_sram.u_lookup.u_macro.memory[word]) differing_words++;
+        if (gated.u_parent_map.g_sram.u_copy.u_macro.memory[word]
+            != open.u_parent_map.g_sram.u_copy.u_macro.memory[word]) differing_words++;
+        if (gated.u_parent_map.g_sram.u_lookup.u_macro.memory[word]
+            != gated.u_parent_map.g_sram.u_copy.u_macro.memory[word]) copy_words++;
+      end
+    end
+  end
+
+  // gate enables of the gated slice, in the order of the macro clock pins,
+  // and those that the sweep opens: all but the map's read gates
+  localparam int MAP_GATES = MAP_IN_SRAM ? 4 : 0;
+  localparam int GATES = 3 * CHILD_BANKS + 6 + MAP_GATES;
+  localparam logic [GATES-1:0] SWEEP_GATES = MAP_IN_SRAM ? {4'b1010, {GATES - 4{1'b1}}} : '1;
   logic [GATES-1:0] gate_open;
 
   for (genvar bank = 0; bank < CHILD_BANKS; bank++) begin : g_child_gates
@@ -173,6 +216,12 @@ module gating_slice_tb;
     assign gate_open[3 * CHILD_BANKS + 3 * bank + 1] = gated.u_memory.g_parent_bank[bank].u_state.u_write_gate.enable;
     assign gate_open[3 * CHILD_BANKS + 3 * bank + 2] = gated.u_memory.g_parent_bank[bank].u_config.u_gate.enable;
   end
+  if (MAP_IN_SRAM) begin : g_map_gates
+    assign gate_open[GATES - 4] = gated.u_parent_map.g_sram.u_lookup.u_read_gate.enable;
+    assign gate_open[GATES - 3] = gated.u_parent_map.g_sram.u_lookup.u_write_gate.enable;
+    assign gate_open[GATES - 2] = gated.u_parent_map.g_sram.u_copy.u_read_gate.enable;
+    assign gate_open[GATES - 1] = gated.u_parent_map.g_sram.u_copy.u_write_gate.enable;
+  end
 
   // cycles of the sweep with a gate closed, and cycles after it with each gate closed
   int sweep_cycles = 0;
@@ -183,20 +232,20 @@ module gating_slice_tb;
   always @(posedge clk) begin
     if (gated.reset_n && gated.init_active) begin
       sweep_cycles++;
-      if (gate_open != '1) sweep_closed++;
+      if ((gate_open & SWEEP_GATES) != SWEEP_GATES) sweep_closed++;
     end
     if (after_sweep) begin
       for (int gate = 0; gate < GATES; gate++) if (!gate_open[gate]) closed_after[gate]++;
     end
   end
 
-  // ring requests of the four memory tables that issued, and the responses seen
-  int ring_requests[4];
+  // ring requests of the memory tables that issued, and the responses seen
+  int ring_requests[5];
   int ring_responses = 0;
   logic [63:0] last_response;
 
   always @(posedge clk) begin
-    if (gated.issue_ring && gated.request_table < 4) ring_requests[gated.request_table]++;
+    if (gated.issue_ring && gated.request_table < 5) ring_requests[gated.request_table]++;
     if (gated_out.ring_out_valid && gated_out.ring_out_kind) begin
       ring_responses++;
       last_response = gated_out.ring_out_data;
@@ -250,9 +299,13 @@ module gating_slice_tb;
         logic [3:0] table_id;
         int index;
         table_id = 4'(draw[33:32]);
-        index = table_id < 2 ? bank * 128 + int'(draw[38:36]) : (bank % 2) * 64 + int'(draw[38:36]);
+        // the map's copies are read and written beside the lookups of the same word
+        if (MAP_IN_SRAM && draw[35:34] == 2'd0) table_id = TABLE_PARENT_MAP;
+        index = table_id < 2 || table_id == TABLE_PARENT_MAP ? bank * 128 + int'(draw[38:36])
+                                                            : (bank % 2) * 64 + int'(draw[38:36]);
         ring_in_valid <= 1'b1;
-        ring_in_opcode <= (table_id == TABLE_CHILD_CONFIG || table_id == TABLE_PARENT_CONFIG) ? 2'(draw[40]) : OPCODE_READ;
+        ring_in_opcode <= (table_id == TABLE_CHILD_CONFIG || table_id == TABLE_PARENT_CONFIG
+                           || table_id == TABLE_PARENT_MAP) ? 2'(draw[40]) : OPCODE_READ;
         ring_in_table <= table_id;
         ring_in_index <= 16'(index);
         ring_in_data <= random_word();
@@ -283,12 +336,18 @@ module gating_slice_tb;
   endtask
 
   task automatic check_tables(string name);
+    string detail;
     nonzero_words = 0;
     differing_words = 0;
+    unswept_words = 0;
     ->count_tables;
     #0.01;
-    verdict(name, nonzero_words == 0 && differing_words == 0,
-            $sformatf("(%0d words not zero, %0d differ from the reference)", nonzero_words, differing_words));
+    detail = $sformatf("(%0d words not zero, %0d differ from the reference)", nonzero_words, differing_words);
+    if (MAP_IN_SRAM) begin
+      detail = $sformatf("(%0d words not zero, %0d map words not the reset map, %0d differ from the reference)",
+                         nonzero_words, unswept_words, differing_words);
+    end
+    verdict(name, nonzero_words == 0 && unswept_words == 0 && differing_words == 0, detail);
   endtask
 
   // what the pipeline holds when the slice's own reset falls
@@ -366,14 +425,32 @@ module gating_slice_tb;
     end
     for (int bank = 0; bank < CHILD_BANKS; bank++) traffic(TRAFFIC_CYCLES / CHILD_BANKS, bank, 1);
     repeat (40) next_cycle();
-    verdict("ring_beside_descriptors", ring_requests[0] > 0 && ring_requests[1] > 0 && ring_requests[2] > 0
-            && ring_requests[3] > 0, $sformatf("(requests to child config %0d, child state %0d, parent config %0d, parent state %0d)",
-            ring_requests[0], ring_requests[1], ring_requests[2], ring_requests[3]));
-    verdict("read_and_write_one_edge", gating_totals::same_word[0] > 0 && gating_totals::other_word[0] > 0
-            && gating_totals::same_word[1] > 0 && gating_totals::other_word[1] > 0,
-            $sformatf("(child same word %0d, other word %0d, parent same word %0d, other word %0d)",
-            gating_totals::same_word[0], gating_totals::other_word[0], gating_totals::same_word[1],
-            gating_totals::other_word[1]));
+    if (!MAP_IN_SRAM) begin
+      verdict("ring_beside_descriptors", ring_requests[0] > 0 && ring_requests[1] > 0 && ring_requests[2] > 0
+              && ring_requests[3] > 0, $sformatf("(requests to child config %0d, child state %0d, parent config %0d, parent state %0d)",
+              ring_requests[0], ring_requests[1], ring_requests[2], ring_requests[3]));
+      verdict("read_and_write_one_edge", gating_totals::same_word[0] > 0 && gating_totals::other_word[0] > 0
+              && gating_totals::same_word[1] > 0 && gating_totals::other_word[1] > 0,
+              $sformatf("(child same word %0d, other word %0d, parent same word %0d, other word %0d)",
+              gating_totals::same_word[0], gating_totals::other_word[0], gating_totals::same_word[1],
+              gating_totals::other_word[1]));
+    end else begin
+      // In traffic the lookup copy is read and written at one edge, and the
+      // second copy never is, since the ring serves one request at a time.
+      verdict("ring_beside_descriptors", ring_requests[0] > 0 && ring_requests[1] > 0 && ring_requests[2] > 0
+              && ring_requests[3] > 0 && ring_requests[4] > 0 && gating_totals::accessed[8] > 0,
+              $sformatf("(requests to child config %0d, child state %0d, parent config %0d, parent state %0d, map %0d, map copy reads %0d)",
+              ring_requests[0], ring_requests[1], ring_requests[2], ring_requests[3], ring_requests[4],
+              gating_totals::accessed[8]));
+      verdict("read_and_write_one_edge", gating_totals::same_word[0] > 0 && gating_totals::other_word[0] > 0
+              && gating_totals::same_word[1] > 0 && gating_totals::other_word[1] > 0
+              && gating_totals::same_word[2] > 0 && gating_totals::other_word[2] > 0
+              && gating_totals::same_word[3] + gating_totals::other_word[3] == 0,
+              $sformatf("(child same word %0d, other word %0d, parent same word %0d, other word %0d, map lookup same word %0d, other word %0d, map copy %0d)",
+              gating_totals::same_word[0], gating_totals::other_word[0], gating_totals::same_word[1],
+              gating_totals::other_word[1], gating_totals::same_word[2], gating_totals::other_word[2],
+              gating_totals::same_word[3] + gating_totals::other_word[3]));
+    end
 
     // Reset at the pin during dense traffic, for one to three cycles. The
     // slice's own reset falls three cycles later, with a read in S2 and a
@@ -432,11 +509,17 @@ module gating_slice_tb;
   end
 
   task automatic check_tables_equal();
+    string detail;
     nonzero_words = 0;
     differing_words = 0;
+    copy_words = 0;
     ->count_tables;
     #0.01;
-    verdict("tables_match_reference", differing_words == 0, $sformatf("(%0d words differ)", differing_words));
+    detail = $sformatf("(%0d words differ)", differing_words);
+    if (MAP_IN_SRAM) begin
+      detail = $sformatf("(%0d words differ, %0d map words differ between the copies)", differing_words, copy_words);
+    end
+    verdict("tables_match_reference", differing_words == 0 && copy_words == 0, detail);
   endtask
 
   initial begin
