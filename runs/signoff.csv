@@ -1,4 +1,19 @@
 name,figure,value
+policer_slice_1024,bench_latency_cycles,10
+policer_slice_1024,bench_random_mdps,980.5
+policer_slice_1024,bench_throughput_mdps,1124.9
+policer_slice_1024,cell_area_um2,5612.47
+policer_slice_1024,core_area_um2,20957.5
+policer_slice_1024,die_area_um2,21283.3
+policer_slice_1024,excepted_endpoints,0
+policer_slice_1024,exceptions,2
+policer_slice_1024,hold_slack_ns,0.002073
+policer_slice_1024,period_ns,0.889
+policer_slice_1024,power_mw,76.1218
+policer_slice_1024,setup_slack_ns,0.015974
+policer_slice_1024,synth_cells,34147
+policer_slice_1024,timed_endpoints,25512
+policer_slice_1024,wire_length_um,367181
 policer_slice_fast,bench_latency_cycles,10
 policer_slice_fast,bench_random_mdps,1109.4
 policer_slice_fast,bench_throughput_mdps,1250
