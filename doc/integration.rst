@@ -374,3 +374,157 @@ top-taps``, ``make top-slice-loads``).
 
 Figures of the current build, and whether each level is signed off, are in the
 README and in ``runs/``.
+
+Derivative with 1,024 children
+------------------------------
+
+Release 1.5 adds the derivative ``policer_top_1024``, which contains eight
+copies of ``policer_slice_1024`` and runs at 889 ps (Revision 1.5 of the
+specification). Its ports are those of release 1.4, with child buses of 10
+bits. The figures below come from its first full pass (first-pass-1-5).
+
+Die, pins and keep-out
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the floorplan and pin edges of release 1.4. The die is
+623.376 by 415.800 um, and each slice is 111.024 by 191.700 um with its core at
+0.54 to 110.484 um by 0.54 to 191.160 um. A slice has 264 signal pins on M5
+along its north edge, in the order of release 1.4 with ``desc_child[9]`` at
+the east end of its bus. The keep-out is 111.024 by 201.960 um, from the south
+edge at x = 133.200 to 244.224 um, centred at 0.303 of the die width. It is
+free of cells and of signal routing on M1 to M7, and M8 and M9 cross it with
+power.
+
+The die's port budgets are the requirements' at 889 ps, as in release 1.3.
+Descriptor inputs arrive at most 400 ps after the clock edge at the pin,
+``desc<p>_ready`` and the verdicts have 445 ps outside, and the configuration
+stream, ``rst_n`` and the scan ports in ``func`` have 355 ps either way. Every
+port has a driver of ``BUFx2_ASAP7_75t_R`` strength and a 5 fF load in the
+constraints. The top's sign-off timing meets them, with +83.1 ps of setup at
+SS over all its paths and +37.3 ps and +9.95 ps of hold at SS and FF.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Every slice port group but the ring keeps 40% of the period inside. The ring
+inputs get 380 ps inside and the ring outputs 580 ps outside, which leaves a
+hop 200 ps for the top's wire and buffers (specification, Port budgets of the
+derivative). The top resizes the buffers of every ring hop towards 190 ps,
+10 ps under that, and the longest hop (slice 1 to slice 3) reached 191.0 ps
+after routing. Both sides count from the mean late clock arrival at the
+registers of the slice concerned, as described under Per-slice budgets, and
+``make GRADE=1024 port-budgets`` prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Inside reached (ps)
+     - Outside reached (ps)
+     - Load budget (fF)
+   * - Descriptor inputs
+     - 341.7 of 356
+     - 297.8 of 533
+     -
+   * - ``desc_ready`` and ``verdict_*`` outputs
+     - 244.2 of 356
+     - 445.7 of 533
+     - 20
+   * - Ring inputs
+     - 350.3 of 380
+     - 336.7 of 509
+     -
+   * - Ring outputs
+     - 202.5 of 309
+     - 527.4 of 580
+     - 20
+   * - Time base
+     - 239.3 of 356
+     - 515.5 of 533
+     -
+   * - Reset
+     - 219.9 of 356
+     - 210.6 of 533
+     -
+   * - Slice number
+     - 231.7 of 356
+     - tied to constants
+     -
+   * - ``init_done``
+     - 223.3 of 356
+     - 446.3 of 533
+     - 20
+   * - ``scan_in`` in ``shift``
+     - 206.4 of 4,000
+     - 5,436.3 of 6,000
+     -
+   * - ``scan_out`` in ``shift``
+     - 197.4 of 4,000
+     - 5,748.4 of 6,000
+     - 16
+
+The closest are the descriptor inputs inside (14.3 ps left at
+``desc_valid``), the time base outside (17.5 ps at slice 1) and the ring inputs
+inside (29.7 ps). The slice is signed off with its outputs at the load
+budgets of release 1.4, and the top must keep every slice output under them.
+On the routed top the largest loads are 17.1 fF on the 20 fF outputs
+(``u_slice4/ring_out_data[12]``) and 10.6 fF on ``scan_out``
+(``u_slice3/scan_out[0]``), as ``make GRADE=1024 top-slice-loads`` reads them.
+
+Clock and taps
+~~~~~~~~~~~~~~
+
+``clk`` enters mid-north and reaches one tap for each slice through the
+H-tree, under the clock limits of release 1.4. The tap report (``make
+GRADE=1024 top-taps``) gives each tap's arrival at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivative
+   * - Tap arrival at SS, from the top
+     - within 20 ps
+     - 213.7 to 217.7 ps
+   * - Tap arrival at FF, from the top
+     - within 20 ps
+     - 143.1 to 146.5 ps
+   * - Slice insertion, ``clk`` pin to the mean register, SS
+     - 250 ps
+     - 190.6 ps in the timing view, 216.2 ps by ``make slice-clocks``
+   * - Slice skew over its registers
+     - 80 ps
+     - 15.3 ps
+   * - SRAM clock pins against the mean register arrival, SS to FF
+     - 25 ps
+     - 2.2 to 16.5 ps after, slew at most 29.2 ps at SS
+   * - Insertion delay across both levels, flat timing
+     - 600 ps
+     - at most 453.4 ps at SS and 295.0 ps at FF
+   * - Skew across both levels, flat timing
+     - 100 ps
+     - 42.7 ps at SS and 38.3 ps at FF
+
+Power
+~~~~~
+
+A slice carries its supply on M1 and M2 rails and on 31 M5 straps a rail,
+0.408 um wide and 3.6 um apart, which are its supply pins. The top's grid and
+its stacks down to the slice straps are those of release 1.4. The top is fed
+from 14 um bumps 24 um apart in x and 20.358 um in y, VDD and VSS alternating,
+237 VDD and 238 VSS (written by ``make GRADE=1024 power-sources``). At the
+workload a slice draws 76.12 mW and its static IR drop is 0.178% (1.25 mV)
+against its 1% share, both estimates, since the SRAMs' views are typical only.
+A package with another bump map needs its own analysis, and the chip's supply
+must reach M9 from bumps no farther apart than this array.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make GRADE=1024 views`` writes the views of the derivative to
+``build/views-1024``, with the slice's in ``policer_slice``, the top's in
+``policer_top`` and the logs of the constraint views in ``logs``. The views
+are those of release 1.4 (see Hand-off views), made the same way from the
+derivative's layouts and from its constraints of ``func`` and ``shift``. The
+top's GDS contains the slice's.

@@ -1355,6 +1355,306 @@ The descriptor inputs keep 356 ps inside. That share must also hold
 the macro's 50 ps address setup with its 10% derate. Synthesis left that path
 231 ps of margin.
 
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline was fixed at its RTL freeze (rtl-freeze-1-5) by the
+rule of release 1.4, 52% starting utilization of the frozen netlist. Its
+4,569.4 um2 of cells and the 6,341.9 um2 of its 22 macros (at their LEF sizes)
+make 10,911.3 um2, which gives a core of 20,983 um2.
+
+Across the die lie five slots, four 12 um channels and two 10 um margins, and
+up it two rows, the central channel and two margins. A die of 1.5 to 1 then
+needs a slice of width ``w`` and height
+``h`` with ``5w + 68 = 1.5 (2h + 32)``, that is ``h = (5w + 20) / 3``. With a
+margin of 0.54 um around the core this gives a slice of 111.09 by 191.82 um
+and a core aspect of 1.734. The slice is rounded to the nearest 0.432 um in x,
+which keeps whole sites and M5 tracks, and to the nearest 0.54 um in y, two
+rows. The die is derived from the slice abstract as in release 1.4, rounded up
+to 0.432 um in x and 0.54 um in y. The channels and margins below are measured
+on the routed top (first-pass-1-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Slice (``DIE_AREA``)
+     - 111.024 by 191.700 um, 21,283.3 um2
+   * - Core (``CORE_AREA``)
+     - 0.54 to 110.484 um by 0.54 to 191.160 um, 20,957.5 um2, 52.1% used at
+       the floorplan
+   * - Die
+     - 623.376 by 415.800 um, 259,199.7 um2 (1.50 to 1)
+   * - Channels between columns
+     - 11.856, 11.856, 11.880 and 11.856 um
+   * - Central channel
+     - 11.880 um
+   * - Margins (west, east, south, north)
+     - 10.320, 10.488, 10.260 and 10.260 um
+
+The plan gave the slice as 109 by 183 um. Its netlist was estimated at about
+30,000 cells against the 34,169 of the frozen netlist, and its aspect of 1.67
+leaves the channels and margins out, which would give a die of about 1.55
+to 1.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slots, the pin edges and the mirroring of the slices are those of release
+1.4 (see Floorplan), with the keep-out in the south c1 slot and the top region
+at north c2.
+
+The slice holds 22 macros. Release 1.4's columns on the long edges would stack
+all eight child banks and a parent bank, 220.8 um of macros against a core of
+190.6 um. The state banks therefore stand at the long edges, and the
+configuration banks form two inner columns back to back at the middle, which
+is the shortest wall across the core (92 um). Each inner column faces its
+outer column across a channel, so every child bank faces the channel that
+holds the read logic of its side. The two map copies stand back to back at the
+middle under the 8 um band below the pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros, south to north
+     - Orientation
+     - x (um)
+     - Pins face
+   * - West outer, flush with the core edge
+     - child state banks 0 to 3 and parent state bank 0, at y = 0.58, 39.2,
+       77.8, 116.4 and 155.0 um
+     - MY
+     - 0.558
+     - the middle
+   * - West inner
+     - child configuration banks 0 and 1, a 20.8 um corridor, banks 2 and 3,
+       and parent configuration bank 0, at y = 0.58, 27.0, 69.7, 96.1 and
+       122.6 um
+     - R0
+     - 38.792 (parent bank 40.882)
+     - west
+   * - East inner, back to back with the west inner column
+     - child configuration banks 4 to 7 and parent configuration bank 1, at
+       the same heights
+     - MY
+     - 55.512
+     - east
+   * - East outer, flush with the core edge
+     - child state banks 4 to 7 and parent state bank 1
+     - R0
+     - 102.124
+     - the middle
+   * - Map copies, back to back under the pin band at y = 149.3 um
+     - second copy (west) and lookup copy (east)
+     - R0, MY
+     - 47.152, 55.512
+     - away from the middle
+
+Every pin edge faces a channel at least 26 um wide, and every row beside a
+macro is longer than 14 um, so that it holds its own taps. The macros keep the
+halos of release 1.4, and the gaps in a column are 4.86 um. The gaps in the
+wall hold soft placement blockages, which keep their tracks for wires across
+the wall but still take repair buffers.
+
+The bank select of S2 mixes east and west banks in its first level of gates,
+and the meter is placed west of the wall, so about 420 nets cross it. The gap
+above the second configuration bank of each side is therefore widened into a
+corridor of 20.8 um across the wall. Macros that stand back to back abut
+exactly. A sliver of 18 nm between their M4 obstructions, left by a shift of
+track phase, broke the M4 spacing rule at 117 places (first-pass-1-5).
+
+The lookup copy stands on the side of the ``desc_child`` pins, and its read
+address lies 26.5 um from them (the floorplan check allows 40 um). The pins
+drive that address and the copy's read gate directly (see Parent map in SRAM).
+
+All 264 signal pins are on the north edge on M5. They keep the order and
+places of release 1.4, which are those of release 1.1, scaled onto the new
+width, with ``clk`` at x = 56.604 um. ``desc_child[9]``, which release 1.4
+lacks, stands at the east end of its bus.
+
+The keep-out fills the south c1 slot from the die edge to the central channel,
+111.024 by 201.960 um at x = 133.200 to 244.224 um, centred at 0.303 of the
+die width. It has a hard placement blockage and routing obstructions on M1 to
+M7, and the routed top has no cell and no signal wire on M1 to M7 over it. The
+top region is 111.0 by 30.0 um at (256.1, 213.8) um, in the north slot above
+``u_slice3``, and holds 3,299 cells (1,203 um2).
+
+Clock of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock keeps the structure and the budgets of release 1.4 (see Clock) at
+889 ps. An H-tree of six matched stages of ``BUFx12f`` buffers feeds one tap
+for each slice, each slice builds its own tree from its tap, and the top's
+registers hang on trees from the H-tree's leaves that are balanced to the
+slices' mean register arrival. The wider slots give a half pitch of 61.17 um.
+The longest stage is the branch, 46 ps with 63 ps of slew at its end.
+
+Every H-tree buffer in the central channel stands on the row nearest the
+channel's middle that lies between two M8 straps. The stacks from M8 down to
+the slices' M5 straps block M6 under every M8 strap, and a double-width run on
+a row under an M8 strap was routed down to M4 and back at each stack. On a
+trial with a stand-in slice that made the west branch slow and spread the taps
+by 22.6 ps after global routing, and the row alone brought the spread to
+10.1 ps. The top's trees take LVT buffers, as the slice's tree does. With RVT
+buffers they were 198 to 345 ps deep, and one arrived 49 ps after the slice
+registers, which no delay chain at its root can take back (first-pass-1-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top, tap report and flat timing
+     - SS
+     - FF
+     - Limit
+   * - Tap arrival
+     - 213.7 to 217.7 ps
+     - 143.1 to 146.5 ps
+     -
+   * - Tap spread after the tree, after global routing, final
+     - 1.8, 7.2 and 4.1 ps
+     - 1.3, 6.1 and 3.4 ps
+     - 20 ps
+   * - Slice tree latency of the view
+     - 190.7 ps
+     - 119.8 ps
+     -
+   * - Slice register means
+     - 404.3 to 408.5 ps
+     - 262.9 to 266.4 ps
+     -
+   * - Top registers (4,199)
+     - 382.6 to 413.3 ps, mean 396.5 ps
+     - 239.7 to 270.4 ps
+     -
+   * - Insertion delay, tap report
+     - 413.3 ps
+     - 270.4 ps
+     - 600 ps
+   * - Skew across both levels, slice means
+     - 30.7 ps
+     - 30.7 ps
+     - 100 ps
+   * - Insertion delay over 48,903 clock pins, flat timing
+     - 410.7 to 453.4 ps
+     - 256.6 to 295.0 ps
+     - 600 ps
+   * - Skew, flat timing
+     - 42.7 ps
+     - 38.3 ps
+     - 100 ps
+
+The slice's tree is built without the hold checks of its inputs. Before the
+tree the input delays count from the clock source, not from the mean register
+arrival, and ``desc_valid`` and ``desc_child`` reach the lookup copy's read
+gate and address straight from their pins. To meet those hold checks the tree
+builder clocked the map copies about 115 ps early, and the first tree had
+136 ps of skew. Once the tree is built the constraints are read again, before
+any repair, so that hold is repaired against input delays that count from the
+mean register arrival. The tree has 317 buffers and a path depth of 6 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed slice tree (``make slice-clocks``)
+     - SS
+     - FF
+   * - Register insertion (5,566 registers)
+     - 207.7 to 222.9 ps, mean 216.2 ps
+     - 122.9 to 138.7 ps, mean 129.1 ps
+   * - Register skew
+     - 15.3 ps
+     - 15.8 ps
+   * - 34 macro clock pins against the register mean
+     - +5.3 to +16.5 ps
+     - +2.2 to +14.9 ps
+   * - Worst slew in the tree, at a clock pin
+     - 54.6 ps, 39.9 ps
+     - 43.7 ps, 22.7 ps
+
+``make slice-clocks`` counts the driving cell of the ``clk`` port, and the
+slice's timing view gives 190.6 ps from the pin at SS. Sign-off's clock check
+reads a latency of 196.8 ps, 14.5 ps of skew and 5.9 ps of port skew. A view
+of the placed slice has no tree, and the top's flow then takes
+``SLICE_CLOCK_LATENCY`` in its place, 188 ps, the routed slice's mean register
+insertion from its ``clk`` pin.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps release 1.4's M1 and M2 rails and its M5 straps of 0.408 um,
+0.096 um apart and 3.6 um between straps of a rail. The straps are centred on
+the wider core, 0.516 um from either edge, which gives 31 straps a rail. With
+release 1.4's offset one strap overhung the rail ends of the east macros, and
+its vias were dropped. The top's grid is that of release 1.4, with M5 in the
+channels, M8 and M9 over the die and the stacks down to the slice straps.
+
+The bumps keep the 14 um pads and the 24 um pitch in x of release 1.4. Their
+rows are 20.358 um apart, a tenth of the 203.58 um between the middles of the
+two slice rows, so that the middle of every slice lies on a row of bumps. An
+eighth, as in release 1.4, would be 25.4 um, over the 24 um to which the
+derivation under Power limits the rows. The array has 237 VDD and 238 VSS
+bumps in 25 columns and 19 rows.
+
+At the workload the slice draws 76.12 mW, 63.80 mW of it in the macros,
+against the project's goal of 100 mW for 22 macros. Its static IR drop is
+0.178% (1.25 mV), against its share of 1%. Both figures are estimates, since
+the SRAMs' views are typical only (first-pass-1-5).
+
+Port budgets reached by the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice port group meets its budget at SS on the routed levels (``make
+GRADE=1024 port-budgets``, first-pass-1-5). The inside figures are timed on the
+routed slice and the outside figures on the flat netlist of both levels, as the
+integration notes describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port group
+     - Inside reached (ps)
+     - Outside reached (ps)
+   * - Descriptor inputs
+     - 341.7 of 356
+     - 297.8 of 533
+   * - ``desc_ready`` and ``verdict_*``
+     - 244.2 of 356
+     - 445.7 of 533
+   * - Ring inputs
+     - 350.3 of 380
+     - 336.7 of 509
+   * - Ring outputs
+     - 202.5 of 309
+     - 527.4 of 580
+   * - Time base
+     - 239.3 of 356
+     - 515.5 of 533
+   * - Reset
+     - 219.9 of 356
+     - 210.6 of 533
+   * - Slice number
+     - 231.7 of 356
+     - tied to constants
+   * - ``init_done``
+     - 223.3 of 356
+     - 446.3 of 533
+   * - ``scan_in`` in ``shift``
+     - 206.4 of 4,000
+     - 5,436.3 of 6,000
+   * - ``scan_out`` in ``shift``
+     - 197.4 of 4,000
+     - 5,748.4 of 6,000
+
+The closest are the descriptor inputs inside, with 14.3 ps left at
+``desc_valid``, which enables the lookup copy's read, the time base outside
+(17.5 ps at ``time_now[3]`` of slice 1) and the ring inputs inside (29.7 ps at
+``ring_in_slice[2]``). The longest ring hop, from slice 1 to slice 3, takes
+191.0 ps of its 200 ps. The die's own port budgets are met in the top's
+sign-off timing, whose worst setup path (+83.1 ps at SS) ends at
+``u_config.cfg_out_data[11]``.
+
 Sizes
 -----
 

@@ -1377,6 +1377,155 @@ bucket of 10 ms. Each of the 32 result lines must be present.
    * - the fast mantissa of pipe 4 written 13 steps short
      - ``rate-480-pipe4-fast`` alone (-5.205%)
 
+SRAM clock gates at 1,024 children
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1024 gating`` (or ``make gating-1024``) runs the six parts of
+``make gating`` on ``policer_slice_1024`` with its design listing, its
+constraints, the twelve runs of its listing at 0.889 ns and its routed
+layout. The slice has 34 gated clock pins: the 30 of the release 1.2 wrappers
+of its 20 banks, and a read and a write pin on each copy of the parent map.
+The checkers are bound into ``policer_ram_parent_map`` as into the other
+wrappers, and a checker tells the second copy by its instance path. On the
+1.25 GHz grade ``make gating`` and ``make gating-failures`` give the result
+lines of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - At 1,024 children
+   * - ``gating-formal``
+     - 34 of 34 pins, 35 assertions and 77 covers. The parent map unit is
+       proved whole, with both wrappers, the write address, mask and data of
+       the sweep and of map writes, and the lookup's correction registers.
+       The meter and the ages are cut to free outputs, so the proof holds for
+       any value that they give, and the macros are cut to their pins. At 512
+       children the map stays cut, because its flop banks are clocked through
+       gates of their own, which the proof cannot take as clocks.
+   * - ``gating-sizes``
+     - 256 and 512 children, with 12 and 18 pins. The 1.25 GHz grade's run at
+       1,024 children proves all 34 pins.
+   * - ``gating-slice``
+     - Both copies are filled with random words before every reset and must
+       hold the reset map after every sweep, and equal each other and the
+       reference at the end. Map reads and writes are sent beside
+       descriptors, so that the lookup copy is read and written at one edge
+       (16 times at one word, 8 at two). The second copy never is.
+   * - ``gating-bench``
+     - the twelve runs with checkers in all five wrappers
+   * - ``gating-timing``
+     - every gate met, the worst at the lookup copy's read gate, whose enable
+       is the ``desc_valid`` pin: 145.2 ps of setup and 50.4 ps of hold at
+       SS, and 21.5 ps of hold at FF
+   * - ``gating-scan``
+     - every pin in 45,604 shift cycles, and each following its gate in
+       capture and after reset. The sweep opens 32 pins, all but the map's
+       read gates.
+
+``make GRADE=1024 gating-failures`` runs the bad inputs of the 1.25 GHz grade
+on the derivative and adds a narrowed read gate of the lookup copy and map
+write gates that miss the init sweep, each of which fails the proof, the
+slice testbench and the bench. The late enable and the tied test enable are
+placed on the map's gates, at the lookup copy's read gate and the second
+copy's write gate. All 23 cases fail as required.
+
+The bench holds ``scan_en`` at 0, and the netlist simulation holds
+``desc_valid`` and the ring inputs at 0, so the map's read gates are seen
+open there only in shift. The hold of the lookup copy's read gate rests on
+the slice's minimum input delay of ``desc_valid``, which flat timing checks
+at the die.
+
+``make signoff`` runs ``make gating`` on both grades and, with
+``GRADE=1024``, ``make gating-failures`` as well.
+
+Mutants and coverage of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check draws anew on each derivative level and holds it to
+the bar of release 1.4, 85% over all modules and 70% in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+     - Coverage, lines and branches
+   * - ``policer_slice_1024``
+     - 27 of 30
+     - 19 of 20
+     - 99.2% and 98.5%
+   * - ``policer_top_1024``
+     - 26 of 30, exactly the bar
+     - 16 of 20
+     - passes
+
+The slice's figures are those of its first whole sign-off run
+(first-pass-1-5). The survivors below are open items of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Mutant
+   * - slice
+     - 4 (all)
+     - ``u_tracker.refresh[1]`` stuck at 0
+   * - slice
+     - 8 (all)
+     - ``state == RESPOND`` inverted as a condition in the logic of
+       ``u_ring.ring_out_table``
+   * - slice
+     - 17 (all)
+     - bit 1 of a constant inverted in the write of ``u_ages.parent_age``
+   * - slice
+     - 102 (control)
+     - the reset of a child's age lost (``reset_n`` stuck at 1 in
+       ``child_age[entry] <= 3'd7``)
+   * - top
+     - 10 (all)
+     - ``u_slice2.u_memory.g_child_bank[5].u_config.u_gate.enable`` stuck at
+       1 at the ``ENA`` pin of ``g_child_bank[5].u_state.u_read_gate.u_gate``
+   * - top
+     - 21 (all)
+     - ``read_enable`` of parent state bank 0 of ``u_slice7`` stuck at 1 at
+       ``ren_in``
+   * - top
+     - 22 (all)
+     - ``u_slice1.u_init.index[2]`` inverted
+   * - top
+     - 29 (all)
+     - bit 0 of a constant inverted in the write of
+       ``u_slice6.u_ages.parent_age``
+   * - top
+     - 90 (control)
+     - ``state == RESPOND`` stuck at 0 in the logic of
+       ``u_slice5.u_ring.ring_out_index``
+   * - top
+     - 91 (control)
+     - ``!s2_index_error`` stuck at 1 in the logic of
+       ``u_slice2.u_meter.s2_metered``
+   * - top
+     - 105 (control)
+     - ``u_slice5.tracker_parent_write`` stuck at 1 in
+       ``tracker_parent_write && meter_parent_write``
+   * - top
+     - 109 (control)
+     - ``parent_age[entry] != 3'd7`` stuck at 1 in ``boundary &&
+       parent_age[entry] != 3'd7``
+
+Map reads during the init sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice taken alone can accept a map read from the ring during its init sweep.
+The read is served from the second copy before the sweep has reached the
+word, and returns the word held before the reset, where the flops of release
+1.4 return the reset parent. At the die this cannot occur, because
+``cfg_in_ready`` waits for the ``init_done`` of every slice, so no request
+reaches the ring before every sweep has ended. No check proves that argument.
+
 Parent map unit proof
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1386,10 +1535,8 @@ release 1.3's ports (``tests/lockstep/parent_map_unit.sv``) that holds those
 inputs at 0. That they reach nothing at 512 children shows in the netlists of
 both fast levels, which are byte for byte those of release 1.4.
 
-Not covered: the bench on the derivative's netlists, the slice port budgets and
-flat timing of its layout (D-4), and scan, since ``scan_en`` stays 0 in every
-bench. The checks of the gated SRAM clocks bind to the four wrappers of
-release 1.2 and do not check the gates of the map copies.
+Not covered: the bench on the netlists of ``policer_top_1024``, and scan in
+the bench, since ``scan_en`` stays 0 in every bench run.
 
 Open items
 ----------
@@ -1397,3 +1544,6 @@ Open items
 The scan chains are not exercised, since the bench holds ``scan_en`` at 0. A
 child index of ``CHILDREN`` or more cannot be sent at 512 children, so the
 index error path and counter 7 are only read, never incremented.
+
+The survivors of the derivative's mutant check are open, and so is the map
+read during the init sweep of a slice taken alone (see Release 1.5).

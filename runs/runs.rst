@@ -310,3 +310,43 @@ extraction are estimates.
      - none
      - slice 0, top 772 in kit SRAMs
      - 6,293, 3,677
+   * - synthesis-1024
+     - 3514cf9
+     - derivative slice, top
+     - synthesis at 889 ps
+     - +1, +3 (estimates)
+     - 0
+     -
+     -
+     -
+     - 10,682.3, 2,465.8 (synthesis, with the slice's macros)
+   * - lockstep-1024
+     - fd11700
+     - derivative die (RTL)
+     - lockstep simulation against release 1.4 at 1,024 children
+     -
+     -
+     -
+     -
+     -
+     -
+   * - first-pass-1-5
+     - b5322af
+     - derivative slice
+     - GDS, whole sign-off (rtl check failed)
+     - +16.0
+     - 0
+     - +2.1
+     - none (82 edges over the derated capacity)
+     - 0
+     - 5,612.5
+   * - first-pass-1-5
+     - b5322af
+     - derivative top, flat
+     - GDS, sign-off slack and electrical, flat timing
+     - +83.1, +27.8
+     - 0
+     - +9.95, +8.1
+     - none (153 edges over the derated capacity)
+     - 0 router, sign-off DRC not run
+     - 3,665.3
