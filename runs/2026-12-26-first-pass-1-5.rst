@@ -144,7 +144,7 @@ buffers, and the worst hold at FF from ``desc_valid`` into the second copy's
 25%, every one with free tracks, at the mouths of the wall's gaps (23 in
 release 1.4). The routed slice has 40,271 cells (5,612.5 um2), 5.6% SLVT cells,
 hold buffers in 1.0% of the cell area, and 67 spare groups in 3.34% of it with
-the farthest cell 18.5 um from a group. The stages took 59.7 minutes from the
+the farthest cell 18.5 um from a group. The stages took 59.7 seconds from the
 floorplan to the views.
 
 The first whole sign-off run of ``policer_slice_1024`` took 14 minutes:
