@@ -1054,8 +1054,8 @@ Review of the derivative with 1,024 children (release 1.5)
 
 The plan of the derivative was reviewed by reading, and four faults were
 found. The checks named for D-1 to D-3 on the derivative's RTL ran and
-passed. The netlist runs of D-2 and the checks of D-4 need the derivative's
-layout.
+passed, and so did the slice's netlist runs of D-2 and the checks of D-4 on
+the first full pass (first-pass-1-5).
 
 .. list-table::
    :header-rows: 1
@@ -1092,8 +1092,10 @@ layout.
        cycles against 120,000.
      - high
      - The derivative's workload run takes ``+map_children=512``.
-     - the workload run on the RTL of ``policer_slice_1024`` (sign-off's
-       bench group passes) and, later, on both netlists
+     - the workload run on the RTL and on both netlists of
+       ``policer_slice_1024`` (sign-off's bench group and its gate-level
+       runs, 24 of 24), with 1,124.9 M/s without conflicts, 980.5 M/s with
+       random children and 10 cycles of latency
    * - D-3
      - The configuration run hits its watchdog: about 44,500 cycles against
        40,000 in the plan, and 57,208 measured at 1,024 children (36,527 at
@@ -1109,3 +1111,6 @@ layout.
      - The ring inputs get 380 ps inside and the ring outputs 580 ps outside
        (specification, Revision 1.5).
      - ``make port-budgets`` and ``make flat-timing`` with ``GRADE=1024``
+       (first-pass-1-5): the ring outputs reach 527.4 of 580 ps outside at
+       slice 1 and the ring inputs 350.3 of 380 ps inside, the longest hop
+       (slice 1 to slice 3) is 191.0 ps, and flat setup keeps +27.8 ps
