@@ -954,6 +954,14 @@ from it and from the cycle.
    * - Boundaries at the reset tick
      - 25.2 ms apart
      - 28.0 ms apart
+   * - Boundaries that software may cause, for exact metering
+     - at most two in any 2,000 cycles
+     - at most two in any 4,000 cycles
+
+A forced sweep of 1,024 children takes about 2,048 cycles, so software that
+writes the tick counter must cause no more than two boundaries in any 4,000
+cycles for a forced sweep to end between them, where 2,000 cycles serve at
+512 children. The natural boundaries are milliseconds apart.
 
 An index of 1,024 or more to these tables is answered with status 2 and
 changes nothing. Every 10-bit child index names a child, so an index error cannot

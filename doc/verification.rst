@@ -1462,59 +1462,68 @@ the bar of release 1.4, 85% over all modules and 70% in control logic.
      - passes
 
 The slice's figures are those of its first whole sign-off run
-(first-pass-1-5). The survivors below are open items of the derivative.
+(first-pass-1-5). Each survivor below was run in the lockstep bench at 1,024
+children, the mutated design beside release 1.4's RTL with every port compared
+in every cycle for 500,000 cycles (about 1.3 M descriptors, 23,500 packets and
+26 to 32 resets a seed). Each matched in every cycle, where a caught mutant
+fails within 1,808 cycles, and no input was found that shows one at the ports.
+They have no test and stay listed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Survivor
+   * - Survivors
      - Mutant
-   * - slice
-     - 4 (all)
-     - ``u_tracker.refresh[1]`` stuck at 0
-   * - slice
-     - 8 (all)
-     - ``state == RESPOND`` inverted as a condition in the logic of
-       ``u_ring.ring_out_table``
-   * - slice
-     - 17 (all)
-     - bit 1 of a constant inverted in the write of ``u_ages.parent_age``
-   * - slice
-     - 102 (control)
-     - the reset of a child's age lost (``reset_n`` stuck at 1 in
-       ``child_age[entry] <= 3'd7``)
-   * - top
-     - 10 (all)
-     - ``u_slice2.u_memory.g_child_bank[5].u_config.u_gate.enable`` stuck at
-       1 at the ``ENA`` pin of ``g_child_bank[5].u_state.u_read_gate.u_gate``
-   * - top
-     - 21 (all)
-     - ``read_enable`` of parent state bank 0 of ``u_slice7`` stuck at 1 at
-       ``ren_in``
-   * - top
-     - 22 (all)
+     - Why no port shows it
+   * - slice 4, top 105
+     - ``u_tracker.refresh[1]`` stuck at 0; ``tracker_parent_write`` stuck
+       at 1 in ``u_slice5``
+     - A refresh in S2 to S5 keeps the write-back that a descriptor of the
+       same entry should cancel. The descriptor's own write lands 1 to 4
+       cycles later with state read before the refresh's write, and its
+       tracker entry holds every reader of that entry, so nothing reads the
+       extra write.
+   * - slice 8, top 90
+     - ``state == RESPOND`` inverted or stuck at 0 in the logic of
+       ``ring_out_table`` and ``ring_out_index``
+     - The table or index field of a response or of an idle ring output.
+       Passing requests take the other branch, downstream slices claim only
+       requests, and the top reads neither field of a return.
+   * - slice 17, top 29, slice 102
+     - a constant bit of a parent age's reset value; the reset of a child's
+       age lost
+     - The age an entry holds before its first write after reset. The init
+       sweep writes its state and configuration as zero, so the refill is 0
+       and a full bucket of burst 0 is reached at any age, and every write
+       stores a fresh age.
+   * - top 10
+     - the read gate of child state bank 5 in ``u_slice2`` always open
+     - The macro's clock pin while idle. Reads still follow the macro's own
+       enable, and ``gating-formal`` proves that every macro enable implies
+       its gate's enable.
+   * - top 21
+     - the read enable of parent state bank 0 in ``u_slice7`` stuck at 1
+     - Extra reads change the macro's output in cycles in which nothing uses
+       it. S2 reads it only right after a real read.
+   * - top 22
      - ``u_slice1.u_init.index[2]`` inverted
-   * - top
-     - 29 (all)
-     - bit 0 of a constant inverted in the write of
-       ``u_slice6.u_ages.parent_age``
-   * - top
-     - 90 (control)
-     - ``state == RESPOND`` stuck at 0 in the logic of
-       ``u_slice5.u_ring.ring_out_index``
-   * - top
-     - 91 (control)
-     - ``!s2_index_error`` stuck at 1 in the logic of
-       ``u_slice2.u_meter.s2_metered``
-   * - top
-     - 105 (control)
-     - ``u_slice5.tracker_parent_write`` stuck at 1 in
-       ``tracker_parent_write && meter_parent_write``
-   * - top
-     - 109 (control)
-     - ``parent_age[entry] != 3'd7`` stuck at 1 in ``boundary &&
-       parent_age[entry] != 3'd7``
+     - The sweep visits the rows of each group of eight in another order, with
+       address and data from the same index, so it writes the same words in
+       its 128 cycles, and no descriptor or map read can reach a slice during
+       the sweep.
+   * - top 91
+     - ``!s2_index_error`` stuck at 1
+     - The index error is ``child >= 1024`` on a 10-bit field, which is
+       always 0.
+   * - top 109
+     - ``parent_age[entry] != 3'd7`` stuck at 1, so one parent's age wraps
+       from 7 to 0 at an eighth boundary without a write
+     - Seen only when a parent crosses eight boundaries unwritten and is next
+       read at a tick count above its stamp. The idle refresh writes every
+       parent each 256 cycles, so that takes eight boundaries within about
+       100 cycles, which the interface rules out (no more than two in any
+       2,000 cycles). A check with bursts of eight boundaries fails on the
+       mutant, but it breaks that rule, so it is not part of the bench.
 
 Map reads during the init sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1545,5 +1554,6 @@ The scan chains are not exercised, since the bench holds ``scan_en`` at 0. A
 child index of ``CHILDREN`` or more cannot be sent at 512 children, so the
 index error path and counter 7 are only read, never incremented.
 
-The survivors of the derivative's mutant check are open, and so is the map
-read during the init sweep of a slice taken alone (see Release 1.5).
+The survivors of the derivative's mutant check have no test, since none shows
+at the ports under the interface's rules, and the map read during the init
+sweep of a slice taken alone is not proved unreachable (see Release 1.5).
