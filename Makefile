@@ -230,7 +230,9 @@ FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
 FLAT_CHECKS_slow := setup hold
 FLAT_CHECKS_fast := hold
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
-# SRAMs of the die: 12 and 22 a slice
+# SRAMs of a slice and of the die
+SLICE_SRAMS_fast := 12
+SLICE_SRAMS_1024 := 22
 FLAT_SRAMS_fast := 96
 FLAT_SRAMS_1024 := 176
 
@@ -424,7 +426,7 @@ top-strap-drop:
 # inside an SRAM of a slice.
 top-drc-markers:
 	$(PYTHON) scripts/check_drc_markers.py $(TOP_SIGNOFF)/drc/violations.txt \
-		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2
+		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2 $(SLICE_SRAMS_$(GRADE))
 
 # cell mix of the top's own cells: SLVT share and hold buffers
 .PHONY: top-mix

@@ -25,7 +25,7 @@ def to_slice(x, y, origin_x, origin_y, orientation, width, height):
     }[orientation]
 
 
-def main(violations, top_path, slice_path, rules):
+def main(violations, top_path, slice_path, rules, srams):
     top = open(top_path).read()
     slice_def = open(slice_path).read()
     width, height = slice_size(slice_def)
@@ -33,8 +33,8 @@ def main(violations, top_path, slice_path, rules):
               re.findall(r"- (u_slice\d) policer_slice \+ FIXED \( (\d+) (\d+) \) (\w+)", top)]
     macros = [(master, int(x), int(y)) for master, x, y in
               re.findall(r"- \S+ (fake\w+) \+ FIXED \( (\d+) (\d+) \)", slice_def)]
-    if len(slices) != 8 or len(macros) != 12:
-        print(f"FAIL drc_markers: {len(slices)} slices and {len(macros)} SRAMs found, 8 and 12 expected")
+    if len(slices) != 8 or len(macros) != srams:
+        print(f"FAIL drc_markers: {len(slices)} slices and {len(macros)} SRAMs found, 8 and {srams} expected")
         return 1
 
     inside = 0
@@ -70,4 +70,4 @@ def main(violations, top_path, slice_path, rules):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(",")))
+    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(","), int(sys.argv[5])))
