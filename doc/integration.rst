@@ -514,8 +514,10 @@ A slice carries its supply on M1 and M2 rails and on 31 M5 straps a rail,
 its stacks down to the slice straps are those of release 1.4. The top is fed
 from 14 um bumps 24 um apart in x and 20.358 um in y, VDD and VSS alternating,
 237 VDD and 238 VSS (written by ``make GRADE=1024 power-sources``). At the
-workload a slice draws 76.12 mW and its static IR drop is 0.178% (1.25 mV)
-against its 1% share, both estimates, since the SRAMs' views are typical only.
+workload a slice draws 76.12 mW and the die 619.9 mW. The static IR drop is
+0.178% (1.25 mV) in a slice against its 1% share, and 0.911% in the top on
+this array (0.943% with the bumps moved by half a pitch) against its 2%. All
+are estimates, since the SRAMs' views are typical only.
 A package with another bump map needs its own analysis, and the chip's supply
 must reach M9 from bumps no farther apart than this array.
 

@@ -1598,9 +1598,14 @@ derivation under Power limits the rows. The array has 237 VDD and 238 VSS
 bumps in 25 columns and 19 rows.
 
 At the workload the slice draws 76.12 mW, 63.80 mW of it in the macros,
-against the project's goal of 100 mW for 22 macros. Its static IR drop is
-0.178% (1.25 mV), against its share of 1%. Both figures are estimates, since
-the SRAMs' views are typical only (first-pass-1-5).
+against the project's goal of 100 mW for 22 macros, and the die 619.9 mW
+against 850 mW. The slice's static IR drop is 0.178% (1.25 mV), against its
+share of 1%. The top's is 0.911% (6.38 mV) on the committed bumps and 0.943%
+(6.60 mV) with the bumps moved by half a pitch, against its share of 2%, and a
+slice strap's load drawn anywhere between its stacks or spread along it
+reaches 1.11%. The top's drop is higher than release 1.4's (0.68%), since
+each slice's macros count 51 mW against 25. All these figures are estimates,
+since the SRAMs' views are typical only (first-pass-1-5, rtl-freeze-1-5).
 
 Port budgets reached by the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -317,9 +317,10 @@ at FF and ``init_done`` at 478.3 of 480 ps outside.
 Not run or not closed
 ---------------------
 
-The top's whole sign-off was not run, so its power, IR drop and DRC and the
-checks that read them (``top-drc-markers``, ``top-ir-trial``,
-``top-strap-drop-both``) are not in this pass. The slice is not signed off
+The top's whole sign-off, with its power, IR drop and DRC and the checks
+that read them (``top-drc-markers``, ``top-ir-trial``,
+``top-strap-drop-both``), ran on the clean-clone build of the freeze
+(rtl-freeze-1-5), whose layouts are these. The slice is not signed off
 while its ``rtl`` row stands. Its hold at FF keeps 2.1 ps on the paths from
 the ``desc_*`` pins to the map copies, under the flow's 8 ps margin, which
 could not be reached there without costing their setup (flat timing at the

@@ -90,3 +90,8 @@ load_ff = 16.0
 [[goal]]
 figure = "power_mw"
 max = 100.0
+
+# the outline fixed at the derivative's RTL freeze (rtl-freeze-1-5)
+[[goal]]
+figure = "die_area_um2"
+max = 21284

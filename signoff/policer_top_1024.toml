@@ -121,3 +121,8 @@ reason = "scan inputs are held still by the tester in functional operation and m
 [[goal]]
 figure = "power_mw"
 max = 850.0
+
+# the die fixed at the derivative's RTL freeze (rtl-freeze-1-5)
+[[goal]]
+figure = "die_area_um2"
+max = 259200
