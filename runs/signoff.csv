@@ -29,6 +29,21 @@ policer_slice_fast,setup_slack_ns,0.012115
 policer_slice_fast,synth_cells,37906
 policer_slice_fast,timed_endpoints,31604
 policer_slice_fast,wire_length_um,294751
+policer_top_1024,bench_latency_cycles,10
+policer_top_1024,bench_random_mdps,980.5
+policer_top_1024,bench_throughput_mdps,1124.9
+policer_top_1024,cell_area_um2,3665.3
+policer_top_1024,core_area_um2,256960
+policer_top_1024,die_area_um2,259200
+policer_top_1024,excepted_endpoints,72
+policer_top_1024,exceptions,4
+policer_top_1024,hold_slack_ns,0.009954
+policer_top_1024,period_ns,0.889
+policer_top_1024,power_mw,619.913
+policer_top_1024,setup_slack_ns,0.083055
+policer_top_1024,synth_cells,17263
+policer_top_1024,timed_endpoints,18284
+policer_top_1024,wire_length_um,399549
 policer_top_fast,bench_latency_cycles,10
 policer_top_fast,bench_random_mdps,1109.4
 policer_top_fast,bench_throughput_mdps,1250
