@@ -107,11 +107,21 @@ stacks or spread along it reaches 1.11% (``top-strap-drop``), 3.83% with the
 whole load drawn past the outermost stacks, which no part of the slice
 draws.
 
-The project's checks of the clean-clone build had not ended when this record
-was written. The same checks ran one at a time on the checkout's build,
-whose layouts are identical: every one of ``GRADE=1024`` passed (flat
-timing, port budgets, floorplan, keep-out, DRC markers, strap drop, IR with
-the bumps moved, slice clocks, cell mix, taps, scan shift, reset simulation,
-spares and slice loads with their bad copies, and the gating checks with
-their 23 bad inputs), and release 1.4's flat timing and port budgets gave
-its figures.
+In the clean-clone build every project check of release 1.4's levels passed
+(flat timing, port budgets, floorplan, keep-out, DRC markers, IR with the bumps
+moved, strap drop, clock pins, cell mix, taps, scan shift, reset simulation,
+the gating checks, the spares and slice loads with their bad copies, the view
+comparison's and metal-only stage's bad inputs, the lockstep simulation with
+its unit proofs and failures, and the rates testbench with its failures). Of
+the derivative's checks, flat timing, port budgets, the floorplan and
+keep-out checks, the IR trial and the strap drop passed there. Its DRC marker
+check failed on ``8 slices and 22 SRAMs found, 8 and 12 expected``, since the
+script then took a slice's SRAM count as 12, and commit 06a01d1 takes it by
+grade. The build was stopped during the slice's clock report to free the
+machine for CI. Every check of ``GRADE=1024`` also ran one at a time on the
+checkout's build, whose layouts are identical, and passed (flat timing, port
+budgets, floorplan, keep-out, DRC markers on the clean clone's markers, strap
+drop, IR with the bumps moved, slice clocks, cell mix, taps, scan shift, reset
+simulation, spares and slice loads with their bad copies, and the gating
+checks with their 23 bad inputs). ``make signoff`` as a whole has therefore
+not run to its end at the landing commit.
