@@ -285,8 +285,8 @@ refills only at the parent's own rate. The lending limit therefore bounds what
 a child owes at any time, and a loan of ``LL`` units is the most that one
 child can take from its siblings.
 
-A zero-length frame costs nothing and is green unless the peak rule makes it
-red.
+A zero-length frame costs nothing, so it is green, or on a color-aware child
+yellow or red as its precolor says.
 
 The metering is exact as long as no entry goes more than six boundaries of the
 tick counter without an access. The slice's refresh engine guarantees this, so
@@ -313,8 +313,9 @@ shorter pulse has no defined effect. During reset and after it:
   sends child ``c`` to parent ``c mod 128``, the counters are zero, the time
   base counter is 0 and ``tick_cycles`` is 480. An unconfigured child therefore
   drops every frame of nonzero length.
-* The ready outputs rise together when the sweep ends. A descriptor or word may
-  be offered in the first cycle after ready is seen high.
+* The ready outputs rise together when the sweep ends. A word is taken from
+  cycle ``r+136``, in which ``cfg_in_ready`` is first high, and a descriptor
+  may be sent from ``r+137``.
 
 A configuration write of a child resets its state to full buckets at the new
 bursts and a zero loan. A configuration write of a parent resets its pool to
@@ -331,9 +332,11 @@ A word moves on ``cfg_in`` in each cycle in which ``cfg_in_valid`` and
 ``cfg_out_ready`` acts in the same cycle, with no register of its own.
 
 The policer handles one request at a time. ``cfg_in_ready`` is low from the
-second cycle after the last word of a request until its response has fully
-moved on ``cfg_out``. A word taken in the cycle between is held and handled
-after that response.
+second cycle after the last word of a request, and rises in the second cycle
+after the last word of its response has moved, or in the third when a word was
+held. A word taken in the cycle between is held and handled after that
+response. Requests for the top registers and malformed requests are answered
+3 cycles after the last word, and unclaimed requests 13 cycles after it.
 
 Request packets
 ~~~~~~~~~~~~~~~
@@ -669,7 +672,10 @@ checks it.
        wait is at most 12 cycles and no descriptor issues during it. The
        response header is first valid 17 cycles after the last word of the
        request when nothing delays the access, and at most 36 cycles after it.
-       A parent map read is answered after 17 to 21 cycles.
+       A parent map read is answered after 17 to 21 cycles. An access refused
+       with status 2 takes no issue slot and is answered 15 cycles after the
+       last word. A request whose last word was held counts from the cycle
+       after the earlier response's last word has moved.
      - ``backpressure``, which sees 24 to 31 cycles behind a full queue. The
        bound of 36 cycles is not covered by a run.
    * - A refresh and descriptors of the same child or parent
@@ -716,8 +722,9 @@ checks it.
        right after it
      - A word offered while ``cfg_in_ready`` is low is not taken, and a
        descriptor offered before ``desc<p>_ready`` is high is a protocol
-       violation. Both are taken from the first cycle after ready is seen
-       high, and they find the state given under reset.
+       violation. A word is taken from cycle ``r+136``, in which
+       ``cfg_in_ready`` is first high, and a descriptor may be sent from
+       ``r+137``. Both find the state given under reset.
      - ``reset``, which checks the rise of ready within 1,000 cycles and not
        the cycle ``r+136``
    * - Two configuration requests
@@ -971,8 +978,8 @@ read-and-clear or a reset.
 The parent map keeps its table access (table 4, bits 6:0, read and write). A
 map read lowers ``desc<p>_ready`` as in release 1.4, for 2 cycles on an idle
 pipe and for up to 6 cycles behind descriptors sent back to back, takes no
-issue slot, and is answered 17 to 21 cycles after the last word of its request.
-A map write corrects the parent of the child's queued descriptors as before.
+issue slot, and is answered 17 to 21 cycles after the last word of its request,
+counted for a held request as the ordering table says. A map write corrects the parent of the child's queued descriptors as before.
 The map's two SRAM copies (see Revision 1.5 of the specification) cannot be
 seen at the ports.
 

@@ -202,7 +202,9 @@ Checks
        until the word moves.
    * - ``cfg_in_ready``
      - Low from the second cycle after the last word of a request until the
-       last word of its response has moved.
+       last word of its response has moved. The interface has it rise in the
+       second cycle after that word, or in the third when a word was held; no
+       check asserts the cycle of the rise.
    * - Time base
      - A tick counter read returns the counter of some cycle from the last
        word of the request to its response header. ``tick_cycles`` reads
