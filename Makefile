@@ -75,15 +75,17 @@ build/sizes/%/synth.v: build/sizes/%/synth.stamp
 
 LEVEL ?= policer_slice
 NETLIST ?= build/$(LEVEL)/synth.v
+# the proof's folder, which another netlist of the same level can keep apart
+EQUIV_OUT ?= build/$(LEVEL)/equiv
 
-build/$(LEVEL)/equiv/stamp: FORCE
+$(EQUIV_OUT)/stamp: FORCE
 	$(call stamp,$(NETLIST) $(call rtl_of,$(LEVEL)) tools/equiv.yaml.in tools/tools.mk,$(NETLIST) $(call defines_of,$(LEVEL)))
 
-build/$(LEVEL)/equiv/report.json: build/$(LEVEL)/equiv/stamp $(NETLIST)
-	$(call prove,$(call top_of,$(LEVEL)),$(NETLIST),build/$(LEVEL)/synth/stages,build/$(LEVEL)/equiv/run,$(call rtl_of,$(LEVEL)),$(call defines_of,$(LEVEL)))
-	cp build/$(LEVEL)/equiv/run/report.json $@
+$(EQUIV_OUT)/report.json: $(EQUIV_OUT)/stamp $(NETLIST)
+	$(call prove,$(call top_of,$(LEVEL)),$(NETLIST),build/$(LEVEL)/synth/stages,$(EQUIV_OUT)/run,$(call rtl_of,$(LEVEL)),$(call defines_of,$(LEVEL)))
+	cp $(EQUIV_OUT)/run/report.json $@
 
-equiv: build/$(LEVEL)/equiv/report.json
+equiv: $(EQUIV_OUT)/report.json
 
 # sign-off
 .PHONY: check-ci early
@@ -399,12 +401,12 @@ slice-views-failures:
 # checks: those of each grade's layouts, run for both grades, then those of
 # the 1.25 GHz grade's base alone (the view comparison and the metal-only
 # stage) and the lockstep and rates benches of each grade
-GRADE_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-ir-trial top-strap-drop-both \
+GRADE_CHECKS := flat-timing port-budgets layout-check top-keepout top-drc-markers top-drc-markers-failures top-ir-trial top-strap-drop-both \
 	slice-clocks slice-mix top-mix top-taps scan-shift-slice scan-shift-top reset-sim-slice reset-sim-top gating \
 	slice-spares slice-spares-failures top-spares top-spares-failures top-slice-loads top-slice-loads-failures
 SIGNOFF_CHECKS := $(GRADE_CHECKS) slice-views-failures slice-metal-failures \
 	lockstep lockstep-failures lockstep-equiv rates rates-failures
-SIGNOFF_CHECKS_1024 := $(GRADE_CHECKS) gating-failures
+SIGNOFF_CHECKS_1024 := $(GRADE_CHECKS) gating-failures slice-final-equiv
 SIGNOFF_BENCHES_1024 := lockstep-1024 lockstep-1024-failures rates-1024 rates-1024-failures
 SIGNOFF_LEVELS := policer_slice_fast policer_top_fast policer_slice_1024 policer_top_1024
 
@@ -422,11 +424,60 @@ top-strap-drop:
 		--ir $(STRAP_DROP_IR)
 
 # The top's DRC counts shapes inside the kit's SRAMs nested in the slices,
-# which the slice's own run takes as black boxes. These markers must all lie
-# inside an SRAM of a slice.
+# which the slice's own run takes as black boxes. The markers of every rule
+# that sign-off judges must lie inside an SRAM of a slice, and be of the rules
+# of the pending rows (DRC_ROW_RULES); the markers of the rules that it does
+# not judge must be as many as its report counts.
+DRC_ROW_RULES := M4.W.3,M4.S.2
+DRC_MARKER_CHECK ?= scripts/check_drc_markers.py
+drc_markers = $(PYTHON) $(DRC_MARKER_CHECK) $(1) $(2) $(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def \
+	$(DRC_ROW_RULES) $(SLICE_SRAMS_$(GRADE))
 top-drc-markers:
-	$(PYTHON) scripts/check_drc_markers.py $(TOP_SIGNOFF)/drc/violations.txt \
-		$(FLAT_TOP)/6_final.def $(FLAT_SLICE)/6_final.def M4.W.3,M4.S.2 $(SLICE_SRAMS_$(GRADE))
+	$(call drc_markers,$(TOP_SIGNOFF)/drc/violations.txt,$(TOP_SIGNOFF)/report.json)
+
+# The marker check's cases, written on the real layout, markers and report of
+# the grade's top: each must end with the verdict and the line given. The
+# point, in um, lies in the top's own area, in the channel east of the fourth
+# slice column's upper slice.
+DRC_MARKER_CASES := $(CHECKS_OUT)/drc-markers-failures
+DRC_MARKER_POINT_fast := 442 300
+DRC_MARKER_POINT_1024 := 500 300
+DRC_MARKER_POINT := $(DRC_MARKER_POINT_$(GRADE))
+.PHONY: top-drc-markers-failures
+# $(call drc_marker_case,case,verdict,expected line as an extended regular expression)
+define drc_marker_case
+	@output=$$($(call drc_markers,$(DRC_MARKER_CASES)/$(1).txt,$(DRC_MARKER_CASES)/$(1).json) 2>&1); status=$$?; \
+	line=$$(echo "$$output" | grep -m 1 -E -e '$(3)' | sed 's/^ *//'); \
+	if [ $(2) = PASS ]; then expected=0; else expected=1; fi; \
+	if [ $$status -eq $$expected ] && echo "$$output" | head -n 1 | grep -q '^$(2) ' && [ -n "$$line" ]; \
+		then result=PASS; else result=FAIL; fi; \
+	echo "$$result $(1): exit $$status, $${line:-no line matches '$(3)'}"; \
+	if [ $$result = FAIL ]; then echo "$$output" | head -n 5; fi; \
+	echo $$result > $(DRC_MARKER_CASES)/$(1).result
+endef
+DRC_MARKER_CASE_NAMES := sram_only other_rule_outside other_rule_outside_unreported real_other_rule_outside \
+	real_other_rule_unreported real_row_rule_outside real_other_rule_in_slice real_stock_rule_outside \
+	real_unread_line empty no_drc_report
+top-drc-markers-failures:
+	@rm -rf $(DRC_MARKER_CASES)
+	cd scripts && $(PYTHON) drc_marker_cases.py $(abspath $(TOP_SIGNOFF))/drc/violations.txt \
+		$(abspath $(TOP_SIGNOFF))/report.json $(abspath $(FLAT_TOP))/6_final.def \
+		$(abspath $(FLAT_SLICE))/6_final.def $(abspath $(DRC_MARKER_CASES)) $(DRC_MARKER_POINT)
+	$(call drc_marker_case,sram_only,PASS,^PASS drc_markers: 2 markers of the judged rules inside the slices. SRAMs \(1 of M4.S.2$(comma) 1 of M4.W.3\)$(comma) 0 elsewhere; 0 of 0 rules not judged$(comma) against the report.s 0$$)
+	$(call drc_marker_case,other_rule_outside,FAIL,outside: M2.S.1 in the top.s own area)
+	$(call drc_marker_case,other_rule_outside_unreported,FAIL,FAIL drc_markers: 1 markers of rules that the report does not judge$(comma) where it counts 0)
+	$(call drc_marker_case,real_other_rule_outside,FAIL,outside: M2.S.1 in the top.s own area)
+	$(call drc_marker_case,real_other_rule_unreported,FAIL,FAIL drc_markers: [0-9]+ markers of rules that the report does not judge$(comma) where it counts [0-9]+)
+	$(call drc_marker_case,real_row_rule_outside,FAIL,outside: M4.W.3 in the top.s own area)
+	$(call drc_marker_case,real_other_rule_in_slice,FAIL,outside: V2.S.1 in the slice.s own area)
+	$(call drc_marker_case,real_stock_rule_outside,PASS,^PASS drc_markers: .* 0 elsewhere;)
+	$(call drc_marker_case,real_unread_line,FAIL,unread: line [0-9]+: M2.S.1 1.000 2.000$$)
+	$(call drc_marker_case,empty,FAIL,FAIL drc_markers: judged rules without a marker: M4.S.2$(comma) M4.W.3)
+	$(call drc_marker_case,no_drc_report,FAIL,FAIL drc_markers: cannot read the layouts$(comma) the markers or the report: KeyError)
+	@passed=0; failed=0; for case in $(DRC_MARKER_CASE_NAMES); do \
+		if [ "$$(cat $(DRC_MARKER_CASES)/$$case.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; echo "top-drc-markers-failures: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # cell mix of the top's own cells: SLVT share and hold buffers
 .PHONY: top-mix
@@ -470,6 +521,25 @@ top-ir-trial:
 		> $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml
 	grep -q '"$(IR_TRIAL)/sources.toml"' $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml
 	signoff run $(IR_TRIAL)/$(TOP_SIGNOFF_NAME).toml --only ir --out $(IR_TRIAL_SIGNOFF)
+
+# The routed slice's netlist, from the database that its final DEF is written
+# from, proved equal to the RTL. Tap, fill and decap cells, which carry no
+# logic, are left out of the netlist. The derivative's slice needs it, since
+# sign-off's rtl check cannot read its RTL (signoff/pending).
+SLICE_FINAL_NETLIST := $(CHECKS_OUT)/slice_final.v
+.PHONY: slice-final-equiv
+slice-final-equiv:
+	@mkdir -p $(CHECKS_OUT)
+	NETLIST_DB=$(SLICE_RESULTS)/6_final.odb NETLIST_OUT=$(SLICE_FINAL_NETLIST).new \
+		$(PNR_EXE) -exit -no_init scripts/write_netlist.tcl > $(CHECKS_OUT)/slice_final_netlist.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_OUT)/slice_final_netlist.log; exit 1; }
+	@if cmp -s $(SLICE_FINAL_NETLIST).new $(SLICE_FINAL_NETLIST); then rm $(SLICE_FINAL_NETLIST).new; \
+		else mv $(SLICE_FINAL_NETLIST).new $(SLICE_FINAL_NETLIST); fi
+	$(MAKE) equiv LEVEL=$(SLICE_LEVEL) NETLIST=$(SLICE_FINAL_NETLIST) EQUIV_OUT=$(CHECKS_OUT)/slice-final-equiv
+	@verdict=$$(grep -h -o '$(EQUIV_VERDICT_PATTERN)' $(CHECKS_OUT)/slice-final-equiv/run/run.log | tail -n 1); \
+	if grep -q -F '$(EQUIV_PASS_LINE)' $(CHECKS_OUT)/slice-final-equiv/run/run.log; then result=PASS; else result=FAIL; fi; \
+	echo "$$result slice-final-equiv: $(SLICE_LEVEL)'s routed netlist against its RTL: $${verdict:-no verdict}"; \
+	[ $$result = PASS ]
 
 # the keep-out of the routed top: no cell and no signal wire on M1 to M7
 top-keepout:

@@ -350,3 +350,14 @@ extraction are estimates.
      - none (153 edges over the derated capacity)
      - 0 router, sign-off DRC not run
      - 3,665.3
+   * - standins-1
+     - e2e18a4 (layouts)
+     - both tops, derivative slice
+     - sign-off of all four levels, DRC marker check by rule, routed slice
+       netlist proved against the RTL
+     -
+     -
+     -
+     -
+     - M4.W.3 and M4.S.2 inside the nested SRAMs only
+     -
