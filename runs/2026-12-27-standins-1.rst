@@ -114,8 +114,21 @@ exit 0 on every case with a marker of another rule, the unread line and the
 missing report, and its lines do not have the new form.
 
 The rows now name the items ``rule/M4.W.3`` and ``rule/M4.S.2`` of each top
-(``signoff/pending``), which sign-off matches to the item names of its drc
-check.
+(``signoff/pending``). Sign-off's drc check, run again on both tops with the
+new rows (``--only drc``), left each item open on its own row:
+
+.. code-block:: text
+
+   policer_top_fast
+   OPEN  drc          3 of 5 items passed, 2780 s
+           fail rule/M4.S.2: 282 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: 282 markers on the 426 of 2,128 windows ...]
+           fail rule/M4.W.3: 490 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: 490 markers on the 426 of 2,128 windows ...]
+   policer_top_1024
+   OPEN  drc          3 of 5 items passed, 2998 s
+           fail rule/M4.S.2: 174 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: 174 markers on the 530 of 2,646 windows ...]
+           fail rule/M4.W.3: 382 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: 382 markers on the 530 of 2,646 windows ...]
+
+The markers were those of the whole runs, to the marker count.
 
 The derivative slice's routed netlist
 -------------------------------------
