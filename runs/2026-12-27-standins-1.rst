@@ -167,3 +167,19 @@ killed after 1,284 s:
            error run: read_slang: yosys exited with -9: no output; ...; read_verilog: yosys exited with 1: rtl/policer_meter.sv:2: ERROR: syntax error, unexpected TOK_IMPORT, ...
 
 The row stands, with ``make GRADE=1024 slice-final-equiv`` in its reason.
+
+The rest of make signoff
+------------------------
+
+Every step of ``make signoff`` but its four sign-off runs ran on commit
+2acd3d4's ``Makefile``, in the order of its recipe, on the layouts above:
+``make views`` and ``make GRADE=1024 views`` (every layout stage kept by its
+key), the 1.25 GHz grade's checks, the derivative's checks with
+``top-drc-markers-failures`` and ``slice-final-equiv``, and the derivative's
+benches. All passed, in 7,856 s beside the two drc runs and CI. The four
+sign-off runs are those of the clone of e2e18a4 above, on the same layouts,
+with the DRC rows of that commit; the drc runs with the new rows are above.
+``make signoff`` was not run end to end on one commit.
+
+CI on a clean clone of 4862c2c (``.ci/run`` with an empty HOME, beside the
+checks above) passed in 1,803 s.
